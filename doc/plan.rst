@@ -1,0 +1,381 @@
+Milksnake-FCE plan
+==================
+
+The fast-clear eliminator (FCE) belongs to one render backend of the GPU, and
+each of the 16 backends has one. A fast clear only marks 8x8 tiles CLEARED in
+the tile metadata. Before a 4x MSAA target is sampled, the driver starts an
+eliminate pass on it. The FCE finds every CLEARED tile, waits until earlier
+draw writes to that tile have retired, reads the tile's fragment mask, puts
+the clear color into each affected pixel's lowest free fragment slot,
+rewrites the sample indices and marks the tile EXPANDED.
+
+The block is built in ASAP7 for a core clock of 1.0 GHz at the slow corner
+(SS, 0.63 V, 100 C). It has about 110,000 placed cells and 16 SRAM macros in
+three levels. What is seen at the ports and registers is specified in the
+Milksnake-FCE interface note. This plan gives the structure, the floorplan,
+the clocking and the budgets behind it.
+
+Levels
+------
+
+==========  =========  ===============  =====================================
+level       instances  estimate         contents
+==========  =========  ===============  =====================================
+fce_top     1          10,000 own cells AHB-Lite registers, crossings, pass
+                                        control, metadata pipeline, link
+                                        stage, reset and test control
+fce_lane    4          20,000 cells,    metadata banks, scanner, dirty-tile
+                       4 SRAMs          queue, tile buffer, eliminate array,
+                                        color-cache links
+fce_order   1          20,000 cells at  pending-write tracker
+                       64 entries
+==========  =========  ===============  =====================================
+
+The lanes (u_lane0 to u_lane3) and the ordering partition (u_order) are
+hardened once and instantiated with no parameter override. A lane learns its
+number from the static pins ``lane_id``, tied at the top. The tracker size is
+the parameter TRACKER_ENTRIES (48 to 96 accepted, 64 planned), set in the
+package ``fce_pkg`` once the first synthesis has counted the cells.
+
+Clocks and modes
+----------------
+
+==========  ==========  ================  ===================================
+clock       port        period            logic
+==========  ==========  ================  ===================================
+core_clk    core_clk    1.000 ns          everything but the AHB-Lite slave
+fabric_clk  fabric_clk  2.000 ns          AHB-Lite slave and register bank
+==========  ==========  ================  ===================================
+
+The two clocks are asynchronous. Uncertainty is 30 ps for setup on core_clk,
+60 ps on fabric_clk and 8 ps for hold. The modes are ``func`` and ``shift``.
+In shift both clock ports carry the 100 MHz scan clock, and scan_en and
+test_mode are held at 1 by case analysis. Timing uses 5% on-chip variation
+on cells and nets, and 10% on the SRAMs, whose Liberty is typical only.
+
+Resets
+~~~~~~
+
+core_rst_n and fabric_rst_n are active low. Each is asserted asynchronously
+and released through a two-flop reset synchronizer (``rst_sync``) in its own
+domain. Every other flop has a synchronous reset or none, because no ASAP7
+scan flop has an asynchronous reset. In test mode the synchronizer is
+bypassed by the pin. The synchronized core reset passes through two pipeline
+flops in the top before it reaches each partition's ``rst_n``, which the
+partition registers once more. The top's own core logic is reset by the
+synchronizer output and by the end of that pipeline together, so it enters
+reset at once and leaves it on the same edge as the partitions. Otherwise a
+partition still running for three cycles could hand the freshly reset top a
+credit or a done pulse.
+
+The effect of each reset alone is specified in the interface note. The
+core-in-reset flag on fabric_clk is set asynchronously by core_rst_n and then
+passes through a second two-flop synchronizer, so that STATUS, the ERROR
+response and the START logic see it change on the same fabric edge.
+
+Lane pipeline
+-------------
+
+A lane serves one color-cache channel and the tiles whose ``tile_x[1:0]``
+equals its number. In steady state it finishes one tile every 8 cycles.
+
+1. The scanner reads the active target's metadata words, one word (32 tiles
+   of one tile row) per read, rows 0 to HEIGHT-1, and pushes every CLEARED
+   tile inside the width into the dirty-tile queue (16 entries), one a cycle.
+   A clean word costs one read.
+2. The queue head is offered to the tracker as a candidate, with a free
+   tile-buffer slot (0 to 31). A lane has at most 2 candidates not yet
+   granted.
+3. On the grant the lane issues 8 fragment-mask reads, one per cycle.
+4. Read data fill the slot, two rows per 256-bit word. Rows 0, 1, 4 and 5 go
+   to tile-buffer bank 0 and rows 2, 3, 6 and 7 to bank 1, at word
+   ``{slot, row[2]}``, so each bank sees 2 writes and 2 reads per tile.
+5. The eliminate array reads one word and processes one row of 8 pixels per
+   cycle.
+6. Each row gives one write-back beat and, where any pixel changed, one color
+   beat. The color beat is accepted before the row's write-back beat is
+   offered, so that a core reset between them never leaves a fragment mask
+   that points at an unwritten slot. Both output links have skid buffers. The 512 color data bits are
+   eight copies of the clear color, static during a pass, so they are driven
+   from the lane's 64-bit clear-color register through buffers and only
+   address, slot, mask and valid go through the skid buffer.
+7. When the tile's last beats are accepted at the lane's ports, the finish
+   stage writes EXPANDED into the tile's two bits by a read-modify-write
+   during which the bank takes no other access. The lane then sends done
+   with the slot to the tracker and frees the slot.
+
+At each metadata bank the finish stage has priority over metadata requests,
+which the credits bound, and over the scanner, so a finished tile waits at
+most a few cycles. Tiles finish in grant order, and at most one finished
+tile waits for its metadata write: the eliminate array holds a tile's last row while the
+previous tile's write is pending. That write lands well within the 8 cycles
+of the next tile, so the rate is kept.
+
+Throughput
+~~~~~~~~~~
+
+Each of the three color-cache links carries 8 beats per tile, so one tile
+per 8 cycles is the links' rate. Four lanes at 64 pixels per 8 cycles give 32
+pixels per cycle. The requirement of 28 leaves a lane 64 / 7 = 9.1 cycles per
+tile, so at most one lost cycle per tile on average.
+
+The tile buffer hides the read latency. A tile holds its slot from the grant
+to its done, about 8 read cycles, the read latency, 3 cycles of fill and
+eliminate, 8 output cycles and 4 cycles of finish. With 32 slots and one tile
+every 8 cycles, a read latency of up to about 220 cycles is covered.
+
+Ordering partition
+------------------
+
+The tracker holds each dirty tile until earlier draw writes to it retire, and
+refuses draws aimed at a tile under elimination.
+
+* Pending table: TRACKER_ENTRIES entries indexed by write id, each with valid
+  and tile.
+* Elimination table: 4 lanes by 32 slots, each with tile and HELD or GRANTED.
+* Every HELD candidate (at most 8) waits until no valid pending entry and no
+  allocate written in the same cycle matches its tile, and is then GRANTED.
+* A registered allocate is compared with every HELD and GRANTED entry. On a
+  match it is answered busy and not recorded, and the replay state starts.
+
+The rules for the pending-write stream and for requests that meet are in the
+interface note. The compare of every candidate with every pending entry is
+the one-cycle critical loop of the design. Each candidate keeps a vector of
+the pending entries that block it. The vector is filled by comparing the new
+candidate with every valid entry and with the allocate recorded in the same
+cycle, and then kept up to date as allocates are recorded and retires clear
+entries. A candidate is granted when its vector is empty. If placed timing
+misses here, the RTL is restructured, never given a multicycle path.
+
+Latencies
+~~~~~~~~~
+
+An allocate transfers at cycle 0, lies in fce_order's input register in
+cycle 1, is compared in that cycle, and its answer leaves the output register
+in cycle 2, as the interface promises. The requirement allows 3 cycles.
+
+A grant leaves fce_order's output register at most 3 cycles after the
+candidate, or the retire that unblocks it, entered its input register. The
+top's link stage and the lane's input register add one cycle each, so a grant
+reaches the lane within 5 cycles, as required.
+
+Top
+---
+
+* The AHB-Lite slave and register bank run on fabric_clk.
+* A CTRL write with START copies the target's descriptor and clear color into
+  a held register, which has no reset, and raises a four-phase request. The
+  core takes the held data when it sees the synchronized request, so later
+  register writes cannot reach a running pass.
+* Status and counters return by a snapshot of the same kind, repeated while
+  the core runs. Error events travel in the snapshot as events, so that the
+  sticky ERROR bits can be cleared.
+* Pass control on core_clk waits until every accepted metadata request has
+  reached the banks, starts all lanes with the descriptor, and collects each
+  lane's done.
+* The metadata pipeline has two stages and selects the lane by
+  ``md_addr[1:0]``. Requests to the active target wait until the pass ends,
+  so a fast clear accepted during a pass is never overwritten by the pass.
+* One register stage sits on each link between a lane and the tracker.
+* The color-cache ports of the top are joined to the lanes' ports by wires
+  and port buffers only. A beat accepted at a lane's port is therefore
+  accepted at the block's port, which makes the lane's done safe.
+* The pending-write ports of the top are joined to fce_order's registered
+  ports in the same way, so the answer keeps its two-cycle latency.
+
+Crossings
+~~~~~~~~~
+
+===========================  ===============  ================================
+signal                       scheme           notes
+===========================  ===============  ================================
+START request and ack        synchronizer     four-phase levels
+held descriptor              qualified        taken on the synchronized
+                                              request
+snapshot request and ack     synchronizer     four-phase levels
+snapshot data                qualified        taken on the synchronized
+                                              request
+core_rst_n into fabric       reset, then      core-in-reset flag
+                             synchronizer
+===========================  ===============  ================================
+
+No multi-bit value is synchronized bit by bit.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every port of every level is registered with no logic between the port and
+its register, and no path runs from an input port to an output port, with
+three exceptions:
+
+* the color-cache and pending-write ports of the top, which are wired to the
+  partitions' registered ports;
+* the ready inputs of the lane's output links, which drive the output and
+  skid registers directly, because a full-rate valid/ready output cannot use
+  a registered ready;
+* the AHB-Lite address-phase decode, which sets HREADYOUT and HRESP for the
+  data phase, because AHB-Lite wants an OKAY with no wait state for IDLE and
+  a wait state that is decided in the address phase.
+
+Memories
+--------
+
+==============  ================  ===============  ========  ===========
+use             macro             size (um)        per lane  wrapper
+==============  ================  ===============  ========  ===========
+metadata bank   fakeram_256x64    16.72 x 42.0     2         mem_meta
+tile buffer     fakeram7_64x256   33.25 x 46.8     2         mem_tile
+==============  ================  ===============  ========  ===========
+
+These are the platform's fake SRAMs. Their Liberty is typical only and they
+have no layout, so every figure that rests on them is an estimate. The kit's
+model of fakeram_256x64 ORs each write into the word, and fakeram7_64x256 has
+no model, so the project writes both models and names them as the macros'
+models. All pins sit on the west edge in M4 and the macros obstruct M1 to
+M4, so they are only mirrored, never rotated. Every input asks for 50 ps of
+hold, so the SRAM clock pins are taken from an earlier point of the tree
+(about 30 ps early at FF).
+
+Scan and clock gating
+---------------------
+
+Clock gates are ICGx1_ASAP7_75t_R or larger behind the wrapper
+``clock_gate``, with the test enable on scan_en. Flops are swapped to
+SDFHx1 after the floorplan and stitched by location after the first global
+placement. Chains stay in one clock domain, are balanced and hold at most
+about 1,200 flops. A lane has 4 chains, fce_order 4 and the top 3 of its own
+(2 core, 1 fabric), and the top brings every partition chain to its own
+ports, so it has 23. Synchronizer flops are not scanned and no chain ends on
+one. SDFHx1 has only QN, so a chain inverts between stages.
+
+Floorplan
+---------
+
+Utilization is the placed standard-cell area (taps, ties and buffers
+included, fill and decap excluded) over the core area less the macro
+footprints, on the final routed layout, within 2 points of the target. The
+macro area of a lane is 2 x 702.2 + 2 x 1556.1 = 4,516.7 um2.
+
+==========  ======================  ===========  ==============================
+level       std-cell area estimate  utilization  core
+==========  ======================  ===========  ==============================
+fce_lane    3,000 um2               52%          5,770 + 4,517 = 10,300 um2
+fce_order   2,900 um2               50%          5,800 um2
+fce_top     1,650 um2 own           about 50%    3,300 um2 own
+==========  ======================  ===========  ==============================
+
+These figures are redone from the first synthesis, in the section Measured
+sizes below.
+
+Top
+~~~
+
+The top is about 290 x 194 um (3:2). Lanes 0 to 3 sit from west to east
+along the north edge, each about 68.5 x 150 um, with 4 um channels and 2 um
+between the lanes and the north die edge. Their color-cache pins are on the
+lane's north edge, and the top's ports sit straight above them. The south
+strip of about 37 um holds fce_order in the middle, under lanes 1 and 2,
+with the pending-write pins on its south edge, and the top's own logic at the
+west end (AHB-Lite pins on the west edge, md_* pins on the south edge) and
+the east end. The keep-out for the backend's process and thermal monitor is
+25 x 25 um at about x 255 to 280 um and y 6 to 31 um. It has a placement
+blockage, no rows, and a routing blockage on M1 to M6, the power grid
+included. Lane 3's tracker wiring runs around it.
+
+Lane
+~~~~
+
+A north band of about 10 um holds the link registers and skid buffers under
+the color-cache pins. The tile-buffer SRAMs are stacked on the east edge
+below it, pins west, with the fill logic and eliminate array in the 35 um
+column west of them. In the south zone (about 46 um) the metadata SRAMs sit
+at the south-west corner (mirrored, pins east) and the south-east corner
+(pins west), with the scanner, queue, finish stage and tracker link between
+them. Placement density near the metadata write path is kept below the
+lane's average, so that the stepping B change finds room there. Tracker,
+metadata and configuration pins are on the south edge.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+=========  ==========  =====  ================================================
+level      edge        pins   contents
+=========  ==========  =====  ================================================
+fce_lane   north       913    cc_rd 34, cc_rdata 130, cc_wb 162, cc_col 587
+fce_lane   south       359    configuration 164, metadata 141, tracker 34,
+                              status 6, clock, reset, lane_id and scan 14
+fce_order  north       138    cand 88, grant 24, done 24, err_pw, stat_refused
+fce_order  south       40     pw 28, clock, reset and scan 12
+fce_top    north       3,652  four lanes' color-cache links
+fce_top    west        88     AHB-Lite, fabric clock and reset
+fce_top    south       221    pw 28, md 143, clocks, resets, scan 50
+=========  ==========  =====  ================================================
+
+On M3 and M5 (pitches 36 and 48 nm) a lane's 68.5 um north edge has about
+1,900 and 1,400 tracks, so the 913 pins fit on every second track.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Lanes route on M1 to M5, fce_order on M1 to M6 and the top up to M7. M1 rails
+and M2 follow-pins run everywhere. In the lane only M5 straps cross the
+SRAMs, joined through V4 to their M4 supply stripes, and M4 straps stop at
+the macro halos and stay clear of the SRAM pin bands. fce_order has straps up
+to M6. The top runs M6 and M7 over the lanes and its own area, and M7 alone
+over fce_order and the keep-out. The static IR-drop budget of 3% is shared
+as 1.5% in each partition and 1.5% in the top, since the drops add.
+
+Timing budgets
+--------------
+
+The top's port budgets count from the mean clock arrival at the port
+registers, with a BUFx2_ASAP7_75t_R driver and 10 fF: color-cache links
+400 ps, pw_* 500 ps in and 550 ps out, md_* 450 ps, ahb_* 0.9 ns.
+
+The partitions' budgets follow from the top floorplan:
+
+* A lane's ``cc_*`` ports are the top's ports through a port buffer and at
+  most 3 um of wire, about 30 ps, so the lane is given 430 ps in and out.
+  That leaves 540 ps inside the lane after the 30 ps uncertainty.
+* fce_order's ``pw_*`` ports are the top's through a port buffer and about
+  10 um of wire, about 40 ps, so fce_order is given 540 ps in and 590 ps
+  out.
+* Every other partition port faces a register of the top. The path from the
+  top's register to a lane's pin runs up to about 150 um (lane 0 to the link
+  stage beside fce_order), so it gets 500 ps, and the partition the other
+  500 ps less the uncertainty.
+
+Stepping B
+----------
+
+In stepping B a finished tile in which every pixel has all four samples on
+one slot is marked SINGLE (10) instead of EXPANDED. Eight equality terms per
+row, taken from the rewritten indices, feed one flop that accumulates over
+the tile, and a second flop carries the result beside the metadata SRAMs to
+the write data of the finish stage. The change is about 60 gates and two
+flops. Stepping A already has the finish stage from the eliminate array to
+the bank controller as a named register stage, and finishes tiles in grant
+order with at most one tile waiting (DR-07), so the change is local.
+
+The change is made by a script on the lane's routed database. At most 300
+cells per lane are added or moved, the new flops join existing clock leaves
+and scan chains, and macros, clock tree, partition pins, fce_order and the
+top are frozen.
+
+Verification
+------------
+
+* Two Murphi models check the tracker's messages and its pipeline for
+  ownership, data, order and deadlock (``make model``).
+* A reference model in SystemVerilog gives the rewrite of every pixel, the
+  addresses, the scanner's choice of tiles and the metadata after a pass.
+* One self-checking top-level testbench, written from the interface note,
+  models the color cache, the draw pipeline and an AHB-Lite master. Its runs
+  cover the all-dirty workload at 64 bpp, which prints the figure
+  ``pixels_per_cycle``, partly dirty targets at 32 bpp, draws that collide
+  with the pass, every case of the design review, each reset alone in
+  mid-traffic and an access in the first cycle after each reset.
+* The project's own scripts cover a scan shift through every chain, a
+  four-state simulation in which no control output is unknown after reset,
+  flat timing across the hierarchy, utilization, the SLVT share and the
+  floorplan rules.
