@@ -1,0 +1,127 @@
+// AHB-Lite slave with one wait state and registered responses.
+module top_ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_in_reset,
+
+  // AHB-LITE
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  // REGISTER BANK
+  output logic        write_valid,
+  output logic [9:0]  write_index,       // word address
+  output logic [31:0] write_data,
+  output logic [9:0]  read_index,
+  input  logic [31:0] read_data,
+  output logic        ctrl_error
+);
+
+  localparam logic [9:0] CTRL_INDEX = 10'h001;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_WAIT,
+    PHASE_DATA,
+    PHASE_CATCH,
+    PHASE_HOLD,
+    PHASE_RESUME
+  } phase_t;
+
+  // ADDRESS PHASE CAPTURE
+  logic        address_hwrite;
+  logic [9:0]  address_index;
+  logic [31:0] data_hwdata;
+
+  always_ff @(posedge clk) begin
+    address_hwrite <= ahb_hwrite;
+    address_index <= ahb_haddr[11:2];
+    data_hwdata <= ahb_hwdata;
+  end
+
+  // Bytes within a word and SEQ against NONSEQ make no difference here
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused_address_bits;
+  assign unused_address_bits = ^{ahb_haddr[1:0], ahb_htrans[0]};
+  // verilator lint_on UNUSEDSIGNAL
+
+  // ADDRESS PHASE DECODE
+  // The wait state and the first ERROR cycle are decided here, straight from
+  // the bus, because both must show in the cycle after the address phase.
+  logic transfer;
+  logic transfer_error;
+
+  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign transfer_error = transfer & ahb_hwrite & (ahb_haddr[11:2] == CTRL_INDEX) & core_in_reset;
+
+  // DATA PHASE
+  phase_t     phase;
+  logic       hold_write;
+  logic [9:0] hold_index;
+  logic       hold_error;
+  logic       current_write;
+  logic [9:0] current_index;
+  logic       data_write;
+  logic [9:0] data_index;
+
+  assign current_write = (phase == PHASE_RESUME) ? hold_write : address_hwrite;
+  assign current_index = (phase == PHASE_RESUME) ? hold_index : address_index;
+  assign hold_error = hold_write & (hold_index == CTRL_INDEX) & core_in_reset;
+
+  // A transfer that meets the fabric reset is parked in the hold registers
+  // with HREADYOUT low, and is decoded again once the reset has ended. The
+  // hold is dropped if the bus shows HREADY high, because no data phase of
+  // this slave can then be open, which clears a hold state left by power-up.
+  always_ff @(posedge clk) begin
+    if ((phase == PHASE_WAIT) || (phase == PHASE_RESUME)) begin
+      if (!rst_n && !ahb_hresp) begin
+        hold_write <= current_write;
+        hold_index <= current_index;
+        phase <= PHASE_HOLD;
+      end else begin
+        ahb_hreadyout <= 1'b1;
+        data_write <= current_write & !ahb_hresp;
+        data_index <= current_index;
+        phase <= PHASE_DATA;
+      end
+    end else if (phase == PHASE_CATCH) begin
+      hold_write <= address_hwrite;
+      hold_index <= address_index;
+      phase <= PHASE_HOLD;
+    end else if ((phase == PHASE_HOLD) && !ahb_hready) begin
+      if (rst_n) begin
+        ahb_hresp <= hold_error;
+        phase <= PHASE_RESUME;
+      end
+    end else if (transfer) begin
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp <= rst_n & transfer_error;
+      phase <= rst_n ? PHASE_WAIT : PHASE_CATCH;
+    end else begin
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      phase <= PHASE_IDLE;
+    end
+  end
+
+  // READ DATA
+  assign read_index = current_index;
+
+  always_ff @(posedge clk) begin
+    ahb_hrdata <= read_data;
+  end
+
+  // REGISTER WRITE
+  assign write_valid = (phase == PHASE_DATA) & data_write & rst_n;
+  assign write_index = data_index;
+  assign write_data = data_hwdata;
+  assign ctrl_error = ((phase == PHASE_WAIT) | (phase == PHASE_RESUME)) & ahb_hresp;
+
+endmodule
