@@ -70,6 +70,14 @@ module fce_lane
 
   assign scan_out = '0;
 
+  // RESET
+  // rst_n is registered before it fans out, like every other input
+  logic reset_n_q;
+
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // CONFIGURATION
   logic pass_begin;
   logic idle;
@@ -85,7 +93,7 @@ module fce_lane
 
   lane_config u_config (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n_q),
     .scan_en         (scan_en),
     .lane_id         (lane_id),
     .pass_start      (pass_start),
@@ -133,7 +141,7 @@ module fce_lane
 
   lane_bank u_bank (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .scan_en      (scan_en),
     .target       (target),
     .md_valid     (md_valid),
@@ -172,7 +180,7 @@ module fce_lane
 
   lane_scan u_scan (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .pass_begin   (pass_begin),
     .lane         (lane),
     .width        (width),
@@ -190,7 +198,7 @@ module fce_lane
 
   lane_queue u_queue (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .push       (scan_push),
     .push_tile  (scan_tile),
     .pop        (head_pop),
@@ -215,7 +223,7 @@ module fce_lane
 
   lane_slots u_slots (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n_q),
     .scan_en        (scan_en),
     .target         (target),
     .lane           (lane),
@@ -252,7 +260,7 @@ module fce_lane
 
   lane_fetch u_fetch (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n_q),
     .scan_en        (scan_en),
     .lane           (lane),
     .fmask_base     (fmask_base),
@@ -310,7 +318,7 @@ module fce_lane
 
   lane_elim u_elim (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n_q),
     .scan_en        (scan_en),
     .lane           (lane),
     .format         (format),
@@ -353,7 +361,7 @@ module fce_lane
     .WIDTH (128)
   ) u_wb_link (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .scan_en      (scan_en),
     .push         (wb_push),
     .push_tag     (beat_tag),
@@ -380,7 +388,7 @@ module fce_lane
     .WIDTH (56)
   ) u_col_skid (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .push        (col_push),
     .push_tag    (beat_tag),

@@ -2,7 +2,7 @@
 package fce_pkg;
 
   // TRACKER SIZE
-  localparam int TRACKER_ENTRIES = 96;        // set from the first synthesis, see the plan
+  localparam int TRACKER_ENTRIES = 96;        // nearest the planned block size
   localparam int WRITE_ID_BITS = 7;
 
   // LANES AND SLOTS

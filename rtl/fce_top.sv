@@ -40,6 +40,7 @@ module fce_top (
   output logic [15:0]  cc0_col_slot,
   output logic [7:0]   cc0_col_mask,
   output logic [15:0]  cc0_col_stride,
+  output logic         cc0_col_format,
 
   // COLOR-CACHE LINK 1
   output logic         cc1_rd_valid,
@@ -59,6 +60,7 @@ module fce_top (
   output logic [15:0]  cc1_col_slot,
   output logic [7:0]   cc1_col_mask,
   output logic [15:0]  cc1_col_stride,
+  output logic         cc1_col_format,
 
   // COLOR-CACHE LINK 2
   output logic         cc2_rd_valid,
@@ -78,6 +80,7 @@ module fce_top (
   output logic [15:0]  cc2_col_slot,
   output logic [7:0]   cc2_col_mask,
   output logic [15:0]  cc2_col_stride,
+  output logic         cc2_col_format,
 
   // COLOR-CACHE LINK 3
   output logic         cc3_rd_valid,
@@ -97,6 +100,7 @@ module fce_top (
   output logic [15:0]  cc3_col_slot,
   output logic [7:0]   cc3_col_mask,
   output logic [15:0]  cc3_col_stride,
+  output logic         cc3_col_format,
 
   // PENDING-WRITE STREAM
   input  logic         pw_valid,
@@ -403,7 +407,8 @@ module fce_top (
     .cc_col_data     (cc0_col_data),
     .cc_col_slot     (cc0_col_slot),
     .cc_col_mask     (cc0_col_mask),
-    .cc_col_stride   (cc0_col_stride)
+    .cc_col_stride   (cc0_col_stride),
+    .cc_col_format   (cc0_col_format)
   );
 
   fce_lane u_lane1 (
@@ -456,7 +461,8 @@ module fce_top (
     .cc_col_data     (cc1_col_data),
     .cc_col_slot     (cc1_col_slot),
     .cc_col_mask     (cc1_col_mask),
-    .cc_col_stride   (cc1_col_stride)
+    .cc_col_stride   (cc1_col_stride),
+    .cc_col_format   (cc1_col_format)
   );
 
   fce_lane u_lane2 (
@@ -509,7 +515,8 @@ module fce_top (
     .cc_col_data     (cc2_col_data),
     .cc_col_slot     (cc2_col_slot),
     .cc_col_mask     (cc2_col_mask),
-    .cc_col_stride   (cc2_col_stride)
+    .cc_col_stride   (cc2_col_stride),
+    .cc_col_format   (cc2_col_format)
   );
 
   fce_lane u_lane3 (
@@ -562,7 +569,8 @@ module fce_top (
     .cc_col_data     (cc3_col_data),
     .cc_col_slot     (cc3_col_slot),
     .cc_col_mask     (cc3_col_mask),
-    .cc_col_stride   (cc3_col_stride)
+    .cc_col_stride   (cc3_col_stride),
+    .cc_col_format   (cc3_col_format)
   );
 
   // TRACKER

@@ -63,6 +63,7 @@ module top_ahb_slave (
 
   // DATA PHASE
   phase_t     phase;
+  logic       resume;                   // phase is PHASE_RESUME, kept apart for the read path
   logic       hold_write;
   logic [9:0] hold_index;
   logic       hold_error;
@@ -71,39 +72,45 @@ module top_ahb_slave (
   logic       data_write;
   logic [9:0] data_index;
 
-  assign current_write = (phase == PHASE_RESUME) ? hold_write : address_hwrite;
-  assign current_index = (phase == PHASE_RESUME) ? hold_index : address_index;
+  assign current_write = resume ? hold_write : address_hwrite;
+  assign current_index = resume ? hold_index : address_index;
   assign hold_error = hold_write & (hold_index == CTRL_INDEX) & core_in_reset;
 
-  // A transfer that meets the fabric reset is parked in the hold registers
-  // with HREADYOUT low, and is decoded again once the reset has ended. The
-  // hold is dropped if the bus shows HREADY high, because no data phase of
-  // this slave can then be open, which clears a hold state left by power-up.
+  // A transfer caught in the synchronizer's two cycles is parked in the hold
+  // registers with HREADYOUT low and decoded once the reset has ended. Any
+  // other phase met by the reset is abandoned with HREADYOUT high. A hold
+  // found in reset was met by a new reset, because a caught transfer sees
+  // the reset end within one cycle, so it is abandoned too.
   always_ff @(posedge clk) begin
-    if ((phase == PHASE_WAIT) || (phase == PHASE_RESUME)) begin
-      if (!rst_n && !ahb_hresp) begin
-        hold_write <= current_write;
-        hold_index <= current_index;
-        phase <= PHASE_HOLD;
-      end else begin
-        ahb_hreadyout <= 1'b1;
-        data_write <= current_write & !ahb_hresp;
-        data_index <= current_index;
-        phase <= PHASE_DATA;
-      end
-    end else if (phase == PHASE_CATCH) begin
+    resume <= rst_n & (phase == PHASE_HOLD);
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_CATCH) begin
       hold_write <= address_hwrite;
       hold_index <= address_index;
       phase <= PHASE_HOLD;
-    end else if ((phase == PHASE_HOLD) && !ahb_hready) begin
-      if (rst_n) begin
-        ahb_hresp <= hold_error;
-        phase <= PHASE_RESUME;
-      end
+    end else if (!rst_n && transfer) begin
+      // HTRANS is IDLE while fabric_rst_n (HRESETn) is low, so this is after its rise
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp <= 1'b0;
+      phase <= PHASE_CATCH;
+    end else if (!rst_n) begin
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      phase <= PHASE_IDLE;
+    end else if (phase == PHASE_HOLD) begin
+      ahb_hresp <= hold_error;
+      phase <= PHASE_RESUME;
+    end else if ((phase == PHASE_WAIT) || (phase == PHASE_RESUME)) begin
+      ahb_hreadyout <= 1'b1;
+      data_write <= current_write & !ahb_hresp;
+      data_index <= current_index;
+      phase <= PHASE_DATA;
     end else if (transfer) begin
       ahb_hreadyout <= 1'b0;
-      ahb_hresp <= rst_n & transfer_error;
-      phase <= rst_n ? PHASE_WAIT : PHASE_CATCH;
+      ahb_hresp <= transfer_error;
+      phase <= PHASE_WAIT;
     end else begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;

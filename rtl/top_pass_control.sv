@@ -61,6 +61,7 @@ module top_pass_control (
 
   // START RECEIVER
   logic start_request_sync;
+  logic request_previous;
   logic take;
   logic take_accept;
   logic take_refuse;
@@ -77,7 +78,17 @@ module top_pass_control (
     start_ack <= start_request_sync;
   end
 
-  assign take = start_request_sync & !start_ack & rst_n;
+  // The previous request resets to 1, so a request left high across a core
+  // reset never starts a pass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_previous <= 1'b1;
+    end else begin
+      request_previous <= start_request_sync;
+    end
+  end
+
+  assign take = start_request_sync & !request_previous & rst_n;
   assign take_accept = take & (state == PASS_IDLE);
   assign take_refuse = take & (state != PASS_IDLE);
 

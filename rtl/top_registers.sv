@@ -150,8 +150,10 @@ module top_registers (
   logic         start_accept;
   logic         start_refuse;
   logic         start_late;
+  logic         busy_unmasked;       // BUSY without the core-in-reset mask
   logic         busy;
   logic         status_running;
+  logic         status_valid;
   logic         snapshot_take;
 
   bit_sync u_start_ack_sync (
@@ -161,10 +163,11 @@ module top_registers (
   );
 
   assign handshake_idle = !start_request & !start_ack_sync;
-  assign busy = !core_in_reset & ((start_state != START_IDLE) | status_running);
+  assign busy_unmasked = (start_state != START_IDLE) | status_running | !status_valid | !handshake_idle;
+  assign busy = !core_in_reset & busy_unmasked;
   assign start_write = ctrl_write & write_data[0];
-  assign start_accept = start_write & !core_in_reset & !busy & handshake_idle;
-  assign start_refuse = start_write & !core_in_reset & (busy | !handshake_idle);
+  assign start_accept = start_write & !core_in_reset & !busy;
+  assign start_refuse = start_write & !core_in_reset & busy;
   assign start_late = start_write & core_in_reset;
 
   always_ff @(posedge clk) begin
@@ -277,6 +280,16 @@ module top_registers (
     end
   end
 
+  // After a fabric reset a pass may still run, so BUSY reads 1 until the
+  // first snapshot. A core reset ends every pass and also settles it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_valid <= 1'b0;
+    end else if (snapshot_take || core_in_reset) begin
+      status_valid <= 1'b1;
+    end
+  end
+
   // CTRL AND STATUS
   logic [1:0] ctrl_target;
   logic [1:0] active_target;
@@ -303,9 +316,24 @@ module top_registers (
   logic [3:0] error_bits;
   logic [3:0] error_set;
   logic [3:0] error_clear;
+  logic       core_in_reset_previous;
+  logic       core_reset_rise;
 
+  // Reset to 1, so a flag already high when the fabric leaves reset is no rise
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_in_reset_previous <= 1'b1;
+    end else begin
+      core_in_reset_previous <= core_in_reset;
+    end
+  end
+
+  assign core_reset_rise = core_in_reset & !core_in_reset_previous;
+
+  // START_DROPPED reads the state registers, which still hold their values
+  // in the cycle of the rise
   assign error_set[0] = start_refuse | (snapshot_take & snapshot_start_refused);
-  assign error_set[1] = start_late | ((start_state == START_REQUEST) & core_in_reset);
+  assign error_set[1] = start_late | (core_reset_rise & busy_unmasked);
   assign error_set[2] = snapshot_take & snapshot_pw_error;
   assign error_set[3] = ctrl_error;
   assign error_clear = error_write ? write_data[3:0] : 4'd0;

@@ -14,7 +14,8 @@ module top_reset (
 
   // CORE RESET
   logic       core_sync_rst_n;
-  logic [1:0] core_stage;
+  logic       core_stage;
+  logic [1:0] core_late;
 
   rst_sync u_core_sync (
     .clk       (core_clk),
@@ -23,14 +24,18 @@ module top_reset (
     .rst_out_n (core_sync_rst_n)
   );
 
-  // Every destination gets its copy at the same depth, so the partitions
-  // and the top's core logic enter and leave reset on one edge.
+  // Depths in core edges after the synchronizer: the partitions' rst_n pins
+  // at 2, their input registers at 3, and the top's late copy at 3. The top's
+  // logic also takes the synchronizer output, so it enters reset at once and
+  // leaves it on the same edge as the partitions' logic.
   always_ff @(posedge core_clk) begin
-    core_stage <= {core_stage[0], core_sync_rst_n};
-    lane_rst_n <= {4{core_stage[1]}};
-    order_rst_n <= core_stage[1];
-    core_logic_rst_n <= core_stage[1];
+    core_stage <= core_sync_rst_n;
+    lane_rst_n <= {4{core_stage}};
+    order_rst_n <= core_stage;
+    core_late <= {core_late[0], core_stage};
   end
+
+  assign core_logic_rst_n = core_sync_rst_n & core_late[1];
 
   // FABRIC RESET
   rst_sync u_fabric_sync (
