@@ -1,0 +1,43 @@
+#!/bin/sh
+set -e
+top=$1
+netlist=$2
+out=$3
+clocks=$4
+shift 4
+
+# eqcheck refuses paths through links and inputs in its working folder
+mkdir -p "$out"
+work=$(readlink -f "$out")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/net.v"
+cp -r "$(dirname "$netlist")/stages" "$work/in/stages"
+
+gatesyn ref --top "$top" --threads "$THREADS" --remove-port scan_out \
+  $(for library in $LIBERTY; do printf -- '--lib %s ' "$library"; done) \
+  -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@"
+
+libraries=$(for library in $LIBERTY; do printf "'%s', " "$library"; done)
+clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${libraries%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [${clock_list%, }]
+constants: {scan_en: 0}
+ignored_cells: [TAPCELL_ASAP7_75t_R]
+hints: ['in/stages']
+threads: $THREADS
+budget_wall_s: 900
+report_json: 'proof.json'
+JOB
+
+cd "$work"
+eqcheck --config job.yaml
