@@ -1,0 +1,128 @@
+LEVEL ?= fce_lane
+THREADS ?= 4
+BUILD = build/$(LEVEL)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+export LEVEL THREADS
+
+# SOURCES
+COMMON_RTL = rtl/fce_pkg.sv rtl/clock_gate.sv
+RTL_fce_lane = $(COMMON_RTL) $(sort $(wildcard rtl/lane_*.sv)) rtl/mem_meta.sv rtl/mem_tile.sv rtl/fce_lane.sv
+RTL_fce_order = $(COMMON_RTL) $(sort $(wildcard rtl/order_*.sv)) rtl/fce_order.sv
+RTL_fce_top = $(COMMON_RTL) rtl/rst_sync.sv rtl/bit_sync.sv $(sort $(wildcard rtl/top_*.sv)) rtl/fce_lane.sv rtl/fce_order.sv rtl/fce_top.sv
+RTL = $(RTL_$(LEVEL))
+
+# The top's own synthesis keeps the partitions as black boxes
+BLACKBOXES_fce_top = fce_lane fce_order
+RESETS_fce_lane = rst_n
+RESETS_fce_order = rst_n
+RESETS_fce_top = core_rst_n fabric_rst_n
+
+MACROS_fce_lane = fakeram_256x64 fakeram7_64x256
+MACROS_fce_order =
+MACROS_fce_top = fakeram_256x64 fakeram7_64x256
+CLOCKS_fce_lane = core_clk
+CLOCKS_fce_order = core_clk
+
+# LIBRARIES
+# Slow corner only; RVT is named first so that it is preferred, LVT serves
+# late paths, and the macros' typical views come last
+LIBERTY_DIR = $(PLATFORM)/lib/NLDM
+CELL_LIBERTY = $(foreach vt,RVT LVT,\
+  $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+LIBERTY = $(strip $(CELL_LIBERTY) $(foreach macro,$(MACROS_$(LEVEL)),$(LIBERTY_DIR)/$(macro).lib))
+
+# Plain flops map to DFFHQNx1 alone, whose scan twin is SDFHx1; scan flops and
+# latches are left to the scan stage and the clock-gate wrapper. Only the
+# top's reset synchronizers need the flop with an asynchronous reset.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* SDF* DHL* DLL* \
+  $(if $(filter fce_top,$(LEVEL)),,DFFASRHQN*)
+BLACKBOXES = $(BLACKBOXES_$(LEVEL))
+RESETS = $(RESETS_$(LEVEL))
+
+LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM)/lef/$(macro).lef)
+
+export LIBERTY DONT_USE BLACKBOXES RESETS
+
+# STAGES
+# A stage runs again only when the digest of its input files and settings
+# differs from the one kept beside its results.
+SETTINGS = $(LEVEL) $(THREADS) $(LIBERTY) $(DONT_USE) $(BLACKBOXES) $(RESETS)
+LAYOUT_SETTINGS = $(SETTINGS) $(LAYOUT_VERSION)
+CONSTRAINTS = constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl
+LAYOUT_INPUTS = flow/load.tcl flow/$(LEVEL).tcl $(CONSTRAINTS) $(LIBERTY) $(LEF) \
+  $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
+
+# $(call stage,NAME,INPUT_FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(BUILD)
+	@digest=$$( (sha256sum $(2) | cut -c1-64; echo '$(3)') | sha256sum | cut -c1-64 ); \
+	if [ -f $(BUILD)/$(1).digest ] && [ "$$(cat $(BUILD)/$(1).digest)" = "$$digest" ]; then \
+	  echo "$(LEVEL) $(1): unchanged"; \
+	else \
+	  rm -f $(BUILD)/$(1).digest; \
+	  echo "$(LEVEL) $(1)"; \
+	  start=$$(date +%s); \
+	  $(4) || { echo "$(LEVEL) $(1) failed, see its log in $(BUILD)"; exit 1; }; \
+	  echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s"; \
+	  echo $$digest > $(BUILD)/$(1).digest; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn scan global place image ci-flow proof clean
+
+synth:
+	$(call stage,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
+	  $(call synthesize,$(LEVEL),constraints/$(LEVEL).func.sdc,$(BUILD),$(RTL)))
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
+	  STAGE_INPUT=$(BUILD)/synth.v $(call layout,flow/floorplan.tcl,$(BUILD)/floorplan.log))
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
+	  STAGE_INPUT=$(BUILD)/floorplan.odb $(call layout,flow/pdn.tcl,$(BUILD)/pdn.log))
+
+scan: pdn
+	$(call stage,scan,$(BUILD)/pdn.odb flow/scan.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
+	  STAGE_INPUT=$(BUILD)/pdn.odb $(call layout,flow/scan.tcl,$(BUILD)/scan.log))
+
+global: scan
+	$(call stage,global,$(BUILD)/scan.odb flow/global.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
+	  STAGE_INPUT=$(BUILD)/scan.odb $(call layout,flow/global.tcl,$(BUILD)/global.log))
+
+place: global
+	$(call stage,place,$(BUILD)/global.odb flow/place.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
+	  STAGE_INPUT=$(BUILD)/global.odb $(call layout,flow/place.tcl,$(BUILD)/place.log))
+
+# Pictures come from OpenROAD itself, which reads the DEF
+image: place
+	$(call stage,image,$(BUILD)/place.def flow/image.tcl flow/$(LEVEL).tcl $(LEF),$(LEVEL) $(THREADS),\
+	  STAGE_INPUT=$(BUILD)/place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/image.log 2>&1)
+
+proof: global
+	$(call stage,proof,$(BUILD)/global.proof.v $(BUILD)/synth.v $(RTL) tools/prove.sh $(LIBERTY),$(SETTINGS) $(PROOF_VERSION),\
+	  $(call prove,$(LEVEL),$(BUILD)/global.proof.v,$(BUILD)/proof,$(RTL),$(CLOCKS_$(LEVEL))))
+
+# CONTINUOUS INTEGRATION
+# The lane through global placement, whose checks stop on unconstrained
+# endpoints, unmatched constraints, illegal macros and open supply pins, and
+# the proof of that netlist against the RTL
+ci-flow:
+	$(MAKE) LEVEL=fce_lane proof
+
+clean:
+	rm -rf build/fce_lane build/fce_order build/fce_top

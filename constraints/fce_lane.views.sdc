@@ -1,0 +1,3 @@
+# Timing views leave the input drivers to the top, whose port buffers drive these pins
+set port_drivers 0
+source constraints/fce_lane.func.sdc

@@ -1,0 +1,55 @@
+# LIBRARIES
+set macro_masters {}
+
+# LAYERS
+set top_layer M6
+set routing_layers {-signal M2-M6 -clock M4-M6}
+
+# FLOORPLAN
+# The first synthesis at 96 entries places 3,940 um2 of cells, and 6% more is
+# left for the clock tree and repair at 50%. The south strip allows 190 um of
+# width, so the height takes the rest.
+set die_width 190.0
+set die_height 47.0
+set core_margin 1.08
+set macro_places {}
+set macro_halo 2.0
+set sparse_between {}
+
+# Pin edges in order of precedence: each lane's links on its own stretch of the
+# north edge, lane 0 at the west, the status pulses north beside them, and the
+# pending-write stream and the rest south
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M3 M5}
+set pin_regions {}
+set lane_stretch [expr {$die_width / 4}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set bits {}
+  lappend bits "cand_valid\[$lane\]" "grant_valid\[$lane\]" "done_valid\[$lane\]"
+  for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
+    lappend bits "cand_tile\[$bit\]"
+  }
+  for {set bit [expr {5 * $lane}]} {$bit < 5 * $lane + 5} {incr bit} {
+    lappend bits "cand_slot\[$bit\]" "grant_slot\[$bit\]" "done_slot\[$bit\]"
+  }
+  lappend pin_regions top:[expr {$lane * $lane_stretch}]-[expr {($lane + 1) * $lane_stretch}] $bits
+}
+lappend pin_regions top:* {err_pw stat_refused} bottom:* {*}
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+set pdn_straps {
+  M5 0.12 0.072 5.4 0.3
+  M6 0.288 0.096 5.4 0.513
+}
+set pdn_connects {M1 M2 M2 M5 M5 M6}
+set pdn_macro_connects {}
+
+# SCAN
+set scan_chains 4
+set scan_exclude {}
+
+# PLACEMENT
+set place_density 0.60
