@@ -95,12 +95,12 @@ core_rst_n       in     1      core reset, asynchronous assertion
 fabric_rst_n     in     1      fabric reset, asynchronous assertion
 scan_en          in     1      shift enable, also the clock gates' test enable
 test_mode        in     1      bypasses the reset synchronizers
-scan_in          in     23     chain inputs
-scan_out         out    23     chain outputs
+scan_in          in     24     chain inputs
+scan_out         out    24     chain outputs
 ===============  =====  =====  ==========================================
 
 Chains 0 to 15 belong to the lanes (chain ``4n + c`` is chain ``c`` of lane
-``n``), 16 to 19 to fce_order, 20 and 21 to the top's core logic and 22 to
+``n``), 16 to 20 to fce_order, 21 and 22 to the top's core logic and 23 to
 the top's fabric logic.
 
 AHB-Lite slave (fabric_clk, 0.9 ns in and out)
@@ -227,6 +227,14 @@ tile and retires it once the write has landed in the color cache.
   allocates in their original order. The replayed allocate is judged
   normally and can be refused again.
 * A refused allocate is not recorded. Its id stays the draw pipeline's.
+* The draw pipeline treats every allocate that it transferred after a
+  refused one, up to the replay of the refused id, as refused, whether or
+  not its answer has arrived, because the tracker is bound to refuse it. It
+  transfers no new allocate while any of its allocates is refused or still
+  owes such an answer, and replays them oldest first, each with its own id
+  and tile. A replay is transferred only after the answer to that write's
+  previous transfer. Without this, a new allocate could pass a younger
+  refused allocate to the same tile.
 * A retire is never refused and gets no answer. ``pw_ready`` is high in every
   cycle out of reset, so a retire never waits behind a refused allocate.
 * A retire of an idle id, an allocate of an id in use, and any id of
@@ -329,9 +337,9 @@ after every earlier write, into a held register that the core takes. Writes
 to the descriptor registers after it do not reach the running pass.
 STATUS.BUSY reads 1 in the first read after the CTRL write, and stays 1 while
 the START handshake is open and until a status snapshot taken after the core
-took the START shows the pass ended. The core takes a START only when no pass
-runs. A START that reaches the core during a pass (possible only after a
-fabric reset) waits until that pass ends.
+took the START shows the pass ended. A START that reaches the core while a
+pass runs (possible only across a fabric reset) is refused by the core and
+sets START_REFUSED, and the running pass goes on.
 
 Errors
 ~~~~~~
@@ -362,7 +370,9 @@ the core logic leaves reset on the same edge, 4 to 5 core cycles after
 core_rst_n rises.
 
 * A pass in progress is abandoned. Tiles under elimination stay CLEARED,
-  because the metadata banks keep their contents. Their rows are either
+  because the metadata banks keep their contents, unless every beat of the
+  tile had been accepted and its metadata write was made, in which case the
+  tile is EXPANDED and complete. The rows of a CLEARED tile are either
   unchanged or rewritten with the color in place, because a row's color beat
   is accepted before its write-back, so a later pass completes them.
 * The tracker forgets every pending write and every refusal.
@@ -427,8 +437,8 @@ STATUS read right after START                  BUSY reads 1.
 START while BUSY or handshake open             Refused, START_REFUSED set.
 START and core_rst_n                           START_DROPPED is set if the flag rises while the handshake
                                                is open or BUSY reads 1. No pass runs from that START.
-START after a fabric reset during a pass       Refused until the first snapshot. A START already open
-                                               waits in the core until the running pass ends.
+START after a fabric reset during a pass       Refused until the first snapshot. A START that still
+                                               reaches the core during the pass is refused there.
 write-back and color beat of one row           The color beat is accepted first.
 two tiles finishing in one lane                In grant order; a tile's last row waits until the
                                                previous tile's metadata write is done.
@@ -498,8 +508,8 @@ core_clk           in     1
 rst_n              in     1      synchronous core reset from the top
 scan_en            in     1
 test_mode          in     1
-scan_in            in     4
-scan_out           out    4
+scan_in            in     5
+scan_out           out    5
 pw_valid           in     1      wired to the top's port by port buffers
 pw_ready           out    1
 pw_data            in     24

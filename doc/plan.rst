@@ -147,6 +147,44 @@ cycle, and then kept up to date as allocates are recorded and retires clear
 entries. A candidate is granted when its vector is empty. If placed timing
 misses here, the RTL is restructured, never given a multicycle path.
 
+Protocol model
+~~~~~~~~~~~~~~
+
+Two Murphi models check these rules before and beside the RTL: one of the
+messages between the draw pipeline, the tracker and a lane, in which a
+message that a state does not expect is an error, and one of the tracker's
+pipeline cycle by cycle with all its tables and registers. They check
+ownership (no tile granted while an earlier write to it is pending, no
+allocate accepted while its tile is under elimination), order (writes to one
+tile never overtake each other, across refusals and replays), the grant
+bounds and deadlock. The rules as planned hold in both. Each check was seen
+to fail on a broken rule: without the replay state a younger write overtakes
+an older one (DR-02), and with the same-cycle rule reversed a tile is
+granted with a write pending (DR-03).
+
+Writing the models settled these points:
+
+* A lane's grant link carries one slot per cycle. When a retire unblocks a
+  held entry in the cycle in which a new unblocked candidate arrives, the
+  entry already in the table is granted first and the new grant waits one
+  cycle in a register of one entry.
+* The refusal of an allocate to a HELD tile is not needed for ownership or
+  order. It is kept for progress, since without it a stream of draw writes
+  could hold a candidate for ever.
+* A done reaches the tracker's input register three cycles after the tile's
+  last beats were accepted, and an allocate is compared one cycle after its
+  transfer. The data order therefore holds with two cycles to spare even
+  though an allocate compared in the done's cycle still sees the entry.
+* An erroneous allocate is checked before the replay rule, is answered not
+  busy even during a replay, and changes no table.
+* A candidate and a done for the same slot in one cycle are allowed, and the
+  candidate's write to the entry takes precedence.
+
+The models leave out the cross-lane compare of up to 8 candidates, the 32
+slots of a lane, core reset and scan. They use 3 write ids, 2 tiles and one
+lane with 2 slots, and prove liveness as reachability of completion from
+every state, not under fairness, so starvation is not checked.
+
 Latencies
 ~~~~~~~~~
 
@@ -243,9 +281,10 @@ Clock gates are ICGx1_ASAP7_75t_R or larger behind the wrapper
 ``clock_gate``, with the test enable on scan_en. Flops are swapped to
 SDFHx1 after the floorplan and stitched by location after the first global
 placement. Chains stay in one clock domain, are balanced and hold at most
-about 1,200 flops. A lane has 4 chains, fce_order 4 and the top 3 of its own
+about 1,200 flops. A lane has 4 chains, fce_order 5 and the top 3 of its own
 (2 core, 1 fabric), and the top brings every partition chain to its own
-ports, so it has 23. Synchronizer flops are not scanned and no chain ends on
+ports, so it has 24. fce_order has 5 chains rather than 4 because it holds
+5,295 flops at 96 entries, which would give 1,324 flops a chain. Synchronizer flops are not scanned and no chain ends on
 one. SDFHx1 has only QN, so a chain inverts between stages.
 
 Floorplan
@@ -264,21 +303,64 @@ fce_order   2,900 um2               50%          5,800 um2
 fce_top     1,650 um2 own           about 50%    3,300 um2 own
 ==========  ======================  ===========  ==============================
 
-These figures are redone from the first synthesis, in the section Measured
-sizes below.
+These were the plan's first estimates. The first synthesis found the lane
+at well under half of its estimate, so the outlines below are redone from
+the measured sizes.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+Cells from the first synthesis of each level at the slow corner, and after
+placement of the partitions, at TRACKER_ENTRIES = 96:
+
+==========  ==========  ======  ===============  ============================
+level       synthesis   flops   placed           placed std-cell area
+==========  ==========  ======  ===============  ============================
+fce_lane    8,473       2,405   10,514           1,540 um2
+fce_order   22,379      5,295   24,928           3,940 um2
+fce_top     5,115 own   2,077   not placed yet   884 um2 at synthesis
+==========  ==========  ======  ===============  ============================
+
+With four lanes the block comes to about 73,000 placed cells, against the
+estimate of 110,000, even at the largest accepted tracker of 96 entries. The
+lane holds 2,405 flops against the estimate of 4,000: the color data are not
+registered (DR-08), a tile's slot tag is 16 bits, and the queue and output
+stages are small. Nothing is added to reach a size.
+
+The outlines follow from the utilization targets with 6% added for the
+clock tree and repair. A lane needs 1,630 / 0.52 = 3,130 um2 of free core
+beside its 4,517 um2 of SRAM, about 7,650 um2. fce_order needs 4,180 / 0.50
+= 8,360 um2. The top's own logic needs about 1,900 um2 at 50%. A row of four
+lanes of width ``w`` and height ``7,650 / w`` over a south strip of 61 um
+(fce_order 53 um high, channels and margins) is 3:2 when
+``4w + 16 = 1.5 (7,650 / w + 61)``, so ``w`` is about 64 um and the lane
+about 121 um high.
+
+==========  ===============  =====================================
+level       outline (um)     notes
+==========  ===============  =====================================
+fce_lane    about 64 x 121   52% target
+fce_order   about 160 x 53   50% target
+fce_top     about 273 x 182  3:2
+==========  ===============  =====================================
+
+The lane of 150 um height in the first estimate would make the top about
+232 x 204 um, or 1.14:1, once the lane shrinks to its measured size, so the
+lane is made shorter and its SRAMs are rearranged (section Lane).
 
 Top
 ~~~
 
-The top is about 290 x 194 um (3:2). Lanes 0 to 3 sit from west to east
-along the north edge, each about 68.5 x 150 um, with 4 um channels and 2 um
+The top is about 273 x 182 um (3:2). Lanes 0 to 3 sit from west to east
+along the north edge, each about 64 x 121 um, with 4 um channels and 2 um
 between the lanes and the north die edge. Their color-cache pins are on the
 lane's north edge, and the top's ports sit straight above them. The south
-strip of about 37 um holds fce_order in the middle, under lanes 1 and 2,
+strip of about 57 um holds fce_order in the middle, under lanes 1 and 2,
 with the pending-write pins on its south edge, and the top's own logic at the
 west end (AHB-Lite pins on the west edge, md_* pins on the south edge) and
 the east end. The keep-out for the backend's process and thermal monitor is
-25 x 25 um at about x 255 to 280 um and y 6 to 31 um. It has a placement
+25 x 25 um in the east part of the south strip, at about x 228 to 253 um and
+y 8 to 33 um, off the centre line. It has a placement
 blockage, no rows, and a routing blockage on M1 to M6, the power grid
 included. Lane 3's tracker wiring runs around it.
 
@@ -287,13 +369,17 @@ Lane
 
 A north band of about 10 um holds the link registers and skid buffers under
 the color-cache pins. The tile-buffer SRAMs are stacked on the east edge
-below it, pins west, with the fill logic and eliminate array in the 35 um
-column west of them. In the south zone (about 46 um) the metadata SRAMs sit
-at the south-west corner (mirrored, pins east) and the south-east corner
-(pins west), with the scanner, queue, finish stage and tracker link between
-them. Placement density near the metadata write path is kept below the
-lane's average, so that the stepping B change finds room there. Tracker,
-metadata and configuration pins are on the south edge.
+below it, pins west, so the stack is about 94 um high and leaves about 17 um
+below it. The metadata SRAMs are stacked at the west edge from the south
+corner, both mirrored so that their pins face east, because a 42 um SRAM no
+longer fits under the tile stack in a 121 um lane. The column between the
+two stacks holds the fill logic and the eliminate array next to the tile
+buffer's pins, and the bank controller, scanner and finish stage next to the
+metadata pins. The strip under the tile stack holds the queue, slot control
+and tracker link near the south pins. Placement density near the metadata
+write path is kept below the lane's average, so that the stepping B change
+finds room there. Tracker, metadata and configuration pins are on the south
+edge.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -305,10 +391,10 @@ fce_lane   north       913    cc_rd 34, cc_rdata 130, cc_wb 162, cc_col 587
 fce_lane   south       359    configuration 164, metadata 141, tracker 34,
                               status 6, clock, reset, lane_id and scan 14
 fce_order  north       138    cand 88, grant 24, done 24, err_pw, stat_refused
-fce_order  south       40     pw 28, clock, reset and scan 12
+fce_order  south       42     pw 28, clock, reset and scan 14
 fce_top    north       3,652  four lanes' color-cache links
 fce_top    west        88     AHB-Lite, fabric clock and reset
-fce_top    south       221    pw 28, md 143, clocks, resets, scan 50
+fce_top    south       223    pw 28, md 143, clocks, resets, scan 52
 =========  ==========  =====  ================================================
 
 On M3 and M5 (pitches 36 and 48 nm) a lane's 68.5 um north edge has about
