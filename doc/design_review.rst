@@ -112,7 +112,8 @@ row stays open until that test or run exists and passes.
    * - DR-11
      - fce_order with 2 chains holds about 1,850 flops per chain.
      - minor
-     - fce_order has 4 chains, so the top has 23.
+     - fce_order has 4 chains, so the top has 23. At 96 tracker entries
+       fce_order holds 5,295 flops, so it has 5 chains and the top 24.
      - scan shift simulation with chain lengths
      - open
    * - DR-12

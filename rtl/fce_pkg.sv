@@ -24,7 +24,7 @@ package fce_pkg;
 
   // SCAN
   localparam int LANE_CHAINS = 4;
-  localparam int ORDER_CHAINS = 4;
-  localparam int TOP_CHAINS = 23;
+  localparam int ORDER_CHAINS = 5;
+  localparam int TOP_CHAINS = 24;
 
 endpackage

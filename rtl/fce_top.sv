@@ -7,8 +7,8 @@ module fce_top (
   input  logic         fabric_rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [22:0]  scan_in,
-  output logic [22:0]  scan_out,
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out,
 
   // AHB-LITE SLAVE
   input  logic         ahb_hsel,
@@ -579,8 +579,8 @@ module fce_top (
     .rst_n         (order_rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[19:16]),
-    .scan_out      (scan_out[19:16]),
+    .scan_in       (scan_in[20:16]),
+    .scan_out      (scan_out[20:16]),
     .pw_valid      (pw_valid),
     .pw_ready      (pw_ready),
     .pw_data       (pw_data),
@@ -598,13 +598,13 @@ module fce_top (
   );
 
   // TOP CHAINS
-  // Chains 20 to 22 hold the top's own flops and are stitched in the layout
-  assign scan_out[22:20] = 3'b000;
+  // Chains 21 to 23 hold the top's own flops and are stitched in the layout
+  assign scan_out[23:21] = 3'b000;
 
   // Every access is taken as a word access, whatever HSIZE says
   // verilator lint_off UNUSEDSIGNAL
   logic unused_inputs;
-  assign unused_inputs = ^{scan_in[22:20], ahb_hsize};
+  assign unused_inputs = ^{scan_in[23:21], ahb_hsize};
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule
