@@ -26,26 +26,39 @@ RESETS_fce_top = core_rst_n fabric_rst_n
 
 MACROS_fce_lane = fakeram_256x64 fakeram7_64x256
 MACROS_fce_order =
-MACROS_fce_top = fakeram_256x64 fakeram7_64x256
+MACROS_fce_top =
 CLOCKS_fce_lane = core_clk
 CLOCKS_fce_order = core_clk
+CLOCKS_fce_top = core_clk fabric_clk
+
+# The top places the partitions from their abstracts and times them by their
+# slow-corner views. The SRAMs inside the lanes are not seen at the top.
+PARTITIONS_fce_top = fce_lane fce_order
+PARTITIONS = $(PARTITIONS_$(LEVEL))
+PARTITION_LEF = $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).lef)
+PARTITION_LIBERTY = $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).ss.lib)
 
 # LIBRARIES
-# Slow corner only; RVT is named first so that it is preferred, LVT serves
-# late paths, and the macros' typical views come last
+# The flow works at the slow corner; RVT is named first so that it is
+# preferred, LVT serves late paths, and the macros' typical views come last.
+# The partitions' timing views are written at every corner.
 LIBERTY_DIR = $(PLATFORM)/lib/NLDM
-CELL_LIBERTY = $(foreach vt,RVT LVT,\
-  $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
-LIBERTY = $(strip $(CELL_LIBERTY) $(foreach macro,$(MACROS_$(LEVEL)),$(LIBERTY_DIR)/$(macro).lib))
+CORNERS = SS TT FF
+cell_liberty = $(foreach vt,RVT LVT,\
+  $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+MACRO_LIBERTY = $(foreach macro,$(MACROS_$(LEVEL)),$(LIBERTY_DIR)/$(macro).lib)
+corner_liberty = $(strip $(call cell_liberty,$(1)) $(MACRO_LIBERTY))
+LIBERTY = $(call corner_liberty,SS)
 
 # Plain flops map to DFFHQNx1 alone, whose scan twin is SDFHx1; scan flops and
 # latches are left to the scan stage and the clock-gate wrapper. Only the
-# top's reset synchronizers need the flop with an asynchronous reset.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* SDF* DHL* DLL* \
+# top's reset synchronizers need the flop with an asynchronous reset. Clock
+# inverters stay out of the data paths, and so out of the scan chains.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* SDF* DHL* DLL* CKINVDC* \
   $(if $(filter fce_top,$(LEVEL)),,DFFASRHQN*)
 BLACKBOXES = $(BLACKBOXES_$(LEVEL))
 RESETS = $(RESETS_$(LEVEL))
@@ -54,7 +67,7 @@ LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM)/lef/$(macro).lef)
 
-export LIBERTY DONT_USE BLACKBOXES RESETS
+export LIBERTY DONT_USE BLACKBOXES RESETS PARTITION_LEF PARTITION_LIBERTY
 
 # STAGES
 # A stage runs again only when the digest of its input files and settings
@@ -63,7 +76,7 @@ SETTINGS = $(LEVEL) $(THREADS) $(LIBERTY) $(DONT_USE) $(BLACKBOXES) $(RESETS)
 LAYOUT_SETTINGS = $(SETTINGS) $(LAYOUT_VERSION)
 CONSTRAINTS = constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl
 LAYOUT_INPUTS = flow/load.tcl flow/$(LEVEL).tcl $(CONSTRAINTS) $(LIBERTY) $(LEF) \
-  $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
+  $(PARTITION_LEF) $(PARTITION_LIBERTY) $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
 
 # $(call stage,NAME,INPUT_FILES,SETTINGS,COMMAND)
 define stage
@@ -81,13 +94,17 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan global place image ci-flow proof clean
+.PHONY: synth partitions floorplan pdn scan global place image views ci-flow proof ci check-floorplan check-floorplan-faults clean
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
 	  $(call synthesize,$(LEVEL),constraints/$(LEVEL).func.sdc,$(BUILD),$(RTL)))
 
-floorplan: synth
+# A level with partitions waits for their views
+partitions:
+	$(foreach block,$(PARTITIONS),$(MAKE) LEVEL=$(block) views &&) true
+
+floorplan: synth partitions
 	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
 	  STAGE_INPUT=$(BUILD)/synth.v $(call layout,flow/floorplan.tcl,$(BUILD)/floorplan.log))
 
@@ -109,9 +126,18 @@ place: global
 
 # Pictures come from OpenROAD itself, which reads the DEF
 image: place
-	$(call stage,image,$(BUILD)/place.def flow/image.tcl flow/$(LEVEL).tcl $(LEF),$(LEVEL) $(THREADS),\
+	$(call stage,image,$(BUILD)/place.def flow/image.tcl flow/$(LEVEL).tcl $(LEF) $(PARTITION_LEF),$(LEVEL) $(THREADS),\
 	  STAGE_INPUT=$(BUILD)/place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/image.log 2>&1)
+
+# Abstract and one timing view a corner, each corner in a session of its own
+views: place
+	$(call stage,views,$(BUILD)/place.odb flow/views.tcl constraints/$(LEVEL).views.sdc $(LAYOUT_INPUTS) \
+	  $(foreach corner,$(CORNERS),$(call corner_liberty,$(corner))),$(LAYOUT_SETTINGS) $(CORNERS),\
+	  $(foreach corner,$(CORNERS),\
+	    STAGE_INPUT=$(if $(filter SS,$(corner)),$(BUILD)/place.odb,$(BUILD)/views/tree.odb) \
+	    CORNER=$(corner) LIBERTY='$(call corner_liberty,$(corner))' \
+	    $(call layout,flow/views.tcl,$(BUILD)/views.$(corner).log) &&) true)
 
 proof: global
 	$(call stage,proof,$(BUILD)/global.proof.v $(BUILD)/synth.v $(RTL) tools/prove.sh $(LIBERTY),$(SETTINGS) $(PROOF_VERSION),\
@@ -124,5 +150,24 @@ proof: global
 ci-flow:
 	$(MAKE) LEVEL=fce_lane proof
 
+ci:
+	sh scripts/ci.sh
+
+# PROJECT CHECKS
+# Floorplan and scan rules of a placed level, and the same rules seen to
+# fail on planted faults
+CHECK_LEF = $(LEF) $(PARTITION_LEF)
+check-floorplan: place
+	python3 scripts/check_floorplan.py $(LEVEL) $(BUILD)/place.def $(addprefix --lef ,$(CHECK_LEF)) \
+	  --settings flow/$(LEVEL).tcl > $(BUILD)/check_floorplan.log; \
+	  status=$$?; cat $(BUILD)/check_floorplan.log; exit $$status
+
+check-floorplan-faults:
+	$(MAKE) LEVEL=fce_lane place
+	sh scripts/check_floorplan_faults.sh fce_lane build/fce_lane/place.def $(LEF)
+
 clean:
 	rm -rf build/fce_lane build/fce_order build/fce_top
+
+# PROTOCOL MODELS (outside CI)
+include model/murphi/model.mk

@@ -25,9 +25,14 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAMs have a typical view only, so they get twice the derate of the cells
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+# The SRAMs have a typical view only, so they get twice the derate of the
+# cells. They are seen only where the lanes are read flat, not through the
+# lanes' timing views.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_64x256}]
+if {[llength $sram_cells]} {
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+}
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -49,6 +54,18 @@ set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" cc*]
 set_output_delay {*}$core -max 400 [get_ports -filter "direction == output" cc*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" cc*]
 
+# Bit 2 of every rewritten sample index is 0, so the lanes tie these bits low
+# and their timing views carry no arc to them
+set tied_outputs {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  for {set pixel 0} {$pixel < 8} {incr pixel} {
+    for {set sample 0} {$sample < 4} {incr sample} {
+      lappend tied_outputs "cc${lane}_wb_data\[[expr {16 * $pixel + 3 * $sample + 2}]\]"
+    }
+  }
+}
+set_case_analysis 0 [get_ports $tied_outputs]
+
 # PENDING-WRITE STREAM
 set_input_delay {*}$core -max 500 [get_ports {pw_valid pw_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {pw_valid pw_data[*]}]
@@ -68,10 +85,10 @@ set_input_delay {*}$fabric -max 500 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 
 # SCAN
-# Chains 0 to 21 shift on the core clock, chain 22 is the fabric logic's own
+# Chains 0 to 22 shift on the core clock, chain 23 is the fabric logic's own
 set core_chain_inputs {scan_en test_mode}
 set core_chain_outputs {}
-for {set chain 0} {$chain < 22} {incr chain} {
+for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_chain_inputs "scan_in\[$chain\]"
   lappend core_chain_outputs "scan_out\[$chain\]"
 }
@@ -79,7 +96,7 @@ set_input_delay {*}$core -max 500 [get_ports $core_chain_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_chain_inputs]
 set_output_delay {*}$core -max 500 [get_ports $core_chain_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_chain_outputs]
-set_input_delay {*}$fabric -max 500 [get_ports {scan_in[22]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[22]}]
-set_output_delay {*}$fabric -max 500 [get_ports {scan_out[22]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[22]}]
+set_input_delay {*}$fabric -max 500 [get_ports {scan_in[23]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$fabric -max 500 [get_ports {scan_out[23]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]

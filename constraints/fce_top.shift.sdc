@@ -16,9 +16,14 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAMs have a typical view only, so they get twice the derate of the cells
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+# The SRAMs have a typical view only, so they get twice the derate of the
+# cells. They are seen only where the lanes are read flat, not through the
+# lanes' timing views.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_64x256}]
+if {[llength $sram_cells]} {
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+}
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -29,8 +34,8 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 
 # FABRIC PORTS
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[22]}]
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[22]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[23]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[23]}]
 set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs

@@ -6,15 +6,17 @@ set top_layer M6
 set routing_layers {-signal M2-M6 -clock M4-M6}
 
 # FLOORPLAN
-# The first synthesis at 96 entries places 3,940 um2 of cells, and 6% more is
-# left for the clock tree and repair at 50%. The south strip allows 190 um of
-# width, so the height takes the rest.
-set die_width 190.0
-set die_height 47.0
-set core_margin 1.08
+# The first placement at 96 entries took 3,940 um2 of cells, and 6% more is
+# left for the clock tree and repair at 50%. The height is the top's south
+# strip less its channels.
+set die_width 162.0
+set die_height 53.0
+set core_margin 0.54
 set macro_places {}
 set macro_halo 2.0
-set sparse_between {}
+set keepouts {}
+set keepout_layers {}
+set sparse_zones {}
 
 # Pin edges in order of precedence: each lane's links on its own stretch of the
 # north edge, lane 0 at the west, the status pulses north beside them, and the
@@ -35,6 +37,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lappend pin_regions top:[expr {$lane * $lane_stretch}]-[expr {($lane + 1) * $lane_stretch}] $bits
 }
 lappend pin_regions top:* {err_pw stat_refused} bottom:* {*}
+set aligned_pins {}
 
 # TAPS
 set tap_distance 25
@@ -44,12 +47,15 @@ set pdn_straps {
   M5 0.12 0.072 5.4 0.3
   M6 0.288 0.096 5.4 0.513
 }
-set pdn_connects {M1 M2 M2 M5 M5 M6}
-set pdn_macro_connects {}
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
+set pdn_macro_grids {}
 
 # SCAN
-set scan_chains 4
+set scan_chains {core_clk {0 1 2 3 4}}
 set scan_exclude {}
 
 # PLACEMENT
+set port_buffers {}
+set output_buffers 1
+set port_buffer_master BUFx2_ASAP7_75t_R
 set place_density 0.60

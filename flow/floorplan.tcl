@@ -1,9 +1,14 @@
 source flow/load.tcl
 
 # OUTLINE
+# The core margin is one value, or four for the west, south, east and north
+if {[llength $core_margin] == 1} {
+  set core_margin [lrepeat 4 $core_margin]
+}
+lassign $core_margin margin_west margin_south margin_east margin_north
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $margin_west $margin_south [expr {$die_width - $margin_east}] [expr {$die_height - $margin_north}]]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers {*}$routing_layers
 
@@ -29,22 +34,96 @@ foreach {master index x y orient} $macro_places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
+# KEEP-OUTS
+# Each box in die coordinates loses its rows and gets a placement blockage and
+# an obstruction on every listed layer, supply straps included
+set tech [[ord::get_db] getTech]
+foreach {x_min y_min x_max y_max} $keepouts {
+  lassign [lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $micron)}}] x_min y_min x_max y_max
+  odb::dbBlockage_create $block $x_min $y_min $x_max $y_max
+  foreach layer $keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x_min $y_min $x_max $y_max
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y_min || [$box yMin] >= $y_max || [$box xMax] <= $x_min || [$box xMin] >= $x_max} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    set step [$row getSpacing]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set row_y [$box yMin]
+    set west_sites [expr {([$box xMin] < $x_min) ? ($x_min - [$box xMin]) / $step : 0}]
+    set east_start [expr {[$box xMin] + int(ceil(double($x_max - [$box xMin]) / $step)) * $step}]
+    set east_sites [expr {([$box xMax] > $east_start) ? ([$box xMax] - $east_start) / $step : 0}]
+    set row_x [$box xMin]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $row_site $row_x $row_y $orient $direction $west_sites $step
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $row_site $east_start $row_y $orient $direction $east_sites $step
+    }
+  }
+}
+
 # SPARSE ZONES
-# The zone between two copies of a macro, over their height, gets a partial
-# placement blockage at the given density. It stops 1 um short of the row ends,
-# which hold the end caps.
-foreach {master density} $sparse_between {
+# A strip of the given width beside one edge of the copies of a macro, over
+# their extent, gets a partial placement blockage at the given density. It
+# starts 1 um out from the halo, which holds the end caps of the cut rows.
+foreach {master side width density} $sparse_zones {
   set boxes [lmap cell [get_cells -hierarchical -filter "ref_name == $master" *] {[$block findInst [get_full_name $cell]] getBBox}]
-  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
-  lassign $boxes west east
-  set halo [expr {round(($macro_halo + 1.0) * $micron)}]
-  set zone [odb::dbBlockage_create $block [expr {[$west xMax] + $halo}] [expr {min([$west yMin], [$east yMin])}] \
-    [expr {[$east xMin] - $halo}] [expr {max([$west yMax], [$east yMax])}]]
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set halo [expr {round(([lindex $macro_halo 0] + 1.0) * $micron)}]
+  set depth [expr {round($width * $micron)}]
+  switch $side {
+    east { set zone [odb::dbBlockage_create $block [expr {$x_max + $halo}] $y_min [expr {$x_max + $halo + $depth}] $y_max] }
+    west { set zone [odb::dbBlockage_create $block [expr {$x_min - $halo - $depth}] $y_min [expr {$x_min - $halo}] $y_max] }
+    north { set zone [odb::dbBlockage_create $block $x_min [expr {$y_max + $halo}] $x_max [expr {$y_max + $halo + $depth}]] }
+    south { set zone [odb::dbBlockage_create $block $x_min [expr {$y_min - $halo - $depth}] $x_max [expr {$y_min - $halo}]] }
+  }
   $zone setMaxDensity $density
 }
 
 # PINS
-set assigned {}
+# Ports wired straight to a partition's pin sit on the given die edge in line
+# with that pin, on its layer and with its size
+set placed_pins {}
+foreach {edge patterns} $aligned_pins {
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    set targets [lmap term [$net getITerms] {expr {[[[$term getInst] getMaster] isBlock] ? $term : [continue]}}]
+    if {[llength $targets] != 1} {
+      error "port $name reaches [llength $targets] partition pins"
+    }
+    set term [lindex $targets 0]
+    set inst [$term getInst]
+    if {[$inst getOrient] ne "R0"} {
+      error "partition [$inst getName] is not in R0"
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    set shape [lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set x [expr {double($origin_x + ([$shape xMin] + [$shape xMax]) / 2) / $micron}]
+    set y [expr {double($origin_y + ([$shape yMin] + [$shape yMax]) / 2) / $micron}]
+    switch $edge {
+      top { set y $die_height }
+      bottom { set y 0 }
+      left { set x 0 }
+      right { set x $die_width }
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary \
+      -pin_size [list [expr {double([$shape dx]) / $micron}] [expr {double([$shape dy]) / $micron}]]
+    lappend placed_pins $name
+  }
+}
+
+# The other ports by edge, in order of precedence
+set assigned $placed_pins
 foreach {region patterns} $pin_regions {
   set names {}
   foreach port [get_ports $patterns] {
@@ -59,6 +138,6 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo end]
 
 save_stage floorplan

@@ -39,6 +39,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PORT BUFFERS
+# Ports wired straight to a partition get a buffer of their own beside the
+# port, kept through repair, so that the partition's pin sees the driver and
+# load of its budget
+set micron [$block getDbUnitsPerMicron]
+set buffered 0
+if {[llength $port_buffers]} {
+  foreach port [get_ports $port_buffers] {
+    set term [$block findBTerm [get_full_name $port]]
+    lassign [$term getFirstPinLocation] found x y
+    set x [expr {double(min(max($x, [$core xMin]), [$core xMax])) / $micron}]
+    set y [expr {double(min(max($y, [$core yMin]), [$core yMax])) / $micron}]
+    set buffer [insert_buffer -buffer_cell $port_buffer_master -net [[$term getNet] getName] \
+      -buffer_name port_buffer -net_name port_net -location [list $x $y]]
+    set_dont_touch $buffer
+    incr buffered
+  }
+}
+puts "port buffers: $buffered"
+
+# A partition's outputs get a driver each, so that the timing view gives each
+# output an arc that no other output's load can slow
+if {$output_buffers} {
+  buffer_ports -outputs -buffer_cell $port_buffer_master
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -9,6 +9,9 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
+foreach abstract [lindex [array get ::env PARTITION_LEF] 1] {
+  read_lef $abstract
+}
 read_def $::env(STAGE_INPUT)
 
 # Cells and macros only, without the grid's straps over them

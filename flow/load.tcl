@@ -15,6 +15,14 @@ foreach library $::env(LIBERTY) {
   read_liberty $library
 }
 
+# Partitions by their abstracts and slow-corner timing views
+foreach abstract [lindex [array get ::env PARTITION_LEF] 1] {
+  read_lef $abstract
+}
+foreach library [lindex [array get ::env PARTITION_LIBERTY] 1] {
+  read_liberty $library
+}
+
 # DESIGN
 if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
   read_verilog $::env(STAGE_INPUT)
@@ -35,7 +43,10 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   } $command]
 }
-read_sdc constraints/$level.func.sdc
+if {![info exists constraints]} {
+  set constraints constraints/$level.func.sdc
+}
+read_sdc $constraints
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 

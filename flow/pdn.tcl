@@ -13,15 +13,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 foreach {layer width spacing pitch offset} $pdn_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-foreach {lower upper} $pdn_connects {
-  add_pdn_connect -grid core -layers [list $lower $upper]
+foreach connect $pdn_connects {
+  add_pdn_connect -grid core -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
 }
 
-# SRAM GRID
-if {[llength $macro_masters]} {
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-  add_pdn_connect -grid sram -layers $pdn_macro_connects
+# MACRO GRIDS
+# SRAMs and partitions are joined from the core grid's straps to their own
+# supply pins by vias alone
+foreach {masters connects} $pdn_macro_grids {
+  set name [lindex $masters 0]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters \
+    -halo $macro_halo
+  foreach connect $connects {
+    add_pdn_connect -grid $name -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
+  }
 }
 
 pdngen

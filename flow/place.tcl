@@ -3,6 +3,7 @@ source flow/load.tcl
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 global_connect
 
 # LEGALIZATION
@@ -29,13 +30,27 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place.min.rpt
 report_worst_slack -max
 report_tns
+report_worst_slack -min
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -path_group $name] 0]
+    if {$path ne ""} {
+      puts [format "%s %s slack %.1f" $name [dict get {max setup min hold} $delay] [get_property $path slack]]
+    }
+  }
+}
 report_cell_usage > $reports/place.cells.rpt
 
 # Utilization is the placed standard-cell area, taps and buffers included,
-# over the core less the macros
+# over the core less the macros and keep-outs
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set free [expr {double([$core dx]) * [$core dy]}]
+foreach zone [$block getBlockages] {
+  set box [$zone getBBox]
+  set free [expr {$free - double([$box dx]) * [$box dy]}]
+}
 set cell_area 0.0
 set counts [dict create cells 0 macros 0 taps 0 flops 0 buffers 0]
 foreach inst [$block getInsts] {

@@ -94,39 +94,73 @@ puts "scan flops: [llength $scan_flops]"
 # FIRST PLACEMENT
 global_placement -density $place_density
 
-# CHAINS
-# Flops are taken in a serpentine through bands of the core, so that each
-# chain is one compact stretch of it, and cut into chains of equal length
-set band [expr {round(10.0 * $micron)}]
-set ordered {}
-foreach inst $scan_flops {
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-}
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $item 2}]
-set length [expr {int(ceil(double([llength $ordered]) / $scan_chains))}]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set flops [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set previous [port_net "scan_in\[$chain\]"]
-  foreach inst $flops {
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst QN]
-  }
-
-  # The scan output is tied low in the RTL until the chain takes it over
-  set scan_out [port_net "scan_out\[$chain\]"]
-  foreach term [$scan_out getITerms] {
-    if {[$term isOutputSignal]} {
-      $term disconnect
-      remove_unread [$term getInst]
+# CLOCK DOMAINS
+# A flop's clock is traced back through clock gates and buffers to its port
+proc clock_port {inst} {
+  set term [$inst findITerm CLK]
+  while {1} {
+    set net [$term getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+    set driver [lindex $drivers 0]
+    set cell [$driver getInst]
+    switch -glob [[$cell getMaster] getName] {
+      ICG* { set term [$cell findITerm CLK] }
+      BUF* - INV* { set term [$cell findITerm A] }
+      default { error "clock of [$inst getName] comes from [$cell getName]" }
     }
   }
-  lassign [[lindex $flops end] getLocation] x y
-  add_buffer scan_out_buffer_$chain $buffer_master $previous $scan_out $x $y
-  puts "chain $chain: [llength $flops] flops"
+}
+
+set domains [dict create]
+foreach inst $scan_flops {
+  dict lappend domains [clock_port $inst] $inst
+}
+foreach clock [dict keys $domains] {
+  if {![dict exists $scan_chains $clock]} {
+    error "no chains for the [llength [dict get $domains $clock]] flops on $clock"
+  }
+}
+
+# CHAINS
+# Within a clock, flops are taken in a serpentine through bands of the core,
+# so that each chain is one compact stretch of it, and cut into chains of
+# equal length
+set band [expr {round(10.0 * $micron)}]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+dict for {clock chains} $scan_chains {
+  set ordered {}
+  foreach inst [dict get $domains $clock] {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $item 2}]
+  set length [expr {int(ceil(double([llength $ordered]) / [llength $chains]))}]
+
+  foreach chain $chains {
+    set position [lsearch $chains $chain]
+    set flops [lrange $ordered [expr {$position * $length}] [expr {($position + 1) * $length - 1}]]
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+
+    # The scan output is tied low in the RTL until the chain takes it over
+    set scan_out [port_net "scan_out\[$chain\]"]
+    foreach term [$scan_out getITerms] {
+      if {[$term isOutputSignal]} {
+        $term disconnect
+        remove_unread [$term getInst]
+      }
+    }
+    lassign [[lindex $flops end] getLocation] x y
+    add_buffer scan_out_buffer_$chain $buffer_master $previous $scan_out $x $y
+    puts "chain $chain ($clock): [llength $flops] flops"
+  }
 }
 
 # SCAN ENABLE TREE

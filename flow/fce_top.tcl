@@ -1,0 +1,88 @@
+# LIBRARIES
+set macro_masters {}
+
+# LAYERS
+set top_layer M7
+set routing_layers {-signal M2-M7 -clock M4-M7}
+
+# FLOORPLAN
+# Four lanes in a row with 4 um channels and 2 um at the die edges, over a
+# south strip of fce_order's height, a 4 um channel and a 2 um margin. The
+# height is rounded up to whole rows. The north edge has no core margin, so
+# that the rows above the lanes hold the color-cache port buffers, and the
+# west and east margins leave no sliver of row beside the outer lanes.
+set lane_width 64.26
+set lane_height 122.58
+set order_height 53.0
+set edge_gap 2.0
+set channel 4.0
+set die_width [expr {4 * $lane_width + 3 * $channel + 2 * $edge_gap}]
+set core_margin {1.5 0.54 1.5 0}
+set die_height [expr {0.54 + ceil((2 * $edge_gap + $lane_height + $channel + $order_height - 0.54) / 0.27) * 0.27}]
+
+# Lanes 0 to 3 from west to east under the north edge, fce_order centred
+# under lanes 1 and 2
+set macro_places {
+  fce_lane 0 {$edge_gap} {$die_height - $edge_gap - $height} R0
+  fce_lane 1 {$edge_gap + ($width + $channel)} {$die_height - $edge_gap - $height} R0
+  fce_lane 2 {$edge_gap + 2 * ($width + $channel)} {$die_height - $edge_gap - $height} R0
+  fce_lane 3 {$edge_gap + 3 * ($width + $channel)} {$die_height - $edge_gap - $height} R0
+  fce_order 0 {($die_width - $width) / 2} {$edge_gap} R0
+}
+set macro_halo {0.54 0.27}                ;# across and along the rows
+
+# The monitor's keep-out is closed to cells and to M1 to M6, supply straps
+# included, so only M7 crosses it
+set keepouts {228.0 8.0 253.0 33.0}
+set keepout_layers {M1 M2 M3 M4 M5 M6}
+set sparse_zones {}
+
+# Color-cache ports lie straight above their lane's pins, and the
+# pending-write ports straight below fce_order's
+set aligned_pins {
+  top {cc0_* cc1_* cc2_* cc3_*}
+  bottom {pw_*}
+}
+
+# The other pins by edge: AHB-Lite and the fabric clock west beside the
+# register bank, the metadata port south under the router, the rest south
+# and clear of the keep-out
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M3 M5}
+set pin_regions {
+  left:2-55 {ahb_* fabric_clk fabric_rst_n}
+  bottom:2-55 {md_*}
+  bottom:2-226 {*}
+}
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+# M6 straps cross the lanes and the top's own rows, M7 straps run over
+# everything, fce_order and the keep-out included. M6 runs along the rails,
+# so the top's own rows are joined to it by M5 straps, as in the partitions,
+# which stop at the partitions and the keep-out. Vias between M6 and M7
+# straps need a wider cut pitch than pdngen's own to keep the V6 spacing.
+set pdn_straps {
+  M5 0.12 0.072 5.4 0.3
+  M6 0.288 0.096 5.4 0.513
+  M7 0.544 0.256 10.8 2.0
+}
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch {0.34 0.08}}}
+set pdn_macro_grids {
+  fce_lane {{M5 M6}}
+  fce_order {{M6 M7 -cut_pitch {0.34 0.08}}}
+}
+
+# SCAN
+# Chains 21 and 22 take the core flops, chain 23 the fabric flops. The
+# synchronizers keep their plain flops and join no chain.
+set scan_chains {core_clk {21 22} fabric_clk {23}}
+set scan_exclude {*_sync.stage* u_reset.u_core_flag.stage*}
+
+# PLACEMENT
+set port_buffers {cc0_* cc1_* cc2_* cc3_* pw_*}
+set port_buffer_master BUFx2_ASAP7_75t_R
+set output_buffers 0
+set place_density 0.60
