@@ -94,7 +94,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth partitions floorplan pdn scan global place image views ci-flow proof ci check-floorplan check-floorplan-faults clean
+.PHONY: synth partitions floorplan pdn scan global place image views ci-flow proof ci check-floorplan check-floorplan-faults pictures clean
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
@@ -166,8 +166,18 @@ check-floorplan-faults:
 	$(MAKE) LEVEL=fce_lane place
 	sh scripts/check_floorplan_faults.sh fce_lane build/fce_lane/place.def $(LEF)
 
+# Committed pictures of the placed levels, made smaller for the documents
+pictures:
+	for level in fce_lane fce_order fce_top; do \
+	  $(MAKE) LEVEL=$$level image && \
+	  convert build/$$level/place.png -resize 600x600 doc/images/$$level.placed.png || exit 1; \
+	done
+
 clean:
 	rm -rf build/fce_lane build/fce_order build/fce_top
 
 # PROTOCOL MODELS (outside CI)
 include model/murphi/model.mk
+
+# PROJECT CHECKS OF SIMULATION
+include scripts/checks.mk

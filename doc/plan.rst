@@ -336,13 +336,18 @@ lanes of width ``w`` and height ``7,650 / w`` over a south strip of 61 um
 ``4w + 16 = 1.5 (7,650 / w + 61)``, so ``w`` is about 64 um and the lane
 about 121 um high.
 
-==========  ===============  =====================================
-level       outline (um)     notes
-==========  ===============  =====================================
-fce_lane    about 64 x 121   52% target
-fce_order   about 160 x 53   50% target
-fce_top     about 273 x 182  3:2
-==========  ===============  =====================================
+==========  ================  ====================================
+level       die (um)          placed utilization (plan's definition)
+==========  ================  ====================================
+fce_lane    64.26 x 122.58    49.3%, 52% with the 6% to come
+fce_order   162.00 x 53.00    47.2%, 50% with the 6% to come
+fce_top     273.04 x 183.60   19.3% of the top's own free area
+==========  ================  ====================================
+
+The top's own logic fills only a fifth of the room that the lanes and the
+3:2 outline leave it in the south strip and the channels, against the
+first estimate of about 50%. The requirements set no utilization for the
+top.
 
 The lane of 150 um height in the first estimate would make the top about
 232 x 204 um, or 1.14:1, once the lane shrinks to its measured size, so the

@@ -1,0 +1,99 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is
+at the slow corner (SS) with 5% derates, in ps; hold is before any clock
+tree or hold repair. Area is the placed standard-cell area of the level.
+Overflow and DRC are empty until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R01
+     - e001751
+     - fce_order
+     - synthesis, 64 entries
+     - +10
+     - 0
+     -
+     -
+     -
+     - 2,368
+     - :doc:`r01_tracker_size`
+   * - R02
+     - 2502e3a
+     - all
+     - synthesis, 96 entries
+     -
+     -
+     -
+     -
+     -
+     - 1,152 / 3,372 / 884
+     - :doc:`r01_tracker_size`
+   * - R03
+     - 297a18c
+     - fce_lane
+     - detailed placement, 54 x 150 um
+     - +81
+     - 0
+     - -5
+     -
+     -
+     - 1,540
+     - :doc:`r03_lane_outline`
+   * - R03
+     - 297a18c
+     - fce_order
+     - detailed placement, 190 x 47 um
+     - +162
+     - 0
+     - -5
+     -
+     -
+     - 3,940
+     - :doc:`r03_lane_outline`
+   * - R04
+     - 1408b8c
+     - fce_lane
+     - detailed placement, 64 x 123 um
+     - +62.5
+     - 0
+     - -5.6
+     -
+     -
+     - 1,556
+     - :doc:`r04_top_placement`
+   * - R04
+     - 1408b8c
+     - fce_order
+     - detailed placement, 162 x 53 um
+     - +229.9
+     - 0
+     - -5.5
+     -
+     -
+     - 3,938
+     - :doc:`r04_top_placement`
+   * - R04
+     - 1408b8c
+     - fce_top
+     - detailed placement, 273 x 184 um
+     - +14.6 core, +661.7 fabric
+     - 0
+     - -5.2
+     -
+     -
+     - 1,800
+     - :doc:`r04_top_placement`

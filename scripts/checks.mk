@@ -1,0 +1,29 @@
+# SCAN SHIFT
+# The level's stitched netlist with its partitions' netlists of the same stage
+CHECKS = build/checks
+SIMULATION_MODELS = scripts/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv
+SCAN_CHAINS_fce_lane = 4
+SCAN_CHAINS_fce_order = 5
+SCAN_CHAINS_fce_top = 24
+SCAN_STAGE ?= place
+SCAN_NETLISTS = $(BUILD)/$(SCAN_STAGE).v $(foreach block,$(PARTITIONS),build/$(block)/$(SCAN_STAGE).v)
+SCAN_OPTIONS = --liberty $(call cell_liberty,SS) --model $(SIMULATION_MODELS) --jobs $(THREADS)
+
+.PHONY: scan-shift scan-faults xcheck xcheck-faults
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_NETLISTS) --chains $(SCAN_CHAINS_$(LEVEL)) \
+	  --work $(CHECKS)/scan/$(LEVEL) $(SCAN_OPTIONS)
+
+scan-faults:
+	scripts/scan_faults.sh build/fce_lane/$(SCAN_STAGE).v $(SCAN_CHAINS_fce_lane) $(CHECKS)/scan_faults $(SCAN_OPTIONS)
+
+# FOUR-STATE RESET CHECK
+XCHECK_RTL = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+XCHECK_FILES = $(XCHECK_RTL) $(SIMULATION_MODELS) tests/xcheck_tb.sv
+
+xcheck:
+	tools/xcheck.sh $(CHECKS)/xcheck $(XCHECK_FILES)
+
+xcheck-faults:
+	scripts/xcheck_faults.sh $(CHECKS)/xcheck_faults $(XCHECK_FILES)
