@@ -59,3 +59,16 @@ set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# TIED OUTPUTS
+# Bit 2 of every rewritten sample index is 0, so the lanes tie these bits low
+# and their timing views carry no arc to them
+set tied_outputs {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  for {set pixel 0} {$pixel < 8} {incr pixel} {
+    for {set sample 0} {$sample < 4} {incr sample} {
+      lappend tied_outputs "cc${lane}_wb_data\[[expr {16 * $pixel + 3 * $sample + 2}]\]"
+    }
+  }
+}
+set_case_analysis 0 [get_ports $tied_outputs]
