@@ -314,10 +314,11 @@ offset      name         access  fields
 Unused bits read 0. All fabric registers reset to 0 on fabric_rst_n. A
 WIDTH or HEIGHT above 128 acts as 128, and 0 gives a pass with no tile.
 TILES, PIXELS and CYCLES are cleared when the core takes a START and count
-that pass. REFUSED wraps at 2^32. All four are cleared by core_rst_n. They
-reach the registers by the status snapshot, which runs continuously while
-the core is out of reset, so a read can lag the core by up to 16 fabric
-cycles.
+that pass. REFUSED wraps at 2^32. All four are cleared by core_rst_n. They,
+STATUS.ACTIVE_TARGET and the end of a pass reach the registers by the status
+snapshot, which runs continuously while the core is out of reset, so a read
+can lag the core by up to 16 fabric cycles. After a fabric reset they read
+0 until the first snapshot arrives.
 
 CTRL
 ~~~~
@@ -387,7 +388,8 @@ core_rst_n rises.
 * The core takes a START only on a request that it has seen low since it
   left reset, so a request that was open across the reset never starts a
   pass.
-* Metadata updates accepted before the reset and not yet written are lost.
+* Metadata updates accepted before the reset and not yet written are lost,
+  and a metadata read in flight returns no data.
 
 fabric_rst_n alone
 ~~~~~~~~~~~~~~~~~~
@@ -410,8 +412,9 @@ First cycle after a reset
 * Fabric: ahb_hreadyout is high while fabric_rst_n is low. A transfer whose
   address phase falls in the two fabric cycles after fabric_rst_n rises,
   before the fabric logic has left reset, is held with HREADYOUT low until it
-  has, and then completes normally. The address-phase registers and the
-  HREADYOUT register are left out of the synchronized reset for this.
+  has (at most 3 fabric cycles), and then completes normally. The
+  address-phase registers and the HREADYOUT register are left out of the
+  synchronized reset for this.
 
 Collisions
 ----------
@@ -432,6 +435,10 @@ metadata update and a done on one word         Cannot meet: updates to the activ
                                                the pass ends, and words of other targets are other words.
 metadata request to the active target          Held, with every request behind it, until the pass ends.
 START and earlier descriptor writes            The START copies the descriptor after those writes.
+START and metadata requests                    Requests accepted before the core takes the START are
+                                               carried out before the scan. Requests accepted within 16
+                                               fabric cycles after the CTRL write may fall on either
+                                               side; the order is free.
 descriptor write after START                   Not seen by that pass.
 STATUS read right after START                  BUSY reads 1.
 START while BUSY or handshake open             Refused, START_REFUSED set.

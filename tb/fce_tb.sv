@@ -1,0 +1,1351 @@
+module fce_tb;
+
+  import fce_ref_pkg::*;
+  import fce_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00c;
+  localparam logic [11:0] REG_TILES = 12'h010;
+  localparam logic [11:0] REG_PIXELS = 12'h014;
+  localparam logic [11:0] REG_CYCLES = 12'h018;
+  localparam logic [11:0] REG_REFUSED = 12'h01c;
+  localparam logic [31:0] ID_VALUE = 32'h4643_0100;
+
+  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam realtime FABRIC_HALF = 1.0;
+  localparam realtime FABRIC_OFFSET = 0.37;
+
+  // CLOCKS, RESETS AND TEST PINS
+  realtime core_period;
+  realtime core_half;
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [22:0] scan_in;
+  logic [22:0] scan_out;
+
+  // AHB-LITE
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // PENDING-WRITE STREAM AND METADATA PORT
+  logic        pw_valid;
+  logic        pw_ready;
+  logic [23:0] pw_data;
+  logic        pw_resp_valid;
+  logic        pw_resp_busy;
+  logic        md_valid;
+  logic        md_ready;
+  logic        md_write;
+  logic [10:0] md_addr;
+  logic [63:0] md_data;
+  logic        md_rvalid;
+  logic [63:0] md_rdata;
+
+  // COLOR-CACHE LINKS
+  logic         rd_valid[4];
+  logic         rd_ready[4];
+  logic [31:0]  rd_addr[4];
+  logic         rdata_valid[4];
+  logic         rdata_ready[4];
+  logic [127:0] rdata[4];
+  logic         wb_valid[4];
+  logic         wb_ready[4];
+  logic [31:0]  wb_addr[4];
+  logic [127:0] wb_data[4];
+  logic         col_valid[4];
+  logic         col_ready[4];
+  logic [31:0]  col_addr[4];
+  logic [511:0] col_data[4];
+  logic [15:0]  col_slot[4];
+  logic [7:0]   col_mask[4];
+  logic [15:0]  col_stride[4];
+
+  fce_top dut (
+    .core_clk          (core_clk),
+    .fabric_clk        (fabric_clk),
+    .core_rst_n        (core_rst_n),
+    .fabric_rst_n      (fabric_rst_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hreadyout),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata),
+    .pw_valid          (pw_valid),
+    .pw_ready          (pw_ready),
+    .pw_data           (pw_data),
+    .pw_resp_valid     (pw_resp_valid),
+    .pw_resp_busy      (pw_resp_busy),
+    .md_valid          (md_valid),
+    .md_ready          (md_ready),
+    .md_write          (md_write),
+    .md_addr           (md_addr),
+    .md_data           (md_data),
+    .md_rvalid         (md_rvalid),
+    .md_rdata          (md_rdata),
+    .cc0_rd_valid      (rd_valid[0]),
+    .cc0_rd_ready      (rd_ready[0]),
+    .cc0_rd_addr       (rd_addr[0]),
+    .cc0_rdata_valid   (rdata_valid[0]),
+    .cc0_rdata_ready   (rdata_ready[0]),
+    .cc0_rdata         (rdata[0]),
+    .cc0_wb_valid      (wb_valid[0]),
+    .cc0_wb_ready      (wb_ready[0]),
+    .cc0_wb_addr       (wb_addr[0]),
+    .cc0_wb_data       (wb_data[0]),
+    .cc0_col_valid     (col_valid[0]),
+    .cc0_col_ready     (col_ready[0]),
+    .cc0_col_addr      (col_addr[0]),
+    .cc0_col_data      (col_data[0]),
+    .cc0_col_slot      (col_slot[0]),
+    .cc0_col_mask      (col_mask[0]),
+    .cc0_col_stride    (col_stride[0]),
+    .cc1_rd_valid      (rd_valid[1]),
+    .cc1_rd_ready      (rd_ready[1]),
+    .cc1_rd_addr       (rd_addr[1]),
+    .cc1_rdata_valid   (rdata_valid[1]),
+    .cc1_rdata_ready   (rdata_ready[1]),
+    .cc1_rdata         (rdata[1]),
+    .cc1_wb_valid      (wb_valid[1]),
+    .cc1_wb_ready      (wb_ready[1]),
+    .cc1_wb_addr       (wb_addr[1]),
+    .cc1_wb_data       (wb_data[1]),
+    .cc1_col_valid     (col_valid[1]),
+    .cc1_col_ready     (col_ready[1]),
+    .cc1_col_addr      (col_addr[1]),
+    .cc1_col_data      (col_data[1]),
+    .cc1_col_slot      (col_slot[1]),
+    .cc1_col_mask      (col_mask[1]),
+    .cc1_col_stride    (col_stride[1]),
+    .cc2_rd_valid      (rd_valid[2]),
+    .cc2_rd_ready      (rd_ready[2]),
+    .cc2_rd_addr       (rd_addr[2]),
+    .cc2_rdata_valid   (rdata_valid[2]),
+    .cc2_rdata_ready   (rdata_ready[2]),
+    .cc2_rdata         (rdata[2]),
+    .cc2_wb_valid      (wb_valid[2]),
+    .cc2_wb_ready      (wb_ready[2]),
+    .cc2_wb_addr       (wb_addr[2]),
+    .cc2_wb_data       (wb_data[2]),
+    .cc2_col_valid     (col_valid[2]),
+    .cc2_col_ready     (col_ready[2]),
+    .cc2_col_addr      (col_addr[2]),
+    .cc2_col_data      (col_data[2]),
+    .cc2_col_slot      (col_slot[2]),
+    .cc2_col_mask      (col_mask[2]),
+    .cc2_col_stride    (col_stride[2]),
+    .cc3_rd_valid      (rd_valid[3]),
+    .cc3_rd_ready      (rd_ready[3]),
+    .cc3_rd_addr       (rd_addr[3]),
+    .cc3_rdata_valid   (rdata_valid[3]),
+    .cc3_rdata_ready   (rdata_ready[3]),
+    .cc3_rdata         (rdata[3]),
+    .cc3_wb_valid      (wb_valid[3]),
+    .cc3_wb_ready      (wb_ready[3]),
+    .cc3_wb_addr       (wb_addr[3]),
+    .cc3_wb_data       (wb_data[3]),
+    .cc3_col_valid     (col_valid[3]),
+    .cc3_col_ready     (col_ready[3]),
+    .cc3_col_addr      (col_addr[3]),
+    .cc3_col_data      (col_data[3]),
+    .cc3_col_slot      (col_slot[3]),
+    .cc3_col_mask      (col_mask[3]),
+    .cc3_col_stride    (col_stride[3])
+  );
+
+  // COLOR CACHE, DRAW PIPELINE, METADATA REQUESTER AND AHB-LITE MASTER
+  for (genvar lane = 0; lane < 4; lane++) begin : g_cache
+    fce_tb_cache u_cache (
+      .core_clk    (core_clk),
+      .core_rst_n  (core_rst_n),
+      .lane        (2'(lane)),
+      .rd_valid    (rd_valid[lane]),
+      .rd_ready    (rd_ready[lane]),
+      .rd_addr     (rd_addr[lane]),
+      .rdata_valid (rdata_valid[lane]),
+      .rdata_ready (rdata_ready[lane]),
+      .rdata       (rdata[lane]),
+      .wb_valid    (wb_valid[lane]),
+      .wb_ready    (wb_ready[lane]),
+      .wb_addr     (wb_addr[lane]),
+      .wb_data     (wb_data[lane]),
+      .col_valid   (col_valid[lane]),
+      .col_ready   (col_ready[lane]),
+      .col_addr    (col_addr[lane]),
+      .col_data    (col_data[lane]),
+      .col_slot    (col_slot[lane]),
+      .col_mask    (col_mask[lane]),
+      .col_stride  (col_stride[lane])
+    );
+  end
+
+  fce_tb_draw u_draw (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .pw_valid      (pw_valid),
+    .pw_ready      (pw_ready),
+    .pw_data       (pw_data),
+    .pw_resp_valid (pw_resp_valid),
+    .pw_resp_busy  (pw_resp_busy)
+  );
+
+  fce_tb_md u_md (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .md_valid   (md_valid),
+    .md_ready   (md_ready),
+    .md_write   (md_write),
+    .md_addr    (md_addr),
+    .md_data    (md_data),
+    .md_rvalid  (md_rvalid),
+    .md_rdata   (md_rdata)
+  );
+
+  fce_tb_ahb u_ahb (
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .hsel         (ahb_hsel),
+    .haddr        (ahb_haddr),
+    .htrans       (ahb_htrans),
+    .hwrite       (ahb_hwrite),
+    .hsize        (ahb_hsize),
+    .hwdata       (ahb_hwdata),
+    .hreadyout    (ahb_hreadyout),
+    .hresp        (ahb_hresp),
+    .hrdata       (ahb_hrdata)
+  );
+
+  // CLOCKS
+  initial begin
+    real period;
+
+    period = 1.0;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      if (period <= 0.0) begin
+        period = 1.0;
+      end
+    end
+    core_period = period;
+    core_half = period / 2.0;
+    core_clk = 1'b0;
+    forever begin
+      #(core_half);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #(FABRIC_OFFSET);
+    forever begin
+      #(FABRIC_HALF);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    cycle = cycle + 1;
+  end
+
+  // WATCHDOG
+  always @(posedge core_clk) begin
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog: the run did not finish");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // SHARED STATE
+  longint unsigned state;
+  string test_name;
+  int entries;
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    seed = 1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    board = new(64);
+    default_knobs();
+  end
+
+  // KNOBS
+  function automatic void default_knobs();
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_ready_pct[lane] = 100;
+      wb_ready_pct[lane] = 100;
+      col_ready_pct[lane] = 100;
+    end
+    latency_min = 4;
+    latency_max = 4;
+    end_stall_cycles = 0;
+    draw_enable = 1'b0;
+    draw_rate_pct = 30;
+    draw_hold_max = 10;
+    draw_ids = 32;
+    draw_open_pct = 30;
+    draw_next_pct = 30;
+    draw_other_pct = 10;
+  endfunction
+
+  function automatic void random_knobs();
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_ready_pct[lane] = 30 + pick(state, 71);
+      wb_ready_pct[lane] = 30 + pick(state, 71);
+      col_ready_pct[lane] = 30 + pick(state, 71);
+    end
+    latency_min = 1 + pick(state, 4);
+    latency_max = latency_min + (chance(state, 25) ? 20 + pick(state, 20) : pick(state, 10));
+  endfunction
+
+  // REGISTER ACCESS
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic expect_resp = 1'b0);
+    logic resp;
+
+    u_ahb.write(address, data, resp);
+    if (resp !== expect_resp) begin
+      fail($sformatf("AHB write of %08h to %03h answered %s, expected %s", data, address, resp ? "ERROR" : "OKAY",
+                     expect_resp ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic resp;
+
+    u_ahb.read(address, data, resp);
+    if (resp !== 1'b0) begin
+      fail($sformatf("AHB read of %03h answered ERROR", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, data, expected));
+    end
+  endtask
+
+  // Queued transfers go out with no idle cycle between them.
+  task automatic run_queued();
+    u_ahb.wait_idle();
+    foreach (u_ahb.results[i]) begin
+      if (u_ahb.results[i].resp !== 1'b0) begin
+        fail($sformatf("AHB %s of %03h answered ERROR", u_ahb.results[i].write ? "write" : "read",
+                       u_ahb.results[i].address));
+      end
+    end
+  endtask
+
+  function automatic void queue_descriptor(input int target, input descriptor_t d);
+    logic [11:0] base;
+
+    base = 12'h100 + 12'(32 * target);
+    u_ahb.push(1'b1, base + 12'h00, d.clear_color[31:0]);
+    u_ahb.push(1'b1, base + 12'h04, d.clear_color[63:32]);
+    u_ahb.push(1'b1, base + 12'h08, d.fmask_base);
+    u_ahb.push(1'b1, base + 12'h0c, d.color_base);
+    u_ahb.push(1'b1, base + 12'h10, {16'h0, d.slot_stride});
+    u_ahb.push(1'b1, base + 12'h14, {8'h0, d.height, 8'h0, d.width});
+    u_ahb.push(1'b1, base + 12'h18, {31'h0, d.format_64});
+  endfunction
+
+  task automatic program_target(input int target, input descriptor_t d);
+    u_ahb.results.delete();
+    queue_descriptor(target, d);
+    run_queued();
+    u_ahb.results.delete();
+  endtask
+
+  task automatic check_error_register();
+    logic [31:0] data;
+
+    fabric_wait(20);
+    reg_read(REG_ERROR, data);
+    if (((data[3:0] ^ board.error_expected) & ~board.error_uncertain) != 0 || data[31:4] != 0) begin
+      fail($sformatf("ERROR reads %08h, expected %01h (bits %01h either way)", data, board.error_expected,
+                     board.error_uncertain));
+    end
+  endtask
+
+  task automatic clear_error_register();
+    reg_write(REG_ERROR, 32'hf);
+    board.error_uncertain = '0;
+    reg_expect(REG_ERROR, 32'h0, "ERROR after writing ones");
+  endtask
+
+  // WAITS
+  task automatic core_wait(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_wait(input int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  task automatic md_settle();
+    longint limit;
+
+    limit = cycle + 20000;
+    while (!u_md.quiet() && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (!u_md.quiet()) begin
+      fail("metadata requests did not drain");
+    end
+    core_wait(2);
+  endtask
+
+  task automatic draw_settle();
+    longint limit;
+
+    draw_enable = 1'b0;
+    limit = cycle + 20000;
+    while (!u_draw.quiet() && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (!u_draw.quiet()) begin
+      fail("draw traffic did not drain");
+    end
+  endtask
+
+  // BRING-UP
+  task automatic bring_up();
+    logic [31:0] id;
+    longint start;
+
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_wait(10);
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_half * 0.4);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+
+    reg_read(REG_ID, id);
+    if (id[31:8] !== ID_VALUE[31:8]) begin
+      fail($sformatf("ID reads %08h, expected %06hxx", id, ID_VALUE[31:8]));
+    end
+    entries = int'(id[7:0]);
+    if (entries < 48) begin
+      fail($sformatf("ID reports %0d tracker entries; the bench uses ids up to 47", entries));
+      entries = 48;
+    end
+    board.tracker.entries = entries;
+    draw_ids = entries - 4;
+    u_draw.take_ids();
+
+    start = cycle;
+    for (int address = 0; address < MD_WORDS; address++) begin
+      u_md.push(1'b1, 11'(address), '0);
+    end
+    md_settle();
+    if (cycle - start > MD_WORDS + 64) begin
+      fail($sformatf("%0d metadata updates took %0d cycles, not one per cycle", MD_WORDS, cycle - start));
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    longint limit;
+
+    limit = cycle + 200;
+    while (!(pw_ready === 1'b1 && md_ready === 1'b1) && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (pw_ready !== 1'b1) begin
+      fail("pw_ready did not rise after core reset");
+    end
+  endtask
+
+  // TARGET CONTENTS
+  function automatic descriptor_t make_descriptor(input int target, input int width, input int height,
+                                                  input bit format_64, input bit wrap);
+    descriptor_t d;
+
+    d.clear_color = {next_random(state), next_random(state)};
+    d.width = 8'(width);
+    d.height = 8'(height);
+    d.format_64 = format_64;
+    if (wrap) begin
+      d.fmask_base = 32'hfff0_0000 + 32'(16 * pick(state, 4096));
+      d.color_base = 32'hffc0_0000 + 32'(8 * pick(state, 1024));
+      d.slot_stride = 16'h0040;
+    end else begin
+      d.fmask_base = 32'h0100_0000 * (1 + 2 * target) + 32'(16 * pick(state, 4096));
+      d.color_base = 32'h4000_0000 + 32'h1000_0000 * target + 32'(8 * pick(state, 1024));
+      d.slot_stride = 16'h0100 + 16'(pick(state, 512));
+    end
+    return d;
+  endfunction
+
+  function automatic void fill_tiles(input descriptor_t d, input int columns, input int rows, input int clear_pct);
+    int t;
+
+    for (int tile_y = 0; tile_y < rows && tile_y < 128; tile_y++) begin
+      for (int tile_x = 0; tile_x < columns && tile_x < 128; tile_x++) begin
+        t = tile_y * 128 + tile_x;
+        for (int r = 0; r < 8; r++) begin
+          board.load_beat(fmask_address(d, t, r), random_beat(state, clear_pct));
+        end
+      end
+    end
+  endfunction
+
+  // Metadata of a whole target: CLEARED at the given share inside the window, any state outside it
+  task automatic fill_metadata(input int target, input int columns, input int rows, input int cleared_pct);
+    logic [63:0] word;
+    int tile_x;
+
+    for (int tile_y = 0; tile_y < 128; tile_y++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 32; k++) begin
+          tile_x = 4 * k + lane;
+          if (tile_x < columns && tile_y < rows) begin
+            word[2*k+:2] = chance(state, cleared_pct) ? STATE_CLEARED : 2'(pick(state, 4)) & 2'b10;
+            word[2*k+:2] = (word[2*k+:2] == 2'b00 && chance(state, 10)) ? 2'b11 : word[2*k+:2];
+          end else begin
+            word[2*k+:2] = 2'(pick(state, 4));
+          end
+        end
+        u_md.push(1'b1, md_address(2'(target), tile_y, lane), word);
+      end
+    end
+    md_settle();
+  endtask
+
+  // PASS CONTROL
+  task automatic start_pass(input int target);
+    reg_write(REG_CTRL, {26'h0, 2'(target), 3'b000, 1'b1});
+    if (!board.pass_open || board.pass_target != 2'(target)) begin
+      fail($sformatf("the START on target %0d was not expected to run", target));
+    end
+  endtask
+
+  task automatic wait_pass(input int readback_rows = -1);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint limit;
+    longint lower;
+    longint upper;
+    int rows;
+
+    limit = cycle + 60000;
+    do begin
+      reg_read(REG_STATUS, status);
+      if ((status & ~32'h33) != 0) begin
+        fail($sformatf("STATUS reads %08h, unused bits set", status));
+      end
+      if (status[1]) begin
+        fail("STATUS.CORE_IN_RESET reads 1 with core_rst_n high");
+      end
+      if (status[0] && status[5:4] != board.pass_target) begin
+        fail($sformatf("STATUS.ACTIVE_TARGET reads %0d during a pass on target %0d", status[5:4], board.pass_target));
+      end
+      if (cycle > limit) begin
+        fail($sformatf("the pass on target %0d did not end (%0d of %0d tiles finished)", board.pass_target,
+                       board.tiles_finished, board.pass_tiles));
+        break;
+      end
+    end while (status[0]);
+    upper = cycle - board.pass_start;
+    board.end_pass();
+
+    // counters of the pass
+    fabric_wait(20);
+    reg_expect(REG_TILES, 32'(board.tiles_finished), "TILES");
+    reg_expect(REG_PIXELS, 32'(board.pixels), "PIXELS");
+    if (!board.draws_seen && board.pixels != board.model_pixels) begin
+      fail($sformatf("the pass changed %0d pixels, the model expects %0d", board.pixels, board.model_pixels));
+    end
+    reg_read(REG_CYCLES, value);
+    lower = (board.tiles_finished > 0) ? board.last_beat - board.first_read + 1 : 0;
+    if (longint'(value) < lower || longint'(value) > upper) begin
+      fail($sformatf("CYCLES reads %0d, expected between %0d and %0d", value, lower, upper));
+    end
+    if (verbose) begin
+      $display("cycle %0d: pass ended, %0d tiles, %0d pixels, %0d cycles", cycle, board.tiles_finished,
+               board.pixels, value);
+    end
+
+    // metadata and memory after the pass
+    rows = (readback_rows >= 0) ? readback_rows : tiles_across(board.pass_descriptor.height) + 1;
+    readback_metadata(board.pass_target, rows > 128 ? 128 : rows);
+    compare_images();
+  endtask
+
+  task automatic readback_metadata(input logic [1:0] target, input int rows);
+    for (int tile_y = 0; tile_y < rows; tile_y++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        u_md.push(1'b0, md_address(target, tile_y, lane), '0);
+      end
+    end
+    md_settle();
+  endtask
+
+  function automatic void compare_images();
+    int differences;
+
+    differences = board.expected.compare(board.actual, "color cache");
+    if (differences > 0) begin
+      fail($sformatf("%0d words of the color cache differ from the reference model", differences));
+    end
+  endfunction
+
+  task automatic check_refused();
+    logic [31:0] value;
+
+    draw_settle();
+    fabric_wait(20);
+    reg_read(REG_REFUSED, value);
+    if (value !== board.tracker.refused) begin
+      fail($sformatf("REFUSED reads %0d, the draw pipeline saw %0d refusals", value, board.tracker.refused));
+    end
+  endtask
+
+  // RANDOM PASSES OF THE MIXED TRAFFIC
+  task automatic random_passes(input int passes, input bit with_draws, input bit with_md, input bit allow_64);
+    int target;
+    int width;
+    int height;
+    descriptor_t d;
+
+    for (int pass = 0; pass < passes; pass++) begin
+      target = pick(state, 4);
+      width = 1 + pick(state, 44);
+      width += (width % 4 == 0) ? 1 : 0;
+      height = 1 + pick(state, 24);
+      height += (height % 4 == 0) ? 1 : 0;
+      if (pass == 1) begin
+        width = 129 + pick(state, 127);
+        height = 1 + pick(state, 2);
+      end
+      d = make_descriptor(target, width, height, allow_64 ? chance(state, 50) : 1'b0, pass == 2);
+      random_knobs();
+      draw_hold_max = 2 + pick(state, 40);
+      u_md.random_enable = 1'b0;
+      md_settle();
+      program_target(target, d);
+      fill_metadata(target, width, height, 30 + pick(state, 60));
+      fill_tiles(d, width + 3, height + 2, pick(state, 70));
+      draw_enable = with_draws;
+      start_pass(target);
+      u_md.random_enable = with_md;
+      wait_pass();
+      if (with_draws) begin
+        check_refused();
+      end
+    end
+    u_md.random_enable = 1'b0;
+    draw_enable = 1'b0;
+  endtask
+
+  // ALL-DIRTY WORKLOAD AT 64 BPP
+  task automatic test_workload();
+    descriptor_t d;
+    real rate;
+
+    bring_up();
+    d = make_descriptor(2, 128, 64, 1'b1, 1'b0);
+    program_target(2, d);
+    for (int tile_y = 0; tile_y < 64; tile_y++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        u_md.push(1'b1, md_address(2'd2, tile_y, lane), {32{STATE_CLEARED}});
+      end
+    end
+    md_settle();
+    fill_tiles(d, 128, 64, 100);
+    start_pass(2);
+    wait_pass(64);
+    rate = real'(board.pixels) / real'(board.last_color - board.first_color + 1);
+    $display("FIGURE pixels_per_cycle %0.3f", rate);
+    $display("FIGURE pass_cycles %0d", board.last_beat - board.first_read + 1);
+    $display("FIGURE pass_start_ns %0.1f", real'(board.first_read) * core_period);
+    $display("FIGURE pass_end_ns %0.1f", real'(board.last_beat) * core_period);
+    if (board.tiles_finished != 8192 || board.pixels != 8192 * 64) begin
+      fail($sformatf("the workload finished %0d tiles and %0d pixels, expected 8192 and %0d", board.tiles_finished,
+                     board.pixels, 8192 * 64));
+    end
+    if (rate < 28.0) begin
+      fail($sformatf("pixels_per_cycle is %0.2f, below the required 28", rate));
+    end
+  endtask
+
+  // PARTLY DIRTY TARGETS AT 32 BPP
+  task automatic test_partial();
+    descriptor_t d;
+
+    bring_up();
+    random_passes(4, 1'b0, 1'b0, 1'b0);
+
+    // a pass with no tile, then a second pass over an eliminated target
+    d = make_descriptor(1, 0, 9, 1'b0, 1'b0);
+    program_target(1, d);
+    fill_metadata(1, 20, 9, 80);
+    start_pass(1);
+    wait_pass(0);
+    d.width = 8'd23;
+    d.height = 8'd0;
+    program_target(1, d);
+    start_pass(1);
+    wait_pass(0);
+    d.height = 8'd9;
+    program_target(1, d);
+    fill_tiles(d, 23, 9, 50);
+    start_pass(1);
+    wait_pass();
+    start_pass(1);
+    wait_pass();
+    if (board.pass_tiles != 0) begin
+      fail("a second pass over an eliminated target found dirty tiles");
+    end
+
+    // a height above 128 acts as 128
+    d = make_descriptor(3, 3, 200, 1'b0, 1'b0);
+    program_target(3, d);
+    fill_metadata(3, 3, 128, 40);
+    fill_tiles(d, 4, 128, 40);
+    start_pass(3);
+    wait_pass();
+  endtask
+
+  // DRAWS COLLIDING WITH THE PASS
+  task automatic test_draws();
+    bring_up();
+    draw_rate_pct = 35;
+    draw_open_pct = 35;
+    draw_next_pct = 40;
+    draw_other_pct = 5;
+    random_passes(4, 1'b1, 1'b0, 1'b0);
+    if (board.tracker.refused == 0 || board.late_accepts == 0) begin
+      fail($sformatf("draws met no tile under elimination: %0d refusals, %0d allocates right after done",
+                     board.tracker.refused, board.late_accepts));
+    end
+  endtask
+
+  // WRITE-BACK BACKPRESSURE AT A TILE'S END AND REPLAYED ALLOCATES (DR-01)
+  task automatic test_end_stall();
+    descriptor_t d;
+
+    bring_up();
+    latency_min = 3;
+    latency_max = 3;
+    end_stall_cycles = 30;
+    d = make_descriptor(3, 12, 3, 1'b1, 1'b0);
+    program_target(3, d);
+    fill_metadata(3, 12, 3, 100);
+    fill_tiles(d, 12, 3, 70);
+    draw_enable = 1'b1;
+    draw_rate_pct = 40;
+    draw_hold_max = 3;
+    draw_open_pct = 100;
+    draw_next_pct = 0;
+    draw_other_pct = 0;
+    start_pass(3);
+
+    // bad ids, during a replay if one is open
+    core_wait(150);
+    u_draw.push_command(1'b1, entries, 16'hc000, cycle);
+    u_draw.push_command(1'b0, entries - 3, 16'hc000, cycle);
+    wait_pass();
+    check_refused();
+    if (board.late_accepts == 0) begin
+      fail("no replayed allocate was accepted in the 16 cycles after its tile finished");
+    end
+    if (board.tracker.refused == 0) begin
+      fail("no allocate was refused while its tile was under elimination");
+    end
+    check_error_register();
+    clear_error_register();
+  endtask
+
+  // DONE BETWEEN TWO ALLOCATES AND ALLOCATE AGAINST THE CANDIDATE (DR-02, DR-03)
+  task automatic restore_single(input descriptor_t d, input int t);
+    logic [63:0] word;
+
+    word = '0;
+    word[2*((t & 127) >> 2)+:2] = STATE_CLEARED;
+    u_md.push(1'b1, md_address(2'd0, t >> 7, t & 3), word);
+    md_settle();
+    for (int r = 0; r < 8; r++) begin
+      board.load_beat(fmask_address(d, t, r), random_beat(state, 60));
+    end
+  endtask
+
+  task automatic collide_pass(input descriptor_t d, input int t, input longint offset);
+    restore_single(d, t);
+    start_pass(0);
+    u_draw.push_draw(tile_address(2'd0, t), board.pass_start + offset, 6);
+    u_draw.push_draw(tile_address(2'd0, t), board.pass_start + offset + 1, 6);
+    wait_pass(0);
+    readback_metadata(2'd0, 4);
+    draw_settle();
+  endtask
+
+  task automatic test_collide();
+    descriptor_t d;
+    int t;
+    longint read_offset;
+    longint finish_offset;
+
+    bring_up();
+    latency_min = 2;
+    latency_max = 2;
+    t = 3 * 128 + 5;
+    d = make_descriptor(0, 8, 8, 1'b0, 1'b0);
+    program_target(0, d);
+
+    // calibration pass
+    restore_single(d, t);
+    start_pass(0);
+    wait_pass(0);
+    read_offset = board.window[tile_address(2'd0, t)].start - board.pass_start;
+    finish_offset = board.window[tile_address(2'd0, t)].finish - board.pass_start;
+    if (verbose) begin
+      $display("tile read %0d and finished %0d cycles after START", read_offset, finish_offset);
+    end
+
+    for (int offset = -14; offset <= 3; offset++) begin
+      collide_pass(d, t, read_offset + offset);
+    end
+    for (int offset = -3; offset <= 20; offset++) begin
+      collide_pass(d, t, finish_offset + offset);
+    end
+    check_refused();
+    if (board.tracker.refused == 0 || board.late_accepts == 0) begin
+      fail($sformatf("the sweep never met the tile: %0d refusals, %0d allocates right after done",
+                     board.tracker.refused, board.late_accepts));
+    end
+  endtask
+
+  // REGISTERS, START HANDSHAKE AND STATUS (DR-04)
+  task automatic test_ahb();
+    descriptor_t d;
+    descriptor_t first;
+    logic [31:0] value;
+    logic [31:0] values[7];
+    logic [31:0] masks[7];
+    logic [11:0] base;
+    logic [11:0] unmapped[7];
+
+    bring_up();
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE | 32'(entries), "ID");
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_ERROR, 32'h0, "ERROR");
+    reg_expect(REG_TILES, 32'h0, "TILES");
+    reg_expect(REG_PIXELS, 32'h0, "PIXELS");
+    reg_expect(REG_CYCLES, 32'h0, "CYCLES");
+    reg_expect(REG_REFUSED, 32'h0, "REFUSED");
+    for (int target = 0; target < 4; target++) begin
+      for (int index = 0; index < 7; index++) begin
+        reg_expect(12'h100 + 12'(32 * target + 4 * index), 32'h0, "descriptor after reset");
+      end
+    end
+
+    // read-back of every descriptor field
+    masks = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h0000_ffff, 32'h00ff_00ff, 32'h1};
+    for (int target = 0; target < 4; target++) begin
+      base = 12'h100 + 12'(32 * target);
+      for (int index = 0; index < 7; index++) begin
+        values[index] = next_random(state);
+        u_ahb.push(1'b1, base + 12'(4 * index), values[index]);
+      end
+      run_queued();
+      u_ahb.results.delete();
+      for (int index = 0; index < 7; index++) begin
+        reg_expect(base + 12'(4 * index), values[index] & masks[index], "descriptor read-back");
+      end
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    unmapped = '{12'h020, 12'h0fc, 12'h11c, 12'h13c, 12'h180, 12'h7f0, 12'hffc};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hffff_ffff);
+      reg_expect(unmapped[i], 32'h0, "unmapped address");
+    end
+    reg_expect(12'h100, board.registers[0].clear_color[31:0], "CLEAR_LO after unmapped writes");
+
+    // unselected, IDLE and BUSY transfers change nothing, SEQ beats write
+    u_ahb.push_transfer(2'b10, 1'b0, 1'b1, 12'h100, ~board.registers[0].clear_color[31:0]);
+    u_ahb.push_transfer(2'b00, 1'b1, 1'b1, 12'h104, ~board.registers[0].clear_color[63:32]);
+    u_ahb.push_transfer(2'b10, 1'b1, 1'b1, 12'h128, 32'h1234_5678);
+    u_ahb.push_transfer(2'b11, 1'b1, 1'b1, 12'h12c, 32'h9abc_def0);
+    u_ahb.push_transfer(2'b01, 1'b1, 1'b1, 12'h130, 32'h0000_0000);
+    u_ahb.push_transfer(2'b11, 1'b1, 1'b1, 12'h130, 32'h0000_4321);
+    u_ahb.push_transfer(2'b00, 1'b1, 1'b0, 12'h000, 32'h0);
+    u_ahb.push_transfer(2'b10, 1'b1, 1'b0, 12'h12c, 32'h0);
+    u_ahb.results.delete();
+    run_queued();
+    if (u_ahb.results.size() != 4 || u_ahb.results[3].data !== 32'h9abc_def0) begin
+      fail("a read after an IDLE transfer did not return COLOR_BASE of target 1");
+    end
+    u_ahb.results.delete();
+    reg_expect(12'h100, board.registers[0].clear_color[31:0], "CLEAR_LO after an unselected write");
+    reg_expect(12'h104, board.registers[0].clear_color[63:32], "CLEAR_HI after an IDLE transfer");
+    reg_expect(12'h128, 32'h1234_5678, "FMASK_BASE of target 1 after a NONSEQ write");
+    reg_expect(12'h12c, 32'h9abc_def0, "COLOR_BASE of target 1 after a SEQ write");
+    reg_expect(12'h130, 32'h0000_4321, "SLOT_STRIDE of target 1 after a BUSY cycle and a SEQ write");
+
+    // CTRL without START
+    reg_write(REG_CTRL, 32'h30);
+    reg_expect(REG_CTRL, 32'h30, "CTRL after a write without START");
+    core_wait(100);
+
+    // descriptor writes, START and STATUS with no idle cycle (DR-04)
+    first = make_descriptor(1, 7, 5, 1'b1, 1'b0);
+    d = first;
+    d.width = 8'd20;
+    d.height = 8'd20;
+    program_target(1, d);
+    fill_metadata(1, 20, 20, 100);
+    fill_tiles(first, 20, 20, 60);
+    u_ahb.results.delete();
+    queue_descriptor(1, first);
+    u_ahb.push(1'b1, REG_CTRL, 32'h11);
+    u_ahb.push(1'b0, REG_STATUS, 32'h0);
+    run_queued();
+    value = u_ahb.results[8].data;
+    u_ahb.results.delete();
+    if (value[0] !== 1'b1 || value[5:4] !== 2'd1) begin
+      fail($sformatf("STATUS right after the START reads %08h, expected BUSY and ACTIVE_TARGET 1", value));
+    end
+    if (!board.pass_open) begin
+      fail("the START after descriptor writes did not open a pass");
+    end
+
+    // START while busy, with a descriptor change that the running pass must not see
+    reg_write(12'h134, {8'h0, 8'd20, 8'h0, 8'd20});
+    reg_write(REG_CTRL, 32'h21);
+    reg_expect(REG_CTRL, 32'h10, "CTRL after a refused START");
+    wait_pass();
+    core_wait(200);
+    if (board.starts_refused != 1) begin
+      fail("the START while busy was not seen as refused");
+    end
+    check_error_register();
+    reg_write(REG_ERROR, 32'h0);
+    check_error_register();
+    clear_error_register();
+
+    // two CTRL writes with START back to back: the first runs
+    d = make_descriptor(0, 9, 6, 1'b0, 1'b0);
+    program_target(0, d);
+    fill_metadata(0, 9, 6, 70);
+    fill_tiles(d, 9, 6, 50);
+    u_ahb.results.delete();
+    u_ahb.push(1'b1, REG_CTRL, 32'h01);
+    u_ahb.push(1'b1, REG_CTRL, 32'h31);
+    run_queued();
+    u_ahb.results.delete();
+    if (!board.pass_open || board.pass_target != 2'd0 || board.starts_refused != 2) begin
+      fail("back-to-back STARTs were not taken as one pass and one refusal");
+    end
+    reg_expect(REG_CTRL, 32'h00, "CTRL after back-to-back STARTs");
+    wait_pass();
+    core_wait(200);
+    check_error_register();
+    clear_error_register();
+
+    // bad ids on the pending-write stream
+    u_draw.push_command(1'b0, entries - 1, 16'h0000, 0);
+    u_draw.push_command(1'b1, 127, 16'h0001, 0);
+    u_draw.push_command(1'b1, entries, 16'h0001, 0);
+    u_draw.push_command(1'b1, entries - 2, 16'h0002, 0);
+    u_draw.push_command(1'b1, entries - 2, 16'h0003, 0);
+    u_draw.push_command(1'b0, entries - 2, 16'h0002, 0);
+    draw_settle();
+    check_error_register();
+    if (board.error_expected[2] !== 1'b1) begin
+      fail("the bench did not see its own bad ids");
+    end
+    clear_error_register();
+    check_refused();
+  endtask
+
+  // CORE RESET ALONE (DR-05, DR-06)
+  task automatic status_during_core_reset(input realtime fall, input realtime rise, input int reads);
+    logic [31:0] data;
+    logic resp;
+    realtime started;
+
+    for (int i = 0; i < reads; i++) begin
+      started = $realtime;
+      u_ahb.read(REG_STATUS, data, resp);
+      if (resp) begin
+        fail("STATUS read during core reset answered ERROR");
+      end
+      if (started >= fall + 8.0 && (rise == 0.0 || $realtime <= rise + 6.0)) begin
+        if (data[1] !== 1'b1 || data[0] !== 1'b0) begin
+          fail($sformatf("STATUS reads %08h during core reset, expected CORE_IN_RESET and not BUSY", data));
+        end
+      end
+      if (rise > fall && started >= rise + 12.0 && data[1] !== 1'b0) begin
+        fail($sformatf("STATUS reads %08h more than 5 fabric cycles after core reset", data));
+      end
+    end
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    board.abandon_pass(cycle);
+    core_rst_n = 1'b0;
+    core_wait(cycles);
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    descriptor_t d;
+    realtime fall;
+    realtime rise;
+    logic resp;
+    logic [31:0] value;
+    longint limit;
+    int allocate_transfer;
+
+    bring_up();
+    random_knobs();
+    latency_min = 4;
+    latency_max = 12;
+    d = make_descriptor(0, 40, 24, 1'b1, 1'b0);
+    program_target(0, d);
+    fill_metadata(0, 40, 24, 85);
+    fill_tiles(d, 40, 24, 50);
+    draw_enable = 1'b1;
+    draw_rate_pct = 20;
+    start_pass(0);
+
+    // reset with reads in flight
+    limit = cycle + 50000;
+    while (!(board.tiles_finished >= 20 && board.reads_in_flight() > 2) && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    draw_enable = 1'b0;
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    fall = $realtime;
+    board.abandon_pass(cycle);
+    core_rst_n = 1'b0;
+    status_during_core_reset(fall, 0.0, 3);
+    reg_read(REG_ERROR, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("ERROR reads %08h in a core reset that hit a running pass, whose START was taken in cycle %0d",
+                     value, board.pass_start));
+    end
+    reg_write(REG_CTRL, 32'h01, 1'b1);
+    status_during_core_reset(fall, 0.0, 2);
+
+    // the first cycle after the reset, on both core request ports
+    u_draw.push_command(1'b1, entries - 1, tile_address(2'd0, 1), 0);
+    u_md.push(1'b0, md_address(2'd0, 0, 1), '0);
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    core_rst_n = 1'b1;
+    rise = $realtime;
+    status_during_core_reset(fall, rise, 10);
+    md_settle();
+    draw_settle();
+    if (u_md.first_accept != u_md.ready_cycle) begin
+      fail($sformatf("metadata read waiting since reset was taken in cycle %0d, md_ready rose in cycle %0d",
+                     u_md.first_accept, u_md.ready_cycle));
+    end
+    if (u_draw.answers != 1 || u_draw.accepted != 1 || u_draw.first_transfer != u_draw.ready_cycle) begin
+      fail($sformatf("the allocate waiting since core reset was transferred in cycle %0d (pw_ready rose in cycle %0d) and accepted %0d times",
+                     u_draw.first_transfer, u_draw.ready_cycle, u_draw.accepted));
+    end
+    u_draw.push_command(1'b0, entries - 1, tile_address(2'd0, 1), 0);
+    draw_settle();
+    reg_expect(REG_REFUSED, 32'h0, "REFUSED after core reset");
+    reg_read(REG_STATUS, value);
+    if (value[1:0] !== 2'b00) begin
+      fail($sformatf("STATUS reads %08h after core reset, expected idle", value));
+    end
+    check_error_register();
+    clear_error_register();
+
+    // the interrupted target is finished by a new pass
+    readback_metadata(2'd0, 25);
+    start_pass(0);
+    wait_pass();
+
+    // START 2 fabric cycles before to 3 after its completion, then core reset
+    for (int delay = -2; delay <= 3; delay++) begin
+      d.width = 8'd10;
+      d.height = 8'd6;
+      program_target(0, d);
+      fill_metadata(0, 10, 6, 100);
+      fill_tiles(d, 10, 6, 50);
+      u_ahb.results.delete();
+      u_ahb.push(1'b1, REG_CTRL, 32'h01);
+      if (delay < 0) begin
+        while (!u_ahb.data_active) begin
+          @(negedge fabric_clk);
+        end
+        if (delay == -1) begin
+          @(posedge fabric_clk);
+        end
+        #0.3;
+        fall = $realtime;
+        board.abandon_pass(cycle);
+        core_rst_n = 1'b0;
+        u_ahb.wait_idle();
+      end else begin
+        u_ahb.wait_idle();
+        repeat (delay) @(posedge fabric_clk);
+        #0.3;
+        fall = $realtime;
+        board.abandon_pass(cycle);
+        core_rst_n = 1'b0;
+      end
+      resp = u_ahb.results[0].resp;
+      u_ahb.results.delete();
+      if (delay >= 0 && resp !== 1'b0) begin
+        fail($sformatf("CTRL write ending %0d fabric cycles before core reset answered ERROR", delay));
+      end
+      core_wait(12);
+      @(posedge core_clk);
+      #(core_half * 0.6);
+      core_rst_n = 1'b1;
+      board.abandon_pass(cycle);
+      wait_core_ready();
+      core_wait(300);
+      reg_read(REG_STATUS, value);
+      if (value[0] !== 1'b0) begin
+        fail($sformatf("a START %0d fabric cycles before core reset ran after the reset", delay));
+      end
+      reg_read(REG_ERROR, value);
+      if (verbose) begin
+        $display("cycle %0d: START %0d fabric cycles before core reset answered %s, ERROR reads %08h", cycle, delay,
+                 resp ? "ERROR" : "OKAY", value);
+      end
+      if ((delay == 0 || (delay < 0 && resp == 1'b0)) && value[1] !== 1'b1) begin
+        fail($sformatf("START_DROPPED is not set for a START %0d fabric cycles before core reset", delay));
+      end
+      if (resp && value[3] !== 1'b1) begin
+        fail("CTRL_IN_RESET is not set after a CTRL write answered ERROR");
+      end
+      board.error_expected = value[3:0] & 4'b1010;
+      clear_error_register();
+      readback_metadata(2'd0, 7);
+      compare_images();
+    end
+
+    start_pass(0);
+    wait_pass();
+  endtask
+
+  // FABRIC RESET ALONE
+  task automatic test_fabric_reset();
+    descriptor_t d;
+    logic [31:0] value;
+    logic resp;
+    longint limit;
+
+    bring_up();
+    random_knobs();
+    d = make_descriptor(1, 45, 22, 1'b0, 1'b0);
+    program_target(1, d);
+    fill_metadata(1, 45, 22, 60);
+    fill_tiles(d, 45, 22, 50);
+    start_pass(1);
+
+    limit = cycle + 50000;
+    while (board.tiles_finished < 30 && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    @(posedge fabric_clk);
+    #0.7;
+    fabric_rst_n = 1'b0;
+    fabric_wait(6);
+    u_ahb.push(1'b0, REG_ID, '0);
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    u_ahb.wait_idle();
+    if (u_ahb.results[0].resp !== 1'b0 || u_ahb.results[0].data !== (ID_VALUE | 32'(entries))) begin
+      fail($sformatf("ID read in the first cycle after fabric reset returned %08h (%s)", u_ahb.results[0].data,
+                     u_ahb.results[0].resp ? "ERROR" : "OKAY"));
+    end
+    u_ahb.results.delete();
+
+    // registers are back to their reset values
+    reg_expect(REG_CTRL, 32'h0, "CTRL after fabric reset");
+    reg_expect(REG_ERROR, 32'h0, "ERROR after fabric reset");
+    for (int target = 0; target < 4; target++) begin
+      for (int index = 0; index < 7; index++) begin
+        reg_expect(12'h100 + 12'(32 * target + 4 * index), 32'h0, "descriptor after fabric reset");
+      end
+    end
+
+    // the pass completes with the descriptor it took
+    limit = cycle + 50000;
+    while ((board.pending.num() > 0 || board.open_tiles.size() > 0) && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    wait_pass();
+
+    d = make_descriptor(1, 11, 7, 1'b1, 1'b0);
+    program_target(1, d);
+    fill_metadata(1, 11, 7, 70);
+    fill_tiles(d, 11, 7, 50);
+    start_pass(1);
+    wait_pass();
+    check_error_register();
+  endtask
+
+  // METADATA PORT DURING A PASS (DR-13)
+  task automatic test_metadata();
+    descriptor_t d;
+    logic [63:0] word;
+    logic [10:0] address;
+    longint limit;
+    longint held_from;
+    int count;
+
+    bring_up();
+    random_knobs();
+    for (int target = 0; target < 4; target++) begin
+      if (target != 2) begin
+        fill_metadata(target, 128, 128, 30);
+      end
+    end
+    d = make_descriptor(2, 33, 21, 1'b1, 1'b0);
+    program_target(2, d);
+    fill_metadata(2, 33, 21, 70);
+    fill_tiles(d, 33, 21, 60);
+    start_pass(2);
+    u_md.random_targets = 4'b1011;
+    u_md.random_pct = 40;
+    u_md.random_enable = 1'b1;
+
+    limit = cycle + 50000;
+    while (board.tiles_finished < 20 && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    u_md.random_enable = 1'b0;
+    md_settle();
+
+    // an update to the active target is held until the pass ends and then stands
+    for (int k = 0; k < 32; k++) begin
+      word[2*k+:2] = (k < 6) ? STATE_CLEARED : (k == 6) ? STATE_SINGLE : (k == 7) ? 2'b11 : STATE_EXPANDED;
+    end
+    address = md_address(2'd2, 5, 1);
+    held_from = cycle;
+    u_md.push(1'b1, address, word);
+    u_md.push(1'b0, md_address(2'd0, 3, 2), '0);
+    u_md.push(1'b0, address, '0);
+    u_md.push(1'b1, md_address(2'd3, 9, 0), 64'h5555_0000_aaaa_1111);
+    u_md.push(1'b0, md_address(2'd3, 9, 0), '0);
+    md_settle();
+    if (board.pending.num() > 0 || board.open_tiles.size() > 0) begin
+      fail("metadata requests behind an update to the active target finished before the pass");
+    end
+    wait_pass();
+
+    // the next pass sees the update
+    count = 0;
+    for (int k = 0; k < 32; k++) begin
+      if (k < 6 && 4 * k + 1 < 33) begin
+        count++;
+        for (int r = 0; r < 8; r++) begin
+          board.load_beat(fmask_address(d, 5 * 128 + 4 * k + 1, r), random_beat(state, 80));
+        end
+      end
+    end
+    start_pass(2);
+    wait_pass();
+    if (board.pass_tiles != count) begin
+      fail($sformatf("the pass after a held update took %0d tiles, expected %0d", board.pass_tiles, count));
+    end
+
+    // a second pass over an eliminated target finds no dirty tile (DR-13)
+    start_pass(2);
+    wait_pass();
+    if (board.pass_tiles != 0) begin
+      fail("a pass over an eliminated target found dirty tiles");
+    end
+    readback_metadata(2'd0, 128);
+    check_error_register();
+  endtask
+
+  // MIXED TRAFFIC
+  task automatic test_mixed();
+    bring_up();
+    draw_rate_pct = 25;
+    random_passes(6, 1'b1, 1'b1, 1'b1);
+    check_error_register();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed_value;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    verbose = $test$plusargs("verbose");
+    seed = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed_value) << 17) ^ 64'(seed_value);
+    state = seed ^ 64'h0123_4567_89ab_cdef;
+    $display("test %s seed %0d", test_name, seed_value);
+
+    case (test_name)
+      "workload": test_workload();
+      "partial": test_partial();
+      "draws": test_draws();
+      "end_stall": test_end_stall();
+      "collide": test_collide();
+      "ahb": test_ahb();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "metadata": test_metadata();
+      "mixed": test_mixed();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    core_wait(20);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
