@@ -27,8 +27,8 @@ module fce_tb;
   logic fabric_rst_n;
   logic scan_en;
   logic test_mode;
-  logic [22:0] scan_in;
-  logic [22:0] scan_out;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
 
   // AHB-LITE
   logic        ahb_hsel;
@@ -73,6 +73,7 @@ module fce_tb;
   logic [15:0]  col_slot[4];
   logic [7:0]   col_mask[4];
   logic [15:0]  col_stride[4];
+  logic         col_format[4];
 
   fce_top dut (
     .core_clk          (core_clk),
@@ -122,6 +123,7 @@ module fce_tb;
     .cc0_col_slot      (col_slot[0]),
     .cc0_col_mask      (col_mask[0]),
     .cc0_col_stride    (col_stride[0]),
+    .cc0_col_format    (col_format[0]),
     .cc1_rd_valid      (rd_valid[1]),
     .cc1_rd_ready      (rd_ready[1]),
     .cc1_rd_addr       (rd_addr[1]),
@@ -139,6 +141,7 @@ module fce_tb;
     .cc1_col_slot      (col_slot[1]),
     .cc1_col_mask      (col_mask[1]),
     .cc1_col_stride    (col_stride[1]),
+    .cc1_col_format    (col_format[1]),
     .cc2_rd_valid      (rd_valid[2]),
     .cc2_rd_ready      (rd_ready[2]),
     .cc2_rd_addr       (rd_addr[2]),
@@ -156,6 +159,7 @@ module fce_tb;
     .cc2_col_slot      (col_slot[2]),
     .cc2_col_mask      (col_mask[2]),
     .cc2_col_stride    (col_stride[2]),
+    .cc2_col_format    (col_format[2]),
     .cc3_rd_valid      (rd_valid[3]),
     .cc3_rd_ready      (rd_ready[3]),
     .cc3_rd_addr       (rd_addr[3]),
@@ -172,7 +176,8 @@ module fce_tb;
     .cc3_col_data      (col_data[3]),
     .cc3_col_slot      (col_slot[3]),
     .cc3_col_mask      (col_mask[3]),
-    .cc3_col_stride    (col_stride[3])
+    .cc3_col_stride    (col_stride[3]),
+    .cc3_col_format    (col_format[3])
   );
 
   // COLOR CACHE, DRAW PIPELINE, METADATA REQUESTER AND AHB-LITE MASTER
@@ -197,7 +202,8 @@ module fce_tb;
       .col_data    (col_data[lane]),
       .col_slot    (col_slot[lane]),
       .col_mask    (col_mask[lane]),
-      .col_stride  (col_stride[lane])
+      .col_stride  (col_stride[lane]),
+      .col_format  (col_format[lane])
     );
   end
 
@@ -306,6 +312,7 @@ module fce_tb;
     latency_min = 4;
     latency_max = 4;
     end_stall_cycles = 0;
+    color_stall_cycles = 0;
     draw_enable = 1'b0;
     draw_rate_pct = 30;
     draw_hold_max = 10;
@@ -739,9 +746,45 @@ module fce_tb;
     wait_pass();
   endtask
 
+  // Every write id blocks a candidate in every lane. A row of dirty tiles
+  // has one pending write each, and they retire in scan order.
+  task automatic block_every_id();
+    descriptor_t d;
+    int columns;
+    int id;
+
+    columns = entries;
+    d = make_descriptor(1, columns, 1, 1'b0, 1'b0);
+    program_target(1, d);
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        u_md.push(1'b1, md_address(2'd1, 0, lane), {32{STATE_CLEARED}});
+      end
+      md_settle();
+      fill_tiles(d, columns, 1, 50);
+      for (int j = 0; j < columns / 4; j++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          id = 4 * j + (lane + turn) % 4;
+          u_draw.push_command(1'b1, id, tile_address(2'd1, 4 * j + lane), 0, 0);
+        end
+      end
+      commands_wait();
+      start_pass(1);
+      for (int j = 0; j < columns / 4; j++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          id = 4 * j + (lane + turn) % 4;
+          u_draw.push_command(1'b0, id, tile_address(2'd1, 4 * j + lane), board.pass_start + 40 + 12 * j);
+        end
+      end
+      wait_pass();
+      draw_settle();
+    end
+  endtask
+
   // DRAWS COLLIDING WITH THE PASS
   task automatic test_draws();
     bring_up();
+    block_every_id();
     draw_rate_pct = 35;
     draw_open_pct = 35;
     draw_next_pct = 40;
@@ -756,6 +799,7 @@ module fce_tb;
   // WRITE-BACK BACKPRESSURE AT A TILE'S END AND REPLAYED ALLOCATES (DR-01)
   task automatic test_end_stall();
     descriptor_t d;
+    longint at;
 
     bring_up();
     latency_min = 3;
@@ -787,46 +831,144 @@ module fce_tb;
     end
     check_error_register();
     clear_error_register();
+
+    // A finished tile's done does not wait for the color beats of the tile behind it
+    end_stall_cycles = 0;
+    color_stall_cycles = 40;
+    draw_enable = 1'b0;
+    draw_settle();
+    d = make_descriptor(3, 16, 1, 1'b0, 1'b0);
+    program_target(3, d);
+    u_md.push(1'b1, md_address(2'd3, 0, 0), {56'h0, {4{STATE_CLEARED}}});
+    md_settle();
+    fill_tiles(d, 16, 1, 100);
+    start_pass(3);
+    for (int k = 0; k < 4; k++) begin
+      wait_finish(tile_address(2'd3, 4 * k), at);
+      u_draw.push_command(1'b1, entries - 1 - k, tile_address(2'd3, 4 * k), at + 16, 0);
+    end
+    wait_pass();
+    for (int k = 0; k < 4; k++) begin
+      u_draw.push_command(1'b0, entries - 1 - k, tile_address(2'd3, 4 * k), 0);
+    end
+    draw_settle();
+    check_refused();
   endtask
 
-  // DONE BETWEEN TWO ALLOCATES AND ALLOCATE AGAINST THE CANDIDATE (DR-02, DR-03)
-  task automatic restore_single(input descriptor_t d, input int t);
-    logic [63:0] word;
+  // DRAWS AGAINST ONE TILE'S CANDIDATE, GRANT AND DONE (DR-02, DR-03)
+  task automatic restore_tiles(input descriptor_t d, input int tiles[$]);
+    logic [63:0] word[int];
+    int address;
 
-    word = '0;
-    word[2*((t & 127) >> 2)+:2] = STATE_CLEARED;
-    u_md.push(1'b1, md_address(2'd0, t >> 7, t & 3), word);
+    foreach (tiles[i]) begin
+      address = int'(md_address(2'd0, tiles[i] >> 7, tiles[i] & 3));
+      if (!word.exists(address)) begin
+        word[address] = '0;
+      end
+      word[address][2*((tiles[i] & 127) >> 2)+:2] = STATE_CLEARED;
+    end
+    foreach (word[address]) begin
+      u_md.push(1'b1, 11'(address), word[address]);
+    end
     md_settle();
-    for (int r = 0; r < 8; r++) begin
-      board.load_beat(fmask_address(d, t, r), random_beat(state, 60));
+    foreach (tiles[i]) begin
+      for (int r = 0; r < 8; r++) begin
+        board.load_beat(fmask_address(d, tiles[i], r), random_beat(state, 60));
+      end
     end
   endtask
 
   task automatic collide_pass(input descriptor_t d, input int t, input longint offset);
-    restore_single(d, t);
+    restore_tiles(d, '{t});
     start_pass(0);
     u_draw.push_draw(tile_address(2'd0, t), board.pass_start + offset, 6);
     u_draw.push_draw(tile_address(2'd0, t), board.pass_start + offset + 1, 6);
+    close_case();
+  endtask
+
+  task automatic close_case();
     wait_pass(0);
-    readback_metadata(2'd0, 4);
+    readback_metadata(2'd0, 5);
     draw_settle();
+  endtask
+
+  // Directed commands are decided at a rising edge, so an event seen at the
+  // falling edge after it can still place a transfer two cycles after itself.
+  task automatic wait_read(input int tile, output longint at);
+    longint limit;
+
+    limit = cycle + 5000;
+    while (!(board.window.exists(tile) && board.window[tile].start >= board.pass_start) && cycle < limit) begin
+      @(negedge core_clk);
+    end
+    at = board.window.exists(tile) ? board.window[tile].start : cycle;
+  endtask
+
+  task automatic wait_finish(input int tile, output longint at);
+    longint limit;
+
+    limit = cycle + 5000;
+    while (!(board.window.exists(tile) && board.window[tile].start >= board.pass_start && !board.window[tile].open) &&
+           cycle < limit) begin
+      @(negedge core_clk);
+    end
+    at = board.window.exists(tile) ? board.window[tile].finish : cycle;
+  endtask
+
+  task automatic commands_wait();
+    while (u_draw.commands.size() > 0 || u_draw.driving) begin
+      @(posedge core_clk);
+    end
+    core_wait(4);
+  endtask
+
+  // A directed allocate that was refused is replayed until it is recorded, then retired.
+  task automatic settle_raw(input int id, input int tile);
+    int tries;
+
+    tries = 0;
+    while (!board.tracker.in_use[id] && tries < 40) begin
+      u_draw.push_command(1'b1, id, tile, 0);
+      commands_wait();
+      tries++;
+    end
+    if (!board.tracker.in_use[id]) begin
+      fail($sformatf("directed allocate id %0d tile %04h was never recorded", id, tile));
+    end
+    u_draw.push_command(1'b0, id, tile, 0);
+    commands_wait();
   endtask
 
   task automatic test_collide();
     descriptor_t d;
     int t;
+    int t1;
+    int t2;
+    int id_a;
+    int id_b;
+    int id_c;
+    int id_d;
     longint read_offset;
     longint finish_offset;
+    longint at;
 
     bring_up();
     latency_min = 2;
     latency_max = 2;
     t = 3 * 128 + 5;
+    t1 = 3 * 128 + 9;                   // same lane, outside the width
+    t2 = 4 * 128 + 5;                   // same lane, next row
     d = make_descriptor(0, 8, 8, 1'b0, 1'b0);
     program_target(0, d);
 
+    // ids outside the draw pipeline's own pool
+    id_a = entries - 1;
+    id_b = entries - 2;
+    id_c = entries - 3;
+    id_d = entries - 4;
+
     // calibration pass
-    restore_single(d, t);
+    restore_tiles(d, '{t});
     start_pass(0);
     wait_pass(0);
     read_offset = board.window[tile_address(2'd0, t)].start - board.pass_start;
@@ -841,6 +983,80 @@ module fce_tb;
     for (int offset = -3; offset <= 20; offset++) begin
       collide_pass(d, t, finish_offset + offset);
     end
+
+    // Done meets an allocate, then a younger allocate to the tile (DR-02)
+    for (int offset = 2; offset <= 3; offset++) begin
+      restore_tiles(d, '{t});
+      start_pass(0);
+      wait_finish(tile_address(2'd0, t), at);
+      u_draw.push_draw(tile_address(2'd0, t), at + offset, 6);
+      u_draw.push_draw(tile_address(2'd0, t), at + offset + 1, 6);
+      close_case();
+    end
+
+    // The replay state refuses an allocate to another tile
+    restore_tiles(d, '{t});
+    start_pass(0);
+    wait_read(tile_address(2'd0, t), at);
+    u_draw.push_draw(tile_address(2'd0, t), at + 2, 6);
+    u_draw.push_draw(tile_address(2'd0, t1), at + 3, 6);
+    close_case();
+
+    // Allocate to a held tile, swept across the candidate, with the earlier write retired after it
+    for (int offset = -12; offset <= 2; offset += 2) begin
+      u_draw.push_command(1'b1, id_c, tile_address(2'd0, t), 0, 0);
+      commands_wait();
+      restore_tiles(d, '{t});
+      start_pass(0);
+      u_draw.push_draw(tile_address(2'd0, t), board.pass_start + read_offset + offset, 6);
+      u_draw.push_command(1'b0, id_c, tile_address(2'd0, t), board.pass_start + read_offset + offset + 3);
+      close_case();
+    end
+
+    // Allocate and candidate for one tile in one cycle (DR-03), retired 3 cycles later
+    for (int offset = -14; offset <= -4; offset++) begin
+      restore_tiles(d, '{t});
+      start_pass(0);
+      u_draw.push_command(1'b1, id_c, tile_address(2'd0, t), board.pass_start + read_offset + offset);
+      u_draw.push_command(1'b0, id_c, tile_address(2'd0, t), board.pass_start + read_offset + offset + 3);
+      close_case();
+      if (!board.tracker.in_use[id_c] && board.tracker.replay_id == id_c) begin
+        settle_raw(id_c, tile_address(2'd0, t));
+      end
+    end
+
+    // Two grants of one lane due together: the held tile's retire swept across the next candidate
+    for (int offset = -8; offset <= 10; offset++) begin
+      u_draw.push_command(1'b1, id_c, tile_address(2'd0, t), 0, 0);
+      commands_wait();
+      restore_tiles(d, '{t, t2});
+      start_pass(0);
+      u_draw.push_command(1'b0, id_c, tile_address(2'd0, t), board.pass_start + read_offset + offset);
+      close_case();
+    end
+
+    // Erroneous allocates and a bad retire during the replay state
+    u_draw.push_command(1'b1, id_c, tile_address(2'd0, t2), 0, 0);
+    commands_wait();
+    restore_tiles(d, '{t});
+    start_pass(0);
+    wait_read(tile_address(2'd0, t), at);
+    u_draw.push_command(1'b1, id_a, tile_address(2'd0, t), at + 2, 1);
+    u_draw.push_command(1'b1, entries, tile_address(2'd0, t1), at + 3, 0);
+    u_draw.push_command(1'b1, id_c, tile_address(2'd0, t1), at + 4, 0);
+    u_draw.push_command(1'b0, id_d, tile_address(2'd0, t1), at + 5);
+    u_draw.push_command(1'b1, id_b, tile_address(2'd0, t1), at + 6, 1);
+    wait_pass(0);
+    settle_raw(id_a, tile_address(2'd0, t));
+    settle_raw(id_b, tile_address(2'd0, t1));
+    u_draw.push_command(1'b0, id_c, tile_address(2'd0, t2), 0);
+    draw_settle();
+    check_error_register();
+    if (board.error_expected !== 4'b0100) begin
+      fail("the erroneous allocates of the directed case were not seen as such");
+    end
+    clear_error_register();
+
     check_refused();
     if (board.tracker.refused == 0 || board.late_accepts == 0) begin
       fail($sformatf("the sweep never met the tile: %0d refusals, %0d allocates right after done",
@@ -1015,26 +1231,20 @@ module fce_tb;
       if (rise > fall && started >= rise + 12.0 && data[1] !== 1'b0) begin
         fail($sformatf("STATUS reads %08h more than 5 fabric cycles after core reset", data));
       end
+      if (rise > fall && data[1] === 1'b0 && data[0] !== 1'b0) begin
+        fail($sformatf("STATUS reads %08h after core reset, with no START since", data));
+      end
     end
-  endtask
-
-  task automatic core_reset_pulse(input int cycles);
-    board.abandon_pass(cycle);
-    core_rst_n = 1'b0;
-    core_wait(cycles);
-    @(posedge core_clk);
-    #(core_half * 0.6);
-    core_rst_n = 1'b1;
   endtask
 
   task automatic test_core_reset();
     descriptor_t d;
     realtime fall;
     realtime rise;
+    longint rise_cycle;
     logic resp;
     logic [31:0] value;
     longint limit;
-    int allocate_transfer;
 
     bring_up();
     random_knobs();
@@ -1061,11 +1271,15 @@ module fce_tb;
     core_rst_n = 1'b0;
     status_during_core_reset(fall, 0.0, 3);
     reg_read(REG_ERROR, value);
-    if (value !== 32'h0) begin
-      fail($sformatf("ERROR reads %08h in a core reset that hit a running pass, whose START was taken in cycle %0d",
-                     value, board.pass_start));
+    if (value !== 32'h2) begin
+      fail($sformatf("ERROR reads %08h in a core reset that hit a running pass, expected START_DROPPED alone", value));
     end
+
+    // every CTRL write in core reset gets ERROR and changes nothing
     reg_write(REG_CTRL, 32'h01, 1'b1);
+    reg_write(REG_CTRL, 32'h20, 1'b1);
+    reg_expect(REG_CTRL, 32'h00, "CTRL after writes during core reset");
+    reg_expect(REG_ERROR, 32'ha, "ERROR after CTRL writes during core reset");
     status_during_core_reset(fall, 0.0, 2);
 
     // the first cycle after the reset, on both core request ports
@@ -1088,6 +1302,9 @@ module fce_tb;
     end
     u_draw.push_command(1'b0, entries - 1, tile_address(2'd0, 1), 0);
     draw_settle();
+    reg_expect(REG_TILES, 32'h0, "TILES after core reset");
+    reg_expect(REG_PIXELS, 32'h0, "PIXELS after core reset");
+    reg_expect(REG_CYCLES, 32'h0, "CYCLES after core reset");
     reg_expect(REG_REFUSED, 32'h0, "REFUSED after core reset");
     reg_read(REG_STATUS, value);
     if (value[1:0] !== 2'b00) begin
@@ -1135,7 +1352,7 @@ module fce_tb;
       if (delay >= 0 && resp !== 1'b0) begin
         fail($sformatf("CTRL write ending %0d fabric cycles before core reset answered ERROR", delay));
       end
-      core_wait(12);
+      core_wait(16);
       @(posedge core_clk);
       #(core_half * 0.6);
       core_rst_n = 1'b1;
@@ -1151,13 +1368,12 @@ module fce_tb;
         $display("cycle %0d: START %0d fabric cycles before core reset answered %s, ERROR reads %08h", cycle, delay,
                  resp ? "ERROR" : "OKAY", value);
       end
-      if ((delay == 0 || (delay < 0 && resp == 1'b0)) && value[1] !== 1'b1) begin
-        fail($sformatf("START_DROPPED is not set for a START %0d fabric cycles before core reset", delay));
+      // An OKAY START is lost and counted as dropped, an ERROR one only sets CTRL_IN_RESET
+      if (value !== (resp ? 32'h8 : 32'h2)) begin
+        fail($sformatf("ERROR reads %08h after a START %0d fabric cycles before core reset answered %s", value, delay,
+                       resp ? "ERROR" : "OKAY"));
       end
-      if (resp && value[3] !== 1'b1) begin
-        fail("CTRL_IN_RESET is not set after a CTRL write answered ERROR");
-      end
-      board.error_expected = value[3:0] & 4'b1010;
+      check_error_register();
       clear_error_register();
       readback_metadata(2'd0, 7);
       compare_images();
@@ -1165,6 +1381,62 @@ module fce_tb;
 
     start_pass(0);
     wait_pass();
+
+    // CTRL writes stay in ERROR for 3 fabric cycles after core_rst_n rises, and not after 5
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    board.abandon_pass(cycle);
+    core_rst_n = 1'b0;
+    core_wait(20);
+    @(negedge fabric_clk);
+    u_ahb.results.delete();
+    for (int i = 0; i < 4; i++) begin
+      u_ahb.push(1'b1, REG_CTRL, 32'h0);
+    end
+    @(posedge fabric_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    rise_cycle = u_ahb.fabric_cycle;
+    u_ahb.wait_idle();
+    foreach (u_ahb.results[i]) begin
+      if (u_ahb.results[i].address_cycle - rise_cycle <= 3 && u_ahb.results[i].resp !== 1'b1) begin
+        fail($sformatf("CTRL write %0d fabric cycles after core reset was answered OKAY",
+                       u_ahb.results[i].address_cycle - rise_cycle));
+      end
+      if (u_ahb.results[i].address_cycle - rise_cycle >= 6 && u_ahb.results[i].resp !== 1'b0) begin
+        fail($sformatf("CTRL write %0d fabric cycles after core reset was answered ERROR",
+                       u_ahb.results[i].address_cycle - rise_cycle));
+      end
+    end
+    u_ahb.results.delete();
+    wait_core_ready();
+    check_error_register();
+    clear_error_register();
+
+    // STATUS reads around the fall of the flag, one fabric cycle later than the writes above
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    board.abandon_pass(cycle);
+    core_rst_n = 1'b0;
+    core_wait(20);
+    @(posedge fabric_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    rise = $realtime;
+    for (int i = 0; i < 4; i++) begin
+      u_ahb.push(1'b0, REG_STATUS, 32'h0);
+    end
+    u_ahb.wait_idle();
+    foreach (u_ahb.results[i]) begin
+      value = u_ahb.results[i].data;
+      if (value[1] === 1'b0 && value[0] !== 1'b0) begin
+        fail($sformatf("STATUS reads %08h %0.1f ns after core reset, with no START since", value,
+                       u_ahb.results[i].end_time - rise));
+      end
+    end
+    u_ahb.results.delete();
+    wait_core_ready();
+    check_error_register();
   endtask
 
   // FABRIC RESET ALONE
@@ -1210,6 +1482,15 @@ module fce_tb;
       end
     end
 
+    // the pass still runs, so BUSY reads 1 and a START is refused
+    reg_read(REG_STATUS, value);
+    if (value[1:0] !== 2'b01) begin
+      fail($sformatf("STATUS reads %08h after a fabric reset during a pass, expected BUSY", value));
+    end
+    reg_write(REG_CTRL, 32'h21);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a START refused after fabric reset");
+    reg_expect(REG_ERROR, 32'h1, "ERROR after a START refused after fabric reset");
+
     // the pass completes with the descriptor it took
     limit = cycle + 50000;
     while ((board.pending.num() > 0 || board.open_tiles.size() > 0) && cycle < limit) begin
@@ -1217,12 +1498,50 @@ module fce_tb;
     end
     wait_pass();
 
+    check_error_register();
+    clear_error_register();
     d = make_descriptor(1, 11, 7, 1'b1, 1'b0);
     program_target(1, d);
     fill_metadata(1, 11, 7, 70);
     fill_tiles(d, 11, 7, 50);
     start_pass(1);
     wait_pass();
+    check_error_register();
+
+    // Counters read 0 after a fabric reset until the first snapshot. The core
+    // is held in reset around it, so no snapshot can arrive.
+    reg_read(REG_TILES, value);
+    if (value == 32'h0) begin
+      fail("the last pass left TILES at 0, so the fabric reset below proves nothing");
+    end
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    board.abandon_pass(cycle);
+    core_rst_n = 1'b0;
+    fabric_wait(6);
+    @(posedge fabric_clk);
+    #0.7;
+    fabric_rst_n = 1'b0;
+    fabric_wait(4);
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    fabric_wait(4);
+    reg_expect(REG_TILES, 32'h0, "TILES after fabric reset in core reset");
+    reg_expect(REG_PIXELS, 32'h0, "PIXELS after fabric reset in core reset");
+    reg_expect(REG_CYCLES, 32'h0, "CYCLES after fabric reset in core reset");
+    reg_expect(REG_REFUSED, 32'h0, "REFUSED after fabric reset in core reset");
+    reg_read(REG_STATUS, value);
+    if (value[31:1] !== 31'h1) begin
+      fail($sformatf("STATUS reads %08h after fabric reset in core reset, expected CORE_IN_RESET and target 0", value));
+    end
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    fabric_wait(40);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after both resets");
+    reg_expect(REG_TILES, 32'h0, "TILES after both resets");
     check_error_register();
   endtask
 

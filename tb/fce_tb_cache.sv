@@ -18,7 +18,8 @@ module fce_tb_cache (
   input  logic [511:0] col_data,
   input  logic [15:0]  col_slot,
   input  logic [7:0]   col_mask,
-  input  logic [15:0]  col_stride
+  input  logic [15:0]  col_stride,
+  input  logic         col_format
 );
 
   import fce_ref_pkg::*;
@@ -34,8 +35,10 @@ module fce_tb_cache (
   longint last_due;
   longint unsigned state;
   int stall;
+  int color_stall;
   bit reset_seen;
   int reset_edges;
+  int release_edges;
   bit ready_seen;
 
   // OWN INPUTS FOR THE NEXT EDGE
@@ -57,6 +60,7 @@ module fce_tb_cache (
   logic [15:0] col_slot_held;
   logic [7:0] col_mask_held;
   logic [15:0] col_stride_held;
+  logic col_format_held;
 
   initial begin
     reset_seen = 1'b0;
@@ -82,6 +86,13 @@ module fce_tb_cache (
     return int'(offset[6:4]);
   endfunction
 
+  function automatic int color_row_of(input logic [31:0] address);
+    logic [31:0] offset;
+
+    offset = (address - board.pass_descriptor.color_base) >> (board.pass_descriptor.format_64 ? 3 : 2);
+    return int'(offset[5:3]);
+  endfunction
+
   always @(posedge core_clk) begin
     longint number;
     logic [127:0] data;
@@ -95,11 +106,13 @@ module fce_tb_cache (
         end
       end
       reset_edges++;
+      release_edges = 0;
       reset_seen = 1'b1;
       reads.delete();
       returned = 0;
       last_due = 0;
       stall = 0;
+      color_stall = 0;
       rd_held = 1'b0;
       wb_held = 1'b0;
       col_held = 1'b0;
@@ -111,6 +124,13 @@ module fce_tb_cache (
       col_ready_next = 1'b0;
     end else if (reset_seen) begin
       reset_edges = 0;
+      if (release_edges < RELEASE_EDGES) begin
+        release_edges++;
+        if (rd_valid !== 1'b0 || wb_valid !== 1'b0 || col_valid !== 1'b0 || rdata_ready !== 1'b0) begin
+          fail($sformatf("lane %0d: a color-cache valid or ready is high %0d cycles after core reset", lane,
+                         release_edges));
+        end
+      end
 
       // LINK RULES
       if ($isunknown({rd_valid, wb_valid, col_valid, rdata_ready})) begin
@@ -123,7 +143,8 @@ module fce_tb_cache (
         fail($sformatf("lane %0d: write-back beat dropped or changed before it was accepted", lane));
       end
       if (col_held && (col_valid !== 1'b1 || col_addr !== col_addr_held || col_data !== col_data_held ||
-                       col_slot !== col_slot_held || col_mask !== col_mask_held || col_stride !== col_stride_held)) begin
+                       col_slot !== col_slot_held || col_mask !== col_mask_held || col_stride !== col_stride_held ||
+                       col_format !== col_format_held)) begin
         fail($sformatf("lane %0d: color beat dropped or changed before it was accepted", lane));
       end
       if (rdata_ready) begin
@@ -144,7 +165,10 @@ module fce_tb_cache (
         end
       end
       if (col_valid && col_ready) begin
-        board.on_color(lane, col_addr, col_data, col_slot, col_mask, col_stride, delivered);
+        board.on_color(lane, col_addr, col_data, col_slot, col_mask, col_stride, col_format, delivered);
+        if (color_stall_cycles > 0 && color_row_of(col_addr) == 7) begin
+          color_stall = color_stall_cycles;
+        end
       end
 
       // READ DATA
@@ -176,6 +200,7 @@ module fce_tb_cache (
       col_slot_held = col_slot;
       col_mask_held = col_mask;
       col_stride_held = col_stride;
+      col_format_held = col_format;
 
       // NEXT EDGE
       rd_ready_next = chance(state, rd_ready_pct[lane]);
@@ -186,6 +211,10 @@ module fce_tb_cache (
       end else begin
         wb_ready_next = chance(state, wb_ready_pct[lane]);
         col_ready_next = chance(state, col_ready_pct[lane]);
+      end
+      if (color_stall > 0) begin
+        color_stall--;
+        col_ready_next = 1'b0;
       end
       rdata_valid_next = reads.size() > 0 && reads[0].due <= cycle + 1;
       rdata_next = rdata_valid_next ? reads[0].data : rdata;

@@ -23,6 +23,7 @@ module fce_tb_draw (
     longint retire_due;
     bit     written;
     bit     doomed;                     // already queued again behind an older refusal
+    int     expect_busy;                // answer a directed case requires, -1 for the rules alone
   } op_t;
 
   op_t script[$];                       // directed allocates in draw order
@@ -36,6 +37,7 @@ module fce_tb_draw (
   longint unsigned state;
   bit reset_seen;
   int reset_edges;
+  int release_edges;
   bit ready_seen;
   longint ready_cycle;                  // first cycle with pw_ready high after reset
   int accepted;
@@ -67,15 +69,16 @@ module fce_tb_draw (
     op_t op;
 
     op = '{sequence_number: 0, allocate: 1'b1, id: -1, tile: tile, not_before: not_before, hold: hold,
-           transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0};
+           transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0, expect_busy: -1};
     script.push_back(op);
   endfunction
 
-  function automatic void push_command(input bit allocate, input int id, input int tile, input longint not_before);
+  function automatic void push_command(input bit allocate, input int id, input int tile, input longint not_before,
+                                       input int expect_busy = -1);
     op_t op;
 
     op = '{sequence_number: -1, allocate: allocate, id: id, tile: tile, not_before: not_before, hold: 0,
-           transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0};
+           transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0, expect_busy: expect_busy};
     commands.push_back(op);
   endfunction
 
@@ -144,6 +147,10 @@ module fce_tb_draw (
                      $sformatf("id %0d was refused before it and not yet allocated again", board.tracker.replay_id) :
                      "the tile was under elimination"));
     end
+    if (op.expect_busy >= 0 && busy != op.expect_busy[0]) begin
+      fail($sformatf("%s was answered %s in a directed case that requires %s", what, busy ? "busy" : "free",
+                     op.expect_busy[0] ? "busy" : "free"));
+    end
     if (verbose) begin
       $display("cycle %0d: draw %0d id %0d tile %04h from cycle %0d answered %s (rule %s, replay id %0d)", cycle,
                op.sequence_number, op.id, op.tile, op.transfer, busy ? "busy" : "free", rule.name(),
@@ -206,6 +213,7 @@ module fce_tb_draw (
         fail("pw_ready or pw_resp_valid is high or unknown in core reset");
       end
       reset_edges++;
+      release_edges = 0;
       reset_seen = 1'b1;
       ready_seen = 1'b0;
       script.delete();
@@ -227,6 +235,12 @@ module fce_tb_draw (
       state = seed ^ 64'h7f4a_7c15_9e37_79b9;
     end else if (reset_seen) begin
       reset_edges = 0;
+      if (release_edges < RELEASE_EDGES) begin
+        release_edges++;
+        if (pw_ready !== 1'b0 || pw_resp_valid !== 1'b0) begin
+          fail($sformatf("pw_ready or pw_resp_valid is high %0d cycles after core reset", release_edges));
+        end
+      end
 
       // READY AND ANSWER TIMING
       if ($isunknown({pw_ready, pw_resp_valid})) begin
@@ -315,7 +329,8 @@ module fce_tb_draw (
           end
         end else if (want_allocate) begin
           op = '{sequence_number: 0, allocate: 1'b1, id: -1, tile: board.pick_tile(state), not_before: 0,
-                 hold: draw_hold_max, transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0};
+                 hold: draw_hold_max, transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0,
+                 expect_busy: -1};
           start_op(op);
         end
       end

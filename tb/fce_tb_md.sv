@@ -29,6 +29,7 @@ module fce_tb_md (
   read_t outstanding[$];
   bit reset_seen;
   int reset_edges;
+  int release_edges;
   bit driving;
   longint ready_cycle;                  // first cycle with md_ready high after reset
   bit ready_seen;
@@ -94,6 +95,7 @@ module fce_tb_md (
         fail("md_ready or md_rvalid is high or unknown in core reset");
       end
       reset_edges++;
+      release_edges = 0;
       reset_seen = 1'b1;
       ready_seen = 1'b0;
       outstanding.delete();
@@ -103,6 +105,12 @@ module fce_tb_md (
       state = seed ^ 64'h5851_f42d_4c95_7f2d;
     end else if (reset_seen) begin
       reset_edges = 0;
+      if (release_edges < RELEASE_EDGES) begin
+        release_edges++;
+        if (md_ready !== 1'b0 || md_rvalid !== 1'b0) begin
+          fail($sformatf("md_ready or md_rvalid is high %0d cycles after core reset", release_edges));
+        end
+      end
       if ($isunknown({md_ready, md_rvalid})) begin
         fail("md_ready or md_rvalid is unknown");
       end

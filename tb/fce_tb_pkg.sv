@@ -3,7 +3,8 @@ package fce_tb_pkg;
   import fce_ref_pkg::*;
 
   // RUN STATE
-  localparam int RESET_EDGES = 1;       // rising edges in core reset before its outputs are judged
+  localparam int RESET_EDGES = 4;       // core edges after core_rst_n falls before the outputs must be low
+  localparam int RELEASE_EDGES = 4;     // core edges after core_rst_n rises with the outputs still low
 
   longint cycle;                        // core cycles, advanced on the falling edge
   int errors;
@@ -17,6 +18,7 @@ package fce_tb_pkg;
   int latency_min;
   int latency_max;
   int end_stall_cycles;                 // write-back and color held low after a tile's row 6
+  int color_stall_cycles;               // color alone held low after a tile's last color beat
 
   // DRAW KNOBS
   bit draw_enable;
@@ -191,7 +193,7 @@ package fce_tb_pkg;
     function void on_ctrl_write(input logic [31:0] data, input logic resp);
       if (resp) begin
         ctrl_errors++;
-        error_expected[3] |= data[0];
+        error_expected[3] = 1'b1;
         return;
       end
       if (!data[0]) begin
@@ -293,6 +295,10 @@ package fce_tb_pkg;
     function void abandon_pass(input longint reset_cycle);
       int tile;
 
+      // BUSY reads 1 from the START until the bench has seen the pass end
+      if (pass_open) begin
+        error_expected[1] = 1'b1;
+      end
       if (pass_open) begin
         foreach (pending[t]) begin
           metadata.set_state(pass_target, t, STATE_CLEARED);
@@ -444,7 +450,7 @@ package fce_tb_pkg;
 
     function void on_color(input int lane, input logic [31:0] address, input logic [511:0] data,
                            input logic [15:0] slots, input logic [7:0] mask, input logic [15:0] stride,
-                           input longint returned);
+                           input logic format_64, input longint returned);
       beat_t beat;
       logic [15:0] slot_mask;
 
@@ -470,6 +476,9 @@ package fce_tb_pkg;
       end
       if (stride !== pass_descriptor.slot_stride) begin
         fail($sformatf("lane %0d color stride %04h, expected %04h", lane, stride, pass_descriptor.slot_stride));
+      end
+      if (format_64 !== pass_descriptor.format_64) begin
+        fail($sformatf("lane %0d color format %b, expected %b", lane, format_64, pass_descriptor.format_64));
       end
       for (int p = 0; p < 8; p++) begin
         if (mask[p]) begin
