@@ -318,7 +318,8 @@ that pass. REFUSED wraps at 2^32. All four are cleared by core_rst_n. They,
 STATUS.ACTIVE_TARGET and the end of a pass reach the registers by the status
 snapshot, which runs continuously while the core is out of reset, so a read
 can lag the core by up to 16 fabric cycles. After a fabric reset they read
-0 until the first snapshot arrives.
+0 until the first snapshot arrives. During a core reset they keep their
+values, and the first snapshot after it shows them cleared.
 
 CTRL
 ~~~~
@@ -402,7 +403,8 @@ START whose handshake is open when fabric_rst_n falls either runs or is
 dropped, and the order is free. The held descriptor register has no reset,
 so a pass that runs uses the descriptor written with that START. After the
 fabric reset, STATUS.BUSY reads 1 and every START is refused until the first
-status snapshot has arrived.
+status snapshot has arrived, unless CORE_IN_RESET reads 1, which always
+makes BUSY read 0.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

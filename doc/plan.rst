@@ -164,10 +164,10 @@ granted with a write pending (DR-03).
 
 Writing the models settled these points:
 
-* A lane's grant link carries one slot per cycle. When a retire unblocks a
-  held entry in the cycle in which a new unblocked candidate arrives, the
-  entry already in the table is granted first and the new grant waits one
-  cycle in a register of one entry.
+* A lane's grant link carries one slot per cycle, so two grants of one lane
+  can fall due in one cycle, when a retire unblocks a held entry as a new
+  unblocked candidate arrives. One of them waits one cycle. No more than two
+  ever fall due together.
 * The refusal of an allocate to a HELD tile is not needed for ownership or
   order. It is kept for progress, since without it a stream of draw writes
   could hold a candidate for ever.
@@ -179,6 +179,16 @@ Writing the models settled these points:
   busy even during a replay, and changes no table.
 * A candidate and a done for the same slot in one cycle are allowed, and the
   candidate's write to the entry takes precedence.
+
+The RTL compares a new candidate with the pending table in a register stage
+of its own, for timing, so its candidate path is one cycle longer than the
+model's, and it stays within the 3 cycles from input register to grant
+register that the latency below allows. The retire path has a cycle to
+spare, so when a retire unblocks a held entry in the cycle in which a new
+unblocked candidate is ready, the RTL grants the new candidate first and the
+held entry one cycle later, the reverse of the model's choice. Order and
+ownership do not depend on that choice, and both grants stay within the
+bound.
 
 The models leave out the cross-lane compare of up to 8 candidates, the 32
 slots of a lane, core reset and scan. They use 3 write ids, 2 tiles and one
