@@ -30,17 +30,17 @@ row stays open until that test or run exists and passes.
      - The color-cache links cross the top as wires and port buffers only,
        done follows acceptance at the lane's port, and the color cache
        orders accepted beats ahead of later draw writes (interface note).
-     - testbench run ``dr01``: write-back backpressure at a tile's end with
+     - testbench run ``end_stall``: write-back backpressure at a tile's end with
        a replayed allocate to that tile, per-tile write order checked
-     - open
+     - closed
    * - DR-02
      - Allocate 4 for tile T is refused while T is GRANTED, T's done clears
        it, allocate 5 for T is accepted, and the replay of 4 lands after 5.
      - serious
      - After a refusal every later allocate is refused until the refused id
        is allocated again, and the draw pipeline replays in order.
-     - Murphi message model (order); testbench run ``dr02``
-     - open
+     - Murphi message model (order); testbench run ``collide``
+     - closed
    * - DR-03
      - An allocate and a candidate for one tile in one cycle were both
        refused and recorded in the plan, which either hangs the pass or lets
@@ -48,8 +48,8 @@ row stays open until that test or run exists and passes.
      - serious
      - The allocate is recorded and answered not busy, and the candidate is
        HELD behind it.
-     - Murphi pipeline model; testbench run ``dr02`` (sweep of offsets)
-     - open
+     - Murphi pipeline model; testbench run ``collide`` (sweep of offsets)
+     - closed
    * - DR-04
      - Descriptor writes, then CTRL with START: the height is still crossing
        when START arrives, and a STATUS read right after CTRL shows idle.
@@ -58,7 +58,7 @@ row stays open until that test or run exists and passes.
        with START, and STATUS shows busy from the CTRL write until a
        snapshot after the acknowledge shows the pass ended.
      - testbench run ``ahb``
-     - open
+     - closed
    * - DR-05
      - core_rst_n asserts while a START handshake is open, and a CTRL write
        in the first fabric cycles of the reset gets OKAY.
@@ -67,7 +67,7 @@ row stays open until that test or run exists and passes.
        CTRL writes with ERROR. Four-phase handshakes, and a receiver in
        reset acknowledges its synchronized request.
      - testbench run ``core_reset``
-     - open
+     - closed
    * - DR-06
      - core_rst_n alone during a tile's reads, and the old read data then
        fill a new tile's slot.
@@ -76,14 +76,14 @@ row stays open until that test or run exists and passes.
        channels (interface note).
      - testbench run ``core_reset``: reset with reads in flight, a new pass,
        every tile checked
-     - open
+     - closed
    * - DR-07
      - Stepping B: tile N-1 waits under color backpressure while tile N
        finishes, and the single result flop marks N-1 with N's result.
      - serious
      - Tiles finish in grant order, and at most one finished tile waits for
        its metadata write.
-     - testbench order checks under backpressure (run ``partial32``); the
+     - testbench order checks under backpressure (run ``partial``); the
        SINGLE marking in stepping B
      - open
    * - DR-08
@@ -115,21 +115,21 @@ row stays open until that test or run exists and passes.
      - fce_order has 4 chains, so the top has 23. At 96 tracker entries
        fce_order holds 5,295 flops, so it has 5 chains and the top 24.
      - scan shift simulation with chain lengths
-     - open
+     - closed
    * - DR-12
      - At 96 tracker entries fce_order outgrows its 160 x 36 um site.
      - minor
      - The keep-out sits at the east end of the south strip, and the
        floorplan is redone once TRACKER_ENTRIES is set.
      - floorplan after the first synthesis
-     - open
+     - closed
    * - DR-13
      - The kit's model of fakeram_256x64 ORs each write, so EXPANDED written
        over CLEARED leaves CLEARED.
      - minor
      - The project writes both SRAM models.
      - testbench run ``metadata``: a second pass finds no dirty tile
-     - open
+     - closed
    * - R2-1
      - core_rst_n falls inside the setup window of a fabric edge during a
        CTRL write. The core-in-reset flag changes inside running fabric
@@ -147,7 +147,7 @@ row stays open until that test or run exists and passes.
        START_REFUSED and leaves the held register unchanged, which has no
        reset.
      - testbench run ``ahb``
-     - open
+     - closed
    * - R2-3
      - A fast clear accepted on md_* during a tile's elimination is
        overwritten with EXPANDED by the tile's finish.
@@ -156,7 +156,7 @@ row stays open until that test or run exists and passes.
        pass end, and the pass starts only after earlier requests reached the
        banks.
      - testbench run ``metadata``
-     - open
+     - closed
    * - R2-4
      - Stepping B: a SINGLE tile gets several fragments from a draw that was
        accepted after done, and resolve skips it.
@@ -172,8 +172,8 @@ row stays open until that test or run exists and passes.
      - serious
      - The ready inputs of the lane's output links drive the output and skid
        registers directly, timed within the 400 ps port budget.
-     - testbench run ``workload`` (rate) and ``partial32`` (backpressure)
-     - open
+     - testbench run ``workload`` (rate) and ``partial`` (backpressure)
+     - closed
    * - R2-6
      - Port registers in the top and in fce_order would make the busy answer
        arrive four cycles after the allocate.
@@ -181,43 +181,43 @@ row stays open until that test or run exists and passes.
      - The top's pw_* ports are wired to fce_order's registered ports
        through port buffers.
      - testbench check of the answer in exactly the second cycle
-     - open
+     - closed
    * - R3-1
      - The same color beat at 32 and at 64 bpp looks alike at the ports, so the color cache cannot place pixel 1.
      - serious
      - Static ``ccN_col_format`` on the color link.
      - port list; testbench color-cache model uses it
-     - open
+     - closed
    * - R3-2
      - core_rst_n pulses just after a START is accepted: the core takes the START while the fabric reports it dropped, or the pass_start pulse is lost in a lane still in reset and the block hangs.
      - serious
      - Minimum reset pulse of 8 fabric cycles. The core takes a START only on a request seen low since reset. START_DROPPED is set when the flag rises while the handshake is open or BUSY reads 1.
      - testbench run ``core_reset`` (START 0 to 3 fabric cycles before the reset)
-     - open
+     - closed
    * - R3-3
      - The top's core logic leaves reset three cycles before the partitions, which hand it credits and done pulses from before the reset.
      - serious
      - The top's own core logic leaves reset on the same edge as the partitions.
      - testbench run ``core_reset`` with metadata traffic in flight
-     - open
+     - closed
    * - R3-4
      - Core-side valid and ready stay high for up to 4 cycles after core_rst_n falls.
      - serious
      - The partners are reset by the same pin and drive no valid or ready from the first edge. The interface states the 4-cycle entry.
      - testbench checks no output valid from the fifth cycle of a core reset
-     - open
+     - closed
    * - R3-5
      - A fabric reset during a pass clears BUSY, and a second START gets into the core mid-pass.
      - serious
      - After a fabric reset BUSY reads 1 and START is refused until the first snapshot, and the core holds a START that arrives during a pass until the pass ends.
      - testbench run ``fabric_reset``
-     - open
+     - closed
    * - R3-6
      - An address phase during or just after fabric reset is both given zero wait states and held.
      - serious
      - fabric_rst_n is HRESETn of the bus. Only the two cycles after it rises are held, by address-phase and HREADYOUT registers outside the synchronized reset.
      - testbench run ``fabric_reset`` (access in the first cycle)
-     - open
+     - closed
    * - R3-7
      - A row's write-back is accepted, its color beat is held, and a core reset leaves indices pointing at an unwritten slot, which a later pass never repairs.
      - serious
@@ -229,31 +229,31 @@ row stays open until that test or run exists and passes.
      - minor
      - Every CTRL write whose address phase sees the flag gets ERROR.
      - testbench run ``core_reset``
-     - open
+     - closed
    * - R3-9
      - BUSY reads 0 while the START handshake is still open, and a START then is refused.
      - minor
      - BUSY reads 1 while the handshake is open.
      - testbench run ``ahb``
-     - open
+     - closed
    * - R3-10
      - Counters and snapshots across a core reset are undefined.
      - minor
      - Snapshots run continuously out of reset, counters are cleared by core_rst_n, and the flag clears BUSY.
      - testbench run ``core_reset``
-     - open
+     - closed
    * - R3-11
      - Metadata updates to one lane cannot flow at one per cycle over two credits.
      - minor
      - The interface states the rate per lane and that requests wait behind a read.
      - testbench run ``metadata``
-     - open
+     - closed
    * - R3-12
      - With the scanner first at a bank, a finish waits up to 128 cycles and the done window is missed.
      - minor
      - Finish has priority over metadata requests and the scanner.
-     - testbench run ``collide`` (answers after done)
-     - open
+     - testbench run ``end_stall`` (answers 16 cycles after a tile's beats)
+     - closed
    * - R3-13
      - Narrow AHB accesses, writes to read-only registers and a W1C on the edge of a new event are unspecified.
      - minor
