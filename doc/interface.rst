@@ -380,7 +380,7 @@ core_rst_n rises.
 * The tracker forgets every pending write and every refusal.
 * No read data owed before the reset arrives after it.
 * The fabric registers keep their values. STATUS.CORE_IN_RESET reads 1 from
-  at most 3 fabric cycles after core_rst_n falls until 3 to 5 fabric cycles
+  at most 3 fabric cycles after core_rst_n falls until 4 to 6 fabric cycles
   after it rises. While it reads 1, STATUS.BUSY reads 0, a START not yet
   taken by the core is dropped (ERROR.START_DROPPED) and a CTRL write gets an
   ERROR response. All fabric logic sees the flag change on one edge.

@@ -46,12 +46,16 @@ module top_reset (
   );
 
   // CORE-IN-RESET FLAG
+  // The flag is cleared from the core's first reset stage rather than from
+  // the pin. The pin's budget counts from the core clock's arrival, which
+  // would leave its path into the fabric no room within the one-period bound
+  // of a crossing; a register of the core starts that path at its clock.
   logic core_reset_fabric_n;
   logic core_running_fabric;
 
   rst_sync u_core_flag_sync (
     .clk       (fabric_clk),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (core_stage),
     .test_mode (test_mode),
     .rst_out_n (core_reset_fabric_n)
   );
