@@ -4,6 +4,7 @@ BUILD = build/$(LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 .DEFAULT_GOAL := place
 
@@ -54,6 +55,22 @@ MACRO_LIBERTY = $(foreach macro,$(MACROS_$(LEVEL)),$(LIBERTY_DIR)/$(macro).lib)
 corner_liberty = $(strip $(call cell_liberty,$(1)) $(MACRO_LIBERTY))
 LIBERTY = $(call corner_liberty,SS)
 
+# From the clock tree on, the flow times and repairs at the slow and fast
+# corners, each with its own cells, SRAM views and partition views, and the
+# reports add the typical one
+FLOW_CORNERS = SS FF
+REPORT_CORNERS = SS TT FF
+lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+partition_liberty = $(foreach block,$(PARTITIONS),build/$(block)/views/$(block).$(call lower,$(1)).lib)
+LIBERTY_SS = $(call corner_liberty,SS)
+LIBERTY_TT = $(call corner_liberty,TT)
+LIBERTY_FF = $(call corner_liberty,FF)
+PARTITION_LIBERTY_SS = $(call partition_liberty,SS)
+PARTITION_LIBERTY_TT = $(call partition_liberty,TT)
+PARTITION_LIBERTY_FF = $(call partition_liberty,FF)
+CORNER_INPUTS = $(foreach corner,$(REPORT_CORNERS),$(LIBERTY_$(corner)) $(PARTITION_LIBERTY_$(corner)))
+export LIBERTY_SS LIBERTY_TT LIBERTY_FF PARTITION_LIBERTY_SS PARTITION_LIBERTY_TT PARTITION_LIBERTY_FF
+
 # Plain flops map to DFFHQNx1 alone, whose scan twin is SDFHx1; scan flops and
 # latches are left to the scan stage and the clock-gate wrapper. Only the
 # top's reset synchronizers need the flop with an asynchronous reset. Clock
@@ -94,7 +111,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth partitions floorplan pdn scan global place image views ci-flow proof ci check-floorplan check-floorplan-faults pictures clean
+.PHONY: synth partitions floorplan pdn scan global place cts route finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures clean
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
@@ -124,19 +141,47 @@ place: global
 	$(call stage,place,$(BUILD)/global.odb flow/place.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
 	  STAGE_INPUT=$(BUILD)/global.odb $(call layout,flow/place.tcl,$(BUILD)/place.log))
 
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(LAYOUT_INPUTS) $(CORNER_INPUTS),$(LAYOUT_SETTINGS) $(FLOW_CORNERS),\
+	  STAGE_INPUT=$(BUILD)/place.odb TIMING_CORNERS='$(FLOW_CORNERS)' $(call layout,flow/cts.tcl,$(BUILD)/cts.log))
+
+route: cts
+	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl $(LAYOUT_INPUTS) $(CORNER_INPUTS),$(LAYOUT_SETTINGS) $(FLOW_CORNERS),\
+	  STAGE_INPUT=$(BUILD)/cts.odb TIMING_CORNERS='$(FLOW_CORNERS)' $(call layout,flow/route.tcl,$(BUILD)/route.log))
+
+# Fill, the final database, DEF and netlist, and the GDS, which takes in the
+# partitions' own GDS at the top
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS = $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
+finish: route
+	$(call stage,finish,$(BUILD)/route.odb flow/finish.tcl flow/stream.py $(LAYOUT_INPUTS) $(CORNER_INPUTS) $(CELL_GDS) $(PARTITION_GDS),\
+	  $(LAYOUT_SETTINGS) $(FLOW_CORNERS) $(KLAYOUT_VERSION),\
+	  STAGE_INPUT=$(BUILD)/route.odb TIMING_CORNERS='$(FLOW_CORNERS)' $(call layout,flow/finish.tcl,$(BUILD)/finish.log) && \
+	  klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.gds -rd top=$(LEVEL) \
+	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files='$(LEF) $(PARTITION_LEF)' \
+	    -rd cell_gds='$(CELL_GDS)' -rd block_gds='$(PARTITION_GDS)' > $(BUILD)/stream.log 2>&1)
+
+# Setup and hold at every corner in both modes, from extracted parasitics
+report: finish
+	$(call stage,report,$(BUILD)/final.odb flow/report.tcl constraints/$(LEVEL).shift.sdc $(LAYOUT_INPUTS) $(CORNER_INPUTS) \
+	  $(PLATFORM)/rcx_patterns.rules,$(LAYOUT_SETTINGS) $(REPORT_CORNERS),\
+	  $(foreach mode,func shift,\
+	    STAGE_INPUT=$(BUILD)/final.odb TIMING_CORNERS='$(REPORT_CORNERS)' MODE=$(mode) \
+	    $(call layout,flow/report.tcl,$(BUILD)/report.$(mode).log) &&) true)
+
 # Pictures come from OpenROAD itself, which reads the DEF
 image: place
 	$(call stage,image,$(BUILD)/place.def flow/image.tcl flow/$(LEVEL).tcl $(LEF) $(PARTITION_LEF),$(LEVEL) $(THREADS),\
 	  STAGE_INPUT=$(BUILD)/place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/image.log 2>&1)
 
-# Abstract and one timing view a corner, each corner in a session of its own
-views: place
-	$(call stage,views,$(BUILD)/place.odb flow/views.tcl constraints/$(LEVEL).views.sdc $(LAYOUT_INPUTS) \
-	  $(foreach corner,$(CORNERS),$(call corner_liberty,$(corner))),$(LAYOUT_SETTINGS) $(CORNERS),\
+# Abstract and one timing view a corner of the routed block, each corner in
+# a session of its own
+views: finish
+	$(call stage,views,$(BUILD)/final.odb flow/views.tcl constraints/$(LEVEL).views.sdc $(LAYOUT_INPUTS) \
+	  $(foreach corner,$(CORNERS),$(call corner_liberty,$(corner))) $(PLATFORM)/rcx_patterns.rules,$(LAYOUT_SETTINGS) $(CORNERS),\
 	  $(foreach corner,$(CORNERS),\
-	    STAGE_INPUT=$(if $(filter SS,$(corner)),$(BUILD)/place.odb,$(BUILD)/views/tree.odb) \
-	    CORNER=$(corner) LIBERTY='$(call corner_liberty,$(corner))' \
+	    STAGE_INPUT=$(BUILD)/final.odb CORNER=$(corner) LIBERTY='$(call corner_liberty,$(corner))' \
 	    $(call layout,flow/views.tcl,$(BUILD)/views.$(corner).log) &&) true)
 
 proof: global
@@ -154,11 +199,12 @@ ci:
 	sh scripts/ci.sh
 
 # PROJECT CHECKS
-# Floorplan and scan rules of a placed level, and the same rules seen to
-# fail on planted faults
+# Floorplan and scan rules of a placed level, or of the final layout with
+# FLOORPLAN_STAGE=final, and the same rules seen to fail on planted faults
 CHECK_LEF = $(LEF) $(PARTITION_LEF)
-check-floorplan: place
-	python3 scripts/check_floorplan.py $(LEVEL) $(BUILD)/place.def $(addprefix --lef ,$(CHECK_LEF)) \
+FLOORPLAN_STAGE ?= place
+check-floorplan: $(if $(filter final,$(FLOORPLAN_STAGE)),finish,$(FLOORPLAN_STAGE))
+	python3 scripts/check_floorplan.py $(LEVEL) $(BUILD)/$(FLOORPLAN_STAGE).def $(addprefix --lef ,$(CHECK_LEF)) \
 	  --settings flow/$(LEVEL).tcl > $(BUILD)/check_floorplan.log; \
 	  status=$$?; cat $(BUILD)/check_floorplan.log; exit $$status
 
@@ -172,6 +218,26 @@ pictures:
 	  $(MAKE) LEVEL=$$level image && \
 	  convert build/$$level/place.png -resize 600x600 doc/images/$$level.placed.png || exit 1; \
 	done
+
+# SIGN-OFF
+# Each level to GDS and through one sign-off run, the partitions first, then
+# the project's own checks on the final layouts
+LEVELS = fce_lane fce_order fce_top
+signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	  if $(MAKE) LEVEL=$$level report; then \
+	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	  else \
+	    status=1; \
+	  fi; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level check-floorplan FLOORPLAN_STAGE=final || status=1; \
+	  $(MAKE) LEVEL=$$level scan-shift SCAN_STAGE=final || status=1; \
+	done; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/fce_lane build/fce_order build/fce_top

@@ -2,15 +2,19 @@
 set macro_masters {fakeram_256x64 fakeram7_64x256}
 
 # LAYERS
+# Supply straps and pins end on M5, and the top runs its M6 over the lanes
 set top_layer M5
 set routing_layers {-signal M2-M5 -clock M4-M5}
 
 # FLOORPLAN
 # The first placement took 1,540 um2 of cells. With 6% more for the clock tree
 # and repair at 52%, the core less the SRAMs needs 3,150 um2, and the SRAMs
-# take 4,517 um2. The width is a quarter of the top's row of lanes.
-set die_width 64.26
-set die_height 122.58
+# take 4,517 um2. The SRAMs close M1 to M4, so every wire that runs north or
+# south beside them uses the column between the two stacks. The lane is
+# therefore as short as the tile stack and the north band allow, which
+# widens that column to 21 um at the same area.
+set die_width 73.98
+set die_height 106.11
 set core_margin 0.54
 set north_band 10.0                     ;# link registers and skid buffers
 set macro_gap 1.08
@@ -36,12 +40,12 @@ set keepout_layers {}
 set sparse_zones {fakeram_256x64 east 6.0 45}
 
 # Pin edges in order of precedence: color-cache links north, the rest south
-# and clear of the metadata stack, whose halo leaves no way out beneath it
+# between the two stacks, since neither stack leaves a way out beneath it
 set pin_layers_horizontal {M4}
 set pin_layers_vertical {M3 M5}
 set pin_regions [list \
   top:* {cc_*} \
-  bottom:20-$die_width {*}]
+  bottom:19-39 {*}]
 set aligned_pins {}
 
 # TAPS
@@ -67,4 +71,21 @@ set scan_exclude {}
 set port_buffers {}
 set output_buffers 1
 set port_buffer_master BUFx2_ASAP7_75t_R
-set place_density 0.70
+set place_density 0.62
+
+# CLOCK TREE
+# The SRAM clock pins hang on a node of the tree that arrives about 30 ps
+# before the registers' mean at the fast corner, so that the 50 ps hold of
+# their inputs costs few buffers
+set clock_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_skew 30
+set sram_clock_lead 30
+set hold_margin 15
+
+# ROUTING
+# Global routing capacity held back by layer, and the hold margin of the
+# repair on global routes, which extraction reads about 12 ps worse
+set route_hold_margin 18
+set route_adjustments {M2-M5 0.10}

@@ -59,3 +59,16 @@ set port_buffers {}
 set output_buffers 1
 set port_buffer_master BUFx2_ASAP7_75t_R
 set place_density 0.60
+
+# CLOCK TREE
+set clock_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_skew 30
+set hold_margin 15
+
+# ROUTING
+# Global routing capacity held back by layer, and the hold margin of the
+# repair on global routes, which extraction reads about 12 ps worse
+set route_hold_margin 20
+set route_adjustments {M2-M6 0.15}

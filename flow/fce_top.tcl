@@ -6,19 +6,21 @@ set top_layer M7
 set routing_layers {-signal M2-M7 -clock M4-M7}
 
 # FLOORPLAN
-# Four lanes in a row with 4 um channels and 2 um at the die edges, over a
-# south strip of fce_order's height, a 4 um channel and a 2 um margin. The
-# height is rounded up to whole rows. The north edge has no core margin, so
-# that the rows above the lanes hold the color-cache port buffers, and the
-# west and east margins leave no sliver of row beside the outer lanes.
-set lane_width 64.26
-set lane_height 122.58
-set order_height 53.0
+# Four lanes in a row with 4 um channels and 2 um at the die edges. The
+# height makes the outline 3:2, rounded up to whole rows, which leaves a south
+# strip of about 100 um: fce_order on the south edge and the top's own logic
+# in the band between it and the lanes, where the lane links, the
+# configuration and the metadata pipeline meet. The north edge has no core
+# margin, so that the rows above the lanes hold the color-cache port buffers,
+# and the west and east margins leave no sliver of row beside the outer
+# lanes.
+set lane_width 73.98
+set lane_height 106.11
 set edge_gap 2.0
 set channel 4.0
 set die_width [expr {4 * $lane_width + 3 * $channel + 2 * $edge_gap}]
 set core_margin {1.5 0.54 1.5 0}
-set die_height [expr {0.54 + ceil((2 * $edge_gap + $lane_height + $channel + $order_height - 0.54) / 0.27) * 0.27}]
+set die_height [expr {0.54 + ceil(($die_width / 1.5 - 0.54) / 0.27) * 0.27}]
 
 # Lanes 0 to 3 from west to east under the north edge, fce_order centred
 # under lanes 1 and 2
@@ -31,9 +33,9 @@ set macro_places {
 }
 set macro_halo {0.54 0.27}                ;# across and along the rows
 
-# The monitor's keep-out is closed to cells and to M1 to M6, supply straps
-# included, so only M7 crosses it
-set keepouts {228.0 8.0 253.0 33.0}
+# The monitor's keep-out, east of fce_order in the south half, is closed to
+# cells and to M1 to M6, supply straps included, so only M7 crosses it
+set keepouts {255.0 8.0 280.0 33.0}
 set keepout_layers {M1 M2 M3 M4 M5 M6}
 set sparse_zones {}
 
@@ -50,9 +52,9 @@ set aligned_pins {
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M3 M5}
 set pin_regions {
-  left:2-55 {ahb_* fabric_clk fabric_rst_n}
-  bottom:2-55 {md_*}
-  bottom:2-226 {*}
+  left:2-95 {ahb_* fabric_clk fabric_rst_n}
+  bottom:2-72 {md_*}
+  bottom:2-252 {*}
 }
 
 # TAPS
@@ -86,3 +88,16 @@ set port_buffers {cc0_* cc1_* cc2_* cc3_* pw_*}
 set port_buffer_master BUFx2_ASAP7_75t_R
 set output_buffers 0
 set place_density 0.60
+
+# CLOCK TREE
+set clock_layer M7
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_skew 30
+set hold_margin 15
+
+# ROUTING
+# Global routing capacity held back by layer, and the hold margin of the
+# repair on global routes, which extraction reads about 12 ps worse
+set route_hold_margin 20
+set route_adjustments {M2-M7 0.05}

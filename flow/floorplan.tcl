@@ -67,6 +67,16 @@ foreach {x_min y_min x_max y_max} $keepouts {
   }
 }
 
+# BAND LAYER
+# Outside its band, the layer above the block's own stays free for the top
+if {[info exists band_layer]} {
+  lassign $band_extent band_bottom band_top
+  foreach {y_min y_max} [list 0 $band_bottom $band_top $die_height] {
+    odb::dbObstruction_create $block [$tech findLayer $band_layer] 0 [expr {round($y_min * $micron)}] \
+      [expr {round($die_width * $micron)}] [expr {round($y_max * $micron)}]
+  }
+}
+
 # SPARSE ZONES
 # A strip of the given width beside one edge of the copies of a macro, over
 # their extent, gets a partial placement blockage at the given density. It

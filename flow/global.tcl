@@ -65,6 +65,24 @@ if {$output_buffers} {
   buffer_ports -outputs -buffer_cell $port_buffer_master
 }
 
+# An input that drives logic rather than registers alone gets a buffer of its
+# own, so that no port meets a gate directly. Clock ports are left to the tree.
+set clock_ports [lmap port [all_inputs] {expr {[get_property $port is_clock] ? [get_full_name $port] : [continue]}}]
+set input_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in $clock_ports} continue
+  set gates [lmap load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    expr {[$master isBlock] || [$master isSequential] || [string match BUF* [$master getName]] ? [continue] : $load}
+  }]
+  if {[llength $gates]} {
+    insert_buffer -buffer_cell $port_buffer_master -net [$net getName] -buffer_name input_buffer -net_name input_net
+    incr input_buffers
+  }
+}
+puts "input buffers: $input_buffers"
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

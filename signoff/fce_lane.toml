@@ -51,6 +51,17 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level declares the test controls; the lane has no reset synchronizer for test mode to bypass"
+
+[[allow]]
+what = "constant_output"
+names = ["cc_wb_data"]
+reason = "bit 2 of every rewritten sample index is 0 by the rewrite rule, so those 32 bits of the write-back data are tied low"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -42,6 +42,22 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# MACROS
+# The bench runs the rest of the block as RTL, the lanes' SRAMs included
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level declares the test controls; fce_order has no reset synchronizer for test mode to bypass"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
