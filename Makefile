@@ -111,7 +111,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth partitions floorplan pdn scan global place cts route finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures clean
+.PHONY: synth partitions floorplan pdn scan global place cts route finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures flat-timing clean
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
@@ -237,6 +237,20 @@ signoff:
 	  $(MAKE) LEVEL=$$level scan-shift SCAN_STAGE=final || status=1; \
 	done; \
 	$(MAKE) xcheck || status=1; \
+	exit $$status
+
+# Flat timing of the whole block from every level's final netlist and
+# parasitics, one corner and one mode a session
+FLAT = build/flat
+SRAM_LIBERTY = $(foreach macro,fakeram_256x64 fakeram7_64x256,$(LIBERTY_DIR)/$(macro).lib)
+flat-timing:
+	mkdir -p $(FLAT)
+	status=0; \
+	$(foreach mode,func shift,$(foreach corner,$(CORNERS),\
+	  MODE=$(mode) CORNER=$(corner) REPORT=$(FLAT)/$(mode).$(corner).summary \
+	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(mode).$(corner).log 2>&1 || status=1; \
+	  cat $(FLAT)/$(mode).$(corner).summary 2>/dev/null || { echo "FLAT FAIL $(mode) $(corner): no summary"; status=1; }; )) \
 	exit $$status
 
 clean:

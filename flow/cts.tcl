@@ -107,14 +107,20 @@ proc remove_unread {inst} {
 }
 
 # The pin that takes a chain's last flop: the first of the buffers before the
-# scan output, or the port itself
+# scan output, or the port itself. The walk stops at a buffer or inverter
+# that also drives other loads, since rewiring its input would change the
+# logic it shares with the chain's last flop.
 proc chain_output {chain} {
   global block
   set sink [$block findBTerm "scan_out\[$chain\]"]
   while {1} {
-    set drivers [lmap term [[$sink getNet] getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}]
+    set net [$sink getNet]
+    set drivers [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}]
     set driver [lindex $drivers 0]
     if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $sink
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
       return $sink
     }
     set sink [$driver findITerm A]

@@ -1,12 +1,10 @@
 # Whole-block timing with every level's final netlist linked flat and each
 # level's own extracted parasitics, one corner and one mode a session.
 # Environment: CORNER (SS, TT or FF), MODE (func or shift), LIBERTY (the
-# corner's cell and SRAM Liberty files), SPEF_DIR (a folder holding
-# LEVEL.CORNER.spef for fce_top, fce_lane and fce_order), REPORT (a file).
+# corner's cell and SRAM Liberty files), REPORT (a file).
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set spef_dir $::env(SPEF_DIR)
 
 foreach liberty $::env(LIBERTY) {
   read_liberty $liberty
@@ -19,12 +17,13 @@ read_verilog build/fce_top/final.v
 link_design fce_top
 
 # PARASITICS
-# Each partition's parasitics are read once for every copy of it
-read_spef $spef_dir/fce_top.$corner.spef
+# ASAP7 has one set of extraction rules, so each level's extraction serves
+# every corner. A partition's parasitics are read once for every copy of it.
+read_spef build/fce_top/final.$mode.spef
 foreach lane {0 1 2 3} {
-  read_spef -path u_lane$lane $spef_dir/fce_lane.$corner.spef
+  read_spef -path u_lane$lane build/fce_lane/final.$mode.spef
 }
-read_spef -path u_order $spef_dir/fce_order.$corner.spef
+read_spef -path u_order build/fce_order/final.$mode.spef
 
 # CONSTRAINTS
 # The constraints are written for a layout with its clock tree built
