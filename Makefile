@@ -170,9 +170,13 @@ report: finish
 	    $(call layout,flow/report.tcl,$(BUILD)/report.$(mode).log) &&) true)
 
 # Pictures come from OpenROAD itself, which reads the DEF
-image: place
-	$(call stage,image,$(BUILD)/place.def flow/image.tcl flow/$(LEVEL).tcl $(LEF) $(PARTITION_LEF),$(LEVEL) $(THREADS),\
-	  STAGE_INPUT=$(BUILD)/place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen \
+# A picture of the placed (IMAGE_STAGE=place) or routed (final) level
+IMAGE_STAGE ?= place
+IMAGE_AFTER_place = place
+IMAGE_AFTER_final = finish
+image: $(IMAGE_AFTER_$(IMAGE_STAGE))
+	$(call stage,image_$(IMAGE_STAGE),$(BUILD)/$(IMAGE_STAGE).def flow/image.tcl flow/$(LEVEL).tcl $(LEF) $(PARTITION_LEF),$(LEVEL) $(THREADS),\
+	  STAGE_INPUT=$(BUILD)/$(IMAGE_STAGE).def IMAGE=$(BUILD)/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/image.log 2>&1)
 
 # Abstract and one timing view a corner of the routed block, each corner in
@@ -215,8 +219,10 @@ check-floorplan-faults:
 # Committed pictures of the placed levels, made smaller for the documents
 pictures:
 	for level in fce_lane fce_order fce_top; do \
-	  $(MAKE) LEVEL=$$level image && \
-	  convert build/$$level/place.png -resize 600x600 doc/images/$$level.placed.png || exit 1; \
+	  for stage in place final; do \
+	    $(MAKE) LEVEL=$$level IMAGE_STAGE=$$stage image && \
+	    convert build/$$level/$$stage.png -resize 600x600 doc/images/$$level.$$stage.png || exit 1; \
+	  done; \
 	done
 
 # SIGN-OFF

@@ -5,6 +5,17 @@ create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk fabric_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 
+# CLOCK CROSSINGS
+# No chain crosses between the domains, so the only paths between them are
+# the handshakes and synchronizers of functional mode. While shifting, every
+# scan flop takes its scan input, and the synchronizer stages that take
+# these paths hold no scan state, so the paths keep the functional bound and
+# no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
 # TEST CONTROLS
 # Shift mode holds the scan enable high, which also opens every clock gate
 set_case_analysis 1 [get_ports scan_en]

@@ -28,7 +28,7 @@ proc total_slack {corner delay} {
 }
 foreach corner $corners {
   foreach delay {max min} {
-    set path [lindex [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
     puts [format "%s %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner [dict get {max setup min hold} $delay] \
       [get_property $path slack] [total_slack $corner $delay]]
   }

@@ -97,3 +97,47 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      -
      - 1,800
      - :doc:`r04_top_placement`
+   * - R05
+     - 483fb14
+     - fce_lane
+     - global route, 64 x 123 um
+     - 
+     - 
+     - 
+     - 819 (2,344)
+     - 
+     - 
+     - :doc:`r05_lane_routing`
+   * - R06
+     - a41413f
+     - fce_order
+     - detailed route, 162 x 53 um
+     - +143.6
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,059
+     - :doc:`r06_routed_partitions`
+   * - R07
+     - c00b87e
+     - fce_lane
+     - detailed route, 74 x 106 um
+     - +56.0
+     - 0
+     - +13.1
+     - 268 before repair
+     - 0
+     - 1,662
+     - :doc:`r07_lane_and_top_routed`
+   * - R07
+     - c00b87e
+     - fce_top
+     - detailed route, 312 x 208 um
+     - +214.9 (group)
+     - 0
+     - +26.8
+     - 0
+     - 0
+     - 2,119
+     - :doc:`r07_lane_and_top_routed`
