@@ -290,6 +290,7 @@ module fce_tb;
   int entries;
 
   initial begin
+    powered_up = 1'b0;
     cycle = 0;
     errors = 0;
     seed = 1;
@@ -458,6 +459,7 @@ module fce_tb;
     @(posedge core_clk);
     #(core_half * 0.4);
     core_rst_n = 1'b1;
+    powered_up = 1'b1;
     wait_core_ready();
 
     reg_read(REG_ID, id);

@@ -100,7 +100,7 @@ module fce_tb_cache (
     longint delivered;
 
     if (!core_rst_n) begin
-      if (reset_edges >= RESET_EDGES) begin
+      if (reset_edges >= reset_limit()) begin
         if (rd_valid !== 1'b0 || wb_valid !== 1'b0 || col_valid !== 1'b0 || rdata_ready !== 1'b0) begin
           fail($sformatf("lane %0d: a color-cache valid or ready is high or unknown in core reset", lane));
         end

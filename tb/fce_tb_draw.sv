@@ -209,7 +209,7 @@ module fce_tb_draw (
     bit want_allocate;
 
     if (!core_rst_n) begin
-      if (reset_edges >= RESET_EDGES && (pw_ready !== 1'b0 || pw_resp_valid !== 1'b0)) begin
+      if (reset_edges >= reset_limit() && (pw_ready !== 1'b0 || pw_resp_valid !== 1'b0)) begin
         fail("pw_ready or pw_resp_valid is high or unknown in core reset");
       end
       reset_edges++;

@@ -91,7 +91,7 @@ module fce_tb_md (
     int target;
 
     if (!core_rst_n) begin
-      if (reset_edges >= RESET_EDGES && (md_ready !== 1'b0 || md_rvalid !== 1'b0)) begin
+      if (reset_edges >= reset_limit() && (md_ready !== 1'b0 || md_rvalid !== 1'b0)) begin
         fail("md_ready or md_rvalid is high or unknown in core reset");
       end
       reset_edges++;

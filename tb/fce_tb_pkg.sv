@@ -4,6 +4,14 @@ package fce_tb_pkg;
 
   // RUN STATE
   localparam int RESET_EDGES = 4;       // core edges after core_rst_n falls before the outputs must be low
+  bit powered_up;                        // set once the first core reset has been released
+
+  // The power-up reset is low from time zero with no falling edge, so the
+  // reset synchronizer takes it at its first clock edge rather than at once,
+  // and a random start state leaves the outputs undefined one edge longer.
+  function automatic int reset_limit();
+    return powered_up ? RESET_EDGES : RESET_EDGES + 1;
+  endfunction
   localparam int RELEASE_EDGES = 4;     // core edges after core_rst_n rises with the outputs still low
 
   longint cycle;                        // core cycles, advanced on the falling edge
