@@ -64,5 +64,8 @@ set_output_delay {*}$outside -min 0 $control_outputs
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
+# A lane's chains end at the top's own scan ports on the south die edge, with
+# no register of the top between, so a scan output carries the top's 500 ps
+# budget plus about 100 um of the top's wire and its port buffer
+set_output_delay {*}$outside -max 620 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -84,7 +84,13 @@ set scan_chains {core_clk {21 22} fabric_clk {23}}
 set scan_exclude {*_sync.stage* u_reset.u_core_flag.stage*}
 
 # PLACEMENT
-set port_buffers {cc0_* cc1_* cc2_* cc3_* pw_*}
+# The links and the partitions' chains (0 to 20) cross the top on wires, so
+# each of their ports gets a buffer of its own
+set partition_chain_ports {}
+for {set chain 0} {$chain <= 20} {incr chain} {
+  lappend partition_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set port_buffers [concat {cc0_* cc1_* cc2_* cc3_* pw_*} $partition_chain_ports]
 set port_buffer_master BUFx2_ASAP7_75t_R
 set output_buffers 0
 set place_density 0.60
