@@ -92,23 +92,25 @@ row stays open until that test or run exists and passes.
      - serious
      - The color data are driven from the 64-bit clear-color register, and
        only address, slot, mask and valid are skid-buffered.
-     - lane placement: north band density and global-route overflow
-     - open
+     - lane routing (runs R05 and R07): no overflow left after repair and no
+       router violation on M2 to M5
+     - closed
    * - DR-09
      - 50 ps of hold on each of a lane's 676 SRAM inputs would cost about
        3,400 hold buffers.
      - serious
      - The SRAM clock pins are taken from an earlier point of the tree.
-     - lane clock-tree run and fast-corner hold at sign-off
-     - open
+     - lane clock tree (SRAM clocks 31 to 34 ps early at FF, 269 hold cells)
+       and fast-corner hold at sign-off (+17.3 ps, run R08)
+     - closed
    * - DR-10
      - A top M6 mesh crosses fce_order's M6 straps and the keep-out, and
        lane M4 straps cannot cross the SRAMs.
      - serious
      - Top M6 only over lanes and top logic, M7 alone over fce_order and the
        keep-out, and in the lane only M5 crosses the SRAMs.
-     - floorplan rule check; sign-off grid at each level
-     - open
+     - floorplan rule check; sign-off grid at each level (run R08)
+     - closed
    * - DR-11
      - fce_order with 2 chains holds about 1,850 flops per chain.
      - minor
@@ -137,8 +139,8 @@ row stays open until that test or run exists and passes.
      - serious
      - The asynchronously set flag passes through a second two-flop
        synchronizer, and STATUS, ERROR and START use only its output.
-     - crossing check at sign-off; testbench run ``core_reset``
-     - open
+     - crossing check at the top's sign-off; testbench run ``core_reset``
+     - closed
    * - R2-2
      - Two back-to-back START writes: the second overwrites the held
        descriptor while the core copies it.

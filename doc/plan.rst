@@ -346,18 +346,25 @@ lanes of width ``w`` and height ``7,650 / w`` over a south strip of 61 um
 ``4w + 16 = 1.5 (7,650 / w + 61)``, so ``w`` is about 64 um and the lane
 about 121 um high.
 
-==========  ================  ====================================
-level       die (um)          placed utilization (plan's definition)
-==========  ================  ====================================
-fce_lane    64.26 x 122.58    49.3%, 52% with the 6% to come
-fce_order   162.00 x 53.00    47.2%, 50% with the 6% to come
-fce_top     273.04 x 183.60   19.3% of the top's own free area
-==========  ================  ====================================
+That lane did not route on M1 to M5 (runs R05). The SRAMs close M1 to M4,
+so every wire that runs north or south beside them uses the column between
+the two stacks, which was only 14 um wide. The lane is therefore made as
+short as the tile stack and the north band allow, 106 um, and widened to
+74 um at the same area, which widens the column to 21 um. The top then
+takes a taller south strip to stay at 3:2, and the top's own logic fills the
+band between fce_order and the lanes.
 
-The top's own logic fills only a fifth of the room that the lanes and the
-3:2 outline leave it in the south strip and the channels, against the
-first estimate of about 50%. The requirements set no utilization for the
-top.
+==========  ================  ==================================
+level       die (um)          notes
+==========  ================  ==================================
+fce_lane    73.98 x 106.11    52% target
+fce_order   162.00 x 53.00    50% target
+fce_top     311.92 x 208.17   3:2 (1.498)
+==========  ================  ==================================
+
+The top's own logic fills only a small part of the room that the lanes and
+the 3:2 outline leave it in the south strip, against the first estimate of
+about 50%. The requirements set no utilization for the top.
 
 The lane of 150 um height in the first estimate would make the top about
 232 x 204 um, or 1.14:1, once the lane shrinks to its measured size, so the
@@ -366,16 +373,18 @@ lane is made shorter and its SRAMs are rearranged (section Lane).
 Top
 ~~~
 
-The top is about 273 x 182 um (3:2). Lanes 0 to 3 sit from west to east
-along the north edge, each about 64 x 121 um, with 4 um channels and 2 um
+The top is 311.92 x 208.17 um (3:2). Lanes 0 to 3 sit from west to east
+along the north edge, each 73.98 x 106.11 um, with 4 um channels and 2 um
 between the lanes and the north die edge. Their color-cache pins are on the
 lane's north edge, and the top's ports sit straight above them. The south
-strip of about 57 um holds fce_order in the middle, under lanes 1 and 2,
-with the pending-write pins on its south edge, and the top's own logic at the
-west end (AHB-Lite pins on the west edge, md_* pins on the south edge) and
-the east end. The keep-out for the backend's process and thermal monitor is
-25 x 25 um in the east part of the south strip, at about x 228 to 253 um and
-y 8 to 33 um, off the centre line. It has a placement
+strip of about 100 um holds fce_order on the south edge in the middle,
+under lanes 1 and 2, with the pending-write pins on its south edge. The
+top's own logic sits in the band between fce_order and the lanes, where
+the lane links, the configuration and the metadata pipeline meet, and at
+the west end (AHB-Lite pins on the west edge, md_* pins on the south edge)
+and the east end. The keep-out for the backend's process and thermal
+monitor is 25 x 25 um east of fce_order, at x 255 to 280 um and y 8 to
+33 um, off the centre line. It has a placement
 blockage, no rows, and a routing blockage on M1 to M6, the power grid
 included. Lane 3's tracker wiring runs around it.
 
@@ -384,14 +393,14 @@ Lane
 
 A north band of about 10 um holds the link registers and skid buffers under
 the color-cache pins. The tile-buffer SRAMs are stacked on the east edge
-below it, pins west, so the stack is about 94 um high and leaves about 17 um
-below it. The metadata SRAMs are stacked at the west edge from the south
-corner, both mirrored so that their pins face east, because a 42 um SRAM no
-longer fits under the tile stack in a 121 um lane. The column between the
-two stacks holds the fill logic and the eliminate array next to the tile
-buffer's pins, and the bank controller, scanner and finish stage next to the
-metadata pins. The strip under the tile stack holds the queue, slot control
-and tracker link near the south pins. Placement density near the metadata
+below it, pins west, down to the south edge. The metadata SRAMs are stacked
+at the west edge from the south corner, both mirrored so that their pins
+face east, because a 42 um SRAM does not fit under the tile stack. The
+21 um column between the two stacks holds the fill logic and the eliminate
+array next to the tile buffer's pins, and the bank controller, scanner and
+finish stage next to the metadata pins, and carries every wire that runs
+north or south. The south pins lie between the two stacks, since neither
+stack leaves a way out beneath it. Placement density near the metadata
 write path is kept below the lane's average, so that the stepping B change
 finds room there. Tracker, metadata and configuration pins are on the south
 edge.
@@ -412,8 +421,10 @@ fce_top    west        88     AHB-Lite, fabric clock and reset
 fce_top    south       223    pw 28, md 143, clocks, resets, scan 52
 =========  ==========  =====  ================================================
 
-On M3 and M5 (pitches 36 and 48 nm) a lane's 68.5 um north edge has about
-1,900 and 1,400 tracks, so the 913 pins fit on every second track.
+On M3 and M5 (pitches 36 and 48 nm) a lane's 74 um north edge has about
+2,050 and 1,540 tracks, so the 913 pins fit on every second track. Its 359
+south pins lie in the 20 um between the two SRAM stacks, about 550 tracks on
+M3 and 420 on M5.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -441,6 +452,9 @@ The partitions' budgets follow from the top floorplan:
 * fce_order's ``pw_*`` ports are the top's through a port buffer and about
   10 um of wire, about 40 ps, so fce_order is given 540 ps in and 590 ps
   out.
+* A lane's scan outputs end at the top's own scan ports on the south die
+  edge, with no register of the top between, so the lane is given the top's
+  500 ps plus about 100 um of the top's wire and its port buffer, 620 ps.
 * Every other partition port faces a register of the top. The path from the
   top's register to a lane's pin runs up to about 150 um (lane 0 to the link
   stage beside fce_order), so it gets 500 ps, and the partition the other

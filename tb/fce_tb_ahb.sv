@@ -56,6 +56,8 @@ module fce_tb_ahb (
     data_active = 1'b0;
     reset_seen = 1'b0;
     in_reset = 1'b0;
+    reset_edges = 0;
+    released_once = 1'b0;
     slow_until = 0;
     hsel_next = 1'b0;
     haddr_next = '0;
@@ -116,14 +118,21 @@ module fce_tb_ahb (
     resp = result.resp;
   endtask
 
+  // The power-up reset is low from time zero with no falling edge, so in a
+  // simulation the reset synchronizer takes it at its first clock edge; from
+  // a random start state the slave's outputs settle two edges later.
+  int reset_edges;
+  bit released_once;
+
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      if (in_reset && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      if (in_reset && reset_edges >= (released_once ? 1 : 3) && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
         fail("ahb_hreadyout is not high or ahb_hresp not low in fabric reset");
       end
       if (!in_reset) begin
         board.fabric_reset();
       end
+      reset_edges++;
       in_reset = 1'b1;
       reset_seen = 1'b1;
       data_active = 1'b0;
@@ -139,6 +148,10 @@ module fce_tb_ahb (
         hwrite_next = address_phase.write;
       end
     end else if (reset_seen) begin
+      if (in_reset) begin
+        released_once = 1'b1;
+      end
+      reset_edges = 0;
       in_reset = 1'b0;
       if ($isunknown({hreadyout, hresp})) begin
         fail("ahb_hreadyout or ahb_hresp is unknown");

@@ -1,0 +1,35 @@
+name,figure,value
+fce_lane,bench_cycles,20195
+fce_lane,bench_pass_cycles,16403
+fce_lane,bench_pass_end_ns,18802
+fce_lane,bench_pass_start_ns,2400
+fce_lane,bench_pixels_per_cycle,31.996
+fce_lane,cell_area_um2,1636.63
+fce_lane,core_area_um2,7656.69
+fce_lane,die_area_um2,7850.02
+fce_lane,excepted_endpoints,0
+fce_lane,exceptions,4
+fce_lane,hold_slack_ns,0.017341
+fce_lane,period_ns,1
+fce_lane,power_mw,41.5903
+fce_lane,setup_slack_ns,0.044687
+fce_lane,synth_cells,8502
+fce_lane,timed_endpoints,12766
+fce_lane,wire_length_um,128026
+fce_order,bench_cycles,20195
+fce_order,bench_pass_cycles,16403
+fce_order,bench_pass_end_ns,18802
+fce_order,bench_pass_start_ns,2400
+fce_order,bench_pixels_per_cycle,31.996
+fce_order,cell_area_um2,4030.6
+fce_order,core_area_um2,8342.09
+fce_order,die_area_um2,8586
+fce_order,excepted_endpoints,0
+fce_order,exceptions,4
+fce_order,hold_slack_ns,0.01262
+fce_order,period_ns,1
+fce_order,power_mw,3.53912
+fce_order,setup_slack_ns,0.154527
+fce_order,synth_cells,22382
+fce_order,timed_endpoints,21704
+fce_order,wire_length_um,179829

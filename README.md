@@ -9,35 +9,38 @@ ASAP7 for a 1.0 GHz core clock in three levels: `fce_top` with its AHB-Lite
 registers, four `fce_lane` partitions with 16 SRAM macros in all, and the
 pending-write tracker `fce_order`.
 
-![fce_top placed](doc/images/fce_top.placed.png)
+![fce_top routed](doc/images/fce_top.final.png)
 
-The design is not signed off. Every level is placed on its designed
-floorplan at the real clocks; clock trees, routing, GDS and the sign-off
-runs are still open.
+The design is not signed off as a whole. Both partitions pass sign-off
+(SIGNOFF PASS for fce_lane and fce_order); the top fails only its static
+IR drop, which stands in `signoff/pending` with its figure and cause. The
+stepping B ECO is not started.
 
 ## Targets and results
 
-Figures come from run R04 at commit 1408b8c (layout, slow corner, ideal
-clocks, 5% derates) and from the testbench at the commit named, unless a
-row says otherwise. The runs are listed in `runs/runs.rst`.
+Layout figures are from run R07 and the sign-off runs of R08 (`runs/`), at
+commit 5ac7767, the RTL at its freeze (commit 24895d5); slack is from extracted parasitics with 5% derates.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | placed WNS: lane +62.5 ps, fce_order +229.9 ps, top +14.6 ps; TNS 0 | placed only |
-| fabric clock | 500 MHz | top +661.7 ps | placed only |
-| scan shift | 100 MHz | shift constraints written; not timed after placement | open |
-| hold | 8 ps uncertainty | about -5 ps at every level before any tree or hold repair | open |
-| throughput | at least 28 pixels per cycle | 32.0 in the all-dirty workload at 64 bpp (RTL bench) | met on RTL |
-| SLVT share | at most 28% of cells | 0% at every level | met at placement |
-| top outline | about 3:2 | 273.0 x 183.6 um, 1.49 | met at placement |
-| lane utilization | 52% on the routed layout | 49.3% placed (52.2% with the 6% expected from tree and repair) | open until routed |
-| fce_order utilization | 50% on the routed layout | 47.2% placed (50.0% with the 6%) | open until routed |
-| channels | at most 12 um | 4.0 um between lanes | met at placement |
-| keep-out | 25 x 25 um, no cells, nothing below M7 | placement blockage, no rows, M1-M6 blockages, grid M7 only | met at placement |
-| layers | lanes M1-M5, fce_order M1-M6, top M7 | settings and pins; no routing yet | open until routed |
-| static IR drop | 3% per rail (1.5% a level) | not run | open |
-| size | about 110,000 placed cells | about 84,000 placed cells in all (lanes 10,594 each) | below estimate, see the plan |
-| sign-off | SIGNOFF PASS at every level | not run past the early checks | open |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack at SS: lane +44.7 ps, fce_order +154.5 ps (sign-off); top +18.4 ps; flat across the hierarchy +18.1 ps | met |
+| fabric clock | 500 MHz | met in the top's and the flat timing | met |
+| scan shift | 100 MHz | over 6.4 ns of setup slack at every level | met |
+| hold | 8 ps uncertainty | lane +17.3 ps, fce_order +12.6 ps at FF (sign-off); flat +12.0 ps at FF | met |
+| port budgets | cc 400 ps, pw 500/550 ps, md 450 ps, ahb 0.9 ns | in the constraints; sign-off sdc and slack pass at both partitions | met |
+| throughput | at least 28 pixels per cycle | 31.996 in the all-dirty workload at 64 bpp | met |
+| SLVT share | at most 28% of cells | 0% at every level | met |
+| top outline | about 3:2 | 311.92 x 208.17 um, 1.498 | met |
+| lane utilization | 52% on the routed layout | 52.9% (plan's definition) | met |
+| fce_order utilization | 50% on the routed layout | 48.7% | met |
+| channels | at most 12 um | 4.0 um between lanes | met |
+| keep-out | 25 x 25 um, no cells, nothing below M7 | placement blockage, no rows, M1-M6 blockages, grid M7 only (floorplan check) | met |
+| layers | lanes M1-M5, fce_order M1-M6, top M7 | routed so; sign-off routing passes at both partitions | met |
+| static IR drop | 3% per rail, 1.5% a level | lane 0.53%, fce_order 0.15%; top 3.16% VDD and 3.62% VSS | open at the top |
+| coverage | 90% of lines and branches | 98.9% and 97.2% (whole bench) | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
+| size | about 110,000 placed cells | about 88,000 (lanes 10,646 each, fce_order 24,669, top 21,862) | below estimate, see the plan |
+| sign-off | SIGNOFF PASS at every level | fce_lane PASS, fce_order PASS, fce_top open (IR drop) | open |
 | stepping B | ECO signed off at every level | not started | open |
 
 The lane synthesizes to 8,473 cells against its estimate of 20,000, so the
@@ -49,38 +52,48 @@ largest accepted size (96 entries). Nothing is added to reach a size
 
 Closed:
 
-- the specification (`doc/interface.rst`, `doc/plan.rst`) and two design
-  reviews (`doc/design_review.rst`);
+- the specification (`doc/interface.rst`, `doc/plan.rst`) and three design
+  reviews (`doc/design_review.rst`, 28 of 31 rows closed);
 - the Murphi models of the tracker (`make model`, outside CI);
-- the reference model and the RTL of all three levels;
-- placement of every level with positive setup slack at SS;
-- the project's floorplan and scan check, the scan shift simulation through
-  all 24 chains, and the four-state reset check, each seen to fail on a
-  planted fault.
+- the reference model, the RTL of all three levels (frozen at commit
+  24895d5) and the testbench: 12 runs, coverage and mutants above their bars;
+- every level routed to GDS with no router or DRC violation;
+- sign-off of fce_lane and fce_order (SIGNOFF PASS);
+- flat timing of the whole block in both modes at SS, TT and FF;
+- the floorplan and scan check, the scan shift through all 24 chains and the
+  four-state reset check, each seen to fail on a planted fault.
 
 Open:
 
-- clock trees, hold repair, routing, GDS and the partitions' routed views;
-- the full sign-off runs, coverage, mutants and the RTL freeze;
-- static IR drop, flat timing across the hierarchy and port skew;
-- the stepping B ECO.
+- the top's static IR drop (`signoff/pending`): the lanes' current reaches
+  the top grid through too few vias, and the port-buffer rows above the
+  lanes are fed only along their rails;
+- three review rows: the SINGLE marking of stepping B, a top-level check of
+  the color-before-write-back order of each row (checked only in the lane's
+  own simulation so far), and writes to read-only registers;
+- the stepping B ECO and its sign-off.
 
 ## Building
 
 The project needs these installed tools: `signoff` (the sign-off command,
-which is the project's sign-off), OpenROAD, Yosys, Verilator, KLayout,
-Murphi (`rumur`, for `make model` only) and the tools named in
+which is the project's sign-off), OpenROAD and OpenSTA, Yosys, Verilator,
+KLayout, Murphi (`rumur`, for `make model` only) and the tools named in
 `tools/README.rst`, which also says which tool runs each step. The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, the lane's flow through global placement with its equivalence proof, early constraint checks of every level, the floorplan check |
-| `make LEVEL=fce_top place` | every level through placement (partitions first) |
-| `make LEVEL=fce_lane check-floorplan` | floorplan and scan rules of a placed level |
-| `make LEVEL=fce_top scan-shift` | shift a pattern through every chain |
+| `make ci` | the test command: bench, coverage and mutants, the lane's flow through global placement with its equivalence proof, early constraint checks of every level, the floorplan check and its planted faults |
+| `make LEVEL=fce_top report` | every level to GDS and its timing report (partitions first) |
+| `make signoff` | every level to GDS, `signoff run` on each, then the floorplan, scan and reset checks |
+| `make flat-timing` | the whole block timed flat from every level's netlist and parasitics |
+| `make LEVEL=fce_lane check-floorplan FLOORPLAN_STAGE=final` | floorplan and scan rules of a level |
+| `make LEVEL=fce_top scan-shift SCAN_STAGE=final` | shift a pattern through every chain |
 | `make xcheck` | four-state reset check |
 | `make model` | the tracker's Murphi models |
 | `make pictures` | the pictures in `doc/images` |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. The specification is
+`doc/interface.rst` (ports, registers, protocols) and `doc/plan.rst`
+(structure, floorplan, clocking and budgets); `doc/design_review.rst` keeps
+the review findings and the test that covers each.
