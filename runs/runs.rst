@@ -134,10 +134,43 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - c00b87e
      - fce_top
      - detailed route, 312 x 208 um
-     - +214.9 (group)
+     - +207.8 (first path group)
      - 0
      - +26.8
      - 0
      - 0
      - 2,119
      - :doc:`r07_lane_and_top_routed`
+   * - R08
+     - 5ac7767
+     - fce_lane
+     - sign-off, SIGNOFF PASS
+     - +44.7
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 1,637
+     - :doc:`r08_signoff`
+   * - R08
+     - 5ac7767
+     - fce_order
+     - sign-off, SIGNOFF PASS
+     - +154.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 4,031
+     - :doc:`r08_signoff`
+   * - R08
+     - 667d8e4
+     - fce_top
+     - sign-off, SIGNOFF OPEN (IR drop)
+     - +20.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 1,960
+     - :doc:`r08_signoff`

@@ -11,23 +11,23 @@ pending-write tracker `fce_order`.
 
 ![fce_top routed](doc/images/fce_top.final.png)
 
-The design is not signed off as a whole. Both partitions pass sign-off
-(SIGNOFF PASS for fce_lane and fce_order); the top fails only its static
-IR drop, which stands in `signoff/pending` with its figure and cause. The
-stepping B ECO is not started.
+The design is not signed off. Both partitions pass sign-off (SIGNOFF PASS
+for fce_lane and fce_order). The top's run is SIGNOFF OPEN: 28 checks pass
+and its static IR drop stands in `signoff/pending` with its figure and
+cause. The stepping B ECO is not started.
 
 ## Targets and results
 
 Layout figures are from run R07 and the sign-off runs of R08 (`runs/`), at
-commit 5ac7767, the RTL at its freeze (commit 24895d5); slack is from extracted parasitics with 5% derates.
+commits 5ac7767 (partitions) and 667d8e4 (top), with the RTL at its freeze (commit 24895d5); slack is from extracted parasitics with 5% derates.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack at SS: lane +44.7 ps, fce_order +154.5 ps (sign-off); top +18.4 ps; flat across the hierarchy +18.1 ps | met |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack at SS: lane +44.7 ps, fce_order +154.5 ps, top +20.9 ps (sign-off); flat across the hierarchy +18.1 ps | met |
 | fabric clock | 500 MHz | met in the top's and the flat timing | met |
 | scan shift | 100 MHz | over 6.4 ns of setup slack at every level | met |
-| hold | 8 ps uncertainty | lane +17.3 ps, fce_order +12.6 ps at FF (sign-off); flat +12.0 ps at FF | met |
-| port budgets | cc 400 ps, pw 500/550 ps, md 450 ps, ahb 0.9 ns | in the constraints; sign-off sdc and slack pass at both partitions | met |
+| hold | 8 ps uncertainty | lane +17.3 ps, fce_order +12.6 ps, top +12.2 ps at FF (sign-off); flat +12.0 ps at FF | met |
+| port budgets | cc 400 ps, pw 500/550 ps, md 450 ps, ahb 0.9 ns | sign-off sdc, slack and clocks pass at every level | met |
 | throughput | at least 28 pixels per cycle | 31.996 in the all-dirty workload at 64 bpp | met |
 | SLVT share | at most 28% of cells | 0% at every level | met |
 | top outline | about 3:2 | 311.92 x 208.17 um, 1.498 | met |
@@ -35,12 +35,12 @@ commit 5ac7767, the RTL at its freeze (commit 24895d5); slack is from extracted 
 | fce_order utilization | 50% on the routed layout | 48.7% | met |
 | channels | at most 12 um | 4.0 um between lanes | met |
 | keep-out | 25 x 25 um, no cells, nothing below M7 | placement blockage, no rows, M1-M6 blockages, grid M7 only (floorplan check) | met |
-| layers | lanes M1-M5, fce_order M1-M6, top M7 | routed so; sign-off routing passes at both partitions | met |
+| layers | lanes M1-M5, fce_order M1-M6, top M7 | sign-off routing passes at every level | met |
 | static IR drop | 3% per rail, 1.5% a level | lane 0.53%, fce_order 0.15%; top 3.16% VDD and 3.62% VSS | open at the top |
 | coverage | 90% of lines and branches | 98.9% and 97.2% (whole bench) | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | met |
-| size | about 110,000 placed cells | about 88,000 (lanes 10,646 each, fce_order 24,669, top 21,862) | below estimate, see the plan |
-| sign-off | SIGNOFF PASS at every level | fce_lane PASS, fce_order PASS, fce_top open (IR drop) | open |
+| size | about 110,000 placed cells | about 83,600 (lanes 10,646 each, fce_order 24,669, top 16,325 own) | below estimate, see the plan |
+| sign-off | SIGNOFF PASS at every level | fce_lane PASS, fce_order PASS, fce_top OPEN (IR drop) | open |
 | stepping B | ECO signed off at every level | not started | open |
 
 The lane synthesizes to 8,473 cells against its estimate of 20,000, so the
