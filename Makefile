@@ -111,7 +111,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth partitions floorplan pdn scan global place cts route finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures flat-timing clean
+.PHONY: synth partitions floorplan pdn scan global place cts route finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures flat-timing hierarchy-clocks clean
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
@@ -257,6 +257,17 @@ flat-timing:
 	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(mode).$(corner).log 2>&1 || status=1; \
 	  cat $(FLAT)/$(mode).$(corner).summary 2>/dev/null || { echo "FLAT FAIL $(mode) $(corner): no summary"; status=1; }; )) \
+	exit $$status
+
+# Core clock insertion at every level's registers across the hierarchy
+hierarchy-clocks:
+	mkdir -p $(FLAT)
+	status=0; \
+	$(foreach corner,$(CORNERS),\
+	  CORNER=$(corner) REPORT=$(FLAT)/clocks.$(corner).summary \
+	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
+	  sta -no_splash -exit scripts/hierarchy_clocks.tcl > $(FLAT)/clocks.$(corner).log 2>&1 || status=1; \
+	  cat $(FLAT)/clocks.$(corner).summary 2>/dev/null || { echo "HIERARCHY CLOCKS FAIL $(corner): no summary"; status=1; }; ) \
 	exit $$status
 
 clean:

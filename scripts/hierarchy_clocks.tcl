@@ -1,0 +1,60 @@
+# Core clock insertion delay at every level's registers, read flat across
+# the hierarchy, and the spread between the levels' means. The bound is the
+# per-level one of the sign-off limits for registers on port paths (5% of
+# the period), applied across the partition boundaries.
+# Environment: CORNER, LIBERTY (the corner's cell and SRAM Liberty), REPORT.
+
+set corner $::env(CORNER)
+foreach liberty $::env(LIBERTY) {
+  read_liberty $liberty
+}
+read_verilog build/fce_lane/final.v
+read_verilog build/fce_order/final.v
+read_verilog build/fce_top/final.v
+link_design fce_top
+read_spef build/fce_top/final.func.spef
+foreach lane {0 1 2 3} {
+  read_spef -path u_lane$lane build/fce_lane/final.func.spef
+}
+read_spef -path u_order build/fce_order/final.func.spef
+set ::clock_tree_built 1
+read_sdc constraints/fce_top.func.sdc
+set_propagated_clock [all_clocks]
+
+# ARRIVALS BY LEVEL
+set groups [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![regexp {^(DFF|SDF)} $master]} continue
+  set name [get_full_name $pin]
+  # The fabric clock reaches only the AHB-Lite slave, the register bank and
+  # their reset synchronizer; it is compared with nothing of the core
+  if {[regexp {^(u_lane[0-3]|u_order)/} $name -> level]} {
+  } elseif {[regexp {^(u_registers|u_ahb|u_reset\.u_fabric_sync|u_reset\.u_core_flag)} $name]} {
+    continue
+  } else {
+    set level top
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} continue
+  dict lappend groups $level $arrival
+}
+
+set report [open $::env(REPORT) w]
+set means {}
+dict for {level values} $groups {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  set mean [expr {$sum / [llength $values]}]
+  lappend means $mean
+  puts $report [format "%s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps" \
+    $corner $level [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+}
+set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+puts $report [format "%s spread of the levels' means %.1f ps, at most 50" $corner $spread]
+close $report
+if {$spread > 50.0} {
+  puts "HIERARCHY CLOCKS FAIL $corner"
+  exit 1
+}
+puts "HIERARCHY CLOCKS PASS $corner"

@@ -71,7 +71,12 @@ Open:
 - three review rows: the SINGLE marking of stepping B, a top-level check of
   the color-before-write-back order of each row (checked only in the lane's
   own simulation so far), and writes to read-only registers;
-- the stepping B ECO and its sign-off.
+- the stepping B ECO and its sign-off;
+- the check of clock insertion across the hierarchy (`make
+  hierarchy-clocks`, spread of the levels' means 12.5 ps at SS against
+  50 ps) has not yet been seen to fail on a bad input;
+- `make signoff` has not been run as one command from a clean checkout:
+  the levels were built stage by stage and signed off one run at a time.
 
 ## Building
 
@@ -87,6 +92,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make LEVEL=fce_top report` | every level to GDS and its timing report (partitions first) |
 | `make signoff` | every level to GDS, `signoff run` on each, then the floorplan, scan and reset checks |
 | `make flat-timing` | the whole block timed flat from every level's netlist and parasitics |
+| `make hierarchy-clocks` | core clock insertion at every level's registers, read flat |
 | `make LEVEL=fce_lane check-floorplan FLOORPLAN_STAGE=final` | floorplan and scan rules of a level |
 | `make LEVEL=fce_top scan-shift SCAN_STAGE=final` | shift a pattern through every chain |
 | `make xcheck` | four-state reset check |
