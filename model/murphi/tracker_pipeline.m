@@ -122,7 +122,7 @@ var
   cleared: Pending;                        -- pending entry cleared in the previous cycle
   faultSeen: boolean;
 
--- HELPERS
+-- FUNCTIONS
 procedure ClearCandidate(var message: CandidateMessage);
 begin
   message.valid := false;
