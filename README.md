@@ -53,7 +53,7 @@ largest accepted size (96 entries). Nothing is added to reach a size
 Closed:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`) and three design
-  reviews (`doc/design_review.rst`, 28 of 31 rows closed);
+  reviews (`doc/design_review.rst`, 29 of 32 rows closed);
 - the Murphi models of the tracker (`make model`, outside CI);
 - the reference model, the RTL of all three levels (frozen at commit
   24895d5) and the testbench: 12 runs, coverage and mutants above their bars;
