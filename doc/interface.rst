@@ -279,6 +279,64 @@ between the first and the last accepted color beat of the pass, inclusive,
 divided by the number of cycles in that window. The requirement is at least
 28.
 
+Single-fragment tiles (stepping B)
+----------------------------------
+
+The two steppings differ only in the code that step 4 of the eliminate pass
+writes. Stepping B writes SINGLE (10) when every pixel of the finished tile
+ends with one fragment, and EXPANDED (00) otherwise. Stepping A always
+writes EXPANDED. Beats, done, counters and registers are the same in both,
+and so is the ID register, so software cannot tell the steppings apart from
+the block.
+
+A pixel ends with one fragment when the four sample indices of its
+written-back value are equal. Bit 2 of every written-back index is 0, so this
+compares ``index[1:0]`` of samples 0 to 3. Bits ``[15:12]`` take no part. A
+pixel with no clear sample is judged on its indices as read, because it is
+written back unchanged. A clear sample is rewritten to a slot that no other
+sample of the pixel uses, so a pixel ends with one fragment in exactly two
+cases:
+
+* every sample is on the clear slot, and all four become slot 0;
+* no sample is on the clear slot, and the four indices are already equal.
+
+================  ================  =========
+indices as read   written back      fragments
+================  ================  =========
+0, 0, 0, 0        0, 0, 0, 0        1
+2, 2, 2, 2        2, 2, 2, 2        1
+4, 4, 4, 4        0, 0, 0, 0        1
+4, 5, 6, 7        0, 0, 0, 0        1
+0, 1, 0, 0        0, 1, 0, 0        2
+1, 1, 4, 1        1, 1, 0, 1        2
+0, 4, 0, 0        0, 1, 0, 0        2
+================  ================  =========
+
+The tile is SINGLE when all 64 pixels of its eight write-back beats end with
+one fragment. The lane judges each row as it leaves the eliminate array, in
+row order, and keeps one running result for the tile. A tile in which every
+sample is on the clear slot is therefore SINGLE, and a tile in which any
+pixel mixes the clear slot with a fragment slot is EXPANDED.
+
+The result belongs to the tile whose beats it was formed from:
+
+* Tiles of a lane finish in grant order, and at most one finished tile waits
+  for its metadata write, because the eliminate array holds a tile's last
+  row until that write is done. While tile N-1 waits (for example under
+  backpressure on the color link), the rows of tile N that leave meanwhile
+  never change the code written for N-1, and N's result is complete only
+  when its own last row leaves.
+* A core reset with a tile half done leaves that tile CLEARED (section
+  Resets), and the first tile after the reset is judged from its first row
+  alone. A tile whose metadata write was made before the reset keeps SINGLE
+  or EXPANDED as written.
+* SINGLE describes the tile at its done. A draw accepted after the pass can
+  add fragments without changing the code, so resolve treats SINGLE as
+  EXPANDED once a draw to that target has been accepted after the pass
+  (section Tile states).
+* The scanner treats SINGLE as clean, so a second pass over the target finds
+  no CLEARED tile in either stepping.
+
 Registers
 ---------
 

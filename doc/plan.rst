@@ -472,6 +472,17 @@ flops. Stepping A already has the finish stage from the eliminate array to
 the bank controller as a named register stage, and finishes tiles in grant
 order with at most one tile waiting (DR-07), so the change is local.
 
+In the RTL the equality terms read the rewritten row in the eliminate
+array's result register (``element_row_q`` in ``lane_elim``) rather than the
+row on its way in, because the path into that register has only about
+150 ps of setup slack at SS on the signed-off lane. The accumulating flop
+(``tile_single_q``) takes each row as it leaves for the links and restarts
+after a tile's last row and on reset. The result flop (``finish_single_q``)
+sits in ``lane_bank`` beside ``finish_tile_q``, is loaded on ``close_start``
+with the last row's terms included, and drives the high bit of the tile's
+code in the finish write data. The change is a patch in ``eco/`` that make
+applies to a copy of the frozen RTL (``make eco-rtl``).
+
 The change is made by a script on the lane's routed database. At most 300
 cells per lane are added or moved, the new flops join existing clock leaves
 and scan chains, and macros, clock tree, partition pins, fce_order and the
