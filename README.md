@@ -103,3 +103,24 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 `doc/interface.rst` (ports, registers, protocols) and `doc/plan.rst`
 (structure, floorplan, clocking and budgets); `doc/design_review.rst` keeps
 the review findings and the test that covers each.
+
+## Hand-off views
+
+`make handoff` writes the views that chip integration takes into
+`build/handoff/NAME/` for each level of both steppings (`fce_lane`,
+`fce_order`, `fce_top`, `fce_lane_b`, `fce_top_b`), from a checkout whose
+sources equal their commit, with `MANIFEST.sha256` (the digest of every file)
+and `SOURCE` (the commit). It stops on a missing view, and so fails for
+stepping B until `make eco` has built it.
+
+| view | file | made by |
+|---|---|---|
+| layout | `LEVEL.gds` | `make LEVEL=... finish` (`make eco` for stepping B) |
+| abstract | `LEVEL.lef` | `make LEVEL=... views` for the partitions, `make handoff-NAME` for the tops |
+| timing at SS, TT and FF | `LEVEL.ss.lib`, `.tt.lib`, `.ff.lib` | as the abstract, one corner a session |
+| netlist | `LEVEL.v` | `make LEVEL=... finish` (fill cells left out) |
+| parasitics at SS, TT and FF | `LEVEL.ss.spef`, `.tt.spef`, `.ff.spef` | the sign-off command's extraction, taken from the level's sign-off run when it read the same DEF, else from `signoff run --only parasitics` |
+| constraints of each mode | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | `make handoff-NAME`: the committed constraints as the timer resolves them on the routed level |
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same. `doc/integration.rst` says how the block is built in.
