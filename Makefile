@@ -225,25 +225,8 @@ pictures:
 	  done; \
 	done
 
-# SIGN-OFF
-# Each level to GDS and through one sign-off run, the partitions first, then
-# the project's own checks on the final layouts
-LEVELS = fce_lane fce_order fce_top
-signoff:
-	status=0; \
-	for level in $(LEVELS); do \
-	  if $(MAKE) LEVEL=$$level report; then \
-	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
-	  else \
-	    status=1; \
-	  fi; \
-	done; \
-	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level check-floorplan FLOORPLAN_STAGE=final || status=1; \
-	  $(MAKE) LEVEL=$$level scan-shift SCAN_STAGE=final || status=1; \
-	done; \
-	$(MAKE) xcheck || status=1; \
-	exit $$status
+# SIGN-OFF AND HAND-OFF
+include scripts/signoff.mk
 
 # Flat timing of the whole block from every level's final netlist and
 # parasitics, one corner and one mode a session

@@ -1,0 +1,103 @@
+# SIGN-OFF
+# Every level to GDS and through its sign-off run, the project's own checks,
+# then stepping B from the ECO. Each step leaves its log in build/signoff/logs
+# and one line in build/signoff/summary.txt, and the target fails when any
+# line is not PASS. Steps run one after another at THREADS threads, because a
+# whole sign-off run of this size was seen to take up to 36 GB.
+LEVELS = fce_lane fce_order fce_top
+STEPPING_B = fce_lane_b fce_top_b
+SIGNOFF_RUNS = build/signoff
+SIGNOFF_LOGS = $(SIGNOFF_RUNS)/logs
+SUMMARY = $(SIGNOFF_RUNS)/summary.txt
+
+STEP = sh scripts/signoff_step.sh $(SUMMARY) $(SIGNOFF_LOGS)
+
+# $(call signoff_runs,NAME,STEPS THAT MUST HAVE PASSED)
+# The release run judges everything that a sign-off run does, with stricter
+# bars, so its SIGNOFF PASS stands for both. Only when it fails does a plain
+# run follow, into the same folder, to tell an open item from a failure.
+signoff_runs = $(STEP) $(1)/release "$(2)" signoff run signoff/$(1).toml --release -j $(THREADS) --out $(SIGNOFF_RUNS)/$(1); \
+  if grep -q "^PASS  $(1)/release " $(SUMMARY); then \
+    echo "PASS  $(1)/signoff  SIGNOFF PASS of the release run" | tee -a $(SUMMARY); \
+  else \
+    $(STEP) $(1)/signoff "$(2)" signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_RUNS)/$(1); \
+  fi;
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@: > $(SUMMARY)
+	@$(foreach level,$(LEVELS),\
+	  $(STEP) $(level)/build "" $(MAKE) LEVEL=$(level) report; \
+	  $(call signoff_runs,$(level),$(level)/build))
+	@$(foreach level,$(LEVELS),\
+	  $(STEP) $(level)/check-floorplan $(level)/build $(MAKE) LEVEL=$(level) check-floorplan FLOORPLAN_STAGE=final; \
+	  $(STEP) $(level)/scan-shift $(level)/build $(MAKE) LEVEL=$(level) scan-shift SCAN_STAGE=final; \
+	  $(STEP) $(level)/check-targets $(level)/build $(MAKE) LEVEL=$(level) check-targets;)
+	@$(STEP) block/xcheck "" $(MAKE) xcheck
+	@$(STEP) block/flat-timing "$(addsuffix /build,$(LEVELS))" $(MAKE) flat-timing
+	@$(STEP) block/hierarchy-clocks "$(addsuffix /build,$(LEVELS))" $(MAKE) hierarchy-clocks
+	@$(STEP) stepping_b/eco "$(addsuffix /build,$(LEVELS))" $(MAKE) eco
+	@$(foreach name,$(STEPPING_B),$(call signoff_runs,$(name),stepping_b/eco))
+	@$(foreach target,eco-check eco-proof scan-shift-b xcheck-b,\
+	  $(STEP) stepping_b/$(target) stepping_b/eco $(MAKE) $(target);)
+	@$(foreach name,$(STEPPING_B),\
+	  $(STEP) $(name)/check-targets stepping_b/eco $(MAKE) check-targets TARGETS_NAME=$(name);)
+	@echo; echo "SIGN-OFF SUMMARY"; cat $(SUMMARY); \
+	  total=$$(grep -c . $(SUMMARY)); missed=$$(grep -vc '^PASS' $(SUMMARY)); \
+	  if [ "$$missed" -ne 0 ]; then echo "make signoff: $$missed of $$total steps did not pass"; exit 1; fi; \
+	  echo "make signoff: all $$total steps passed"
+
+# TARGETS
+# The specification's targets that the sign-off command does not measure,
+# on the DEF that a sign-off run read and with that run's figures
+TARGETS_NAME ?= $(LEVEL)
+TARGET_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef)
+
+check-targets:
+	@mkdir -p build/checks/targets
+	python3 scripts/check_targets.py signoff/$(TARGETS_NAME).toml $(addprefix --lef ,$(TARGET_LEF)) \
+	  > build/checks/targets/$(TARGETS_NAME).log; \
+	  status=$$?; cat build/checks/targets/$(TARGETS_NAME).log; exit $$status
+
+check-targets-faults:
+	sh scripts/check_targets_faults.sh build/checks/targets_faults $(TARGET_LEF)
+
+# Clock insertion across the hierarchy, seen to fail on a slowed clock root
+hierarchy-clocks-faults:
+	LIBERTY='$(call cell_liberty,SS) $(SRAM_LIBERTY)' sh scripts/hierarchy_clocks_faults.sh build/checks/hierarchy_faults
+
+# HAND-OFF
+# Layout, abstract, timing views, netlist, parasitics and constraints of
+# every level of both steppings, with a manifest of their digests. The
+# partitions' views come from the flow; the tops' are written here, one
+# corner a session.
+HANDOFF = build/handoff
+HANDOFF_NAMES = $(LEVELS) $(STEPPING_B)
+HANDOFF_PARTITIONS_fce_top = build/fce_lane/views/fce_lane build/fce_order/views/fce_order
+HANDOFF_PARTITIONS_fce_top_b = build/fce_lane_b/views/fce_lane build/fce_order/views/fce_order
+handoff_liberty = $(call cell_liberty,$(2)) \
+  $(if $(HANDOFF_PARTITIONS_$(1)),$(addsuffix .$(call lower,$(2)).lib,$(HANDOFF_PARTITIONS_$(1))),$(SRAM_LIBERTY))
+
+handoff:
+	python3 scripts/handoff.py source
+	$(MAKE) LEVEL=fce_lane views
+	$(MAKE) LEVEL=fce_order views
+	$(MAKE) LEVEL=fce_top finish
+	$(MAKE) eco
+	$(foreach name,$(HANDOFF_NAMES),$(MAKE) handoff-$(name) &&) true
+	python3 scripts/handoff.py manifest $(HANDOFF_NAMES)
+
+handoff-%:
+	python3 scripts/handoff.py parasitics $* --threads $(THREADS)
+	python3 scripts/handoff.py constraints $* --liberty $(call handoff_liberty,$*,SS)
+	$(if $(HANDOFF_PARTITIONS_$*),$(foreach corner,$(CORNERS),\
+	  STAGE_INPUT=$$(python3 scripts/handoff.py database $*) LEVEL=fce_top CORNER=$(corner) VIEWS=$(HANDOFF)/$* \
+	  SPEF=$(HANDOFF)/$*/fce_top.$(call lower,$(corner)).spef VIEW_SDC=$(HANDOFF)/work/$*/views.sdc \
+	  LIBERTY='$(call cell_liberty,$(corner))' PARTITION_LIBERTY='$(addsuffix .$(call lower,$(corner)).lib,$(HANDOFF_PARTITIONS_$*))' \
+	  PARTITION_LEF='$(addsuffix .lef,$(HANDOFF_PARTITIONS_$*))' \
+	  $(call layout,scripts/handoff_views.tcl,$(HANDOFF)/work/$*/views.$(corner).log) &&) true)
+	python3 scripts/handoff.py collect $*
+
+.PHONY: check-targets check-targets-faults hierarchy-clocks-faults handoff
