@@ -261,3 +261,6 @@ include model/murphi/model.mk
 
 # PROJECT CHECKS OF SIMULATION
 include scripts/checks.mk
+
+# STEPPING B
+include eco/layout.mk

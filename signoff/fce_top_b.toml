@@ -1,0 +1,84 @@
+include = "signoff/fce_top.limits.toml"
+design = "designs/fce_top_b.json"
+
+[files]
+synth = "build/fce_top/synth.v"
+def = "build/fce_top/final.def"
+gds = "build/fce_top_b/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fce_top.shift.sdc"]
+
+# HARDENED PARTITIONS
+# Stepping B's lane, with its own sign-off run; fce_order is stepping A's
+[[macro]]
+name = "fce_lane"
+lef = "build/fce_lane_b/views/fce_lane.lef"
+gds = "build/fce_lane_b/final.gds"
+lib = { slow = "build/fce_lane_b/views/fce_lane.ss.lib", typical = "build/fce_lane_b/views/fce_lane.tt.lib", fast = "build/fce_lane_b/views/fce_lane.ff.lib" }
+report = "build/signoff/fce_lane_b/report.json"
+
+[[macro]]
+name = "fce_order"
+lef = "build/fce_order/views/fce_order.lef"
+gds = "build/fce_order/final.gds"
+lib = { slow = "build/fce_order/views/fce_order.ss.lib", typical = "build/fce_order/views/fce_order.tt.lib", fast = "build/fce_order/views/fce_order.ff.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every AHB-Lite access is taken as a word access, and SEQ, NONSEQ and BUSY differ only in HTRANS[1], as the interface note states"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped to scan flops and stitched into chains after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pass.snapshot_request", "u_pass.start_ack", "u_registers.snapshot_ack", "u_registers.start_request"]
+reason = "four-phase START and snapshot handshakes, each level through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_stage"]
+modes = ["func"]
+reason = "the core's first reset stage clears the fabric's core-in-reset synchronizer, whose release is synchronized to fabric_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pass.u_snapshot.data_out"]
+to = ["u_registers.active_target", "u_registers.error_bits", "u_registers.start_state", "u_registers.status_running", "u_registers.u_counters.data_out"]
+reason = "the status snapshot is held in the core and taken on fabric_clk when the synchronized snapshot request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_held.data_out"]
+to = ["u_pass.cfg_target", "u_pass.u_descriptor.data_out"]
+reason = "the descriptor is held by the CTRL write and taken on core_clk when the synchronized START request rises"
+
+# FROZEN
+# The top's own layout is stepping A's, with stepping B's lane in the same
+# abstract and pins
+[frozen]
+start = "build/fce_top/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "stepping B changes the lanes' contents alone"
