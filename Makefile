@@ -263,4 +263,5 @@ include model/murphi/model.mk
 include scripts/checks.mk
 
 # STEPPING B
+include eco/rtl.mk
 include eco/layout.mk
