@@ -481,7 +481,10 @@ after a tile's last row and on reset. The result flop (``finish_single_q``)
 sits in ``lane_bank`` beside ``finish_tile_q``, is loaded on ``close_start``
 with the last row's terms included, and drives the high bit of the tile's
 code in the finish write data. The change is a patch in ``eco/`` that make
-applies to a copy of the frozen RTL (``make eco-rtl``).
+applies to a copy of the frozen RTL (``make eco-rtl``). Synthesis of the
+patched lane gives 8,597 cells against 8,506 for stepping A, so the change
+is about 90 cells with its two flops rather than 60. About 40 of them carry
+the result into the write data of the 32 tile positions of both banks.
 
 The change is made by a script on the lane's routed database. At most 300
 cells per lane are added or moved, the new flops join existing clock leaves
