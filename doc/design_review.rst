@@ -83,8 +83,12 @@ row stays open until that test or run exists and passes.
      - serious
      - Tiles finish in grant order, and at most one finished tile waits for
        its metadata write.
-     - testbench order checks under backpressure (run ``partial``); the
-       SINGLE marking in stepping B
+     - testbench runs ``single_backpressure`` and ``single`` with
+       ``+stepping=b``. A tile's last color beat is held for 30 cycles
+       while the next tile's rows leave, with SINGLE and EXPANDED tiles in
+       every order. Both pass on the patched RTL and fail when the running
+       result restarts at the waiting tile's metadata write. Open until
+       stepping B is signed off.
      - open
    * - DR-08
      - The lane's 10 um north band would hold about 1,460 link flops under
@@ -224,8 +228,11 @@ row stays open until that test or run exists and passes.
      - A row's write-back is accepted, its color beat is held, and a core reset leaves indices pointing at an unwritten slot, which a later pass never repairs.
      - serious
      - A row's write-back is offered only after its color beat was accepted, and the cache completes accepted beats.
-     - testbench order check per row; run ``core_reset``
-     - open
+     - order check of every row in every testbench run, in the
+       color-cache model: a write-back offered before its row's color beat
+       was accepted fails. It fails on a write-back stage that does not
+       wait for the color beat. Run ``core_reset``.
+     - closed
    * - R3-8
      - A CTRL ERROR cannot depend on START, which arrives after the response is decided.
      - minor
@@ -260,5 +267,10 @@ row stays open until that test or run exists and passes.
      - Narrow AHB accesses, writes to read-only registers and a W1C on the edge of a new event are unspecified.
      - minor
      - Accesses are taken as word accesses, read-only writes are ignored, and a new event wins over the clear.
-     - testbench run ``ahb``
+     - testbench run ``ahb``: byte and halfword accesses at every offset,
+       and ones, zeros and the complement written to every read-only
+       register with a bit set in ERROR, all answered OKAY with nothing
+       changed. It fails when a write to REFUSED clears ERROR. A clearing
+       write on the edge of a new event cannot be placed from the ports,
+       so it is not checked.
      - open

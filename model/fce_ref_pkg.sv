@@ -77,6 +77,31 @@ package fce_ref_pkg;
     return result;
   endfunction
 
+  // SINGLE-FRAGMENT TILES
+  // A pixel ends with one fragment when index[1:0] of its four written-back
+  // samples are equal. Stepping A writes EXPANDED whatever the result.
+  function automatic bit pixel_single(input logic [15:0] written);
+    for (int s = 1; s < 4; s++) begin
+      if (written[3*s+:2] != written[1:0]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit row_single(input logic [127:0] written);
+    for (int p = 0; p < 8; p++) begin
+      if (!pixel_single(written[16*p+:16])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [1:0] finished_state(input bit stepping_b, input bit single);
+    return (stepping_b && single) ? STATE_SINGLE : STATE_EXPANDED;
+  endfunction
+
   // SIZES
   function automatic int tiles_across(input logic [7:0] size);
     return (size > 8'd128) ? 128 : int'(size);
@@ -147,14 +172,16 @@ package fce_ref_pkg;
       return result;
     endfunction
 
-    function int eliminate_tile(input descriptor_t d, input int t);
+    function int eliminate_tile(input descriptor_t d, input int t, output bit single);
       row_result_t result;
       int pixels;
 
       pixels = 0;
+      single = 1'b1;
       for (int r = 0; r < 8; r++) begin
         result = eliminate_row(d, t, r);
         pixels += $countones(result.mask);
+        single &= row_single(result.beat);
       end
       return pixels;
     endfunction
@@ -276,14 +303,16 @@ package fce_ref_pkg;
 
   // EXPECTED RESULT OF A WHOLE PASS
   function automatic int run_pass(input fce_ref_memory memory, input fce_ref_metadata metadata,
-                                  input logic [1:0] target, input descriptor_t d, output int pixels);
+                                  input logic [1:0] target, input descriptor_t d, input bit stepping_b,
+                                  output int pixels);
     int tiles[$];
+    bit single;
 
     metadata.dirty_tiles(target, d, tiles);
     pixels = 0;
     foreach (tiles[i]) begin
-      pixels += memory.eliminate_tile(d, tiles[i]);
-      metadata.set_state(target, tiles[i], STATE_EXPANDED);
+      pixels += memory.eliminate_tile(d, tiles[i], single);
+      metadata.set_state(target, tiles[i], finished_state(stepping_b, single));
     end
     return tiles.size();
   endfunction

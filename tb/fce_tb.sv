@@ -287,6 +287,7 @@ module fce_tb;
   // SHARED STATE
   longint unsigned state;
   string test_name;
+  string stepping;
   int entries;
 
   initial begin
@@ -314,6 +315,7 @@ module fce_tb;
     latency_max = 4;
     end_stall_cycles = 0;
     color_stall_cycles = 0;
+    color_stall_row = 7;
     draw_enable = 1'b0;
     draw_rate_pct = 30;
     draw_hold_max = 10;
@@ -518,14 +520,51 @@ module fce_tb;
     return d;
   endfunction
 
+  // DIRECTED TILE CONTENTS
+  typedef enum int {
+    TILE_CLEARED,                       // every sample on the clear slot
+    TILE_MIXED,                         // one fragment per pixel, some pixels cleared
+    TILE_UNIFORM,                       // one fragment slot per pixel, no clear sample
+    TILE_LAST_ROW,                      // one pixel of row 7 ends with two fragments
+    TILE_FIRST_ROW                      // row 0 alone keeps two fragments
+  } tile_kind_t;
+
+  localparam tile_kind_t TILE_KINDS[5] = '{TILE_CLEARED, TILE_MIXED, TILE_UNIFORM, TILE_LAST_ROW, TILE_FIRST_ROW};
+
+  function automatic bit kind_single(input tile_kind_t kind);
+    return kind == TILE_CLEARED || kind == TILE_MIXED || kind == TILE_UNIFORM;
+  endfunction
+
+  function automatic void load_tile(input descriptor_t d, input int t, input tile_kind_t kind);
+    logic [127:0] beat;
+
+    for (int r = 0; r < 8; r++) begin
+      case (kind)
+        TILE_MIXED: beat = single_beat(state, 50);
+        TILE_UNIFORM: beat = single_beat(state, 0);
+        default: beat = single_beat(state, 100);
+      endcase
+      if ((kind == TILE_LAST_ROW && r == 7) || (kind == TILE_FIRST_ROW && r == 0)) begin
+        beat[16*pick(state, 8)+:16] = split_pixel(state);
+      end
+      board.load_beat(fmask_address(d, t, r), beat);
+    end
+  endfunction
+
+  // Stepping B runs also get tiles at the edge of the single-fragment rule,
+  // except in a fully cleared fill such as the workload's.
   function automatic void fill_tiles(input descriptor_t d, input int columns, input int rows, input int clear_pct);
     int t;
 
     for (int tile_y = 0; tile_y < rows && tile_y < 128; tile_y++) begin
       for (int tile_x = 0; tile_x < columns && tile_x < 128; tile_x++) begin
         t = tile_y * 128 + tile_x;
-        for (int r = 0; r < 8; r++) begin
-          board.load_beat(fmask_address(d, t, r), random_beat(state, clear_pct));
+        if (stepping_b && clear_pct < 100 && chance(state, 25)) begin
+          load_tile(d, t, TILE_KINDS[pick(state, $size(TILE_KINDS))]);
+        end else begin
+          for (int r = 0; r < 8; r++) begin
+            board.load_beat(fmask_address(d, t, r), random_beat(state, clear_pct));
+          end
         end
       end
     end
@@ -707,6 +746,23 @@ module fce_tb;
     end
     if (rate < 28.0) begin
       fail($sformatf("pixels_per_cycle is %0.2f, below the required 28", rate));
+    end
+    expect_states(2, 128, 64, stepping_b ? 8192 : 0);
+  endtask
+
+  // The model's count of SINGLE tiles in a window, against the count the case was built for
+  task automatic expect_states(input logic [1:0] target, input int columns, input int rows, input int singles);
+    int count;
+
+    count = 0;
+    for (int tile_y = 0; tile_y < rows; tile_y++) begin
+      for (int tile_x = 0; tile_x < columns; tile_x++) begin
+        count += (board.metadata.state(target, tile_y * 128 + tile_x) == STATE_SINGLE) ? 1 : 0;
+      end
+    end
+    $display("stepping %s: %0d SINGLE tiles expected on target %0d", stepping_b ? "b" : "a", count, target);
+    if (count != singles) begin
+      fail($sformatf("the model expects %0d SINGLE tiles, the case was built for %0d", count, singles));
     end
   endtask
 
@@ -1116,6 +1172,22 @@ module fce_tb;
     end
     reg_expect(12'h100, board.registers[0].clear_color[31:0], "CLEAR_LO after unmapped writes");
 
+    // byte and halfword accesses at any offset are word accesses
+    u_ahb.results.delete();
+    u_ahb.push_transfer(2'b10, 1'b1, 1'b1, 12'h101, 32'ha5c3_5a3c, 3'd0);
+    u_ahb.push_transfer(2'b10, 1'b1, 1'b1, 12'h10a, 32'h1357_9bdf, 3'd1);
+    u_ahb.push_transfer(2'b10, 1'b1, 1'b0, 12'h103, 32'h0, 3'd0);
+    u_ahb.push_transfer(2'b10, 1'b1, 1'b0, 12'h10a, 32'h0, 3'd1);
+    u_ahb.push_transfer(2'b10, 1'b1, 1'b0, 12'h002, 32'h0, 3'd0);
+    run_queued();
+    if (u_ahb.results.size() != 5 || u_ahb.results[2].data !== 32'ha5c3_5a3c ||
+        u_ahb.results[3].data !== 32'h1357_9bdf || u_ahb.results[4].data !== (ID_VALUE | 32'(entries))) begin
+      fail("a byte or halfword access was not taken as a word access");
+    end
+    u_ahb.results.delete();
+    reg_expect(12'h100, 32'ha5c3_5a3c, "CLEAR_LO after a byte write");
+    reg_expect(12'h108, 32'h1357_9bdf, "FMASK_BASE after a halfword write");
+
     // unselected, IDLE and BUSY transfers change nothing, SEQ beats write
     u_ahb.push_transfer(2'b10, 1'b0, 1'b1, 12'h100, ~board.registers[0].clear_color[31:0]);
     u_ahb.push_transfer(2'b00, 1'b1, 1'b1, 12'h104, ~board.registers[0].clear_color[63:32]);
@@ -1164,6 +1236,14 @@ module fce_tb;
       fail("the START after descriptor writes did not open a pass");
     end
 
+    // read-only writes in a pass
+    reg_write(REG_STATUS, 32'h0);
+    reg_write(REG_TILES, 32'h0);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1 || value[5:4] !== 2'd1) begin
+      fail($sformatf("STATUS reads %08h after a write to it in a pass, expected BUSY and ACTIVE_TARGET 1", value));
+    end
+
     // START while busy, with a descriptor change that the running pass must not see
     reg_write(12'h134, {8'h0, 8'd20, 8'h0, 8'd20});
     reg_write(REG_CTRL, 32'h21);
@@ -1209,8 +1289,51 @@ module fce_tb;
     if (board.error_expected[2] !== 1'b1) begin
       fail("the bench did not see its own bad ids");
     end
+    read_only_writes();
     clear_error_register();
     check_refused();
+  endtask
+
+  // Writes to every read-only register, with ERROR holding a set bit, leave
+  // every register as it was and are answered OKAY (R3-13).
+  task automatic read_only_writes();
+    logic [11:0] read_only[6];
+    string names[6];
+    logic [31:0] original[6];
+    logic [31:0] error_before;
+    logic [31:0] ctrl_before;
+
+    read_only = '{REG_ID, REG_STATUS, REG_TILES, REG_PIXELS, REG_CYCLES, REG_REFUSED};
+    names = '{"ID", "STATUS", "TILES", "PIXELS", "CYCLES", "REFUSED"};
+    fabric_wait(40);
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], original[i]);
+    end
+    reg_read(REG_ERROR, error_before);
+    reg_read(REG_CTRL, ctrl_before);
+    if (error_before == 32'h0 || original[2] == 32'h0) begin
+      fail("ERROR or TILES reads 0 before the read-only writes, so they prove less");
+    end
+
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'hffff_ffff);
+      reg_write(read_only[i], ~original[i]);
+      reg_write(read_only[i], 32'h0);
+      u_ahb.results.delete();
+      u_ahb.push_transfer(2'b10, 1'b1, 1'b1, read_only[i] | 12'h3, 32'hffff_ffff, 3'd0);
+      run_queued();
+      u_ahb.results.delete();
+    end
+
+    fabric_wait(40);
+    foreach (read_only[i]) begin
+      reg_expect(read_only[i], original[i], $sformatf("%s after writes to it", names[i]));
+    end
+    reg_expect(REG_ERROR, error_before, "ERROR after writes to read-only registers");
+    reg_expect(REG_CTRL, ctrl_before, "CTRL after writes to read-only registers");
+    if (board.pass_open) begin
+      fail("a write to a read-only register started a pass");
+    end
   endtask
 
   // CORE RESET ALONE (DR-05, DR-06)
@@ -1622,6 +1745,116 @@ module fce_tb;
     check_error_register();
   endtask
 
+  // SINGLE-FRAGMENT TILES
+  // The pixel rule on the interface's examples, indices as read with sample 3 first
+  task automatic check_pixel_rule();
+    logic [11:0] indices[7];
+    bit single[7];
+    logic [15:0] written;
+    logic changed;
+    logic [1:0] slot;
+
+    indices = '{12'o0000, 12'o2222, 12'o4444, 12'o7654, 12'o0010, 12'o1411, 12'o0040};
+    single = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
+    foreach (indices[i]) begin
+      written = rewrite_pixel({4'ha, indices[i]}, changed, slot);
+      if (pixel_single(written) != single[i]) begin
+        fail($sformatf("the model judges indices %04o as %0d fragments", indices[i], single[i] ? 2 : 1));
+      end
+    end
+  endtask
+
+  // Directed tiles of every lane in scan order, so that each kind follows
+  // every other one in some lane.
+  task automatic directed_tiles(input int target, input int columns, input int rows, input tile_kind_t kinds[$],
+                                output descriptor_t d, output int singles);
+    tile_kind_t kind;
+    int index;
+
+    d = make_descriptor(target, columns, rows, 1'b1, 1'b0);
+    program_target(target, d);
+    for (int tile_y = 0; tile_y < rows; tile_y++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        u_md.push(1'b1, md_address(2'(target), tile_y, lane), {32{STATE_CLEARED}});
+      end
+    end
+    md_settle();
+    singles = 0;
+    for (int tile_y = 0; tile_y < rows; tile_y++) begin
+      for (int tile_x = 0; tile_x < columns; tile_x++) begin
+        index = tile_y * (columns / 4) + tile_x / 4 + 3 * (tile_x % 4);
+        kind = kinds[index % kinds.size()];
+        load_tile(d, tile_y * 128 + tile_x, kind);
+        singles += (stepping_b && kind_single(kind)) ? 1 : 0;
+      end
+    end
+  endtask
+
+  task automatic test_single();
+    descriptor_t d;
+    int singles;
+
+    bring_up();
+    check_pixel_rule();
+    directed_tiles(1, 24, 2, '{TILE_CLEARED, TILE_LAST_ROW, TILE_CLEARED, TILE_FIRST_ROW, TILE_UNIFORM, TILE_LAST_ROW,
+                               TILE_FIRST_ROW, TILE_MIXED, TILE_UNIFORM, TILE_CLEARED, TILE_LAST_ROW, TILE_MIXED},
+                   d, singles);
+    start_pass(1);
+    wait_pass();
+    expect_states(1, 24, 2, singles);
+
+    // SINGLE is clean to the scanner
+    start_pass(1);
+    wait_pass();
+    if (board.pass_tiles != 0) begin
+      fail("a second pass over single-fragment tiles found dirty tiles");
+    end
+  endtask
+
+  // Tile N-1 waits under color backpressure while the rows of tile N leave
+  // the eliminate array (DR-07)
+  task automatic test_single_backpressure();
+    descriptor_t d;
+    int singles;
+    int pairs;
+    int overlaps;
+    int previous;
+    int tile;
+
+    bring_up();
+    color_stall_row = 6;
+    color_stall_cycles = 30;
+    directed_tiles(2, 32, 2, '{TILE_CLEARED, TILE_FIRST_ROW, TILE_CLEARED, TILE_LAST_ROW, TILE_UNIFORM,
+                               TILE_FIRST_ROW, TILE_FIRST_ROW, TILE_CLEARED, TILE_CLEARED, TILE_UNIFORM,
+                               TILE_LAST_ROW, TILE_MIXED, TILE_FIRST_ROW, TILE_UNIFORM, TILE_LAST_ROW, TILE_CLEARED},
+                   d, singles);
+    start_pass(2);
+    wait_pass();
+    expect_states(2, 32, 2, singles);
+
+    // Every row of the next tile must have arrived while the stall held a tile
+    pairs = 0;
+    overlaps = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      previous = -1;
+      for (int tile_y = 0; tile_y < 2; tile_y++) begin
+        for (int tile_x = lane; tile_x < 32; tile_x += 4) begin
+          tile = tile_address(2'd2, tile_y * 128 + tile_x);
+          if (previous >= 0) begin
+            pairs++;
+            overlaps += (board.window[tile].last_read + latency_max < board.window[previous].finish) ? 1 : 0;
+          end
+          previous = tile;
+        end
+      end
+    end
+    $display("%0d of %0d tiles were in the tile buffer before the tile ahead of them finished", overlaps, pairs);
+    if (overlaps < pairs / 2) begin
+      fail($sformatf("only %0d of %0d tiles were in the tile buffer while the tile ahead of them waited", overlaps,
+                     pairs));
+    end
+  endtask
+
   // MIXED TRAFFIC
   task automatic test_mixed();
     bring_up();
@@ -1640,9 +1873,16 @@ module fce_tb;
     seed_value = 1;
     void'($value$plusargs("seed=%d", seed_value));
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("stepping=%s", stepping)) begin
+      stepping = "a";
+    end
+    stepping_b = stepping == "b";
+    if (stepping != "a" && stepping != "b") begin
+      fail($sformatf("no stepping named %s", stepping));
+    end
     seed = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed_value) << 17) ^ 64'(seed_value);
     state = seed ^ 64'h0123_4567_89ab_cdef;
-    $display("test %s seed %0d", test_name, seed_value);
+    $display("test %s seed %0d stepping %s", test_name, seed_value, stepping);
 
     case (test_name)
       "workload": test_workload();
@@ -1655,6 +1895,8 @@ module fce_tb;
       "fabric_reset": test_fabric_reset();
       "metadata": test_metadata();
       "mixed": test_mixed();
+      "single": test_single();
+      "single_backpressure": test_single_backpressure();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

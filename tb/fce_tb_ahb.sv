@@ -23,6 +23,7 @@ module fce_tb_ahb (
     logic [1:0]  trans;
     bit          select;
     bit          write;
+    logic [2:0]  size;
     logic [11:0] address;
     logic [31:0] data;
     logic        resp;
@@ -48,6 +49,7 @@ module fce_tb_ahb (
   logic [11:0] haddr_next;
   logic [1:0] htrans_next;
   logic hwrite_next;
+  logic [2:0] hsize_next;
   logic [31:0] hwdata_next;
 
   initial begin
@@ -63,6 +65,7 @@ module fce_tb_ahb (
     haddr_next = '0;
     htrans_next = IDLE;
     hwrite_next = 1'b0;
+    hsize_next = 3'd2;
     hwdata_next = '0;
     hsel = 1'b0;
     haddr = '0;
@@ -79,11 +82,12 @@ module fce_tb_ahb (
 
   // IDLE, BUSY and unselected transfers have no data phase at this slave
   function automatic void push_transfer(input logic [1:0] trans, input bit select, input bit write,
-                                        input logic [11:0] address, input logic [31:0] data);
+                                        input logic [11:0] address, input logic [31:0] data,
+                                        input logic [2:0] size = 3'd2);
     transfer_t command;
 
-    command = '{trans: trans, select: select, write: write, address: address, data: data, resp: 1'b0,
-                address_cycle: 0, end_cycle: 0, end_time: 0.0};
+    command = '{trans: trans, select: select, write: write, size: size, address: address, data: data,
+                resp: 1'b0, address_cycle: 0, end_cycle: 0, end_time: 0.0};
     commands.push_back(command);
   endfunction
 
@@ -146,6 +150,7 @@ module fce_tb_ahb (
         haddr_next = address_phase.address;
         htrans_next = address_phase.trans;
         hwrite_next = address_phase.write;
+        hsize_next = address_phase.size;
       end
     end else if (reset_seen) begin
       if (in_reset) begin
@@ -210,6 +215,7 @@ module fce_tb_ahb (
           haddr_next = address_phase.address;
           htrans_next = address_phase.trans;
           hwrite_next = address_phase.write;
+          hsize_next = address_phase.size;
         end else begin
           hsel_next = 1'b0;
           htrans_next = IDLE;
@@ -232,6 +238,7 @@ module fce_tb_ahb (
       haddr <= haddr_next;
       htrans <= htrans_next;
       hwrite <= hwrite_next;
+      hsize <= hsize_next;
       hwdata <= hwdata_next;
     end
   end

@@ -158,6 +158,9 @@ module fce_tb_cache (
 
       // BEATS TOWARD THE CACHE
       delivered = returned;
+      if (wb_valid) begin
+        board.on_writeback_offered(lane);
+      end
       if (wb_valid && wb_ready) begin
         board.on_writeback(lane, wb_addr, wb_data, delivered);
         if (end_stall_cycles > 0 && row_of(wb_addr) == 6) begin
@@ -166,7 +169,7 @@ module fce_tb_cache (
       end
       if (col_valid && col_ready) begin
         board.on_color(lane, col_addr, col_data, col_slot, col_mask, col_stride, col_format, delivered);
-        if (color_stall_cycles > 0 && color_row_of(col_addr) == 7) begin
+        if (color_stall_cycles > 0 && color_row_of(col_addr) == color_stall_row) begin
           color_stall = color_stall_cycles;
         end
       end

@@ -23,10 +23,12 @@ module fce_tb_md (
     logic [10:0] address;
     logic [63:0] expected;
     longint      accepted;
+    bit          held;                  // expected is found when the data return
   } read_t;
 
   request_t requests[$];
   read_t outstanding[$];
+  request_t held[$];                    // requests behind one to the active target, in order
   bit reset_seen;
   int reset_edges;
   int release_edges;
@@ -75,6 +77,26 @@ module fce_tb_md (
     return requests.size() == 0 && outstanding.size() == 0 && !driving;
   endfunction
 
+  // A request to the active target waits, with every request behind it,
+  // until the pass ends. Its effect on the model waits too, because the
+  // stepping B result of a tile is known only once its last row is read.
+  function automatic void apply_held(input bit through_read);
+    request_t request;
+
+    while (held.size() > 0) begin
+      request = held[0];
+      if (!request.write && !through_read) begin
+        return;
+      end
+      void'(held.pop_front());
+      if (!request.write) begin
+        return;
+      end
+      board.metadata.update(request.address, request.data);
+      board.md_uncertain.delete(int'(request.address));
+    end
+  endfunction
+
   function automatic logic [63:0] random_word(input int clear_pct);
     logic [63:0] word;
 
@@ -99,6 +121,7 @@ module fce_tb_md (
       reset_seen = 1'b1;
       ready_seen = 1'b0;
       outstanding.delete();
+      held.delete();
       driving = 1'b0;
       valid_next = 1'b0;
       first_accept = -1;
@@ -119,12 +142,20 @@ module fce_tb_md (
         ready_cycle = cycle;
       end
 
+      if (!board.pass_open) begin
+        apply_held(1'b0);
+      end
+
       // READ DATA
       if (md_rvalid) begin
         if (outstanding.size() == 0) begin
           fail("md_rvalid with no metadata read outstanding");
         end else begin
           read = outstanding.pop_front();
+          if (read.held) begin
+            apply_held(1'b1);
+            read.expected = board.metadata.read(read.address);
+          end
           uncertain = board.md_uncertain.exists(int'(read.address)) ? board.md_uncertain[int'(read.address)] : '0;
           if (((md_rdata ^ read.expected) & ~uncertain) !== '0) begin
             fail($sformatf("metadata read of %03h accepted in cycle %0d returned %016h, expected %016h",
@@ -132,7 +163,7 @@ module fce_tb_md (
           end
           for (int k = 0; k < 32; k++) begin
             field = md_rdata[2*k+:2];
-            if (uncertain[2*k] && field != STATE_CLEARED && field != STATE_EXPANDED) begin
+            if (uncertain[2*k] && field != STATE_CLEARED && field != read.expected[2*k+:2]) begin
               fail($sformatf("metadata word %03h tile field %0d reads %b after a reset in mid-pass", read.address,
                              k, field));
             end
@@ -152,11 +183,17 @@ module fce_tb_md (
         end
         driving = 1'b0;
         valid_next = 1'b0;
-        if (md_write) begin
+        if (held.size() > 0 || (board.pass_open && md_addr[10:9] == board.pass_target)) begin
+          held.push_back('{write: md_write, address: md_addr, data: md_data});
+          if (!md_write) begin
+            outstanding.push_back('{address: md_addr, expected: '0, accepted: cycle, held: 1'b1});
+          end
+        end else if (md_write) begin
           board.metadata.update(md_addr, md_data);
           board.md_uncertain.delete(int'(md_addr));
         end else begin
-          outstanding.push_back('{address: md_addr, expected: board.metadata.read(md_addr), accepted: cycle});
+          outstanding.push_back('{address: md_addr, expected: board.metadata.read(md_addr), accepted: cycle,
+                                  held: 1'b0});
         end
       end
 

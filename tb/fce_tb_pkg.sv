@@ -18,6 +18,7 @@ package fce_tb_pkg;
   int errors;
   bit verbose;
   longint unsigned seed;
+  bit stepping_b;                       // SINGLE expected for single-fragment tiles
 
   // COLOR-CACHE KNOBS
   int rd_ready_pct[4];
@@ -26,7 +27,8 @@ package fce_tb_pkg;
   int latency_min;
   int latency_max;
   int end_stall_cycles;                 // write-back and color held low after a tile's row 6
-  int color_stall_cycles;               // color alone held low after a tile's last color beat
+  int color_stall_cycles;               // color alone held low after the color beat of a tile's row
+  int color_stall_row;                  // that row
 
   // DRAW KNOBS
   bit draw_enable;
@@ -77,6 +79,49 @@ package fce_tb_pkg;
     return beat;
   endfunction
 
+  // A pixel that ends with one fragment: every sample on the clear slot, or
+  // all four on one fragment slot
+  function automatic logic [15:0] single_pixel(inout longint unsigned state, input bit cleared);
+    logic [15:0] pixel;
+    logic [1:0] slot;
+
+    pixel = 16'(next_random(state));
+    slot = 2'(pick(state, 4));
+    for (int s = 0; s < 4; s++) begin
+      pixel[3*s+:3] = cleared ? {1'b1, pixel[3*s+:2]} : {1'b0, slot};
+    end
+    return pixel;
+  endfunction
+
+  // A pixel that ends with two fragments: one sample moved off the others'
+  // fragment slot, to the clear slot or to another fragment slot
+  function automatic logic [15:0] split_pixel(inout longint unsigned state);
+    logic [15:0] pixel;
+    logic [1:0] slot;
+    logic [1:0] other;
+    int s;
+
+    pixel = 16'(next_random(state));
+    slot = 2'(pick(state, 4));
+    other = slot + 2'(1 + pick(state, 3));
+    for (int k = 0; k < 4; k++) begin
+      pixel[3*k+:3] = {1'b0, slot};
+    end
+    s = pick(state, 4);
+    pixel[3*s+:3] = chance(state, 50) ? {1'b1, 2'(pick(state, 4))} : {1'b0, other};
+    return pixel;
+  endfunction
+
+  // A row of single-fragment pixels, the given share of them cleared
+  function automatic logic [127:0] single_beat(inout longint unsigned state, input int clear_pct);
+    logic [127:0] beat;
+
+    for (int p = 0; p < 8; p++) begin
+      beat[16*p+:16] = single_pixel(state, chance(state, clear_pct));
+    end
+    return beat;
+  endfunction
+
   // EXPECTED BEATS OF ONE LANE
   typedef struct {
     logic [31:0]  address;
@@ -96,6 +141,8 @@ package fce_tb_pkg;
     int     lane;
     int     writebacks_left;
     int     colors_left;
+    bit     single;                     // every row read so far ends with one fragment per pixel
+    longint last_read;                  // read request of row 7
   } window_t;
 
   // SCOREBOARD
@@ -136,6 +183,7 @@ package fce_tb_pkg;
     int reading_tile[4];
     int reading_row[4];
     longint read_count[4];
+    longint color_accepted[4];          // read number of the last accepted color beat
     beat_t writeback_queue[4][$];
     beat_t color_queue[4][$];
 
@@ -160,13 +208,17 @@ package fce_tb_pkg;
         reading_tile[lane] = -1;
         reading_row[lane] = 8;
         read_count[lane] = 0;
+        color_accepted[lane] = -1;
       end
     endfunction
 
     // FABRIC REGISTERS AS WRITTEN
-    function void on_register_write(input logic [11:0] address, input logic [31:0] data, input logic resp);
+    // Every access is a word access, so the byte offset is dropped.
+    function void on_register_write(input logic [11:0] byte_address, input logic [31:0] data, input logic resp);
+      logic [11:0] address;
       int target;
 
+      address = {byte_address[11:2], 2'b00};
       if (address == 12'h004) begin
         on_ctrl_write(data, resp);
         return;
@@ -179,7 +231,7 @@ package fce_tb_pkg;
         error_uncertain &= ~data[3:0];
         return;
       end
-      if (address < 12'h100 || address >= 12'h180 || address[1:0] != 0) begin
+      if (address < 12'h100 || address >= 12'h180) begin
         return;
       end
       target = (address - 12'h100) >> 5;
@@ -334,6 +386,7 @@ package fce_tb_pkg;
         reading_tile[lane] = -1;
         reading_row[lane] = 8;
         read_count[lane] = 0;
+        color_accepted[lane] = -1;
       end
       tracker.reset();
       pending_writes.delete();
@@ -398,7 +451,8 @@ package fce_tb_pkg;
         if (last_retire.exists(tile) && last_retire[tile] >= cycle) begin
           fail($sformatf("lane %0d read tile %04h in the cycle of its retire", lane, tile));
         end
-        window[tile] = '{start: cycle, finish: -1, open: 1'b1, lane: lane, writebacks_left: 8, colors_left: 0};
+        window[tile] = '{start: cycle, finish: -1, open: 1'b1, lane: lane, writebacks_left: 8, colors_left: 0,
+                         single: 1'b1, last_read: -1};
         open_tiles.push_back(tile);
         reading_tile[lane] = tile;
         reading_row[lane] = 0;
@@ -415,6 +469,11 @@ package fce_tb_pkg;
       void'(expected.eliminate_row(pass_descriptor, t, r));
 
       result = rewrite_row(data);
+      window[tile].single &= row_single(result.beat);
+      if (r == 7) begin
+        metadata.set_state(pass_target, t, finished_state(stepping_b, window[tile].single));
+        window[tile].last_read = cycle;
+      end
       beat.address = address;
       beat.data = result.beat;
       beat.color_address = color_address(pass_descriptor, t, r);
@@ -429,6 +488,21 @@ package fce_tb_pkg;
         window[tile].colors_left++;
       end
       return data;
+    endfunction
+
+    // A row's write-back is offered only after its color beat was accepted,
+    // so this runs on the edge before that edge's acceptances are applied.
+    function void on_writeback_offered(input int lane);
+      beat_t beat;
+
+      if (writeback_queue[lane].size() == 0) begin
+        return;
+      end
+      beat = writeback_queue[lane][0];
+      if (beat.mask != 0 && color_accepted[lane] < beat.read_number) begin
+        fail($sformatf("lane %0d offers the write-back of row %0d of tile %04h before its color beat was accepted",
+                       lane, beat.row, beat.tile));
+      end
     endfunction
 
     function void on_writeback(input int lane, input logic [31:0] address, input logic [127:0] data,
@@ -495,6 +569,7 @@ package fce_tb_pkg;
         end
       end
       pixels += $countones(mask);
+      color_accepted[lane] = beat.read_number;
       if (first_color < 0) begin
         first_color = cycle;
       end

@@ -1,0 +1,133 @@
+#!/bin/sh
+# Usage: tb/faults.sh [WORK_DIR]
+# Plants one fault for each of the bench's later checks in a copy of the RTL,
+# builds the bench on it as the sign-off bench check does, and expects the
+# named run to fail with that check's message. The stepping B cases need the
+# patched copy that `make eco-rtl` writes.
+set -u
+work=${1:-build/tb_check/faults}
+patched=build/stepping_b/rtl
+rm -rf "$work"
+mkdir -p "$work"
+status=0
+
+if [ ! -f "$patched/lane_elim.sv" ]; then
+  echo "no patched RTL in $patched: run make eco-rtl first"
+  echo "BENCH FAULTS FAIL"
+  exit 1
+fi
+
+# SOURCES
+sources=$(python3 -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
+models="scripts/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv"
+
+# $1 name, $2 RTL folder to copy, then pairs of file and sed expression
+make_rtl() {
+  name=$1
+  from=$2
+  shift 2
+  cp -R "$from" "$work/$name.rtl"
+  while [ $# -gt 1 ]; do
+    sed -i "$2" "$work/$name.rtl/$1"
+    if cmp -s "$from/$1" "$work/$name.rtl/$1"; then
+      echo "not planted: $name in $1"
+      echo "BENCH FAULTS FAIL"
+      exit 1
+    fi
+    diff "$from/$1" "$work/$name.rtl/$1" | sed -n "s/^> *//p" | sed "s|^|planted in $name, $1: |"
+    shift 2
+  done
+}
+
+build() {
+  name=$1
+  files=""
+  for file in $sources; do
+    case $file in
+      rtl/*) file=$work/$name.rtl/${file#rtl/} ;;
+    esac
+    files="$files $file"
+  done
+  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work/$name.obj" --cc --main --exe --prefix Vbench \
+    --top-module fce_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+    --output-split-cfuncs 1000 -Imodel -Itb $models $files > "$work/$name.build.log" 2>&1 &&
+  make -s -C "$work/$name.obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$work/$name.build.log" 2>&1
+}
+
+# $1 case, $2 build, $3 message, then the run's plusargs
+expect_fail() {
+  label=$1
+  name=$2
+  message=$3
+  shift 3
+  log=$work/$label.log
+  "$work/$name.obj/bench" +verilator+seed+1 "$@" +period_ns=1 > "$log" 2>&1
+  if grep -q '^BENCH PASS' "$log" && ! grep -q 'Error' "$log"; then
+    echo "missed: $label ($*)"
+    status=1
+  elif grep -q "$message" "$log"; then
+    echo "caught: $label ($*)"
+    grep -m1 "$message" "$log" | sed 's/^.*Assertion failed in [^:]*: /  /'
+  else
+    echo "failed without the expected message: $label ($*), see $log"
+    status=1
+  fi
+}
+
+# $1 build, then the run's plusargs
+expect_pass() {
+  log=$work/$1.pass.log
+  name=$1
+  shift
+  "$work/$name.obj/bench" +verilator+seed+1 "$@" +period_ns=1 > "$log" 2>&1
+  if grep -q '^BENCH PASS' "$log" && ! grep -q 'Error' "$log"; then
+    echo "passes unplanted: $name ($*)"
+  else
+    echo "fails unplanted: $name ($*), see $log"
+    status=1
+  fi
+}
+
+# PLANTED FAULTS
+# R3-7: the write-back of a row is offered without waiting for its color beat
+# R3-13: a write to REFUSED is also taken as a write-one-to-clear of ERROR
+# DR-07: the running result restarts when the previous tile's metadata write
+# starts, so rows of tile N that left while N-1 waited are forgotten
+make_rtl stepping_a rtl
+make_rtl stepping_b "$patched"
+make_rtl checks rtl \
+  lane_writeback.sv 's/assign head_ready = hold_valid_q\[read_q\] & (!hold_wait_q\[read_q\] | color_accept);/assign head_ready = hold_valid_q[read_q];/' \
+  top_registers.sv 's/(write_index\[2:0\] == INDEX_ERROR)/(write_index[1:0] == INDEX_ERROR[1:0])/'
+make_rtl restart "$patched" \
+  lane_elim.sv 's/end else if (element_push) begin/end else if (close_done) begin tile_single_q <= 1'"'"'b1; end else if (element_push \& !element_last_q) begin/'
+
+# The builds are slow and single-threaded in their largest file, so they run side by side
+for name in stepping_a stepping_b checks restart; do
+  build $name &
+done
+wait
+for name in stepping_a stepping_b checks restart; do
+  if [ ! -x "$work/$name.obj/bench" ]; then
+    echo "no build: $name, see $work/$name.build.log"
+    echo "BENCH FAULTS FAIL"
+    exit 1
+  fi
+done
+
+expect_pass stepping_a +test=partial
+expect_pass stepping_a +test=ahb
+expect_pass stepping_b +test=single_backpressure +stepping=b
+expect_pass stepping_b +test=workload +stepping=b
+expect_fail row_order checks "before its color beat was accepted" +test=partial
+expect_fail read_only_writes checks "after writes to read-only registers" +test=ahb
+expect_fail single_restart restart "metadata read of" +test=single_backpressure +stepping=b
+expect_fail b_bench_on_a stepping_a "metadata read of" +test=single +stepping=b
+expect_fail a_bench_on_b stepping_b "metadata read of" +test=workload
+
+if [ $status -eq 0 ]; then
+  echo "BENCH FAULTS PASS"
+else
+  echo "BENCH FAULTS FAIL"
+fi
+exit $status
