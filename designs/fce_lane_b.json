@@ -72,8 +72,8 @@
       "+test=fabric_reset +stepping=b",
       "+test=metadata +stepping=b",
       "+test=mixed +seed=1 +stepping=b",
-      "+test=mixed +seed=2 +stepping=b",
-      "+test=mixed +seed=3 +stepping=b"
+      "+test=single +stepping=b",
+      "+test=single_backpressure +stepping=b"
     ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"
