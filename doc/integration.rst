@@ -112,7 +112,7 @@ of the lanes' output links drive their output and skid registers directly.
 Keep-out
 --------
 
-The block leaves a keep-out of 25 x 25 um at x 255 to 280 um and y 8 to
+The block leaves a keep-out of 25 x 25 um at x 248.5 to 273.5 um and y 8 to
 33 um for the backend's process and thermal monitor. It has no rows and no
 cells, and every layer from M1 to M6 is blocked over it, the power grid
 included. Only the block's M7 supply straps cross it, and no signal wire of

@@ -354,13 +354,16 @@ short as the tile stack and the north band allow, 106 um, and widened to
 takes a taller south strip to stay at 3:2, and the top's own logic fills the
 band between fce_order and the lanes.
 
-==========  ================  ==================================
-level       die (um)          notes
-==========  ================  ==================================
-fce_lane    73.98 x 106.11    52% target
-fce_order   162.00 x 53.00    50% target
-fce_top     311.92 x 208.17   3:2 (1.498)
-==========  ================  ==================================
+==========  ================  ==============  ==========================
+level       die (um)          die area goal   notes
+==========  ================  ==============  ==========================
+fce_lane    73.98 x 106.11    7,851 um2       52% target
+fce_order   162.00 x 53.00    8,587 um2       50% target
+fce_top     311.92 x 208.17   64,933 um2      3:2 (1.498)
+==========  ================  ==============  ==========================
+
+These outlines were fixed at RTL freeze, and the specification's limits
+hold each level's die area to them as a goal.
 
 The top's own logic fills only a small part of the room that the lanes and
 the 3:2 outline leave it in the south strip, against the first estimate of
@@ -383,8 +386,9 @@ top's own logic sits in the band between fce_order and the lanes, where
 the lane links, the configuration and the metadata pipeline meet, and at
 the west end (AHB-Lite pins on the west edge, md_* pins on the south edge)
 and the east end. The keep-out for the backend's process and thermal
-monitor is 25 x 25 um east of fce_order, at x 255 to 280 um and y 8 to
-33 um, off the centre line. It has a placement
+monitor is 25 x 25 um east of fce_order, at x 248.5 to 273.5 um and y 8 to
+33 um, off the centre line. Its west edge stands 11.5 um from fce_order,
+within the 12 um that a plain channel may take. It has a placement
 blockage, no rows, and a routing blockage on M1 to M6, the power grid
 included. Lane 3's tracker wiring runs around it.
 
@@ -436,6 +440,27 @@ the macro halos and stay clear of the SRAM pin bands. fce_order has straps up
 to M6. The top runs M6 and M7 over the lanes and its own area, and M7 alone
 over fce_order and the keep-out. The static IR-drop budget of 3% is shared
 as 1.5% in each partition and 1.5% in the top, since the drops add.
+
+A lane draws 41.6 mW on the workload at the power corner, 59 mA on each
+net at 0.7 V. Its 14 M5 straps of each net, 5.4 um apart, are crossed by the
+top's M6 straps of the same net every 5.4 um, so each net of a lane lands on
+the top's grid at about 280 points, each a V5 array of 2 cuts (5.9 ohm).
+The top's drop analysis draws a partition's current at one node for each
+pin shape, at the shape's centre. With each strap given whole, the 59 mA
+left through the 14 crossings nearest the lane's centre row, about 4 mA
+through 5.9 ohm at each, and the lanes' nodes read 3.2% on VDD and 3.6% on
+VSS (run R08). The lane's abstract therefore gives each supply strap in
+pieces of 5.4 um, one for each crossing, as the lane's rails draw the
+current along the strap. Each crossing then carries about 0.2 mA, 1.3 mV
+across its cuts, and the M6 and M7 paths add about as much again, so we
+expect about 0.4% at the lanes' nodes.
+
+The top's own rows are fed from M6 through M5 straps, which stop at the
+lanes and the keep-out. Above the lanes the color-cache pins on M5 cut
+those straps short of the rail at the north die edge, which only three via
+stacks fed over 80 um, so the port-buffer row there read 1.9%. That row is
+left out of the core, and the highest rail left has a via stack every
+5.4 um.
 
 Timing budgets
 --------------

@@ -10,16 +10,17 @@ set routing_layers {-signal M2-M7 -clock M4-M7}
 # height makes the outline 3:2, rounded up to whole rows, which leaves a south
 # strip of about 100 um: fce_order on the south edge and the top's own logic
 # in the band between it and the lanes, where the lane links, the
-# configuration and the metadata pipeline meet. The north edge has no core
-# margin, so that the rows above the lanes hold the color-cache port buffers,
-# and the west and east margins leave no sliver of row beside the outer
-# lanes.
+# configuration and the metadata pipeline meet. The rows above the lanes hold
+# the color-cache port buffers, and the west and east margins leave no sliver
+# of row beside the outer lanes. The row along the north edge is left out,
+# because the color-cache pins on M5 cut the supply straps short of its rail,
+# which only the channels would then feed.
 set lane_width 73.98
 set lane_height 106.11
 set edge_gap 2.0
 set channel 4.0
 set die_width [expr {4 * $lane_width + 3 * $channel + 2 * $edge_gap}]
-set core_margin {1.5 0.54 1.5 0}
+set core_margin {1.5 0.54 1.5 0.27}
 set die_height [expr {0.54 + ceil(($die_width / 1.5 - 0.54) / 0.27) * 0.27}]
 
 # Lanes 0 to 3 from west to east under the north edge, fce_order centred
@@ -34,8 +35,10 @@ set macro_places {
 set macro_halo {0.54 0.27}                ;# across and along the rows
 
 # The monitor's keep-out, east of fce_order in the south half, is closed to
-# cells and to M1 to M6, supply straps included, so only M7 crosses it
-set keepouts {255.0 8.0 280.0 33.0}
+# cells and to M1 to M6, supply straps included, so only M7 crosses it. It
+# stands 11.5 um from fce_order, so that the channel between them is no wider
+# than a plain channel may be.
+set keepouts {248.5 8.0 273.5 33.0}
 set keepout_layers {M1 M2 M3 M4 M5 M6}
 set sparse_zones {}
 

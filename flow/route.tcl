@@ -19,9 +19,34 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 set before [llength [$block getInsts]]
+
+# The links from a partition's outputs to the port buffers are held out of
+# the hold repair where they already meet its margin at every corner.
+# Otherwise the repair pads them while it works on other endpoints, which put
+# 1,231 needless cells on these links in run R08.
+set held_links {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL"} continue
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1 || ![string match port_buffer* [[[lindex $loads 0] getInst] getName]]} continue
+    set slack [get_property [get_pins [$term getName]] slack_min]
+    if {$slack >= $route_hold_margin} {
+      $net setDoNotTouch 1
+      lappend held_links $net
+    }
+  }
+}
+puts "links held out of hold repair: [llength $held_links]"
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
+foreach net $held_links {
+  $net setDoNotTouch 0
+}
 puts "hold buffers: [expr {[llength [$block getInsts]] - $before}]"
 global_connect
 detailed_placement

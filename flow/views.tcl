@@ -42,3 +42,51 @@ if {$corner eq "ss" && [info exists band_layer]} {
   puts -nonewline $file $head$tail
   close $file
 }
+
+# SUPPLY PIN PIECES
+# Each supply strap is given as pieces of 5.4 um, the pitch of the top's
+# straps that cross it, so that the top's drop analysis takes the block's
+# current at every crossing, as the block's rails draw it, and not at one node
+# in the middle of each strap
+set supply_pin_piece 5.4
+if {$corner eq "ss"} {
+  set file [open $views/$level.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set net ""
+  set pieces 0
+  set text {}
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> name]} { set net $name }
+    if {[regexp {^  END } $line]} { set net "" }
+    if {$net ni {VDD VSS} || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      lappend text $line
+      continue
+    }
+    set along [expr {$y1 - $y0 > $x1 - $x0 ? "y" : "x"}]
+    if {$along eq "y"} { lassign [list $y0 $y1] low high } else { lassign [list $x0 $x1] low high }
+    if {$high - $low <= 2 * $supply_pin_piece} {
+      lappend text $line
+      continue
+    }
+    set cut [expr {(floor($low / $supply_pin_piece) + 1) * $supply_pin_piece}]
+    while {$low < $high} {
+      set end [expr {min($cut, $high)}]
+      if {$along eq "y"} {
+        lappend text [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $low $x1 $end]
+      } else {
+        lappend text [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $low $y0 $end $y1]
+      }
+      set low $end
+      set cut [expr {$cut + $supply_pin_piece}]
+      incr pieces
+    }
+  }
+  if {$pieces == 0} {
+    error "the abstract has no supply strap to cut"
+  }
+  puts "supply pin pieces: $pieces"
+  set file [open $views/$level.lef w]
+  puts -nonewline $file [join $text "\n"]
+  close $file
+}

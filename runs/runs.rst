@@ -174,3 +174,14 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      - 1,960
      - :doc:`r08_signoff`
+   * - R09
+     - see record
+     - fce_top
+     - sign-off, drop met, pending rows left
+     - +15.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 1,883
+     - :doc:`r09_top_drop_and_hold`

@@ -15,7 +15,7 @@ from check_floorplan import FILL_PREFIXES, layer_index, overlap, read_def, read_
 RULES = Path(__file__).with_name("floorplan_rules.toml")
 MAX_CHANNEL_UM = 12.0
 LOGIC_CELLS = 10                   # from this many flops and gates on, a gap is a placement region
-KEEPOUT = (255.0, 8.0, 280.0, 33.0)
+KEEPOUT = (248.5, 8.0, 273.5, 33.0)
 KEEPOUT_FREE_BELOW = "M7"
 ROUTING_PREFIXES = FILL_PREFIXES + ("TAPCELL", "TIEHI", "TIELO", "BUF", "INV", "HB")
 
