@@ -75,7 +75,7 @@ west, to x 248.5 to 273.5 um, 11.5 um from fce_order.
 Result
 ------
 
-Sign-off run of the top (commit below, the partitions as in R08)::
+Sign-off run of the top at commit f255dba, the partitions as in R08::
 
   FAIL  ir           2 of 4 items passed
           fail pending/drop/VDD: nothing fails under the pending row fce_top:ir:drop/VDD: remove the row

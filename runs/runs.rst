@@ -175,7 +175,7 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 1,960
      - :doc:`r08_signoff`
    * - R09
-     - see record
+     - f255dba
      - fce_top
      - sign-off, drop met, pending rows left
      - +15.3
