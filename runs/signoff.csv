@@ -38,16 +38,16 @@ fce_top,bench_pass_cycles,16403
 fce_top,bench_pass_end_ns,18802
 fce_top,bench_pass_start_ns,2400
 fce_top,bench_pixels_per_cycle,31.996
-fce_top,cell_area_um2,1959.83
-fce_top,core_area_um2,64132.8
+fce_top,cell_area_um2,1882.96
+fce_top,core_area_um2,64049.4
 fce_top,die_area_um2,64932.4
 fce_top,excepted_endpoints,1220
 fce_top,exceptions,14
-fce_top,hold_slack_ns,0.012211
+fce_top,hold_slack_ns,0.013158
 fce_top,max_delays_ns,1
 fce_top,period_ns,1
-fce_top,power_mw,172.003
-fce_top,setup_slack_ns,0.020858
+fce_top,power_mw,171.834
+fce_top,setup_slack_ns,0.015305
 fce_top,synth_cells,5091
 fce_top,timed_endpoints,17934
 fce_top,wire_length_um,184512
