@@ -27,3 +27,10 @@ xcheck:
 
 xcheck-faults:
 	scripts/xcheck_faults.sh $(CHECKS)/xcheck_faults $(XCHECK_FILES)
+
+# BENCH CHECKS ON PLANTED FAULTS
+# Row order, read-only registers and the stepping B result, each seen to fail
+# on a copy of the RTL with one fault planted
+.PHONY: bench-faults
+bench-faults: eco-rtl
+	sh tb/faults.sh $(CHECKS)/bench_faults
