@@ -34,3 +34,17 @@ xcheck-faults:
 .PHONY: bench-faults
 bench-faults: eco-rtl
 	sh tb/faults.sh $(CHECKS)/bench_faults
+
+# REGISTER UNIT TESTS
+# ERROR bits against a clearing write on the edge of each event, and the same
+# test on a copy of the register bank in which the clear wins
+UNIT_FILES = rtl/fce_pkg.sv rtl/clock_gate.sv rtl/bit_sync.sv rtl/top_gated_register.sv \
+  rtl/top_registers.sv scripts/models/ICGx1_ASAP7_75t_R.sv tests/registers_w1c_tb.sv
+
+.PHONY: unit-tests unit-tests-faults
+
+unit-tests:
+	tools/unit.sh $(CHECKS)/unit registers_w1c_tb $(UNIT_FILES)
+
+unit-tests-faults:
+	scripts/unit_faults.sh $(CHECKS)/unit_faults $(UNIT_FILES)
