@@ -270,7 +270,10 @@ row stays open until that test or run exists and passes.
      - testbench run ``ahb``: byte and halfword accesses at every offset,
        and ones, zeros and the complement written to every read-only
        register with a bit set in ERROR, all answered OKAY with nothing
-       changed. It fails when a write to REFUSED clears ERROR. A clearing
-       write on the edge of a new event cannot be placed from the ports,
-       so it is not checked.
-     - open
+       changed. It fails when a write to REFUSED clears ERROR. The register
+       bank's own testbench (``make unit-tests``) drives each ERROR bit's
+       event with a clearing write one edge before, on and one edge after
+       the edge that sets the bit, and fails on a copy in which the clear
+       wins (``make unit-tests-faults``). Events raised by a CTRL write
+       cannot share an edge with a write to ERROR.
+     - closed
