@@ -76,9 +76,11 @@ to = ["u_pass.cfg_target", "u_pass.u_descriptor.data_out"]
 reason = "the descriptor is held by the CTRL write and taken on core_clk when the synchronized START request rises"
 
 # FROZEN
-# The top's own layout is stepping A's, with stepping B's lane in the same
-# abstract and pins
+# The top's own layout is stepping A's: [files] names stepping A's DEF
+# itself, which the command will not compare with itself. The netlist that
+# stepping A's final layout was written with is the start, so that the top's
+# ports, cells, connections and clock tree are held to stepping A's.
 [frozen]
-start = "build/fce_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/fce_top/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "stepping B changes the lanes' contents alone"
