@@ -485,6 +485,17 @@ The partitions' budgets follow from the top floorplan:
   stage beside fce_order), so it gets 500 ps, and the partition the other
   500 ps less the uncertainty.
 
+The top's tree reaches the lanes' clock pins earlier than its own
+registers by about the lane's own insertion (267 ps at SS), so that the
+lanes' registers and the top's are clocked together: in run R09 the lane
+pins see 221 to 236 ps and the top's registers 474 to 498 ps, with a mean
+of 490 ps. The top's insertion follows from the way to the farthest lane
+pin plus the lane's own tree. Its hold cells belong on the paths from the
+top's inputs into registers clocked after that mean, from which the port
+budgets count with a minimum delay of 0. The links from the lanes' outputs
+to the port buffers meet hold by 35 ps or more before repair, so the
+global-route repair leaves them alone (R09: 365 hold cells, 1,581 before).
+
 Stepping B
 ----------
 
