@@ -87,9 +87,10 @@ row stays open until that test or run exists and passes.
        ``+stepping=b``. A tile's last color beat is held for 30 cycles
        while the next tile's rows leave, with SINGLE and EXPANDED tiles in
        every order. Both pass on the patched RTL and fail when the running
-       result restarts at the waiting tile's metadata write. Open until
-       stepping B is signed off.
-     - open
+       result restarts at the waiting tile's metadata write. Stepping B's
+       lane and top gave SIGNOFF PASS with these runs in their bench (run
+       R10).
+     - closed
    * - DR-08
      - The lane's 10 um north band would hold about 1,460 link flops under
        880 pins.

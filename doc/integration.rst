@@ -8,8 +8,9 @@ and the top's own logic between them. Chip integration takes the views that
 ``make handoff`` writes (README, section Hand-off views) and builds the block
 in as a macro. Nothing of it is re-placed or re-routed at the chip.
 
-Figures below come from run R08 and will be refreshed by a later run. Those
-that rest on the SRAMs' typical-only models are estimates.
+Figures below come from run R10, the sign-off of release 1.0, unless
+another run is named. Those that rest on the SRAMs' typical-only models are
+estimates.
 
 Pins
 ----
@@ -50,11 +51,14 @@ level      VDD         VSS          notes
 =========  ==========  ===========  ==========================================
 fce_lane   0.53%       0.53%        limit 1.5%
 fce_order  0.15%       0.15%        limit 1.5%
-fce_top    3.16%       3.62%        limit 1.5%, open (see Limitations)
+fce_top    0.80%       0.32%        limit 1.5%, the lanes' nodes 0.33%
 =========  ==========  ===========  ==========================================
 
 The block draws 172 mW on the all-dirty workload at 1.0 GHz (an estimate),
-of which the four lanes take 41.6 mW each.
+of which the four lanes take 41.6 mW each. The lanes' abstracts give each
+supply strap in pieces of 5.4 um, so that a drop analysis at the chip draws
+a lane's current at every crossing with the top's M6 straps (plan, section
+Layers and power).
 
 Clocks and resets
 -----------------
@@ -69,10 +73,10 @@ scan clock  100 MHz     on both clock pins in shift mode
 ==========  ==========  ===================================================
 
 The core clock reaches the registers of every level, read flat at SS, after
-494 to 539 ps (mean 510 to 522 ps a level), at TT after 351 to 385 ps and at
-FF after 269 to 297 ps. The fabric clock reaches the top's registers after
-221 ps at SS. The chip's clock tree should be balanced against these mean
-arrivals, because the port budgets count from them.
+499 to 536 ps (mean 510 to 520 ps a level), at TT after 355 to 383 ps and at
+FF after 272 to 296 ps. The fabric clock reaches the top's registers after
+220 to 232 ps at SS (mean 224 ps). The chip's clock tree should be balanced
+against these mean arrivals, because the port budgets count from them.
 
 core_rst_n and fabric_rst_n are active low. Each is asserted asynchronously
 and released through two flops of its own clock, so that clock must run
@@ -134,9 +138,12 @@ chains     owner        clock       flops a chain
 Chain ``4n + c`` is chain ``c`` of lane ``n``. In shift mode scan_en and
 test_mode are held high and both clock pins carry the scan clock. The clock
 gates take scan_en as their test enable. The scan flops have only an
-inverted output, so the data inverts from one stage to the next, and the
-tester's patterns must allow for it. The reset synchronizers are not
-scanned.
+inverted output, so the data inverts from one stage to the next, and timing
+repair left a few inverters on the scan paths as well. The scan shift check
+traces every chain and writes its order, flop count and polarity to
+``build/checks/scan/LEVEL/chains.txt``, from which the tester's patterns are
+made. The reset synchronizers are not scanned. Stepping B adds one flop to
+two of each lane's chains (chains 1 and 2 of every lane).
 
 Steppings
 ---------
@@ -156,11 +163,6 @@ driver must learn the stepping from the chip.
 Limitations
 -----------
 
-* The block is not signed off. The top's static drop is 3.16% on VDD and
-  3.62% on VSS against its share of 1.5%, because the lanes' current
-  reaches the top's grid through too few vias.
-* The plain channel between fce_order and the keep-out is 18.0 um wide,
-  against the specification's 12 um.
 * The SRAMs are the platform's fake macros. Their Liberty is typical only
   (derated 10% in timing), they have no layout, and LVS treats them as
   black boxes, so every figure that rests on them is an estimate.
@@ -168,6 +170,9 @@ Limitations
   corners are the same.
 * The top's timing views leave out path exceptions given with ``-through``
   or ``-to``, so they can be pessimistic. Paths inside the partitions are
-  timed only in the flat timing of the whole block, which meets setup by
-  18.1 ps at SS and hold by 12.0 ps at FF.
-* Stepping B is not built yet, so its views are missing.
+  timed in the flat timing of the whole block (``make flat-timing``), which
+  meets setup by 16.5 ps at SS and hold by 12.7 ps at FF (run R09's
+  layouts, the same as R10's).
+* The top's setup slack at SS is 15.3 ps, on the color-cache ready inputs,
+  whose budget counts from the top's mean clock arrival while the lanes
+  capture them early in the on-chip variation of a 490 ps tree.

@@ -185,3 +185,58 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      - 1,883
      - :doc:`r09_top_drop_and_hold`
+   * - R10
+     - 6cc60c2
+     - fce_lane
+     - release sign-off, SIGNOFF PASS
+     - +44.7
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 1,637
+     - :doc:`r10_release`
+   * - R10
+     - 6cc60c2
+     - fce_order
+     - release sign-off, SIGNOFF PASS
+     - +154.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 4,031
+     - :doc:`r10_release`
+   * - R10
+     - 6cc60c2
+     - fce_top
+     - release sign-off, SIGNOFF PASS
+     - +15.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 1,883
+     - :doc:`r10_release`
+   * - R10
+     - 6cc60c2
+     - fce_lane_b
+     - release sign-off, SIGNOFF PASS
+     - +43.9
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 1,652
+     - :doc:`r10_release`
+   * - R10
+     - 6cc60c2
+     - fce_top_b
+     - release sign-off, SIGNOFF PASS
+     - +15.4
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 1,883
+     - :doc:`r10_release`
