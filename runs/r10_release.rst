@@ -75,4 +75,5 @@ EQUIVALENT.
 Not part of this run: ``make ci`` (run on commit 6819b5a in a fresh clone
 with an empty HOME, passing in 9 min 47 s), the checks on planted faults,
 the Murphi models, and ``make handoff``, which ran afterwards in the same
-clone (README, section Hand-off views).
+clone in 121 s and wrote 56 files for the five configurations, with their
+manifest (README, section Hand-off views).
