@@ -17,9 +17,10 @@ Release 1.0 is signed off. One `make signoff` from a fresh clone (run R10)
 gave SIGNOFF PASS for all five configurations, `fce_lane`, `fce_order` and
 `fce_top` of stepping A and `fce_lane_b` and `fce_top_b` of stepping B,
 each under the sign-off command's release bars, and every project check it
-runs passed (32 of 32 steps). `signoff/pending` is empty. The release is
-the commit that lands this README; its figures come from that run, at
-commit 6cc60c2.
+runs passed (32 of 32 steps). `signoff/pending` is empty. Release 1.0 is
+the design, flow and checks of commit 6cc60c2, which that run built and
+signed off; the commits after it add only the run's records and the
+documents.
 
 ## Targets and results
 
