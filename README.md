@@ -42,7 +42,7 @@ differ from stepping A's.
 | throughput | at least 28 pixels per cycle | 31.996 in the all-dirty workload at 64 bpp, both steppings | met |
 | SLVT share | at most 28% of cells | 0% at every level | met |
 | outline | top about 3:2; die area goals 7,851 / 8,587 / 64,933 um2 | 311.92 x 208.17 um (1.498); 7,850 / 8,586 / 64,932 um2 | met |
-| lane utilization | 52% on the routed layout | 52.9% (plan's definition) | met |
+| lane utilization | 52% on the routed layout | 52.9% (B 53.4%), plan's definition | met |
 | fce_order utilization | 50% on the routed layout | 48.7% | met |
 | plain channels | at most 12 um | 3.9 to 4.1 um between lanes, 11.5 um from fce_order to the keep-out | met |
 | keep-out | 25 x 25 um, no cells, nothing below M7 | x 248.5 to 273.5 um, y 8 to 33 um; no rows, no cells, no wire below M7 | met |
