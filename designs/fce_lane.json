@@ -65,9 +65,9 @@
       "+test=workload",
       "+test=partial",
       "+test=draws",
-      "+test=end_stall",
+      "+test=end_stall,tracker_order",
       "+test=collide",
-      "+test=ahb",
+      "+test=ahb,retire",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=metadata",

@@ -65,9 +65,9 @@
       "+test=workload +stepping=b",
       "+test=partial +stepping=b",
       "+test=draws +stepping=b",
-      "+test=end_stall +stepping=b",
+      "+test=end_stall,tracker_order +stepping=b",
       "+test=collide +stepping=b",
-      "+test=ahb +stepping=b",
+      "+test=ahb,retire +stepping=b",
       "+test=core_reset +stepping=b",
       "+test=fabric_reset +stepping=b",
       "+test=metadata +stepping=b",

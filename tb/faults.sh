@@ -94,6 +94,8 @@ expect_pass() {
 # R3-13: a write to REFUSED is also taken as a write-one-to-clear of ERROR
 # DR-07: the running result restarts when the previous tile's metadata write
 # starts, so rows of tile N that left while N-1 waited are forgotten
+# The tracker: a write to the tile one address bit away holds a candidate,
+# and a retire of an idle id leaves ERROR.PW_PROTOCOL clear
 make_rtl stepping_a rtl
 make_rtl stepping_b "$patched"
 make_rtl checks rtl \
@@ -101,13 +103,16 @@ make_rtl checks rtl \
   top_registers.sv 's/(write_index\[2:0\] == INDEX_ERROR)/(write_index[1:0] == INDEX_ERROR[1:0])/'
 make_rtl restart "$patched" \
   lane_elim.sv 's/end else if (element_push) begin/end else if (close_done) begin tile_single_q <= 1'"'"'b1; end else if (element_push \& !element_last_q) begin/'
+make_rtl tracker rtl \
+  order_lane.sv 's/entry_tile\[i\] == cand_tile;/entry_tile[i][15:1] == cand_tile[15:1];/' \
+  fce_order.sv 's/: (is_retire \&\& !id_in_use);/: 1'"'"'b0;/'
 
 # The builds are slow and single-threaded in their largest file, so they run side by side
-for name in stepping_a stepping_b checks restart; do
+for name in stepping_a stepping_b checks restart tracker; do
   build $name &
 done
 wait
-for name in stepping_a stepping_b checks restart; do
+for name in stepping_a stepping_b checks restart tracker; do
   if [ ! -x "$work/$name.obj/bench" ]; then
     echo "no build: $name, see $work/$name.build.log"
     echo "BENCH FAULTS FAIL"
@@ -116,11 +121,14 @@ for name in stepping_a stepping_b checks restart; do
 done
 
 expect_pass stepping_a +test=partial
-expect_pass stepping_a +test=ahb
+expect_pass stepping_a +test=ahb,retire
+expect_pass stepping_a +test=end_stall,tracker_order
 expect_pass stepping_b +test=single_backpressure +stepping=b
 expect_pass stepping_b +test=workload +stepping=b
 expect_fail row_order checks "before its color beat was accepted" +test=partial
 expect_fail read_only_writes checks "after writes to read-only registers" +test=ahb
+expect_fail held_tile tracker "for writes pending to other tiles" +test=end_stall,tracker_order
+expect_fail idle_retire tracker "after a retire of an idle id" +test=ahb,retire
 expect_fail single_restart restart "metadata read of" +test=single_backpressure +stepping=b
 expect_fail b_bench_on_a stepping_a "metadata read of" +test=single +stepping=b
 expect_fail a_bench_on_b stepping_b "metadata read of" +test=workload

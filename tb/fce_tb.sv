@@ -1855,6 +1855,304 @@ module fce_tb;
     end
   endtask
 
+  // PENDING WRITES AGAINST ONE CANDIDATE
+  // Each lane takes two tiles of its own whose address bits above the lane
+  // are each other's inverse, so that a compare bit stuck either way shows.
+  function automatic int order_tile(input int lane, input bit inverted);
+    int tile_x;
+    int tile_y;
+
+    tile_x = inverted ? (9 << 2) | lane : (22 << 2) | lane;
+    tile_y = inverted ? 38 : 89;
+    return tile_y * 128 + tile_x;
+  endfunction
+
+  // One dirty tile alone in a window that just holds it
+  task automatic dirty_tile(input logic [1:0] target, input int t, output descriptor_t d);
+    int tile_x;
+
+    tile_x = t & 127;
+    d = make_descriptor(target, tile_x + 1, (t >> 7) + 1, 1'b0, 1'b0);
+    program_target(target, d);
+    u_md.push(1'b1, md_address(target, t >> 7, tile_x & 3), 64'(STATE_CLEARED) << (2 * (tile_x >> 2)));
+    md_settle();
+    for (int r = 0; r < 8; r++) begin
+      board.load_beat(fmask_address(d, t, r), random_beat(state, 60));
+    end
+  endtask
+
+  task automatic readback_tile(input logic [1:0] target, input int t);
+    u_md.push(1'b0, md_address(target, t >> 7, t & 3), '0);
+    md_settle();
+  endtask
+
+  task automatic wait_finished(input int tile, input int limit_cycles, output bit finished);
+    longint limit;
+
+    limit = cycle + limit_cycles;
+    finished = 1'b0;
+    while (!finished && cycle < limit) begin
+      @(negedge core_clk);
+      finished = board.window.exists(tile) && board.window[tile].start >= board.pass_start &&
+                 !board.window[tile].open;
+    end
+  endtask
+
+  // Writes pending to the 16 tiles one address bit away must not hold the
+  // tile. They retire only once it has finished.
+  task automatic neighbor_writes(input logic [1:0] target, input int t, output longint finish_offset);
+    descriptor_t d;
+    int tile;
+    bit finished;
+
+    tile = tile_address(target, t);
+    dirty_tile(target, t, d);
+    for (int b = 0; b < 16; b++) begin
+      u_draw.push_command(1'b1, b, tile ^ (1 << b), 0, 0);
+    end
+    commands_wait();
+    start_pass(target);
+    wait_finished(tile, 4000, finished);
+    finish_offset = finished ? board.window[tile].finish - board.pass_start : 4000;
+    if (!finished) begin
+      fail($sformatf("lane %0d held tile %04h for writes pending to other tiles", t & 3, tile));
+    end
+    for (int b = 0; b < 16; b++) begin
+      u_draw.push_command(1'b0, b, tile ^ (1 << b), 0);
+    end
+    commands_wait();
+    wait_pass(0);
+    readback_tile(target, t);
+  endtask
+
+  // A write pending to the tile itself holds it until the retire. A second
+  // allocate of that id is a protocol error and leaves the write pending.
+  task automatic own_write(input logic [1:0] target, input int t, input int id, input longint hold);
+    descriptor_t d;
+    int tile;
+    bit finished;
+
+    tile = tile_address(target, t);
+    dirty_tile(target, t, d);
+    u_draw.push_command(1'b1, id, tile, 0, 0);
+    commands_wait();
+    start_pass(target);
+    u_draw.push_command(1'b1, id, tile ^ 4, 0, 0);
+    while (cycle < board.pass_start + hold) begin
+      @(posedge core_clk);
+    end
+    u_draw.push_command(1'b0, id, tile, 0);
+    commands_wait();
+    wait_finished(tile, 4000, finished);
+    if (!finished) begin
+      fail($sformatf("lane %0d did not finish tile %04h after its write retired", t & 3, tile));
+    end
+    wait_pass(0);
+    readback_tile(target, t);
+    if (board.error_expected !== 4'b0100) begin
+      fail("the second allocate of a pending id was not seen as a protocol error");
+    end
+    check_error_register();
+    clear_error_register();
+  endtask
+
+  // Tiles with no clear sample follow tiles whose last color beat is held in
+  // the link, so each finishes behind a done that waits. Once the pass has
+  // ended, an allocate to any of its tiles is judged free.
+  task automatic finish_order();
+    descriptor_t d;
+    int singles;
+
+    color_stall_row = 6;
+    color_stall_cycles = 40;
+    directed_tiles(3, 32, 2, '{TILE_CLEARED, TILE_UNIFORM, TILE_LAST_ROW, TILE_UNIFORM, TILE_MIXED, TILE_UNIFORM},
+                   d, singles);
+    start_pass(3);
+    wait_pass();
+    color_stall_cycles = 0;
+    core_wait(20);
+    for (int tile_y = 0; tile_y < 2; tile_y++) begin
+      for (int tile_x = 0; tile_x < 32; tile_x++) begin
+        u_draw.push_command(1'b1, tile_x, tile_address(2'd3, tile_y * 128 + tile_x), 0, 0);
+      end
+      for (int tile_x = 0; tile_x < 32; tile_x++) begin
+        u_draw.push_command(1'b0, tile_x, tile_address(2'd3, tile_y * 128 + tile_x), 0);
+      end
+    end
+    draw_settle();
+    check_error_register();
+  endtask
+
+  task automatic test_tracker_order();
+    longint finish_offset;
+
+    bring_up();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int inverted = 0; inverted < 2; inverted++) begin
+        neighbor_writes(inverted ? 2'd1 : 2'd2, order_tile(lane, inverted), finish_offset);
+        own_write(inverted ? 2'd1 : 2'd2, order_tile(lane, inverted), 16 + lane, finish_offset + 200);
+      end
+    end
+    finish_order();
+  endtask
+
+  // RETIRES AND BAD IDS
+  task automatic expect_error(input logic [3:0] value, input string what);
+    logic [31:0] data;
+
+    draw_settle();
+    fabric_wait(20);
+    reg_read(REG_ERROR, data);
+    if (data !== 32'(value)) begin
+      fail($sformatf("ERROR reads %08h after %s, expected %08h", data, what, 32'(value)));
+    end
+    clear_error_register();
+  endtask
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    board.abandon_pass(cycle);
+    core_rst_n = 1'b0;
+    core_wait(20);
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+  endtask
+
+  task automatic test_retire();
+    descriptor_t d;
+    int tile;
+    int other;
+    int t;
+    bit finished;
+    logic [31:0] data;
+
+    bring_up();
+    t = 5 * 128 + 6;
+    tile = tile_address(2'd1, t);
+    other = tile_address(2'd1, t + 1);
+
+    // a retire of an idle id and of ids out of range
+    u_draw.push_command(1'b0, 5, tile, 0);
+    expect_error(4'b0100, "a retire of an idle id");
+    u_draw.push_command(1'b0, entries, tile, 0);
+    expect_error(4'b0100, $sformatf("a retire of id %0d", entries));
+    u_draw.push_command(1'b0, 127, tile, 0);
+    expect_error(4'b0100, "a retire of id 127");
+    u_draw.push_command(1'b1, 127, tile, 0, 0);
+    expect_error(4'b0100, "an allocate of id 127");
+
+    // Allocates and retires back to back, so that the tracker records one id
+    // and clears another in the same cycle. Each retire follows the answer
+    // to its own allocate, as the draw pipeline does.
+    u_draw.push_command(1'b1, 7, tile, 0, 0);
+    commands_wait();
+    u_draw.push_command(1'b1, 8, tile, 0, 0);
+    u_draw.push_command(1'b0, 7, tile, 0);
+    u_draw.push_command(1'b1, 7, tile, 0, 0);
+    u_draw.push_command(1'b0, 8, tile, 0);
+    u_draw.push_command(1'b1, 8, other, 0, 0);
+    u_draw.push_command(1'b0, 7, tile, 0);
+    u_draw.push_command(1'b1, 9, tile, 0, 0);
+    u_draw.push_command(1'b0, 8, other, 0);
+    expect_error(4'b0000, "allocates and retires back to back");
+    u_draw.push_command(1'b1, 7, tile, 0, 0);
+    commands_wait();
+    u_draw.push_command(1'b0, 7, tile, 0);
+    u_draw.push_command(1'b0, 7, tile, 0);
+    expect_error(4'b0100, "a second retire right after the first");
+
+    // id 9 still holds the tile, a bad retire and a bad allocate leave it
+    d = make_descriptor(1, 8, 6, 1'b0, 1'b0);
+    program_target(1, d);
+    u_md.push(1'b1, md_address(2'd1, 5, 2), {60'h0, STATE_CLEARED, 2'b00});
+    u_md.push(1'b1, md_address(2'd1, 5, 3), {60'h0, STATE_CLEARED, 2'b00});
+    md_settle();
+    for (int r = 0; r < 8; r++) begin
+      board.load_beat(fmask_address(d, t, r), random_beat(state, 60));
+      board.load_beat(fmask_address(d, t + 1, r), random_beat(state, 60));
+    end
+    start_pass(1);
+    u_draw.push_command(1'b0, 10, tile, 0);
+    u_draw.push_command(1'b1, 9, other, 0, 0);
+    u_draw.push_command(1'b0, 126, tile, 0);
+    wait_finished(other, 4000, finished);
+    if (!finished) begin
+      fail($sformatf("tile %04h was held by a bad allocate", other));
+    end
+    core_wait(200);
+    u_draw.push_command(1'b0, 9, tile, 0);
+    wait_finished(tile, 4000, finished);
+    if (!finished) begin
+      fail($sformatf("tile %04h was not finished after write id 9 retired", tile));
+    end
+    wait_pass(0);
+    readback_tile(2'd1, t);
+    expect_error(4'b0100, "bad ids during a pass");
+
+    // A core reset forgets every pending write. An allocate waiting across
+    // the reset goes out in the first cycle with pw_ready high and finds its
+    // id idle.
+    u_draw.push_command(1'b1, 11, tile, 0, 0);
+    commands_wait();
+    core_reset_pulse();
+    u_draw.push_command(1'b0, 11, tile, 0);
+    expect_error(4'b0100, "a retire of an id allocated before a core reset");
+    u_draw.push_command(1'b1, 12, tile, 0, 0);
+    commands_wait();
+    u_draw.push_command(1'b1, 12, tile, cycle + 4, 0);
+    core_reset_pulse();
+    commands_wait();
+    if (u_draw.first_transfer != u_draw.ready_cycle) begin
+      fail($sformatf("the allocate waiting since core reset was transferred in cycle %0d, pw_ready rose in cycle %0d",
+                     u_draw.first_transfer, u_draw.ready_cycle));
+    end
+    u_draw.push_command(1'b0, 12, tile, 0);
+    expect_error(4'b0000, "an allocate of an id allocated before a core reset");
+
+    // every fabric register in the first transfers after a fabric reset
+    for (int target = 0; target < 4; target++) begin
+      for (int index = 0; index < 7; index++) begin
+        u_ahb.push(1'b1, 12'h100 + 12'(32 * target + 4 * index), next_random(state) | 32'h1);
+      end
+    end
+    u_ahb.push(1'b1, REG_CTRL, 32'h20);
+    run_queued();
+    u_ahb.results.delete();
+    u_draw.push_command(1'b0, 13, tile, 0);
+    draw_settle();
+    fabric_wait(20);
+    reg_expect(REG_ERROR, 32'h4, "ERROR before the fabric reset");
+    @(posedge fabric_clk);
+    #0.7;
+    fabric_rst_n = 1'b0;
+    fabric_wait(4);
+    u_ahb.push(1'b0, REG_ID, '0);
+    u_ahb.push(1'b0, REG_CTRL, '0);
+    u_ahb.push(1'b0, REG_ERROR, '0);
+    for (int address = 12'h100; address < 12'h180; address += 4) begin
+      u_ahb.push(1'b0, 12'(address), '0);
+    end
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    u_ahb.wait_idle();
+    foreach (u_ahb.results[i]) begin
+      data = (i == 0) ? (ID_VALUE | 32'(entries)) : 32'h0;
+      if (u_ahb.results[i].resp !== 1'b0 || u_ahb.results[i].data !== data) begin
+        fail($sformatf("register %03h reads %08h in transfer %0d after fabric reset, expected %08h",
+                       u_ahb.results[i].address, u_ahb.results[i].data, i, data));
+      end
+    end
+    if (u_ahb.results.size() != 35) begin
+      fail($sformatf("%0d of 35 register reads after fabric reset completed", u_ahb.results.size()));
+    end
+    u_ahb.results.delete();
+    check_error_register();
+  endtask
+
   // MIXED TRAFFIC
   task automatic test_mixed();
     bring_up();
@@ -1864,8 +2162,22 @@ module fce_tb;
   endtask
 
   // MAIN
+  function automatic void split_names(input string list, output string names[$]);
+    int start;
+
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     int seed_value;
+    string names[$];
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1884,21 +2196,31 @@ module fce_tb;
     state = seed ^ 64'h0123_4567_89ab_cdef;
     $display("test %s seed %0d stepping %s", test_name, seed_value, stepping);
 
-    case (test_name)
-      "workload": test_workload();
-      "partial": test_partial();
-      "draws": test_draws();
-      "end_stall": test_end_stall();
-      "collide": test_collide();
-      "ahb": test_ahb();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "metadata": test_metadata();
-      "mixed": test_mixed();
-      "single": test_single();
-      "single_backpressure": test_single_backpressure();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    // A run can take several tests, separated by commas, one after the other
+    split_names(test_name, names);
+    foreach (names[i]) begin
+      if (i > 0) begin
+        board.abandon_pass(cycle);
+        default_knobs();
+      end
+      case (names[i])
+        "workload": test_workload();
+        "partial": test_partial();
+        "draws": test_draws();
+        "end_stall": test_end_stall();
+        "collide": test_collide();
+        "ahb": test_ahb();
+        "core_reset": test_core_reset();
+        "fabric_reset": test_fabric_reset();
+        "metadata": test_metadata();
+        "mixed": test_mixed();
+        "single": test_single();
+        "single_backpressure": test_single_backpressure();
+        "tracker_order": test_tracker_order();
+        "retire": test_retire();
+        default: fail($sformatf("no test named %s", names[i]));
+      endcase
+    end
 
     core_wait(20);
     $display("FIGURE cycles %0d", cycle);
