@@ -111,7 +111,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth partitions floorplan pdn scan global place cts route finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures flat-timing hierarchy-clocks clean
+.PHONY: synth partitions floorplan pdn scan global place cts route hold finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures flat-timing hierarchy-clocks \
+  flat-timing-b hierarchy-clocks-b check-floorplan-b clean
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
@@ -149,14 +150,22 @@ route: cts
 	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl $(LAYOUT_INPUTS) $(CORNER_INPUTS),$(LAYOUT_SETTINGS) $(FLOW_CORNERS),\
 	  STAGE_INPUT=$(BUILD)/cts.odb TIMING_CORNERS='$(FLOW_CORNERS)' $(call layout,flow/route.tcl,$(BUILD)/route.log))
 
+# Hold cells for the endpoints that the routed block leaves under the final
+# margin, on parasitics extracted in a session of their own
+hold: route
+	$(call stage,hold,$(BUILD)/route.odb flow/extract.tcl flow/hold.tcl $(LAYOUT_INPUTS) $(CORNER_INPUTS) \
+	  $(PLATFORM)/rcx_patterns.rules,$(LAYOUT_SETTINGS) $(FLOW_CORNERS),\
+	  STAGE_INPUT=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef $(call layout,flow/extract.tcl,$(BUILD)/extract.log) && \
+	  STAGE_INPUT=$(BUILD)/route.odb TIMING_CORNERS='$(FLOW_CORNERS)' $(call layout,flow/hold.tcl,$(BUILD)/hold.log))
+
 # Fill, the final database, DEF and netlist, and the GDS, which takes in the
 # partitions' own GDS at the top
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PARTITION_GDS = $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
-finish: route
-	$(call stage,finish,$(BUILD)/route.odb flow/finish.tcl flow/stream.py $(LAYOUT_INPUTS) $(CORNER_INPUTS) $(CELL_GDS) $(PARTITION_GDS),\
+finish: hold
+	$(call stage,finish,$(BUILD)/hold.odb flow/finish.tcl flow/stream.py $(LAYOUT_INPUTS) $(CORNER_INPUTS) $(CELL_GDS) $(PARTITION_GDS),\
 	  $(LAYOUT_SETTINGS) $(FLOW_CORNERS) $(KLAYOUT_VERSION),\
-	  STAGE_INPUT=$(BUILD)/route.odb TIMING_CORNERS='$(FLOW_CORNERS)' $(call layout,flow/finish.tcl,$(BUILD)/finish.log) && \
+	  STAGE_INPUT=$(BUILD)/hold.odb TIMING_CORNERS='$(FLOW_CORNERS)' $(call layout,flow/finish.tcl,$(BUILD)/finish.log) && \
 	  klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.gds -rd top=$(LEVEL) \
 	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files='$(LEF) $(PARTITION_LEF)' \
 	    -rd cell_gds='$(CELL_GDS)' -rd block_gds='$(PARTITION_GDS)' > $(BUILD)/stream.log 2>&1)

@@ -39,12 +39,24 @@ set keepout_layers {}
 # average, so that the stepping B change finds room there.
 set sparse_zones {fakeram_256x64 east 6.0 45}
 
-# Pin edges in order of precedence: color-cache links north, the rest south
-# between the two stacks, since neither stack leaves a way out beneath it
+# Color-cache links along the north edge in the interface's order from west
+# to east, each in ascending bit order, with the eight copies of each
+# clear-color bit side by side. Pins take every second track of M3 and of M5,
+# which packs the 913 of them into the middle 39 um, over the column between
+# the SRAM stacks where the fetch and write-back logic sits. The rest go
+# south between the two stacks, since neither stack leaves a way out
+# beneath it.
+set ordered_pins {
+  top {M3 0.108 M5 0.144} east {
+    cc_rd_valid cc_rd_ready cc_rd_addr
+    cc_rdata_valid cc_rdata_ready cc_rdata
+    cc_wb_valid cc_wb_ready cc_wb_addr cc_wb_data
+    cc_col_valid cc_col_ready cc_col_addr {cc_col_data 8} cc_col_slot cc_col_mask cc_col_stride cc_col_format
+  }
+}
 set pin_layers_horizontal {M4}
 set pin_layers_vertical {M3 M5}
 set pin_regions [list \
-  top:* {cc_*} \
   bottom:19-39 {*}]
 set aligned_pins {}
 
@@ -88,4 +100,8 @@ set hold_margin 15
 # Global routing capacity held back by layer, and the hold margin of the
 # repair on global routes, which extraction reads about 12 ps worse
 set route_hold_margin 18
+# Endpoints that the routed lane leaves under the final margin are repaired
+# once more by ECO. Flat timing reads hold inside a block a few ps worse than
+# the block alone.
+set final_hold_margin 12
 set route_adjustments {M2-M5 0.10}

@@ -37,6 +37,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lappend pin_regions top:[expr {$lane * $lane_stretch}]-[expr {($lane + 1) * $lane_stretch}] $bits
 }
 lappend pin_regions top:* {err_pw stat_refused} bottom:* {*}
+set ordered_pins {}
 set aligned_pins {}
 
 # TAPS
@@ -71,4 +72,9 @@ set hold_margin 15
 # Global routing capacity held back by layer, and the hold margin of the
 # repair on global routes, which extraction reads about 12 ps worse
 set route_hold_margin 20
+# The scan enable tree's leaves came out 1% over the slew limit once
+# extracted, with the repair at no margin
+set route_slew_margin 5
+# The final margin under which a routed endpoint gets hold cells by ECO
+set final_hold_margin 8
 set route_adjustments {M2-M6 0.15}

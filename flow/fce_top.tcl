@@ -44,20 +44,22 @@ set sparse_zones {}
 
 # Color-cache ports lie straight above their lane's pins, and the
 # pending-write ports straight below fce_order's
+set ordered_pins {}
 set aligned_pins {
   top {cc0_* cc1_* cc2_* cc3_*}
   bottom {pw_*}
 }
 
 # The other pins by edge: AHB-Lite and the fabric clock west beside the
-# register bank, the metadata port south under the router, the rest south
-# and clear of the keep-out
+# register bank, the metadata port south under the router at the west end,
+# as far as lane 0 reaches, and the rest south and a channel's width clear of
+# the keep-out
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M3 M5}
 set pin_regions {
   left:2-95 {ahb_* fabric_clk fabric_rst_n}
-  bottom:2-72 {md_*}
-  bottom:2-252 {*}
+  {bottom:$edge_gap-[expr {[instance_edge u_lane0 east] - $channel}]} {md_*}
+  {bottom:$edge_gap-[expr {[lindex $keepouts 0] - $channel}]} {*}
 }
 
 # TAPS
@@ -109,4 +111,6 @@ set hold_margin 15
 # Global routing capacity held back by layer, and the hold margin of the
 # repair on global routes, which extraction reads about 12 ps worse
 set route_hold_margin 20
+# The final margin under which a routed endpoint gets hold cells by ECO
+set final_hold_margin 8
 set route_adjustments {M2-M7 0.05}

@@ -132,9 +132,122 @@ foreach {edge patterns} $aligned_pins {
   }
 }
 
-# The other ports by edge, in order of precedence
-set assigned $placed_pins
+# ORDERED PINS
+# Buses on a north or south edge in the given order from west to east, each
+# in ascending bit order, or with the copies of each bit side by side where
+# a bus holds several copies of one value. Slots lie on each layer's tracks
+# at that layer's pitch, and skip the band of each supply strap pair on that
+# layer or above it, whose via stacks land on the lower layers. The ports
+# take the west, middle or east end of the slots, in order of position
+# whatever their layer.
+proc bus_ports {name copies} {
+  set ports [get_ports -quiet $name]
+  if {[llength $ports] == 0} {
+    set ports [get_ports "$name\\\[*\\\]"]
+  }
+  set bits {}
+  foreach port $ports {
+    set port_name [get_full_name $port]
+    set index [expr {[regexp {\[(\d+)\]$} $port_name -> bit] ? $bit : 0}]
+    lappend bits [list $index $port_name]
+  }
+  set bits [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+  if {$copies == 1} {
+    return $bits
+  }
+  set width [expr {[llength $bits] / $copies}]
+  if {$width * $copies != [llength $bits]} {
+    error "$name has [llength $bits] bits, not $copies copies"
+  }
+  set order {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      lappend order [lindex $bits [expr {$copy * $width + $bit}]]
+    }
+  }
+  return $order
+}
+
+set ordered_names {}
+foreach {edge layer_pitches align buses} $ordered_pins {
+  if {$edge ni {top bottom}} {
+    error "ordered pins on edge $edge"
+  }
+  set names {}
+  foreach bus $buses {
+    lassign [concat $bus 1] name copies
+    lappend names {*}[bus_ports $name $copies]
+  }
+
+  # Slots on each layer's tracks at its pitch, from the core's west to east
+  set slots {}
+  set layer_count [expr {[llength $layer_pitches] / 2}]
+  set layer_index 0
+  foreach {layer pitch} $layer_pitches {
+    set tech_layer [$tech findLayer $layer]
+    set tracks [[$block findTrackGrid $tech_layer] getGridX]
+    set pitch_dbu [expr {round($pitch * $micron)}]
+    set first [expr {[$core xMin] + $layer_index * $pitch_dbu / $layer_count}]
+    incr layer_index
+    set bands {}
+    foreach {strap_layer width spacing strap_pitch offset} $pdn_straps {
+      if {[string range $strap_layer 1 end] < [string range $layer 1 end]} continue
+      set clearance [expr {[$tech_layer getSpacing] + [$tech_layer getWidth]}]
+      for {set centre [expr {$core_left + $offset}]} {$centre < $core_right} {set centre [expr {$centre + $strap_pitch}]} {
+        lappend bands [expr {round(($centre - $width / 2) * $micron) - $clearance}] \
+          [expr {round(($centre + $width * 1.5 + $spacing) * $micron) + $clearance}]
+      }
+    }
+    set next $first
+    foreach x $tracks {
+      if {$x < $next || $x > [$core xMax]} continue
+      set next [expr {$x + $pitch_dbu}]
+      set free 1
+      foreach {low high} $bands {
+        if {$x > $low && $x < $high} { set free 0 }
+      }
+      if {$free} {
+        lappend slots [list $x $layer [$tech_layer getWidth]]
+      }
+    }
+  }
+  set slots [lsort -integer -index 0 $slots]
+  set spare [expr {[llength $slots] - [llength $names]}]
+  if {$spare < 0} {
+    error "[llength $names] ordered pins on the $edge edge, [llength $slots] slots"
+  }
+  set skip [dict get {west 0 middle 2 east 1} $align]
+  set skip [expr {$skip == 2 ? $spare / 2 : $skip * $spare}]
+  set slots [lrange $slots $skip [expr {$skip + [llength $names] - 1}]]
+
+  set y [expr {$edge eq "top" ? $die_height : 0}]
+  foreach name $names slot $slots {
+    lassign $slot x layer width
+    place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $micron}] $y] \
+      -force_to_die_boundary -pin_size [list [expr {double($width) / $micron}] [expr {2.0 * $width / $micron}]]
+  }
+  puts [format "ordered pins on the %s edge: %d from %.3f to %.3f um, %d spare slots" $edge [llength $names] \
+    [expr {double([lindex $slots 0 0]) / $micron}] [expr {double([lindex $slots end 0]) / $micron}] $spare]
+  lappend ordered_names {*}$names
+}
+
+# The other ports by edge, in order of precedence. A region may name the
+# side of a placed instance, as [instance_edge NAME SIDE] in um.
+proc instance_edge {name side} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  set box [$inst getBBox]
+  set value [dict get [list west [$box xMin] east [$box xMax] south [$box yMin] north [$box yMax]] $side]
+  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+set assigned [concat $placed_pins $ordered_names]
 foreach {region patterns} $pin_regions {
+  set region [subst $region]
+  puts "pin region $region: $patterns"
   set names {}
   foreach port [get_ports $patterns] {
     set name [get_full_name $port]

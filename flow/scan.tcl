@@ -143,6 +143,16 @@ dict for {clock chains} $scan_chains {
   foreach chain $chains {
     set position [lsearch $chains $chain]
     set flops [lrange $ordered [expr {$position * $length}] [expr {($position + 1) * $length - 1}]]
+
+    # A chain ends at whichever of its two ends lies nearer its scan output,
+    # since the output's path to the parent is timed in the functional mode
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    lassign [$port getFirstPinLocation] found port_x port_y
+    lassign [[lindex $flops 0] getLocation] first_x first_y
+    lassign [[lindex $flops end] getLocation] last_x last_y
+    if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
+      set flops [lreverse $flops]
+    }
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $flops {
       [$inst findITerm SI] connect $previous

@@ -124,11 +124,11 @@ def read_def(path):
     special_wires = []
     for statement in def_statements(text, "SPECIALNETS"):
         for match in re.finditer(r"(?:ROUTED|NEW|FIXED)\s+(M\d|V\d)\s+(\d+)\s*(?:\+\s*SHAPE\s+\S+\s*)?\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*\(\s*(\S+)\s+(\S+)[^)]*\)", statement):
-            layer, _, x1, y1, x2, y2 = match.groups()
+            layer, width, x1, y1, x2, y2 = match.groups()
             x1, y1 = int(x1) / scale, int(y1) / scale
             x2 = x1 if x2 == "*" else int(x2) / scale
             y2 = y1 if y2 == "*" else int(y2) / scale
-            special_wires.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            special_wires.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), int(width) / scale))
     design["special_wires"] = special_wires
     return design
 
@@ -188,6 +188,63 @@ def check_pins(design, rules):
             xs = [placed.get("%s[%d]" % (base, lane)) for lane in range(4)]
         ordered = None not in xs and all(xs[i] < xs[i + 1] for i in range(3))
         report(ordered, "%s pins in lane order from west to east" % base)
+
+
+def bus_order(pins, name, copies):
+    bits = sorted((int(p.split("[")[1].rstrip("]")) if "[" in p else 0, p)
+                  for p in pins if p.split("[")[0] == name)
+    bits = [p for _, p in bits]
+    width = len(bits) // copies
+    if not bits or width * copies != len(bits):
+        raise ValueError("bus %s has %d bits, not %d copies" % (name, len(bits), copies))
+    return [bits[copy * width + bit] for bit in range(width) for copy in range(copies)]
+
+
+def check_pin_order(design, rules):
+    """North pins of each lane in the published order, west to east, and
+    on each layer no closer than the published pitch"""
+    spec = rules.get("north_order")
+    if not spec:
+        return
+    x1, y1, x2, y2 = design["die"]
+    north = [p for p in design["pins"] if p["x"] is not None and abs(p["y"] - y2) <= 1.0
+             and p["use"] not in ("POWER", "GROUND")]
+    names = [p["name"] for p in north]
+    lanes = ["cc%d_" % lane for lane in range(rules.get("north_order_lanes", 0))] or [""]
+    expected = []
+    for prefix in lanes:
+        for bus in spec:
+            name, _, copies = bus.partition("*")
+            if prefix:
+                name = name.replace("cc_", prefix, 1)
+            expected += bus_order(names, name, int(copies or 1))
+    found = [p["name"] for p in sorted(north, key=lambda p: p["x"])]
+    wrong = next((i for i, (a, b) in enumerate(zip(expected, found)) if a != b), None)
+    report(len(expected) == len(found) and wrong is None,
+           "%d north pins in the published order (%d found%s)" % (
+               len(expected), len(found), ", first out of order: %s where %s belongs" % (
+                   found[wrong], expected[wrong]) if wrong is not None else ""))
+    pitches = rules["north_pitch_um"]
+    close = []
+    for layer in {p["layer"] for p in north}:
+        xs = sorted(p["x"] for p in north if p["layer"] == layer)
+        pitch = pitches.get(layer, float("inf"))
+        close += [(layer, b) for a, b in zip(xs, xs[1:]) if b - a < pitch - 1e-4]
+    report(not close, "north pins at their layer's pitch or wider, %s (%d closer%s)" % (
+        ", ".join("%s %.3f um" % item for item in sorted(pitches.items())), len(close),
+        ", first on %s at %.3f um" % close[0] if close else ""))
+    # Supply wires that reach the band under the edge, on a pin's layer
+    if not rules.get("north_clear_of_supply"):
+        return
+    band = 2.5
+    straps = [w for w in design["special_wires"] if w[0] in {p["layer"] for p in north} and w[4] >= y2 - band]
+    # A pin's half width and its spacing, by layer (technology LEF)
+    clearance = {"M3": 0.009 + 0.018, "M4": 0.012 + 0.024, "M5": 0.012 + 0.024}
+    crossing = [p["name"] for p in north for w in straps
+                if w[0] == p["layer"] and w[1] - w[5] / 2 - clearance.get(w[0], 0.05) < p["x"]
+                < w[3] + w[5] / 2 + clearance.get(w[0], 0.05)]
+    report(not crossing, "no north pin in line with a supply wire of its layer within %.1f um of the edge (%d%s)" % (
+        band, len(crossing), ": " + crossing[0] if crossing else ""))
 
 
 def check_macros(design, lefs, rules, core):
@@ -406,6 +463,7 @@ def main():
             utilization, low, target + 2.0, args.stage))
 
     check_pins(design, rules)
+    check_pin_order(design, rules)
     check_macros(design, lefs, rules, core)
     if args.level == "fce_top":
         check_top_blocks(design, lefs, rules)

@@ -21,7 +21,8 @@ fi
 
 missed=0
 
-# Rotated macro, color-cache pin on the wrong edge, broken chain
+# Rotated macro, color-cache pin on the wrong layer or out of order, broken
+# chain
 plant() {
   name=$1
   expression=$2
@@ -39,6 +40,7 @@ plant() {
 
 plant rotated_macro '0,/(fakeram[0-9a-z_]+ \+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \)) (N|FN|S|FS) ;/s//\1 E ;/'
 plant pin_on_wrong_layer '/^ *- (cc_|pw_|cand_valid)/,/;/s/LAYER M[0-9]/LAYER M7/'
+plant pin_out_of_order '/^ *- cc_col_format /,/;/s/(FIXED|PLACED) \( [0-9]+ /\1 ( 2000 /'
 plant broken_chain '0,/\( ([^ ]+) SI \)/s//( \1 SE )/'
 
 if [ "$missed" -ne 0 ]; then
