@@ -216,10 +216,20 @@ ci:
 # FLOORPLAN_STAGE=final, and the same rules seen to fail on planted faults
 CHECK_LEF = $(LEF) $(PARTITION_LEF)
 FLOORPLAN_STAGE ?= place
+
+# $(call check_floorplan,DEF,STAGE,LOG)
+check_floorplan = mkdir -p $(dir $(3)); \
+  python3 scripts/check_floorplan.py $(LEVEL) $(1) $(addprefix --lef ,$(CHECK_LEF)) --stage $(2) \
+    --settings flow/$(LEVEL).tcl > $(3); \
+  status=$$?; cat $(3); exit $$status
+
 check-floorplan: $(if $(filter final,$(FLOORPLAN_STAGE)),finish,$(FLOORPLAN_STAGE))
-	python3 scripts/check_floorplan.py $(LEVEL) $(BUILD)/$(FLOORPLAN_STAGE).def $(addprefix --lef ,$(CHECK_LEF)) \
-	  --settings flow/$(LEVEL).tcl > $(BUILD)/check_floorplan.log; \
-	  status=$$?; cat $(BUILD)/check_floorplan.log; exit $$status
+	$(call check_floorplan,$(BUILD)/$(FLOORPLAN_STAGE).def,$(if $(filter final,$(FLOORPLAN_STAGE)),final,placed),$(BUILD)/check_floorplan.log)
+
+# Stepping B's routed lane, held to the lane's rules
+check-floorplan-b: LEVEL = fce_lane
+check-floorplan-b:
+	$(call check_floorplan,$(LANE_B)/final.def,final,build/checks/floorplan/fce_lane_b.log)
 
 check-floorplan-faults:
 	$(MAKE) LEVEL=fce_lane place
@@ -236,31 +246,50 @@ pictures:
 
 # SIGN-OFF AND HAND-OFF
 include scripts/signoff.mk
+include scripts/power.mk
 
 # Flat timing of the whole block from every level's final netlist and
 # parasitics, one corner and one mode a session
 FLAT = build/flat
+FLAT_LANE = build/fce_lane
+FLAT_LANE_NETLIST = $(FLAT_LANE)/final.v
+FLAT_LANE_PARASITICS = $(FLAT_LANE)
+FLAT_INPUTS = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_PARASITICS=$(FLAT_LANE_PARASITICS)
 SRAM_LIBERTY = $(foreach macro,fakeram_256x64 fakeram7_64x256,$(LIBERTY_DIR)/$(macro).lib)
 flat-timing:
 	mkdir -p $(FLAT)
-	status=0; \
+	rm -f $(FLAT)/func.*.summary $(FLAT)/shift.*.summary
+	failed=0; \
 	$(foreach mode,func shift,$(foreach corner,$(CORNERS),\
-	  MODE=$(mode) CORNER=$(corner) REPORT=$(FLAT)/$(mode).$(corner).summary \
+	  MODE=$(mode) CORNER=$(corner) REPORT=$(FLAT)/$(mode).$(corner).summary $(FLAT_INPUTS) \
 	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
-	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(mode).$(corner).log 2>&1 || status=1; \
-	  cat $(FLAT)/$(mode).$(corner).summary 2>/dev/null || { echo "FLAT FAIL $(mode) $(corner): no summary"; status=1; }; )) \
-	exit $$status
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(mode).$(corner).log 2>&1 && passed=1 || passed=0; \
+	  cat $(FLAT)/$(mode).$(corner).summary 2>/dev/null || { echo "FLAT FAIL $(mode) $(corner): no summary"; passed=0; }; \
+	  [ $$passed -eq 1 ] || failed=$$((failed + 1)); )) \
+	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL: $$failed of $(words $(CORNERS) $(CORNERS)) sessions, lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"; exit 1; fi; \
+	echo "FLAT TIMING PASS: $(words $(CORNERS) $(CORNERS)) of $(words $(CORNERS) $(CORNERS)) sessions, lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"
 
 # Core clock insertion at every level's registers across the hierarchy
 hierarchy-clocks:
 	mkdir -p $(FLAT)
-	status=0; \
+	rm -f $(FLAT)/clocks.*.summary
+	failed=0; \
 	$(foreach corner,$(CORNERS),\
-	  CORNER=$(corner) REPORT=$(FLAT)/clocks.$(corner).summary \
+	  CORNER=$(corner) REPORT=$(FLAT)/clocks.$(corner).summary $(FLAT_INPUTS) \
 	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
-	  sta -no_splash -exit scripts/hierarchy_clocks.tcl > $(FLAT)/clocks.$(corner).log 2>&1 || status=1; \
-	  cat $(FLAT)/clocks.$(corner).summary 2>/dev/null || { echo "HIERARCHY CLOCKS FAIL $(corner): no summary"; status=1; }; ) \
-	exit $$status
+	  sta -no_splash -exit scripts/hierarchy_clocks.tcl > $(FLAT)/clocks.$(corner).log 2>&1 && passed=1 || passed=0; \
+	  cat $(FLAT)/clocks.$(corner).summary 2>/dev/null || { echo "HIERARCHY CLOCKS FAIL $(corner): no summary"; passed=0; }; \
+	  [ $$passed -eq 1 ] || failed=$$((failed + 1)); ) \
+	if [ $$failed -ne 0 ]; then echo "HIERARCHY CLOCKS FAIL: $$failed of $(words $(CORNERS)) corners, lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"; exit 1; fi; \
+	echo "HIERARCHY CLOCKS PASS: $(words $(CORNERS)) of $(words $(CORNERS)) corners, lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"
+
+# Stepping B's block is its own lane inside stepping A's top and fce_order
+FLAT_STEPPING_B = build/flat_b
+flat-timing-b:
+	$(MAKE) FLAT=$(FLAT_STEPPING_B) FLAT_LANE=$(LANE_B) flat-timing
+
+hierarchy-clocks-b:
+	$(MAKE) FLAT=$(FLAT_STEPPING_B) FLAT_LANE=$(LANE_B) hierarchy-clocks
 
 clean:
 	rm -rf build/fce_lane build/fce_order build/fce_top

@@ -1,17 +1,33 @@
 # Whole-block timing with every level's final netlist linked flat and each
 # level's own extracted parasitics, one corner and one mode a session.
 # Environment: CORNER (SS, TT or FF), MODE (func or shift), LIBERTY (the
-# corner's cell and SRAM Liberty files), REPORT (a file).
+# corner's cell and SRAM Liberty files), LANE_NETLIST and LANE_PARASITICS
+# (the lane's final netlist and the folder of its final.MODE.spef), REPORT
+# (a file).
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set report [open $::env(REPORT) w]
+
+# INPUTS
+set lane_netlist $::env(LANE_NETLIST)
+set lane_spef $::env(LANE_PARASITICS)/final.$mode.spef
+foreach file [list $lane_netlist $lane_spef build/fce_order/final.v build/fce_order/final.$mode.spef \
+  build/fce_top/final.v build/fce_top/final.$mode.spef] {
+  if {![file isfile $file]} {
+    puts $report "$mode $corner: no $file"
+    close $report
+    puts "FLAT FAIL $mode $corner: no $file"
+    exit 1
+  }
+}
 
 foreach liberty $::env(LIBERTY) {
   read_liberty $liberty
 }
 
 # NETLISTS
-read_verilog build/fce_lane/final.v
+read_verilog $lane_netlist
 read_verilog build/fce_order/final.v
 read_verilog build/fce_top/final.v
 link_design fce_top
@@ -19,11 +35,26 @@ link_design fce_top
 # PARASITICS
 # ASAP7 has one set of extraction rules, so each level's extraction serves
 # every corner. A partition's parasitics are read once for every copy of it.
-read_spef build/fce_top/final.$mode.spef
-foreach lane {0 1 2 3} {
-  read_spef -path u_lane$lane build/fce_lane/final.$mode.spef
+# A SPEF written for another netlist is read with warnings alone and leaves
+# the nets it misses without wires, so any warning while reading fails the run
+proc read_parasitics {path args} {
+  global report corner mode
+  sta::redirect_string_begin
+  read_spef {*}$args $path
+  set warnings [regexp -all -inline -line {^Warning.*$} [sta::redirect_string_end]]
+  if {[llength $warnings]} {
+    puts [join [lrange $warnings 0 9] \n]
+    puts $report "$mode $corner: [llength $warnings] warnings reading $path, first: [lindex $warnings 0]"
+    close $report
+    puts "FLAT FAIL $mode $corner: $path does not match the netlist"
+    exit 1
+  }
 }
-read_spef -path u_order build/fce_order/final.$mode.spef
+read_parasitics build/fce_top/final.$mode.spef
+foreach lane {0 1 2 3} {
+  read_parasitics $lane_spef -path u_lane$lane
+}
+read_parasitics build/fce_order/final.$mode.spef -path u_order
 
 # CONSTRAINTS
 # The constraints are written for a layout with its clock tree built
@@ -32,7 +63,6 @@ read_sdc constraints/fce_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # REPORTS
-set report [open $::env(REPORT) w]
 set failed 0
 foreach check {max min} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $check]]

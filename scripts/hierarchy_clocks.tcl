@@ -2,21 +2,54 @@
 # the hierarchy, and the spread between the levels' means. The bound is the
 # per-level one of the sign-off limits for registers on port paths (5% of
 # the period), applied across the partition boundaries.
-# Environment: CORNER, LIBERTY (the corner's cell and SRAM Liberty), REPORT.
+# Environment: CORNER, LIBERTY (the corner's cell and SRAM Liberty),
+# LANE_NETLIST and LANE_PARASITICS (the lane's final netlist and the folder
+# of its final.func.spef), REPORT.
 
 set corner $::env(CORNER)
+set report [open $::env(REPORT) w]
+
+# INPUTS
+set lane_netlist $::env(LANE_NETLIST)
+set lane_spef $::env(LANE_PARASITICS)/final.func.spef
+foreach file [list $lane_netlist $lane_spef build/fce_order/final.v build/fce_order/final.func.spef \
+  build/fce_top/final.v build/fce_top/final.func.spef] {
+  if {![file isfile $file]} {
+    puts $report "$corner: no $file"
+    close $report
+    puts "HIERARCHY CLOCKS FAIL $corner: no $file"
+    exit 1
+  }
+}
+
 foreach liberty $::env(LIBERTY) {
   read_liberty $liberty
 }
-read_verilog build/fce_lane/final.v
+read_verilog $lane_netlist
 read_verilog build/fce_order/final.v
 read_verilog build/fce_top/final.v
 link_design fce_top
-read_spef build/fce_top/final.func.spef
-foreach lane {0 1 2 3} {
-  read_spef -path u_lane$lane build/fce_lane/final.func.spef
+
+# A SPEF written for another netlist is read with warnings alone and leaves
+# the nets it misses without wires, so any warning while reading fails the run
+proc read_parasitics {path args} {
+  global report corner
+  sta::redirect_string_begin
+  read_spef {*}$args $path
+  set warnings [regexp -all -inline -line {^Warning.*$} [sta::redirect_string_end]]
+  if {[llength $warnings]} {
+    puts [join [lrange $warnings 0 9] \n]
+    puts $report "$corner: [llength $warnings] warnings reading $path, first: [lindex $warnings 0]"
+    close $report
+    puts "HIERARCHY CLOCKS FAIL $corner: $path does not match the netlist"
+    exit 1
+  }
 }
-read_spef -path u_order build/fce_order/final.func.spef
+read_parasitics build/fce_top/final.func.spef
+foreach lane {0 1 2 3} {
+  read_parasitics $lane_spef -path u_lane$lane
+}
+read_parasitics build/fce_order/final.func.spef -path u_order
 set ::clock_tree_built 1
 read_sdc constraints/fce_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -40,7 +73,6 @@ foreach pin [get_pins -hierarchical */CLK] {
   dict lappend groups $level $arrival
 }
 
-set report [open $::env(REPORT) w]
 set means {}
 dict for {level values} $groups {
   set sum 0.0
@@ -49,6 +81,20 @@ dict for {level values} $groups {
   lappend means $mean
   puts $report [format "%s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps" \
     $corner $level [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+}
+
+# A level whose registers are not found would drop out of the spread
+set missing {}
+foreach level {top u_lane0 u_lane1 u_lane2 u_lane3 u_order} {
+  if {![dict exists $groups $level]} {
+    lappend missing $level
+  }
+}
+if {$missing ne {}} {
+  puts $report "$corner: no clocked registers found in [join $missing {, }]"
+  close $report
+  puts "HIERARCHY CLOCKS FAIL $corner"
+  exit 1
 }
 set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 puts $report [format "%s spread of the levels' means %.1f ps, at most 50" $corner $spread]

@@ -1,23 +1,34 @@
 #!/bin/sh
 # Usage: hierarchy_clocks_faults.sh WORK
-# Environment: LIBERTY, the slow corner's cell and SRAM Liberty files
+# Environment: LIBERTY, the slow corner's cell and SRAM Liberty files, and
+# LANE_NETLIST and LANE_PARASITICS, as for the check itself
 set -u
 work=$1
 root=$(pwd)
 rm -rf "$work"
-mkdir -p "$work/build/fce_lane" "$work/build/fce_order" "$work/build/fce_top"
+mkdir -p "$work/lane" "$work/build/fce_order" "$work/build/fce_top"
 
-# The check reads its inputs by their paths under build/, so it runs in a
-# folder of links to the real results, one of them swapped for a damaged copy
-for level in fce_lane fce_order fce_top; do
+# The check reads the top and fce_order by their paths under build/, so it
+# runs in a folder of links to the real results, one of them swapped for a
+# damaged copy
+for level in fce_order fce_top; do
   for file in final.v final.func.spef; do
     ln -s "$root/build/$level/$file" "$work/build/$level/$file"
   done
 done
+absolute() {
+  case $1 in
+    /*) echo "$1" ;;
+    *) echo "$root/$1" ;;
+  esac
+}
+ln -s "$(absolute "$LANE_NETLIST")" "$work/lane/final.v"
+ln -s "$(absolute "$LANE_PARASITICS")/final.func.spef" "$work/lane/final.func.spef"
 ln -s "$root/constraints" "$work/constraints"
 
 clocks() {
-  (cd "$work" && CORNER=SS REPORT=$1.summary sta -no_splash -exit "$root/scripts/hierarchy_clocks.tcl" > $1.log 2>&1)
+  (cd "$work" && CORNER=SS REPORT=$1.summary LANE_NETLIST=lane/final.v LANE_PARASITICS=lane \
+    sta -no_splash -exit "$root/scripts/hierarchy_clocks.tcl" > $1.log 2>&1)
 }
 
 # CLEAN

@@ -9,6 +9,13 @@ STEPPING_B = fce_lane_b fce_top_b
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_LOGS = $(SIGNOFF_RUNS)/logs
 SUMMARY = $(SIGNOFF_RUNS)/summary.txt
+FLAT_RECORD = $(SIGNOFF_RUNS)/flat.txt
+FLAT_SUMMARIES = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode).$(corner))) \
+  $(foreach corner,$(CORNERS),clocks.$(corner))
+
+# $(call flat_lines,STEPPING,FOLDER)
+flat_lines = $(foreach name,$(FLAT_SUMMARIES),\
+  sed 's/^/stepping $(1)  /' $(2)/$(name).summary 2>/dev/null || echo "stepping $(1)  $(name): no summary";)
 
 STEP = sh scripts/signoff_step.sh $(SUMMARY) $(SIGNOFF_LOGS)
 
@@ -26,6 +33,7 @@ signoff_runs = $(STEP) $(1)/release "$(2)" signoff run signoff/$(1).toml --relea
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@: > $(SUMMARY)
+	@rm -f $(FLAT_RECORD) $(FLAT)/*.summary $(FLAT_STEPPING_B)/*.summary
 	@$(foreach level,$(LEVELS),\
 	  $(STEP) $(level)/build "" $(MAKE) LEVEL=$(level) report; \
 	  $(call signoff_runs,$(level),$(level)/build))
@@ -33,15 +41,21 @@ signoff:
 	  $(STEP) $(level)/check-floorplan $(level)/build $(MAKE) LEVEL=$(level) check-floorplan FLOORPLAN_STAGE=final; \
 	  $(STEP) $(level)/scan-shift $(level)/build $(MAKE) LEVEL=$(level) scan-shift SCAN_STAGE=final; \
 	  $(STEP) $(level)/check-targets $(level)/build $(MAKE) LEVEL=$(level) check-targets;)
+	@$(STEP) fce_lane/supply-map fce_lane/signoff $(MAKE) supply-map SUPPLY_LEVEL=fce_lane
 	@$(STEP) block/xcheck "" $(MAKE) xcheck
 	@$(STEP) block/flat-timing "$(addsuffix /build,$(LEVELS))" $(MAKE) flat-timing
 	@$(STEP) block/hierarchy-clocks "$(addsuffix /build,$(LEVELS))" $(MAKE) hierarchy-clocks
 	@$(STEP) stepping_b/eco "$(addsuffix /build,$(LEVELS))" $(MAKE) eco
 	@$(foreach name,$(STEPPING_B),$(call signoff_runs,$(name),stepping_b/eco))
-	@$(foreach target,eco-check eco-proof scan-shift-b xcheck-b,\
+	@$(foreach target,eco-check eco-proof eco-proof-fault scan-shift-b xcheck-b,\
 	  $(STEP) stepping_b/$(target) stepping_b/eco $(MAKE) $(target);)
+	@$(STEP) stepping_b/flat-timing stepping_b/eco $(MAKE) flat-timing-b
+	@$(STEP) stepping_b/hierarchy-clocks stepping_b/eco $(MAKE) hierarchy-clocks-b
+	@$(STEP) fce_lane_b/check-floorplan stepping_b/eco $(MAKE) check-floorplan-b
 	@$(foreach name,$(STEPPING_B),\
 	  $(STEP) $(name)/check-targets stepping_b/eco $(MAKE) check-targets TARGETS_NAME=$(name);)
+# Flat timing and clock insertion lines of both steppings
+	@{ $(call flat_lines,A,$(FLAT)) $(call flat_lines,B,$(FLAT_STEPPING_B)) } > $(FLAT_RECORD)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SUMMARY); \
 	  total=$$(grep -c . $(SUMMARY)); missed=$$(grep -vc '^PASS' $(SUMMARY)); \
 	  if [ "$$missed" -ne 0 ]; then echo "make signoff: $$missed of $$total steps did not pass"; exit 1; fi; \
@@ -66,7 +80,7 @@ check-targets-faults:
 
 # Clock insertion across the hierarchy, seen to fail on a slowed clock root
 hierarchy-clocks-faults:
-	LIBERTY='$(call cell_liberty,SS) $(SRAM_LIBERTY)' sh scripts/hierarchy_clocks_faults.sh build/checks/hierarchy_faults
+	LIBERTY='$(call cell_liberty,SS) $(SRAM_LIBERTY)' $(FLAT_INPUTS) sh scripts/hierarchy_clocks_faults.sh build/checks/hierarchy_faults
 
 # HAND-OFF
 # Layout, abstract, timing views, netlist, parasitics and constraints of
