@@ -72,9 +72,6 @@ set hold_margin 15
 # Global routing capacity held back by layer, and the hold margin of the
 # repair on global routes, which extraction reads about 12 ps worse
 set route_hold_margin 20
-# The scan enable tree's leaves came out 1% over the slew limit once
-# extracted, with the repair at no margin
-set route_slew_margin 5
 # The final margin under which a routed endpoint gets hold cells by ECO
 set final_hold_margin 8
 set route_adjustments {M2-M6 0.15}

@@ -14,25 +14,45 @@ foreach corner $corners {
 }
 read_sdc $constraints
 
-# HOLD ECO
+# ECO
 # Repair on global routes reads some paths well over their extracted hold
-# slack, most of all a long wire from an input port to a hold buffer. The
-# endpoints that the routed block leaves under the final margin get hold
-# cells of their own, placed beside the rest, which stay where they are.
+# slack, most of all a long wire from an input port to a hold buffer, and a
+# net that timing repair rebuffered can come out over the slew limit once
+# extracted. Slew and capacitance are repaired on the extracted wires, and
+# the endpoints left under the final hold margin get hold cells of their
+# own. The new and changed cells are placed beside the rest, which stay
+# where they are, and only their nets are routed again. The scan enable
+# net is constant in both modes, so its slew is repaired with the test
+# controls free. Sign-off read one such net of fce_order 1% over the limit.
+set final_slew_margin 5
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $final_slew_margin
+read_sdc $constraints
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst hold slack after routing: %.1f ps, final margin %.1f ps" $worst $final_hold_margin]
 if {$worst < $final_hold_margin} {
-  set before [$block getInsts]
-  global_route -start_incremental
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $final_hold_margin
   set_dont_use $hold_cells
-  set added [lmap inst [$block getInsts] {expr {[lsearch -exact $before $inst] < 0 ? $inst : [continue]}}]
-  puts "hold cells added after routing: [llength $added]"
+}
+set added [lmap inst [$block getInsts] {expr {[dict exists $before $inst] ? [continue] : $inst}}]
+set resized {}
+dict for {inst master} $before {
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend resized $inst
+  }
+}
+puts "cells added after routing: [llength $added], resized: [llength $resized]"
 
+if {[llength $added] || [llength $resized]} {
   set held {}
-  foreach inst $before {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach inst [dict keys $before] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $resized} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -42,10 +62,12 @@ if {$worst < $final_hold_margin} {
   }
   check_placement -verbose
   global_connect
-  global_route -end_incremental
+}
+global_route -end_incremental
 
+if {[llength $added] || [llength $resized]} {
   set touched {}
-  foreach inst $added {
+  foreach inst [concat $added $resized] {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -53,12 +75,13 @@ if {$worst < $final_hold_margin} {
       }
     }
   }
-  foreach net [lsort -unique $touched] {
+  set touched [lsort -unique $touched]
+  foreach net $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "nets routed again: [llength [lsort -unique $touched]]"
+  puts "nets routed again: [llength $touched]"
   detailed_route -output_drc $reports/hold.drc.rpt -verbose 1
   if {[detailed_route_num_drvs] > 0} {
     detailed_route -output_drc $reports/hold.drc.rpt -verbose 1

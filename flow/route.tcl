@@ -15,14 +15,8 @@ estimate_parasitics -global_routing
 report_summary
 
 # REPAIR
-# Slew on global routes reads a little under the extracted slew, so a level
-# may ask for a margin
 global_route -start_incremental
-if {[info exists route_slew_margin]} {
-  repair_design -slew_margin $route_slew_margin
-} else {
-  repair_design
-}
+repair_design
 repair_timing -setup
 set before [llength [$block getInsts]]
 
