@@ -6,10 +6,12 @@ out=$3
 clocks=$4
 shift 4
 
-# eqcheck refuses paths through links and inputs in its working folder
+# eqcheck refuses paths through links and inputs in its working folder. A
+# report left from an earlier run goes first, so that no verdict is read
+# from it.
 mkdir -p "$out"
 work=$(readlink -f "$out")
-rm -rf "$work/in"
+rm -rf "$work/in" "$work/proof.json"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
 cp -r "$(dirname "$netlist")/stages" "$work/in/stages"
