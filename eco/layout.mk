@@ -25,7 +25,7 @@ define eco_stage
 endef
 
 # The stages take the lane's settings whatever LEVEL is given
-ECO_TARGETS = eco eco-synth eco-patch eco-layout eco-views eco-gds eco-top eco-proof eco-proof-fault
+ECO_TARGETS = eco eco-synth eco-patch eco-layout eco-views eco-report eco-gds eco-top-layout eco-top eco-top-frozen eco-top-frozen-fault eco-proof eco-proof-fault eco-proof-frozen
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS): LEVEL = fce_lane
 
@@ -62,6 +62,17 @@ eco-views: eco-layout
 	    (cd $(ECO_RUN) && STAGE_INPUT=$(CURDIR)/$(LANE_B)/final.odb CORNER=$(corner) LIBERTY='$(call corner_liberty,$(corner))' \
 	    $(call layout,flow/views.tcl,$(CURDIR)/$(LANE_B)/views.$(corner).log)) &&) true)
 
+# Timing reports and the extracted parasitics of both modes, which flat
+# timing and the hierarchy clocks read for stepping B
+eco-report: eco-layout
+	$(call eco_stage,$(LANE_B),report,$(LANE_B)/final.odb flow/report.tcl constraints/fce_lane.shift.sdc $(LAYOUT_INPUTS) \
+	  $(CORNER_INPUTS) $(PLATFORM)/rcx_patterns.rules,$(LAYOUT_SETTINGS) $(REPORT_CORNERS),\
+	  mkdir -p $(ECO_RUN)/build && ln -sfn $(CURDIR)/flow $(ECO_RUN)/flow && ln -sfn $(CURDIR)/constraints $(ECO_RUN)/constraints && \
+	  ln -sfn $(CURDIR)/$(LANE_B) $(ECO_RUN)/build/fce_lane && \
+	  $(foreach mode,func shift,\
+	    (cd $(ECO_RUN) && STAGE_INPUT=$(CURDIR)/$(LANE_B)/final.odb TIMING_CORNERS='$(REPORT_CORNERS)' MODE=$(mode) \
+	    $(call layout,flow/report.tcl,$(CURDIR)/$(LANE_B)/report.$(mode).log)) &&) true)
+
 # GDS of the lane, and the synthesized netlist and proof hints that the
 # sign-off and the proof read beside it
 eco-gds: eco-layout
@@ -72,33 +83,77 @@ eco-gds: eco-layout
 	  cp $(ECO)/synth/synth.v $(LANE_B)/synth.v && rm -rf $(LANE_B)/stages && cp -r $(ECO)/synth/stages $(LANE_B)/stages)
 
 # STEPPING B TOP
-# The top's own layout is frozen: its DEF is streamed again with the
-# stepping B lane's GDS in place of stepping A's
+# The top's own layout is stepping A's routed top, read with the stepping B
+# lane's abstract and written again, then streamed with that lane's GDS
 TOP_B_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(LANE_B)/views/fce_lane.lef build/fce_order/views/fce_order.lef
 TOP_B_GDS = $(LANE_B)/final.gds build/fce_order/final.gds
-eco-top: eco-views eco-gds
-	$(call eco_stage,$(TOP_B),top,build/fce_top/final.def flow/stream.py $(TOP_B_LEF) $(CELL_GDS) $(TOP_B_GDS),$(KLAYOUT_VERSION),\
-	  klayout -zz -r flow/stream.py -rd def_file=build/fce_top/final.def -rd gds_file=$(TOP_B)/final.gds -rd top=fce_top \
+eco-top-layout: eco-views
+	$(call eco_stage,$(TOP_B),top,build/fce_top/final.def eco/top.tcl $(TOP_B_LEF),$(THREADS) $(LAYOUT_VERSION),\
+	  STAGE_INPUT=build/fce_top/final.def ECO_OUT=$(TOP_B) TOP_LEF='$(TOP_B_LEF)' \
+	  $(call layout,eco/top.tcl,$(TOP_B)/layout.log))
+
+eco-top: eco-top-layout eco-gds
+	$(call eco_stage,$(TOP_B),top_gds,$(TOP_B)/final.def flow/stream.py $(TOP_B_LEF) $(CELL_GDS) $(TOP_B_GDS),$(KLAYOUT_VERSION),\
+	  klayout -zz -r flow/stream.py -rd def_file=$(TOP_B)/final.def -rd gds_file=$(TOP_B)/final.gds -rd top=fce_top \
 	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files='$(TOP_B_LEF)' \
 	    -rd cell_gds='$(CELL_GDS)' -rd block_gds='$(TOP_B_GDS)' > $(TOP_B)/stream.log 2>&1)
 
-eco: eco-top
+eco: eco-top eco-report
+
+# The stepping B top's own DEF must be stepping A's byte for byte: the same
+# cells, places, wires, clock tree, pins and outline. The sign-off command
+# will not freeze a layout against an identical file, so this comparison
+# stands in for its placement, wire and pin keeps. It must fail on a copy
+# with one cell moved.
+# $(call top_frozen,DEF)
+top_frozen = if cmp -s build/fce_top/final.def $(1); then \
+    echo "ECO TOP FROZEN PASS: $(1) equals build/fce_top/final.def ($$(sha256sum < $(1) | cut -c1-16))"; \
+  else \
+    echo "ECO TOP FROZEN FAIL: $(1) differs from build/fce_top/final.def: $$(cmp $(1) build/fce_top/final.def 2>&1 | head -1)"; exit 1; \
+  fi
+
+eco-top-frozen: eco-top
+	@$(call top_frozen,$(TOP_B)/final.def)
+
+eco-top-frozen-fault: eco-top
+	@mkdir -p $(ECO)/top_fault
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !moved && / \+ PLACED \( [0-9]+ / { sub(/\+ PLACED \( [0-9]+/, "+ PLACED ( 1080"); moved = 1 } { print }' \
+	  $(TOP_B)/final.def > $(ECO)/top_fault/final.def
+	@if ( $(call top_frozen,$(ECO)/top_fault/final.def) ) > $(ECO)/top_fault/check.log 2>&1; then \
+	  echo "ECO TOP FROZEN FAULT: a moved cell passed"; cat $(ECO)/top_fault/check.log; exit 1; \
+	else \
+	  echo "ECO TOP FROZEN FAULT: caught ($$(cat $(ECO)/top_fault/check.log))"; \
+	fi
 
 # EQUIVALENCE
-# The routed stepping B netlist against the patched RTL, and against the
-# frozen RTL, which must fail
+# The routed stepping B netlist against the patched RTL
 eco-proof: eco-gds
 	$(call eco_stage,$(ECO_PROOF),proof,$(LANE_B)/final.proof.v $(LANE_B)/synth.v $(RTL_B) tools/prove.sh $(LIBERTY),$(SETTINGS) $(PROOF_VERSION),\
 	  $(call prove,fce_lane,$(LANE_B)/final.proof.v,$(ECO_PROOF),$(RTL_B),core_clk))
 
+# The same proof must find a fault planted in a copy of that netlist, the
+# data input of the new SINGLE flop inverted. It passes only on NOT-EQUIVALENT
+# at a point in the fault's fan-out.
+ECO_FAULT = $(ECO)/fault
+ECO_FAULT_CELL = u_bank.finish_single_q*
+ECO_FAULT_PIN = D
 eco-proof-fault: eco-gds
-	@status=0; $(call prove,fce_lane,$(LANE_B)/final.proof.v,$(ECO)/proof_fault,$(RTL_fce_lane),core_clk) || status=$$?; \
-	if [ $$status -ne 0 ]; then \
-	  echo "ECO PROOF FAULT: the proof against the frozen RTL fails (exit code $$status), as expected"; \
-	else \
-	  echo "ECO PROOF FAULT: stepping B's lane was proved equal to the frozen RTL"; exit 1; \
-	fi
+	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)/netlist
+	cp -r $(LANE_B)/stages $(ECO_FAULT)/netlist/stages
+	python3 eco/plant_fault.py $(LANE_B)/final.proof.v --cell '$(ECO_FAULT_CELL)' --pin $(ECO_FAULT_PIN) --lef $(ECO_LEF) \
+	  --out $(ECO_FAULT)/netlist/final.proof.v --points $(ECO_FAULT)/points.txt
+	@status=0; $(call prove,fce_lane,$(ECO_FAULT)/netlist/final.proof.v,$(ECO_FAULT)/proof,$(RTL_B),core_clk) || status=$$?; \
+	python3 tools/proof_result.py fault --status $$status --report $(ECO_FAULT)/proof/proof.json \
+	  --log $(ECO_FAULT)/proof/proof.log --points $(ECO_FAULT)/points.txt
+
+# Against the frozen RTL the two new flops have no partner. The verdict and
+# its reason are kept in verdict.txt and neither pass nor fail the target.
+ECO_PROOF_FROZEN = $(ECO)/proof_frozen
+eco-proof-frozen: eco-gds
+	@rm -f $(ECO_PROOF_FROZEN)/verdict.txt
+	@status=0; $(call prove,fce_lane,$(LANE_B)/final.proof.v,$(ECO_PROOF_FROZEN),$(RTL_fce_lane),core_clk) || status=$$?; \
+	python3 tools/proof_result.py record --status $$status --report $(ECO_PROOF_FROZEN)/proof.json --out $(ECO_PROOF_FROZEN)/verdict.txt
 
 # PROJECT CHECKS OF STEPPING B
 # Cells added, resized or moved in the lane, from the frozen check of the

@@ -3,7 +3,7 @@ design = "designs/fce_top_b.json"
 
 [files]
 synth = "build/fce_top/synth.v"
-def = "build/fce_top/final.def"
+def = "build/fce_top_b/final.def"
 gds = "build/fce_top_b/final.gds"
 
 # MODES
@@ -76,10 +76,12 @@ to = ["u_pass.cfg_target", "u_pass.u_descriptor.data_out"]
 reason = "the descriptor is held by the CTRL write and taken on core_clk when the synchronized START request rises"
 
 # FROZEN
-# The top's own layout is stepping A's: [files] names stepping A's DEF
-# itself, which the command will not compare with itself. The netlist that
-# stepping A's final layout was written with is the start, so that the top's
-# ports, cells, connections and clock tree are held to stepping A's.
+# The top's own layout is stepping A's routed top, read again with the
+# stepping B lane's abstract and written as its own DEF. That DEF equals
+# stepping A's byte for byte, which make eco-top-frozen checks, and the
+# command will not freeze a layout against an identical file. The netlist
+# that stepping A's final layout was written with is the start here, so that
+# the top's ports, cells, connections and clock tree are held to it.
 [frozen]
 start = "build/fce_top/final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
