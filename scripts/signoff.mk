@@ -19,15 +19,18 @@ flat_lines = $(foreach name,$(FLAT_SUMMARIES),\
 
 STEP = sh scripts/signoff_step.sh $(SUMMARY) $(SIGNOFF_LOGS)
 
+# The sign-off command's own jobs, which change no layout and no figure
+SIGNOFF_JOBS ?= $(THREADS)
+
 # $(call signoff_runs,NAME,STEPS THAT MUST HAVE PASSED)
 # The release run judges everything that a sign-off run does, with stricter
 # bars, so its SIGNOFF PASS stands for both. Only when it fails does a plain
 # run follow, into the same folder, to tell an open item from a failure.
-signoff_runs = $(STEP) $(1)/release "$(2)" signoff run signoff/$(1).toml --release -j $(THREADS) --out $(SIGNOFF_RUNS)/$(1); \
+signoff_runs = $(STEP) $(1)/release "$(2)" signoff run signoff/$(1).toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1); \
   if grep -q "^PASS  $(1)/release " $(SUMMARY); then \
     echo "PASS  $(1)/signoff  SIGNOFF PASS of the release run" | tee -a $(SUMMARY); \
   else \
-    $(STEP) $(1)/signoff "$(2)" signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_RUNS)/$(1); \
+    $(STEP) $(1)/signoff "$(2)" signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1); \
   fi;
 
 signoff:
@@ -47,7 +50,7 @@ signoff:
 	@$(STEP) block/hierarchy-clocks "$(addsuffix /build,$(LEVELS))" $(MAKE) hierarchy-clocks
 	@$(STEP) stepping_b/eco "$(addsuffix /build,$(LEVELS))" $(MAKE) eco
 	@$(foreach name,$(STEPPING_B),$(call signoff_runs,$(name),stepping_b/eco))
-	@$(foreach target,eco-check eco-proof eco-proof-fault scan-shift-b xcheck-b,\
+	@$(foreach target,eco-check eco-proof eco-proof-fault eco-top-frozen scan-shift-b xcheck-b,\
 	  $(STEP) stepping_b/$(target) stepping_b/eco $(MAKE) $(target);)
 	@$(STEP) stepping_b/flat-timing stepping_b/eco $(MAKE) flat-timing-b
 	@$(STEP) stepping_b/hierarchy-clocks stepping_b/eco $(MAKE) hierarchy-clocks-b
