@@ -7,7 +7,8 @@ second review of the plan added the cases R2-1 to R2-6. The specification,
 with its changes to the architecture (a read on the metadata port, one wait
 state on every AHB-Lite transfer, the static stride on the color link and the
 second synchronizer on the core-in-reset flag), was reviewed the same way
-and added R3-1 to R3-13. Each row gives the
+and added R3-1 to R3-13. Release 1.0 was then read as chip integration
+would read it at hand-off, which added R4-1 to R4-6. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it. A
 row stays open until that test or run exists and passes.
 
@@ -277,4 +278,70 @@ row stays open until that test or run exists and passes.
        the edge that sets the bit, and fails on a copy in which the clear
        wins (``make unit-tests-faults``). Events raised by a CTRL write
        cannot share an edge with a write to ERROR.
+     - closed
+   * - R4-1
+     - Lane 3 eliminates a tile while an earlier draw write to it is still
+       pending (fce_order mutant 14, a compare bit stuck at 0), or a live
+       entry holds tiles it does not match (mutant 24). No run put a write
+       pending to the candidate's tile or to a tile one address bit away.
+     - serious
+     - Directed tests from the interface note: writes pending to each
+       lane's candidate and to the 16 tiles one bit away, retires of idle and
+       out-of-range ids, retire and allocate in one cycle, every register in
+       the first cycle after its reset.
+     - testbench runs ``end_stall,tracker_order`` and ``ahb,retire``;
+       fce_order mutants 28 of 30 and 20 of 20 in run R11, the survivors
+       argued in the README
+     - closed
+   * - R4-2
+     - The negative test of stepping B's proof passed on any non-zero exit,
+       so a crash or a missing file also passed it, and the proof against
+       the frozen RTL ends with no verdict.
+     - serious
+     - A fault planted in a copy of the routed netlist, inside the copied
+       cone, must be proved NOT-EQUIVALENT against the patched RTL, with the
+       differing point named. The proof against the frozen RTL is recorded
+       with its verdict.
+     - ``make eco-proof-fault`` in run R11
+     - closed
+   * - R4-3
+     - Stepping B's block was never timed flat nor its clock insertion
+       measured across the hierarchy, and the floorplan check never read its
+       lane. The flat figures in the documents stood in no run record.
+     - moderate
+     - The lane's views are a setting of both scripts; make signoff runs
+       both, and the floorplan check, for stepping B, and keeps every line
+       in build/signoff/flat.txt.
+     - run R11, record lines of both steppings
+     - closed
+   * - R4-4
+     - The lane's color-cache pins came out in no order, so the color cache
+       would have to unscramble about 900 wires a lane, and no pin order was
+       published. The top's south pin ranges were typed for an older
+       keep-out.
+     - serious
+     - Pin plan from the data flow, compared at global route and routing
+       (run record Pin plan of the lane's north edge), published in the
+       integration note; the top's ranges found by query.
+     - ``make check-floorplan`` (order, pitch and strap clearance, with a
+       planted fault); run R11
+     - closed
+   * - R4-5
+     - fce_top_b's frozen check compared stepping A's netlist with stepping
+       A's own DEF and so proved nothing.
+     - moderate
+     - fce_top_b has its own DEF and GDS, written from the top's routed
+       database with stepping B's lane abstract, frozen against stepping A's
+       DEF.
+     - fce_top_b's release run in R11
+     - closed
+   * - R4-6
+     - The top's drop took a lane's current in equal shares of its supply
+       pieces, and the chip would read the top's 29 whole M7 straps the same
+       way.
+     - moderate
+     - The lane's own current map compared with the pieces, the top's drop
+       with that map, and what the chip's grid must hold, in the
+       integration note.
+     - make supply-map in run R11; supply-map study
      - closed

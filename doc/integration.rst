@@ -32,6 +32,47 @@ The color-cache pins of lane ``n`` use the names ``ccN_*`` and lie within
 the 74 um of that lane. The color cache's channels should therefore sit
 north of the block in the same order, so that no link crosses another.
 
+Color-cache pins
+~~~~~~~~~~~~~~~~
+
+Every lane's 913 color-cache pins follow one plan, and the block's ports
+``ccN_*`` sit straight above lane N's pins, on the same layer, track and
+shape. Within a lane the four links lie from west to east in the
+interface's order, and within a link the fields follow in that order too,
+each in ascending bit order. The color cache's channel for a lane can
+therefore meet the pins without a crossing. ``ccN_col_data`` is the one
+exception: its eight copies of each clear-color bit lie side by side, so
+that pin ``k`` of the field (from the west, ``k`` = 0 to 511) carries
+``ccN_col_data[64 * (k mod 8) + k div 8]``, which is bit ``k div 8`` of
+pixel ``k mod 8``.
+
+======  =====  ==================================================  ============
+link    pins   order from west to east                             x in lane
+                                                                   (um)
+======  =====  ==================================================  ============
+rd      34     rd_valid, rd_ready, rd_addr[0..31]                  12.732 -
+                                                                   14.748
+rdata   130    rdata_valid, rdata_ready, rdata[0..127]             14.805 -
+                                                                   23.553
+wb      162    wb_valid, wb_ready, wb_addr[0..31], wb_data[0..127] 23.661 -
+                                                                   34.353
+col     587    col_valid, col_ready, col_addr[0..31], col_data     34.461 -
+               (copies side by side), col_slot[0..15],             73.356
+               col_mask[0..7], col_stride[0..15], col_format
+======  =====  ==================================================  ============
+
+The pins use every third track of M3 and of M5, in the lane's frame at
+``x = 0.549 + 0.108 n`` um on M3 and ``x = 0.636 + 0.144 n`` um on M5, and
+take the free slots of both layers in order of x. No slot lies over a pair
+of the lane's M5 supply straps (from ``0.78 + 5.4 m`` to ``1.092 + 5.4 m``
+um, widened by a pin's width and spacing on its layer). The ports take the
+913 slots at the east end, from 12.732 to 73.356 um: 518 pins on M3
+(0.018 x 0.036 um) and 395 on M5 (0.024 x 0.048 um), on the north edge. In the block's frame lane N's
+pins and ports are shifted by the lane's origin, x = 2.016, 80.064, 157.968
+and 236.016 um, which are multiples of 0.144 um, so every pin stays on the
+block's M3 and M5 tracks. ``make check-floorplan`` holds each level's north
+pins to this order and pitch.
+
 Power
 -----
 
@@ -55,10 +96,65 @@ fce_top    0.80%       0.32%        limit 1.5%, the lanes' nodes 0.33%
 =========  ==========  ===========  ==========================================
 
 The block draws 172 mW on the all-dirty workload at 1.0 GHz (an estimate),
-of which the four lanes take 41.6 mW each. The lanes' abstracts give each
-supply strap in pieces of 5.4 um, so that a drop analysis at the chip draws
-a lane's current at every crossing with the top's M6 straps (plan, section
-Layers and power).
+245 mA on each net at 0.7 V, of which the four lanes take 41.6 mW each.
+About 90% of a lane's current goes to its four SRAMs, whose power is an
+estimate added to their timing views (5 mW for each metadata SRAM, 8 mW for
+each tile-buffer SRAM).
+
+The drop figures above rest on a model. The top's analysis draws a lane's
+current through the lane's supply pins, which the lane's abstract gives as
+pieces of 5.4 um, one for each crossing with the top's M6 straps (plan,
+section Layers and power). It joins those pieces into one node, as if the
+lane's own grid had no resistance, so the top's grid decides how the
+current spreads over the crossings. The lane's own analysis shows a far
+less even draw: under a piece it ranges from 0 to about 1 mA against an
+equal share of 0.21 mA, and the straps over the SRAMs carry the most
+(``make supply-map`` on the lane's sign-off run gives the map and the
+largest difference; run R11 for release 1.1). With each lane drawn from its
+own map, piece by piece, the top drops 1.35% on VDD and 1.29% on VSS at the
+lanes' pieces over the tile-buffer SRAMs, against 0.34% in the sign-off
+model (supply-map study, a scratch analysis of release 1.0's layout with the
+same solver and layer resistances). Both fit the top's 1.5%, and with the
+lane's own drop the path from the M7 straps to a lane's cells stays under
+1.9%. The figure with the map is an upper bound, because a lane's own grid
+moves some current to the neighbouring straps.
+
+What the chip's grid must hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip reads the top's abstract, which gives the 29 M7 straps of a net
+whole, so a chip-level analysis with the same kind of solver joins them into
+one node and draws the block's current at the straps' centres (y = 104.2
+um). It then shows neither how unevenly the straps share the current nor
+that 96% of it enters north of y = 99.9 um, over the lanes. From the
+supply-map study:
+
+=============================  ============  ============  ============
+per net                        sign-off      lanes drawn   equal share
+                               model         from maps
+=============================  ============  ============  ============
+current of one M7 strap        7.1-8.9 mA    2.7-20.0 mA   8.5 mA
+current per 10.8 um of strap   up to 0.90    up to 2.38    0.42 mA
+                               mA            mA
+=============================  ============  ============  ============
+
+The straps over the lanes' tile-buffer SRAMs carry the most, 17 to 20 mA
+each (VDD straps with left edges at x = 58.04, 133.64 and 295.64 um, VSS at
+57.24, 132.84 and 294.84 um). The chip's grid must therefore:
+
+* join every M7 strap of each net along its whole height, with a via array
+  at every crossing, not only at the straps' ends or middles
+* carry 20 mA into a single strap of each net, most of it between y = 100
+  and 206 um
+* take up to 2.4 mA per net into each 10.8 um of a strap
+
+The chip's analysis should draw the block's current from a map, one current
+source for each 10.8 um piece of each M7 strap, rather than through the
+block's supply pins. With chip straps every 10.8 um and V7 arrays of about
+120 cuts, the M7 drop under the hottest strap is 1.0 mV when its 19.9 mA is
+drawn piece by piece and 15.5 mV when it is drawn at the strap's centre
+(6.6 mV for a strap of 8.5 mA). These figures leave out the chip's own grid,
+which is not known here. The map itself is not yet among the hand-off views.
 
 Clocks and resets
 -----------------

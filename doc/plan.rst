@@ -426,9 +426,24 @@ fce_top    south       223    pw 28, md 143, clocks, resets, scan 52
 =========  ==========  =====  ================================================
 
 On M3 and M5 (pitches 36 and 48 nm) a lane's 74 um north edge has about
-2,050 and 1,540 tracks, so the 913 pins fit on every second track. Its 359
-south pins lie in the 20 um between the two SRAM stacks, about 550 tracks on
-M3 and 420 on M5.
+2,050 and 1,540 tracks. Its 359 south pins lie in the 20 um between the two
+SRAM stacks, about 550 tracks on M3 and 420 on M5.
+
+The north pins follow a published order (integration note, section Pins).
+The links lie from west to east in the interface's order, each field in
+ascending bit order, and the eight copies of each clear-color bit side by
+side, so that the color cache meets them without a crossing and each
+clear-color register drives eight neighbouring pins. They take every third
+track of M3 and of M5 (0.108 and 0.144 um), skip the pairs of M5 supply
+straps, whose via stacks land on M3 and M4, and fill the edge from 12.7 um
+to its east end. The data links then end at 34.4 um, over the column between
+the stacks where the fetch and write-back logic sits, and the top's port
+buffers spread over 61 um above each lane. Denser plans served the lane
+better and crowded the top's rows above it; wider ones moved the data links
+away from the column. The candidates and their figures are in the run
+record Pin plan of the lane's north edge. The top's ports copy the lanes'
+pins, and a lane's origin at the top is a multiple of 0.144 um, so every pin
+lies on the top's tracks.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -495,6 +510,16 @@ top's inputs into registers clocked after that mean, from which the port
 budgets count with a minimum delay of 0. The links from the lanes' outputs
 to the port buffers meet hold by 35 ps or more before repair, so the
 global-route repair leaves them alone (R09: 365 hold cells, 1,581 before).
+
+Repair on global routes reads some hold paths better than extraction does,
+most of all a long wire from an input port to a hold buffer: a lane's
+configuration input read +15.8 ps there and +1.2 ps once routed. Every level
+therefore has a stage after detailed routing that reads its own extracted
+parasitics and gives the endpoints under a final margin hold cells by ECO,
+12 ps in the lane, which flat timing reads a few ps worse inside the block
+than alone, and 8 ps in fce_order and the top. The same stage repairs slew
+on the scan enable nets, which both modes hold constant, so that no repair
+before it sees their slew (run record Pin plan of the lane's north edge).
 
 Stepping B
 ----------

@@ -240,3 +240,14 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      - 1,883
      - :doc:`r10_release`
+   * - P1-P10
+     - 7e036fe
+     - fce_lane
+     - pin-plan candidates, to global route and routing
+     - +6.8 to +50.6
+     - 0
+     - +1.2 to +17.8
+     - 4 of 10
+     - 0
+     - 1,617 to 1,685
+     - :doc:`pin_plan`

@@ -13,7 +13,8 @@ pending-write tracker `fce_order`.
 
 <img src="doc/images/fce_top.final.png" alt="fce_top routed" width="360">
 
-Release 1.0 is signed off. One `make signoff` from a fresh clone (run R10)
+Release 1.1 is being signed off (run R11, below); until its record lands,
+the figures in this file are release 1.0's. Release 1.0 is signed off. One `make signoff` from a fresh clone (run R10)
 gave SIGNOFF PASS for all five configurations, `fce_lane`, `fce_order` and
 `fce_top` of stepping A and `fce_lane_b` and `fce_top_b` of stepping B,
 each under the sign-off command's release bars, and every project check it
