@@ -101,12 +101,12 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 483fb14
      - fce_lane
      - global route, 64 x 123 um
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 819 (2,344)
-     - 
-     - 
+     -
+     -
      - :doc:`r05_lane_routing`
    * - R06
      - a41413f
@@ -251,3 +251,47 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      - 1,617 to 1,685
      - :doc:`pin_plan`
+   * - R11
+     - cd4f454
+     - fce_lane
+     - release sign-off, SIGNOFF PASS
+     - +28.9
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 1,633
+     - :doc:`r11_release`
+   * - R11
+     - cd4f454
+     - fce_order
+     - release sign-off, SIGNOFF PASS
+     - +167.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,039
+     - :doc:`r11_release`
+   * - R11
+     - cd4f454
+     - fce_top
+     - release sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 1,890
+     - :doc:`r11_release`
+   * - R11
+     - cd4f454
+     - fce_lane_b
+     - ECO routing, 802 router violations
+     -
+     -
+     -
+     -
+     - 802
+     -
+     - :doc:`r11_release`
