@@ -8,7 +8,7 @@ and the top's own logic between them. Chip integration takes the views that
 ``make handoff`` writes (README, section Hand-off views) and builds the block
 in as a macro. Nothing of it is re-placed or re-routed at the chip.
 
-Figures below come from run R10, the sign-off of release 1.0, unless
+Figures below come from run R11, the sign-off of release 1.1, unless
 another run is named. Those that rest on the SRAMs' typical-only models are
 estimates.
 
@@ -90,9 +90,10 @@ of the block's 3%.
 =========  ==========  ===========  ==========================================
 level      VDD         VSS          notes
 =========  ==========  ===========  ==========================================
-fce_lane   0.53%       0.53%        limit 1.5%
-fce_order  0.15%       0.15%        limit 1.5%
-fce_top    0.80%       0.32%        limit 1.5%, the lanes' nodes 0.33%
+fce_lane   0.40%       0.46%        limit 1.5%
+fce_order  0.13%       0.13%        limit 1.5%
+fce_top    0.88%       0.32%        limit 1.5%, VDD in the row under
+                                    fce_order
 =========  ==========  ===========  ==========================================
 
 The block draws 172 mW on the all-dirty workload at 1.0 GHz (an estimate),
@@ -169,9 +170,9 @@ scan clock  100 MHz     on both clock pins in shift mode
 ==========  ==========  ===================================================
 
 The core clock reaches the registers of every level, read flat at SS, after
-499 to 536 ps (mean 510 to 520 ps a level), at TT after 355 to 383 ps and at
-FF after 272 to 296 ps. The fabric clock reaches the top's registers after
-220 to 232 ps at SS (mean 224 ps). The chip's clock tree should be balanced
+454 to 493 ps (mean 464 to 476 ps a level), at TT after 320 to 351 ps and at
+FF after 243 to 270 ps. The fabric clock reaches the top's registers after
+about 222 ps at SS (the sign-off command's mean arrival). The chip's clock tree should be balanced
 against these mean arrivals, because the port budgets count from them.
 
 core_rst_n and fabric_rst_n are active low. Each is asserted asynchronously
@@ -245,7 +246,10 @@ Steppings
 ---------
 
 Both steppings ship, as ``fce_top`` (A) and ``fce_top_b`` (B), with the same
-pins, abstract, constraints and ID register. They differ only in the code
+pins, abstract, constraints and ID register. Release 1.1 hands off stepping
+A alone: stepping B's ECO does not yet route on the lane with the published
+pin plan, so stepping B exists only as release 1.0, with that release's pin
+placement, and must not be mixed with release 1.1's views. They differ only in the code
 that a lane writes when a tile is finished. Stepping A always writes
 EXPANDED. Stepping B writes SINGLE (10) when every pixel of the tile ends
 with one fragment (interface note, section Single-fragment tiles).
@@ -267,8 +271,8 @@ Limitations
 * The top's timing views leave out path exceptions given with ``-through``
   or ``-to``, so they can be pessimistic. Paths inside the partitions are
   timed in the flat timing of the whole block (``make flat-timing``), which
-  meets setup by 16.5 ps at SS and hold by 12.7 ps at FF (run R09's
-  layouts, the same as R10's).
-* The top's setup slack at SS is 15.3 ps, on the color-cache ready inputs,
+  meets setup by 7.2 ps at SS and hold by 12.4 ps at FF (run
+  R11, stepping A).
+* The top's setup slack at SS is 11.8 ps, on the color-cache ready inputs,
   whose budget counts from the top's mean clock arrival while the lanes
-  capture them early in the on-chip variation of a 490 ps tree.
+  capture them early in the on-chip variation of a 470 ps tree.
