@@ -302,7 +302,9 @@ row stays open until that test or run exists and passes.
        cone, must be proved NOT-EQUIVALENT against the patched RTL, with the
        differing point named. The proof against the frozen RTL is recorded
        with its verdict.
-     - ``make eco-proof-fault`` in run R11
+     - ``make eco-proof-fault``, run on release 1.0's stepping B layout
+       (passes on the planted fault, fails on the scan input, the unpatched
+       copy and the frozen-RTL report); not reached in run R11
      - closed
    * - R4-3
      - Stepping B's block was never timed flat nor its clock insertion
@@ -312,8 +314,9 @@ row stays open until that test or run exists and passes.
      - The lane's views are a setting of both scripts; make signoff runs
        both, and the floorplan check, for stepping B, and keeps every line
        in build/signoff/flat.txt.
-     - run R11, record lines of both steppings
-     - closed
+     - run R11 for stepping A; stepping B's lines wait on its ECO, which
+       does not route on release 1.1's lane
+     - open
    * - R4-4
      - The lane's color-cache pins came out in no order, so the color cache
        would have to unscramble about 900 wires a lane, and no pin order was
@@ -333,8 +336,9 @@ row stays open until that test or run exists and passes.
      - fce_top_b has its own DEF and GDS, written from the top's routed
        database with stepping B's lane abstract, frozen against stepping A's
        DEF.
-     - fce_top_b's release run in R11
-     - closed
+     - ``make eco-top-frozen`` and its planted fault, on release 1.0's
+       layouts; fce_top_b's release run waits on stepping B's ECO
+     - open
    * - R4-6
      - The top's drop took a lane's current in equal shares of its supply
        pieces, and the chip would read the top's 29 whole M7 straps the same

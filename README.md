@@ -67,8 +67,8 @@ section Measured sizes).
 Closed:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`), with the
-  stepping B rules, and four design reviews (`doc/design_review.rst`, all
-  38 rows closed);
+  stepping B rules, and four design reviews (`doc/design_review.rst`, 36 of
+  38 rows closed; R4-3 and R4-5 wait on stepping B's ECO);
 - the Murphi models of the tracker (`make model`, outside CI);
 - the reference model, the RTL of all three levels (frozen at commit
   24895d5), and the testbench of both steppings: 12 runs each, two of which
