@@ -147,5 +147,10 @@ A fresh global route of the patched lane, tried after the run, reports
 against 961 tracks. What else was tried is in the README. Stepping B is not signed
 off in release 1.1.
 
-Not part of this run: ``make ci``, the checks on planted faults, the Murphi
-models, ``make eco-proof-frozen`` and ``make handoff``.
+Not part of this run: ``make ci`` (run on commit 3c5f265 in a fresh clone
+with an empty HOME, passing in about 10 minutes), the checks on planted
+faults, the Murphi models and ``make eco-proof-frozen``. The hand-off views
+of stepping A were written afterwards in the same clone by
+``make handoff-fce_lane handoff-fce_order handoff-fce_top`` and
+``scripts/handoff.py manifest`` (34 files, commit cd4f454); ``make handoff``
+itself stops at ``make eco``.
