@@ -142,9 +142,30 @@ so the script stopped, as it must::
   router violations: 802
   Error: layout.tcl, 432 the route ends with 802 violations
 
-A fresh global route of the patched lane, tried after the run, reports
-1,003 nets across the edge of the area from (16.5, 0) to (40.5, 31.9) um
-against 961 tracks. What else was tried is in the README. Stepping B is not signed
+After the run, scratch variants of the ECO script (not committed) were
+tried on the same stepping A layout:
+
+============================================  ==================================
+variant                                       result
+============================================  ==================================
+fresh global route of the patched lane        overflow: 1,003 nets across the
+                                              edge of the area from (16.5, 0)
+                                              to (40.5, 31.9) um, 961 tracks
+every net routed again on the incremental     0 violations, but one net on a
+global routes                                 detour: 75.9 fF, 617 ps slew,
+                                              setup -143 ps at SS
+the same, then slew, setup and hold repaired  5 buffers, 9 resized; 1 violation
+on the extracted wires and those nets routed  left at the metadata SRAM's lower
+again                                         corner (17.3, 0.15 um, M2), also
+                                              after rerouting the 12 nets near it
+M2 to M4 closed beside the SRAMs' lower       3,751 violations
+corners before the whole route
+============================================  ==================================
+
+The patch lands at the south end of the column between the SRAM stacks,
+where the new lane has no room left for it. The cure is room for the patch
+in stepping A's own placement, which changes stepping A and needs its own
+sign-off. Stepping B is not signed
 off in release 1.1.
 
 Not part of this run: ``make ci`` (run on commit 3c5f265 in a fresh clone

@@ -100,8 +100,9 @@ Open, or held with a weaker check than wanted:
 - stepping B on the new lane: the ECO's incremental route ends with 802
   router violations where the patch lands, at the south end of the column
   between the SRAM stacks (1,003 nets across that area's edge against 961
-  tracks). Routing every net again closed the route but left one net on a
-  detour (617 ps slew, setup -143 ps), and a repair on the extracted wires
+  tracks). In scratch variants of the ECO script (not committed, run
+  record R11), routing every net again closed the route but left one net on
+  a detour (617 ps slew, setup -143 ps), and a repair on the extracted wires
   after it ended with 1 violation at the metadata SRAM's corner. The next
   step is more room for the patch in stepping A's placement (the sparse zone
   beside the metadata SRAMs), which changes stepping A and needs its own
