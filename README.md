@@ -134,6 +134,9 @@ Open, or held with a weaker check than wanted:
 - the top's drop with the lanes' own current maps (1.35%) and the chip-level
   figures come from a scratch analysis of release 1.0's layout, and the map
   is not yet among the hand-off views;
+- open items stand in `signoff/pending` alone (the stepping B ECO); the
+  sign-off command refuses a second list in `tb/pending`, and the mutant
+  survivors above fail no check, so they are listed here;
 - the SRAMs are the platform's fake macros with typical-only Liberty and no
   layout, so power, drop and the SRAM paths are estimates;
 - the block has about 82,000 placed cells against the estimate of 110,000
