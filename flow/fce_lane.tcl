@@ -37,7 +37,10 @@ set keepout_layers {}
 # The metadata write path runs along the metadata SRAMs' pins. A zone of the
 # given width beside that edge of the stack is filled below the lane's
 # average, so that the stepping B change finds room there.
-set sparse_zones {fakeram_256x64 east 6.0 45}
+# With the color-cache pins in their published order, 6 um at 45% left the
+# stepping B patch 802 router violations at the column's south end (R11);
+# 8 um at 30% routes it clean.
+set sparse_zones {fakeram_256x64 east 8.0 30}
 
 # Color-cache links along the north edge in the interface's order from west
 # to east, each in ascending bit order, with the eight copies of each
