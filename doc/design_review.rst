@@ -314,9 +314,9 @@ row stays open until that test or run exists and passes.
      - The lane's views are a setting of both scripts; make signoff runs
        both, and the floorplan check, for stepping B, and keeps every line
        in build/signoff/flat.txt.
-     - run R11 for stepping A; stepping B's lines wait on its ECO, which
-       does not route on release 1.1's lane
-     - open
+     - run R11 for stepping A; run R12 (whole runs) for both steppings'
+       lines, after the lane's zone for the patch was widened
+     - closed
    * - R4-4
      - The lane's color-cache pins came out in no order, so the color cache
        would have to unscramble about 900 wires a lane, and no pin order was
@@ -336,9 +336,9 @@ row stays open until that test or run exists and passes.
      - fce_top_b has its own DEF and GDS, written from the top's routed
        database with stepping B's lane abstract, frozen against stepping A's
        DEF.
-     - ``make eco-top-frozen`` and its planted fault, on release 1.0's
-       layouts; fce_top_b's release run waits on stepping B's ECO
-     - open
+     - ``make eco-top-frozen`` and its planted fault; fce_top_b's whole
+       sign-off run in R12 (SIGNOFF PASS)
+     - closed
    * - R4-6
      - The top's drop took a lane's current in equal shares of its supply
        pieces, and the chip would read the top's 29 whole M7 straps the same

@@ -96,6 +96,10 @@ fce_top    0.88%       0.32%        limit 1.5%, VDD in the row under
                                     fce_order
 =========  ==========  ===========  ==========================================
 
+In run R12, with the lane's wider zone for stepping B's patch, the lane
+reads 0.41% and 0.44% and the top 1.27% and 0.32%, its VDD figure at the
+clock root buffer in the row under fce_order.
+
 The block draws 172 mW on the all-dirty workload at 1.0 GHz (an estimate),
 245 mA on each net at 0.7 V, of which the four lanes take 41.6 mW each.
 About 90% of a lane's current goes to its four SRAMs, whose power is an
@@ -246,10 +250,13 @@ Steppings
 ---------
 
 Both steppings ship, as ``fce_top`` (A) and ``fce_top_b`` (B), with the same
-pins, abstract, constraints and ID register. Release 1.1 hands off stepping
-A alone: stepping B's ECO does not yet route on the lane with the published
-pin plan, so stepping B exists only as release 1.0, with that release's pin
-placement, and must not be mixed with release 1.1's views. They differ only in the code
+pins, abstract, constraints and ID register. In run R11 stepping B's ECO
+did not route on the lane with the published pin plan; commit 0d5b801 gives
+its patch more room, and in run R12 both steppings passed their whole
+sign-off runs on the same lane placement. Until one clean make signoff of
+that commit has run, stepping B of release 1.1 has no hand-off views, and
+release 1.0's stepping B, with its own pin placement, must not be mixed
+with release 1.1's views. They differ only in the code
 that a lane writes when a tile is finished. Stepping A always writes
 EXPANDED. Stepping B writes SINGLE (10) when every pixel of the tile ends
 with one fragment (interface note, section Single-fragment tiles).

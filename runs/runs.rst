@@ -295,3 +295,47 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 802
      -
      - :doc:`r11_release`
+   * - R12
+     - 0d5b801
+     - fce_lane
+     - whole sign-off run, SIGNOFF PASS
+     - +44.1
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 1,634
+     - :doc:`r12_stepping_b_room`
+   * - R12
+     - 0d5b801
+     - fce_lane_b
+     - whole sign-off run, SIGNOFF PASS
+     - +42.7
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 1,649
+     - :doc:`r12_stepping_b_room`
+   * - R12
+     - 0d5b801
+     - fce_top
+     - whole sign-off run, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 1,950
+     - :doc:`r12_stepping_b_room`
+   * - R12
+     - 0d5b801
+     - fce_top_b
+     - whole sign-off run, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 1,950
+     - :doc:`r12_stepping_b_room`

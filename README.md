@@ -14,23 +14,28 @@ pending-write tracker `fce_order`.
 <img src="doc/images/fce_top.final.png" alt="fce_top routed" width="360">
 
 Release 1.1 gives the lane's color-cache pins a published order and adds a
-repair stage after routing. Its stepping A is signed off: one
-`make signoff` from a fresh clone of commit cd4f454 (run R11) gave SIGNOFF
-PASS under the sign-off command's release bars for `fce_lane`,
-`fce_order` and `fce_top`, and every stepping A check passed (22 steps).
-Stepping B is not signed off in release 1.1: its ECO does not route on the
-new lane (below), so the 16 stepping B steps of that run did not pass.
-Release 1.0 (commit 6cc60c2, run R10) remains signed off for both
-steppings with the earlier pin placement.
+repair stage after routing. One `make signoff` from a fresh clone of
+commit cd4f454 (run R11) gave SIGNOFF PASS under the sign-off command's
+release bars for `fce_lane`, `fce_order` and `fce_top`, with every stepping
+A check passing (22 steps), but stepping B's ECO did not route on the new
+lane. Commit 0d5b801 widens the lane's zone for the patch (run R12), and
+whole sign-off runs of the new layouts then gave SIGNOFF PASS for
+`fce_lane`, `fce_lane_b`, `fce_top` and `fce_top_b` (fce_order unchanged
+from R11), with every project check passing, run one by one. One
+`make signoff` from a fresh clone of 0d5b801 under the release bars has not
+been run yet, so release 1.1 is not signed off as a whole. Release 1.0
+(commit 6cc60c2, run R10) remains signed off for both steppings with the
+earlier pin placement.
 
 ## Targets and results
 
 Figures are from run R11, one `make signoff` from a fresh clone with an
 empty build folder at commit cd4f454 and 4 threads
 (`runs/r11_release.rst`), with the RTL at its freeze (commit 24895d5).
-Slack is from the sign-off command's extraction with 5% derates. Stepping
-B's figures are release 1.0's (run R10, `runs/r10_release.rst`) and are
-marked so.
+Slack is from the sign-off command's extraction with 5% derates. Run R12
+(commit 0d5b801, `runs/r12_stepping_b_room.rst`) changed the lane's
+placement; its figures, from whole sign-off runs without the release bars,
+follow the table.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -52,10 +57,18 @@ marked so.
 | static IR drop | 3% per rail, 1.5% a level | lane 0.46%, fce_order 0.13%, top 0.88% VDD and 0.32% VSS; the top's figure rests on the equal-share model of the lanes' supply pieces (1.35% with the lanes' own map, integration note) | met (A) |
 | coverage | 90% of lines and branches | lane 98.2/96.9%, fce_order 100/97.1%, top 98.9/97.2% | met |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 18 of 20, fce_order 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | met |
-| stepping B ECO | at most 300 cells of a lane added or moved; new flops on existing clock leaves and chains | on the new lane: does not route (802 router violations); R10: 190 added, 0 moved | open |
-| stepping B proof | routed netlist equal to the patched RTL, and a planted fault found | R10's lane: EQUIVALENT; planted fault NOT-EQUIVALENT at a point in its fan-out (release 1.0's layout) | open for 1.1 |
+| stepping B ECO | at most 300 cells of a lane added or moved; new flops on existing clock leaves and chains | R11: does not route (802 router violations); R12: 190 added, 0 resized, 0 moved (64 removed), 2 flops on existing leaves in chains 1 and 2 | met in R12 |
+| stepping B proof | routed netlist equal to the patched RTL, and a planted fault found | R12: EQUIVALENT; planted fault NOT-EQUIVALENT at a point in its fan-out | met in R12 |
 | size | about 110,000 placed cells | 81,954 (lanes 10,529 each, fce_order 24,716, top 15,122 own) | below estimate, see the plan |
-| sign-off | SIGNOFF PASS at every level and every project check passing | stepping A: SIGNOFF PASS for fce_lane, fce_order and fce_top with the release bars, 22 of 22 steps; stepping B: 16 steps not passed | open (B) |
+| sign-off | SIGNOFF PASS at every level and every project check passing | R11: stepping A SIGNOFF PASS with the release bars, 22 of 22 steps, stepping B 16 steps not passed; R12: whole runs SIGNOFF PASS for all four changed configurations and every check passing, one by one | open: one clean run of 0d5b801 |
+
+Run R12 (commit 0d5b801): setup slack at SS lane +44.1 ps (B +42.7), top
++27.0 ps (B +27.1), flat +13.5 ps (B +18.2); hold at FF lane +17.2 ps, top
++14.6 ps, flat +14.0 ps (B +13.3); static drop lane 0.44% (B 0.45%), top
+1.27% VDD and 0.32% VSS; lane utilization 52.8% (B 53.3%); stepping B's ECO
+190 cells added, 0 resized, 0 moved (64 removed), proof EQUIVALENT and the
+planted fault found; clock spread 15.1 / 7.0 / 6.1 ps; mutants as in R11
+for both steppings. fce_order is R11's layout.
 
 The lane synthesizes to 8,502 cells against its estimate of 20,000, so the
 block stays well under the planned size even with the tracker at its
@@ -67,8 +80,8 @@ section Measured sizes).
 Closed:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`), with the
-  stepping B rules, and four design reviews (`doc/design_review.rst`, 36 of
-  38 rows closed; R4-3 and R4-5 wait on stepping B's ECO);
+  stepping B rules, and four design reviews (`doc/design_review.rst`, all
+  38 rows closed, R4-3 and R4-5 by R12's whole runs);
 - the Murphi models of the tracker (`make model`, outside CI);
 - the reference model, the RTL of all three levels (frozen at commit
   24895d5), and the testbench of both steppings: 12 runs each, two of which
@@ -97,21 +110,19 @@ Closed:
 
 Open, or held with a weaker check than wanted:
 
-- stepping B on the new lane: the ECO's incremental route ends with 802
-  router violations where the patch lands, at the south end of the column
-  between the SRAM stacks (1,003 nets across that area's edge against 961
-  tracks). In scratch variants of the ECO script (not committed, run
-  record R11), routing every net again closed the route but left one net on
-  a detour (617 ps slew, setup -143 ps), and a repair on the extracted wires
-  after it ended with 1 violation at the metadata SRAM's corner. The next
-  step is more room for the patch in stepping A's placement (the sparse zone
-  beside the metadata SRAMs), which changes stepping A and needs its own
-  sign-off. Until then stepping B's layout, proof, sign-off and hand-off
-  views are release 1.0's;
-- the margins that the pin plan cost: the lane's setup slack fell from
-  +44.7 to +28.9 ps and the flat setup slack from +16.5 to +7.2 ps, on the
-  ready input `cc_rd_ready`, which now enters at the west end of the ordered
-  links; fce_order's hold slack at FF is +8.5 ps (R10 +12.6 ps);
+- one `make signoff` from a fresh clone of commit 0d5b801 under the release
+  bars, which would sign off release 1.1 as a whole; R12's whole runs are
+  plain runs with `--record`, and their checks were run one by one in one
+  worktree. Stepping B's hand-off views of release 1.1 wait on it (R11
+  wrote stepping A's);
+- in R11 the stepping B ECO did not route on the new lane (802 router
+  violations where the patch lands, in the column between the SRAM
+  stacks); the wider, sparser zone of R12 is the fix, seen once;
+- margins: in R11 the lane's setup slack fell from +44.7 to +28.9 ps and
+  the flat setup slack from +16.5 to +7.2 ps, on the ready input
+  `cc_rd_ready`, which now enters at the west end of the ordered links; in
+  R12 they are +44.1 and +13.5 ps. fce_order's hold slack at FF is +8.5 ps
+  (R10 +12.6 ps), and the top's VDD drop in R12 is 1.27% of its 1.5%;
 - mutant survivors that no test at the ports can tell apart, each argued:
   fce_order 8 (`fresh_q`'s reset value is read only when both held
   candidates are ready, which reset clears) and 29 (a slot's tile is never
@@ -134,7 +145,7 @@ Open, or held with a weaker check than wanted:
 - the top's drop with the lanes' own current maps (1.35%) and the chip-level
   figures come from a scratch analysis of release 1.0's layout, and the map
   is not yet among the hand-off views;
-- open items stand in `signoff/pending` alone (the stepping B ECO); the
+- open items stand in `signoff/pending` alone, which is empty after R12; the
   sign-off command refuses a second list in `tb/pending`, and the mutant
   survivors above fail no check, so they are listed here;
 - the SRAMs are the platform's fake macros with typical-only Liberty and no
