@@ -120,6 +120,6 @@ xcheck are R11's (unchanged layout and RTL). The flat and clock lines::
   stepping B  FF u_order: 5295 registers, insertion 289.0 to 303.0 ps, mean 297.2 ps
   stepping B  FF spread of the levels' means 6.1 ps, at most 50
 
-Not run: one ``make signoff`` from a fresh clone under the release bars on
-this commit, ``make handoff`` for stepping B, and ``make ci`` after the
-change (the lane's placement stage is in CI's flow).
+``make ci`` passed in a fresh clone of commit 0630810 with an empty HOME
+(about 10 minutes). Not run: one ``make signoff`` from a fresh clone under
+the release bars on this commit, and ``make handoff`` for stepping B.
