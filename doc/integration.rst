@@ -159,7 +159,16 @@ block's supply pins. With chip straps every 10.8 um and V7 arrays of about
 120 cuts, the M7 drop under the hottest strap is 1.0 mV when its 19.9 mA is
 drawn piece by piece and 15.5 mV when it is drawn at the strap's centre
 (6.6 mV for a strap of 8.5 mA). These figures leave out the chip's own grid,
-which is not known here. The map itself is not yet among the hand-off views.
+which is not known here.
+
+The hand-off views hold a current map of every level (``LEVEL.current.csv``,
+README, section Hand-off views), from that level's sign-off drop analysis.
+A lane's map is its own analysis, piece by piece. The top's map rests on the
+sign-off model above: it gives 7.1 to 8.9 mA per strap where the lanes'
+own maps give up to 20 mA, so a chip analysis that draws the block from it
+must add that difference at the straps over the tile-buffer SRAMs, or place
+the lanes' maps at the lanes' origins (section Pins) and solve the top's
+grid with them, as the supply-map study did.
 
 Clocks and resets
 -----------------

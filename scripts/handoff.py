@@ -145,6 +145,47 @@ def collect(args):
     print("%s: %d views in %s" % (args.name, len(wanted), folder))
 
 
+# CURRENT MAP
+# The level's current under each supply pin piece of its abstract, from the
+# sign-off command's drop analysis of this DEF, so that the next level's
+# analysis can draw the block's current where it flows and not as an equal
+# share of every pin shape
+def current_map(args):
+    config, level, folder = configuration(args.name)
+    key = config["files"]["def"]
+    digest = sha256(existing(key))
+
+    def current(run):
+        report = run / "report.json"
+        if not report.is_file():
+            return False
+        inputs = json.loads(report.read_text()).get("inputs", {})
+        return inputs.get(key) == digest and all((run / "ir" / ("%s.%s" % (net, kind))).is_file()
+                                                 for net in ("VDD", "VSS") for kind in ("current.csv", "log"))
+
+    run = Path("build/signoff") / args.name
+    if not current(run):
+        run = HANDOFF / "work" / args.name / "ir"
+        command = ["signoff", "run", "signoff/%s.toml" % args.name, "--only", "ir",
+                   "-j", str(args.threads), "--out", str(run)]
+        print(" ".join(command))
+        with open(HANDOFF / "work" / ("%s.ir.log" % args.name), "w") as log:
+            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        if not current(run):
+            fail("no drop analysis of %s from the sign-off command" % key)
+    command = [sys.executable, "scripts/supply_map.py", str(run), str(existing(folder / ("%s.lef" % level))),
+               "--output", str(folder / ("%s.current.csv" % level))]
+    if args.pitch:
+        command += ["--pitch", str(args.pitch)]
+    log = HANDOFF / "work" / args.name / "current.log"
+    log.parent.mkdir(parents=True, exist_ok=True)
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not (folder / ("%s.current.csv" % level)).is_file():
+        fail("current map of %s, see %s" % (args.name, log))
+    print("%s: current map from %s" % (args.name, run))
+
+
 # MANIFEST
 def manifest(args):
     source_file = existing(HANDOFF / "SOURCE")
@@ -173,11 +214,15 @@ def main():
     step = steps.add_parser("collect")
     step.add_argument("name")
     step.add_argument("--views", help="the folder of the level's abstract and timing views")
+    step = steps.add_parser("current")
+    step.add_argument("name")
+    step.add_argument("--pitch", type=float, default=0.0, help="cut the abstract's supply shapes at this pitch in um")
+    step.add_argument("--threads", type=int, default=4)
     step = steps.add_parser("manifest")
     step.add_argument("names", nargs="+")
     args = parser.parse_args()
     {"source": source, "parasitics": parasitics, "constraints": constraints,
-     "database": database, "collect": collect, "manifest": manifest}[args.step](args)
+     "database": database, "collect": collect, "current": current_map, "manifest": manifest}[args.step](args)
 
 
 if __name__ == "__main__":

@@ -116,5 +116,7 @@ handoff-%:
 	  PARTITION_LEF='$(addsuffix .lef,$(HANDOFF_PARTITIONS_$*))' \
 	  $(call layout,scripts/handoff_views.tcl,$(HANDOFF)/work/$*/views.$(corner).log) &&) true)
 	python3 scripts/handoff.py collect $*
+	python3 scripts/handoff.py current $* --threads $(THREADS) \
+	  $(if $(SUPPLY_PITCH_$(patsubst %_b,%,$*)),--pitch $(SUPPLY_PITCH_$(patsubst %_b,%,$*)))
 
 .PHONY: check-targets check-targets-faults hierarchy-clocks-faults handoff

@@ -211,7 +211,8 @@ def main():
             fail("%s: the map holds %.3f mA, the solver's total is %.3f mA" % (net, mapped * 1e3, total * 1e3))
         summary(net, pieces, currents, mapped, outside, shapes)
         share = mapped / len(pieces)
-        rows += [[net, *piece, "%.6e" % current, "%.6e" % share] for piece, current in zip(pieces, currents)]
+        rows += [[net, piece[0], *("%.3f" % value for value in piece[1:]), "%.6e" % current, "%.6e" % share]
+                 for piece, current in zip(pieces, currents)]
 
     if args.output:
         with args.output.open("w", newline="") as stream:

@@ -207,6 +207,10 @@ files, commit cd4f454), because `make eco` fails there.
 | netlist | `LEVEL.v` | `make LEVEL=... finish` (fill cells left out) |
 | parasitics at SS, TT and FF | `LEVEL.ss.spef`, `.tt.spef`, `.ff.spef` | the sign-off command's extraction, taken from the level's sign-off run when it read the same DEF, else from `signoff run --only parasitics` |
 | constraints of each mode | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | `make handoff-NAME`: the committed constraints as the timer resolves them on the routed level |
+| current map | `LEVEL.current.csv` | `make handoff-NAME`: the current of each net under each supply pin piece of the abstract (at the tops, each 10.8 um of an M7 strap), from the sign-off command's drop analysis of the same DEF (`scripts/supply_map.py`) |
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-are the same. `doc/integration.rst` says how the block is built in.
+are the same. A top's current map rests on the sign-off model, in which the
+top's analysis gives each supply piece of a lane an equal share of the
+lane's current; it understates the straps over the lanes' tile-buffer SRAMs
+(integration note, section What the chip's grid must hold). `doc/integration.rst` says how the block is built in.
