@@ -111,7 +111,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth partitions floorplan pdn scan global place cts route hold finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures flat-timing hierarchy-clocks \
+.PHONY: synth partitions floorplan pdn scan global place cts route hold finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures picture-b flat-timing hierarchy-clocks \
   flat-timing-b hierarchy-clocks-b check-floorplan-b clean
 
 synth:
@@ -243,6 +243,16 @@ pictures:
 	    convert build/$$level/$$stage.png -resize 600x600 doc/images/$$level.$$stage.png || exit 1; \
 	  done; \
 	done
+	$(MAKE) picture-b
+
+# Stepping B's routed lane, with the patch's new cells ringed
+picture-b: eco-layout
+	STAGE_INPUT=build/fce_lane_b/final.def BASE_DEF=build/fce_lane/final.def IMAGE=build/fce_lane_b/final.png \
+	  MARKS=build/fce_lane_b/final.marks QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit eco/image.tcl > build/fce_lane_b/image.log 2>&1 \
+	  || { tail -5 build/fce_lane_b/image.log; exit 1; }
+	convert build/fce_lane_b/final.png -fill none -stroke '#0030ff' -strokewidth 4 -draw "$$(cat build/fce_lane_b/final.marks)" \
+	  -resize 600x600 doc/images/fce_lane_b.final.png
 
 # SIGN-OFF AND HAND-OFF
 include scripts/signoff.mk
