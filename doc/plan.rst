@@ -552,6 +552,15 @@ cells per lane are added or moved, the new flops join existing clock leaves
 and scan chains, and macros, clock tree, partition pins, fce_order and the
 top are frozen.
 
+.. figure:: images/fce_lane_b.final.png
+   :width: 300
+
+   Stepping B's routed lane (run R13), north up, with the 190 cells that
+   the ECO adds ringed in blue: a group at the north end of the column
+   between the SRAM stacks, and a column in the zone along the east edge of
+   the lower metadata SRAM. Supply and signal wires are hidden
+   (``make picture-b``).
+
 Verification
 ------------
 
