@@ -290,8 +290,8 @@ row stays open until that test or run exists and passes.
        out-of-range ids, retire and allocate in one cycle, every register in
        the first cycle after its reset.
      - testbench runs ``end_stall,tracker_order`` and ``ahb,retire``;
-       fce_order mutants 28 of 30 and 20 of 20 in run R11, the survivors
-       argued in the README
+       fce_order mutants 28 of 30 and 20 of 20 in runs R11 and R13, the
+       survivors argued in the README
      - closed
    * - R4-2
      - The negative test of stepping B's proof passed on any non-zero exit,
@@ -302,9 +302,9 @@ row stays open until that test or run exists and passes.
        cone, must be proved NOT-EQUIVALENT against the patched RTL, with the
        differing point named. The proof against the frozen RTL is recorded
        with its verdict.
-     - ``make eco-proof-fault``, run on release 1.0's stepping B layout
+     - ``make eco-proof-fault``, first on release 1.0's stepping B layout
        (passes on the planted fault, fails on the scan input, the unpatched
-       copy and the frozen-RTL report); not reached in run R11
+       copy and the frozen-RTL report), then in ``make signoff`` of run R13
      - closed
    * - R4-3
      - Stepping B's block was never timed flat nor its clock insertion
@@ -314,8 +314,8 @@ row stays open until that test or run exists and passes.
      - The lane's views are a setting of both scripts; make signoff runs
        both, and the floorplan check, for stepping B, and keeps every line
        in build/signoff/flat.txt.
-     - run R11 for stepping A; run R12 (whole runs) for both steppings'
-       lines, after the lane's zone for the patch was widened
+     - run R13, one ``make signoff`` with both steppings' lines in its
+       record
      - closed
    * - R4-4
      - The lane's color-cache pins came out in no order, so the color cache
@@ -327,17 +327,20 @@ row stays open until that test or run exists and passes.
        (run record Pin plan of the lane's north edge), published in the
        integration note; the top's ranges found by query.
      - ``make check-floorplan`` (order, pitch and strap clearance, with a
-       planted fault); run R11
+       planted fault); runs R11 and R13, and stepping B's ECO within its
+       bound on the new lane in R13
      - closed
    * - R4-5
      - fce_top_b's frozen check compared stepping A's netlist with stepping
        A's own DEF and so proved nothing.
      - moderate
      - fce_top_b has its own DEF and GDS, written from the top's routed
-       database with stepping B's lane abstract, frozen against stepping A's
-       DEF.
-     - ``make eco-top-frozen`` and its planted fault; fce_top_b's whole
-       sign-off run in R12 (SIGNOFF PASS)
+       database with stepping B's lane abstract, and compared with stepping
+       A's DEF byte for byte. The sign-off command's frozen check starts
+       from stepping A's final netlist, because it refuses a start whose
+       content equals the final layout.
+     - ``make eco-top-frozen`` and its planted fault; fce_top_b's release
+       run in R13 (SIGNOFF PASS)
      - closed
    * - R4-6
      - The top's drop took a lane's current in equal shares of its supply
@@ -347,5 +350,6 @@ row stays open until that test or run exists and passes.
      - The lane's own current map compared with the pieces, the top's drop
        with that map, and what the chip's grid must hold, in the
        integration note.
-     - make supply-map in run R11; supply-map study
+     - make supply-map in runs R11 and R13; supply-map study; the current
+       maps among the hand-off views of R13
      - closed

@@ -8,8 +8,8 @@ and the top's own logic between them. Chip integration takes the views that
 ``make handoff`` writes (README, section Hand-off views) and builds the block
 in as a macro. Nothing of it is re-placed or re-routed at the chip.
 
-Figures below come from run R11, the sign-off of release 1.1, unless
-another run is named. Those that rest on the SRAMs' typical-only models are
+Figures below come from run R13, the sign-off of release 1.1 (commit
+e7171b5), unless another run is named. Those that rest on the SRAMs' typical-only models are
 estimates.
 
 Pins
@@ -90,15 +90,12 @@ of the block's 3%.
 =========  ==========  ===========  ==========================================
 level      VDD         VSS          notes
 =========  ==========  ===========  ==========================================
-fce_lane   0.40%       0.46%        limit 1.5%
+fce_lane   0.41%       0.44%        limit 1.5%; stepping B 0.41% and 0.45%
 fce_order  0.13%       0.13%        limit 1.5%
-fce_top    0.88%       0.32%        limit 1.5%, VDD in the row under
-                                    fce_order
+fce_top    1.27%       0.32%        limit 1.5%, VDD at the clock root
+                                    buffer in the row under fce_order;
+                                    stepping B 1.28% and 0.32%
 =========  ==========  ===========  ==========================================
-
-In run R12, with the lane's wider zone for stepping B's patch, the lane
-reads 0.41% and 0.44% and the top 1.27% and 0.32%, its VDD figure at the
-clock root buffer in the row under fce_order.
 
 The block draws 172 mW on the all-dirty workload at 1.0 GHz (an estimate),
 245 mA on each net at 0.7 V, of which the four lanes take 41.6 mW each.
@@ -115,7 +112,7 @@ current spreads over the crossings. The lane's own analysis shows a far
 less even draw: under a piece it ranges from 0 to about 1 mA against an
 equal share of 0.21 mA, and the straps over the SRAMs carry the most
 (``make supply-map`` on the lane's sign-off run gives the map and the
-largest difference; run R11 for release 1.1). With each lane drawn from its
+largest difference; run R13 for release 1.1). With each lane drawn from its
 own map, piece by piece, the top drops 1.35% on VDD and 1.29% on VSS at the
 lanes' pieces over the tile-buffer SRAMs, against 0.34% in the sign-off
 model (supply-map study, a scratch analysis of release 1.0's layout with the
@@ -183,10 +180,11 @@ scan clock  100 MHz     on both clock pins in shift mode
 ==========  ==========  ===================================================
 
 The core clock reaches the registers of every level, read flat at SS, after
-454 to 493 ps (mean 464 to 476 ps a level), at TT after 320 to 351 ps and at
-FF after 243 to 270 ps. The fabric clock reaches the top's registers after
-about 222 ps at SS (the sign-off command's mean arrival). The chip's clock tree should be balanced
-against these mean arrivals, because the port budgets count from them.
+515 to 562 ps (mean 531 to 546 ps a level), at TT after 365 to 397 ps and at
+FF after 279 to 305 ps, in both steppings. The fabric clock reaches the
+top's registers after about 237 ps at SS (the sign-off command's mean
+arrival). The chip's clock tree should be balanced against these mean
+arrivals, because the port budgets count from them.
 
 core_rst_n and fabric_rst_n are active low. Each is asserted asynchronously
 and released through two flops of its own clock, so that clock must run
@@ -259,13 +257,9 @@ Steppings
 ---------
 
 Both steppings ship, as ``fce_top`` (A) and ``fce_top_b`` (B), with the same
-pins, abstract, constraints and ID register. In run R11 stepping B's ECO
-did not route on the lane with the published pin plan; commit 0d5b801 gives
-its patch more room, and in run R12 both steppings passed their whole
-sign-off runs on the same lane placement. Until one clean make signoff of
-that commit has run, stepping B of release 1.1 has no hand-off views, and
-release 1.0's stepping B, with its own pin placement, must not be mixed
-with release 1.1's views. They differ only in the code
+pins, abstract, constraints and ID register, and both are handed off from
+the same run (R13). Release 1.0's views, with an earlier pin placement,
+must not be mixed with release 1.1's. The steppings differ only in the code
 that a lane writes when a tile is finished. Stepping A always writes
 EXPANDED. Stepping B writes SINGLE (10) when every pixel of the tile ends
 with one fragment (interface note, section Single-fragment tiles).
@@ -287,8 +281,9 @@ Limitations
 * The top's timing views leave out path exceptions given with ``-through``
   or ``-to``, so they can be pessimistic. Paths inside the partitions are
   timed in the flat timing of the whole block (``make flat-timing``), which
-  meets setup by 7.2 ps at SS and hold by 12.4 ps at FF (run
-  R11, stepping A).
-* The top's setup slack at SS is 11.8 ps, on the color-cache ready inputs,
-  whose budget counts from the top's mean clock arrival while the lanes
-  capture them early in the on-chip variation of a 470 ps tree.
+  meets setup by 13.5 ps at SS and hold by 14.0 ps at FF (stepping B 18.2
+  and 13.3 ps).
+* The top's setup slack at SS is 27.0 ps, on the color-cache ready inputs
+  (``cc1_col_ready`` into lane 1), whose budget counts from the top's mean
+  clock arrival while the lanes capture them early in the on-chip variation
+  of a 540 ps tree.

@@ -339,3 +339,58 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      - 1,950
      - :doc:`r12_stepping_b_room`
+   * - R13
+     - e7171b5
+     - fce_lane
+     - release sign-off in one make signoff, SIGNOFF PASS
+     - +44.1
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 1,633
+     - :doc:`r13_release`
+   * - R13
+     - e7171b5
+     - fce_order
+     - release sign-off in one make signoff, SIGNOFF PASS
+     - +167.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,039
+     - :doc:`r13_release`
+   * - R13
+     - e7171b5
+     - fce_top
+     - release sign-off in one make signoff, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 1,950
+     - :doc:`r13_release`
+   * - R13
+     - e7171b5
+     - fce_lane_b
+     - release sign-off in one make signoff, SIGNOFF PASS
+     - +42.7
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 1,649
+     - :doc:`r13_release`
+   * - R13
+     - e7171b5
+     - fce_top_b
+     - release sign-off in one make signoff, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 1,950
+     - :doc:`r13_release`

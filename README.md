@@ -13,62 +13,47 @@ pending-write tracker `fce_order`.
 
 <img src="doc/images/fce_top.final.png" alt="fce_top routed" width="360">
 
-Release 1.1 gives the lane's color-cache pins a published order and adds a
-repair stage after routing. One `make signoff` from a fresh clone of
-commit cd4f454 (run R11) gave SIGNOFF PASS under the sign-off command's
-release bars for `fce_lane`, `fce_order` and `fce_top`, with every stepping
-A check passing (22 steps), but stepping B's ECO did not route on the new
-lane. Commit 0d5b801 widens the lane's zone for the patch (run R12), and
-whole sign-off runs of the new layouts then gave SIGNOFF PASS for
-`fce_lane`, `fce_lane_b`, `fce_top` and `fce_top_b` (fce_order unchanged
-from R11), with every project check passing, run one by one. One
-`make signoff` from a fresh clone of 0d5b801 under the release bars has not
-been run yet, so release 1.1 is not signed off as a whole. Release 1.0
-(commit 6cc60c2, run R10) remains signed off for both steppings with the
-earlier pin placement.
+Release 1.1 is commit e7171b5. One `make signoff` from a fresh clone of
+it with an empty build folder, at 4 threads (run R13), gave SIGNOFF PASS
+under the sign-off command's release bars for `fce_lane`, `fce_order`,
+`fce_top`, `fce_lane_b` and `fce_top_b`, and passed all 38 steps in
+2 h 27 min. Against release 1.0 it gives the lane's color-cache pins a
+published order, keeps a sparse zone beside the lane's metadata SRAMs for
+stepping B's patch, repairs hold and slew after routing, and hands off a
+current map of every level. Release 1.0 (commit 6cc60c2, run R10) stays
+signed off for both steppings with the earlier pin placement.
 
 ## Targets and results
 
-Figures are from run R11, one `make signoff` from a fresh clone with an
-empty build folder at commit cd4f454 and 4 threads
-(`runs/r11_release.rst`), with the RTL at its freeze (commit 24895d5).
-Slack is from the sign-off command's extraction with 5% derates. Run R12
-(commit 0d5b801, `runs/r12_stepping_b_room.rst`) changed the lane's
-placement; its figures, from whole sign-off runs without the release bars,
-follow the table.
+Figures are from run R13 (`runs/r13_release.rst`), with the RTL at its
+freeze (commit 24895d5). Slack is from the sign-off command's extraction
+with 5% derates. Where stepping B differs, its figure follows in
+parentheses.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack at SS: lane +28.9 ps, fce_order +167.4 ps, top +11.8 ps; flat across the hierarchy +7.2 ps | met (A) |
-| fabric clock | 500 MHz | met in the top's and the flat timing | met (A) |
-| scan shift | 100 MHz | setup slack lane +6.46 ns, fce_order +6.71 ns, top +0.67 ns (the one-period bound of the clock crossings, which shift keeps) | met (A) |
-| hold | 8 ps uncertainty | lane +18.6 ps, fce_order +8.5 ps, top +11.0 ps at FF; flat +12.4 ps at FF | met (A) |
-| port budgets | cc 400 ps, pw 500/550 ps, md 450 ps, ahb 0.9 ns | sign-off sdc, slack and clocks pass at every level | met (A) |
-| clock balance across levels | spread of the levels' mean insertion at most 50 ps | 12.1 ps at SS, 10.0 ps at TT, 8.5 ps at FF | met (A) |
-| throughput | at least 28 pixels per cycle | 31.996 in the all-dirty workload at 64 bpp (stepping B: R10) | met |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack at SS: lane +44.1 ps (B +42.7), fce_order +167.4 ps, top +27.0 ps (B +27.1); flat across the hierarchy +13.5 ps (B +18.2) | met |
+| fabric clock | 500 MHz | met in the top's and the flat timing | met |
+| scan shift | 100 MHz | setup slack lane +6.48 ns, fce_order +6.71 ns, top +0.67 ns (the one-period bound of the clock crossings, which shift keeps) | met |
+| hold | 8 ps uncertainty | lane +17.2 ps, fce_order +8.5 ps, top +14.6 ps at FF; flat +14.0 ps (B +13.3) at FF | met |
+| port budgets | cc 400 ps, pw 500/550 ps, md 450 ps, ahb 0.9 ns | sign-off sdc, slack and clocks pass at every level | met |
+| clock balance across levels | spread of the levels' mean insertion at most 50 ps | 15.1 ps at SS, 7.0 ps (B 7.2) at TT, 6.1 ps at FF | met |
+| throughput | at least 28 pixels per cycle | 31.996 in the all-dirty workload at 64 bpp, both steppings | met |
 | SLVT share | at most 28% of cells | 0% at every level | met |
 | outline | top about 3:2; die area goals 7,851 / 8,587 / 64,933 um2 | 311.92 x 208.17 um (1.498); 7,850 / 8,586 / 64,932 um2 | met |
-| lane utilization | 52% on the routed layout | 52.8%, plan's definition | met |
+| lane utilization | 52% on the routed layout | 52.8% (B 53.3%), plan's definition | met |
 | fce_order utilization | 50% on the routed layout | 48.8% | met |
 | lane pin plan | color-cache links in an order that the color cache can follow | published in `doc/integration.rst` (section Pins) and held by the floorplan check | met |
 | plain channels | at most 12 um | 3.9 to 4.1 um between lanes, 11.5 um from fce_order to the keep-out | met |
 | keep-out | 25 x 25 um, no cells, nothing below M7 | x 248.5 to 273.5 um, y 8 to 33 um; no rows, no cells, no wire below M7 | met |
-| layers | lanes M1-M5, fce_order M1-M6, top M7 | sign-off routing passes at every level | met (A) |
-| static IR drop | 3% per rail, 1.5% a level | lane 0.46%, fce_order 0.13%, top 0.88% VDD and 0.32% VSS; the top's figure rests on the equal-share model of the lanes' supply pieces (1.35% with the lanes' own map, integration note) | met (A) |
+| layers | lanes M1-M5, fce_order M1-M6, top M7 | sign-off routing passes at every level | met |
+| static IR drop | 3% per rail, 1.5% a level | lane 0.41% VDD and 0.44% VSS (B 0.45%), fce_order 0.13%, top 1.27% VDD (B 1.28%) and 0.32% VSS; the top's figure rests on the equal-share model of the lanes' supply pieces (integration note) | met |
 | coverage | 90% of lines and branches | lane 98.2/96.9%, fce_order 100/97.1%, top 98.9/97.2% | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 18 of 20, fce_order 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | met |
-| stepping B ECO | at most 300 cells of a lane added or moved; new flops on existing clock leaves and chains | R11: does not route (802 router violations); R12: 190 added, 0 resized, 0 moved (64 removed), 2 flops on existing leaves in chains 1 and 2 | met in R12 |
-| stepping B proof | routed netlist equal to the patched RTL, and a planted fault found | R12: EQUIVALENT; planted fault NOT-EQUIVALENT at a point in its fan-out | met in R12 |
-| size | about 110,000 placed cells | 81,954 (lanes 10,529 each, fce_order 24,716, top 15,122 own) | below estimate, see the plan |
-| sign-off | SIGNOFF PASS at every level and every project check passing | R11: stepping A SIGNOFF PASS with the release bars, 22 of 22 steps, stepping B 16 steps not passed; R12: whole runs SIGNOFF PASS for all four changed configurations and every check passing, one by one | open: one clean run of 0d5b801 |
-
-Run R12 (commit 0d5b801): setup slack at SS lane +44.1 ps (B +42.7), top
-+27.0 ps (B +27.1), flat +13.5 ps (B +18.2); hold at FF lane +17.2 ps, top
-+14.6 ps, flat +14.0 ps (B +13.3); static drop lane 0.44% (B 0.45%), top
-1.27% VDD and 0.32% VSS; lane utilization 52.8% (B 53.3%); stepping B's ECO
-190 cells added, 0 resized, 0 moved (64 removed), proof EQUIVALENT and the
-planted fault found; clock spread 15.1 / 7.0 / 6.1 ps; mutants as in R11
-for both steppings. fce_order is R11's layout.
+| mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 18 of 20, fce_order 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20, the same for stepping B | met |
+| stepping B ECO | at most 300 cells of a lane added or moved; new flops on existing clock leaves and chains | 190 added, 0 resized, 0 moved (64 removed); 2 flops on existing leaves, in chains 1 and 2 | met |
+| stepping B proof | routed netlist equal to the patched RTL, and a planted fault found | EQUIVALENT; the planted fault NOT-EQUIVALENT at a point in its fan-out | met |
+| size | about 110,000 placed cells | 82,811 (lanes 10,581 each, fce_order 24,716, top 15,771 own); stepping B 83,315 | below estimate, see the plan |
+| sign-off | SIGNOFF PASS at every level and every project check passing | SIGNOFF PASS with the release bars for all five configurations, 38 of 38 steps of `make signoff` | met |
 
 The lane synthesizes to 8,502 cells against its estimate of 20,000, so the
 block stays well under the planned size even with the tracker at its
@@ -81,76 +66,75 @@ Closed:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`), with the
   stepping B rules, and four design reviews (`doc/design_review.rst`, all
-  38 rows closed, R4-3 and R4-5 by R12's whole runs);
+  38 rows closed);
 - the Murphi models of the tracker (`make model`, outside CI);
 - the reference model, the RTL of all three levels (frozen at commit
   24895d5), and the testbench of both steppings: 12 runs each, two of which
   chain a second test (`end_stall,tracker_order`, `ahb,retire`) for the
   tracker's order, retires and registers after reset, with coverage and
   mutants above their bars;
-- stepping A signed off at every level with the release bars (R11), with
-  the lane's color-cache pins in a published order (`doc/integration.rst`,
-  run record `runs/pin_plan.rst`) and the top's south pin ranges found from
-  the keep-out and lane 0 by query;
-- a stage after routing at every level that repairs hold under a final
-  margin and slew on the extracted wires by ECO;
+- both steppings signed off at every level with the release bars in one
+  `make signoff` (R13), with the lane's color-cache pins in a published
+  order (`doc/integration.rst`, run record `runs/pin_plan.rst`), the top's
+  south pin ranges found from the keep-out and lane 0 by query, and a stage
+  after routing at every level that repairs hold under a final margin and
+  slew on the extracted wires by ECO;
 - flat timing in both modes at SS, TT and FF, clock insertion across the
   hierarchy, the floorplan (with the pin order), scan, target and supply-map
   checks, the scan shift through every chain, the four-state reset check
-  and the register bank's unit test, each seen to fail on a planted fault;
-- for stepping B, new checks run on release 1.0's stepping B layout: the
-  proof's negative test (a planted fault must be found NOT-EQUIVALENT at a
-  point in its fan-out, `tools/README.rst`), the byte-for-byte freeze of its
-  top (`make eco-top-frozen`, with its planted fault) and the floorplan
-  check of its lane; `make signoff` now also runs flat timing and clock
-  insertion for stepping B, from the lane parasitics that the ECO writes,
-  which no run has reached yet;
+  and the register bank's unit test, each seen to fail on a planted fault,
+  and for both steppings in `make signoff`;
+- stepping B's proof against the patched RTL, its negative test (a planted
+  fault must be found NOT-EQUIVALENT at a point in its fan-out), its cell
+  count, and the byte-for-byte freeze of its top (`make eco-top-frozen`,
+  with its planted fault);
+- the hand-off views of both steppings, current maps included, written by
+  `make handoff` in R13's clone;
 - the integration notes (`doc/integration.rst`): pins, power and what the
   chip's grid must hold.
 
 Open, or held with a weaker check than wanted:
 
-- one `make signoff` from a fresh clone of commit 0d5b801 under the release
-  bars, which would sign off release 1.1 as a whole; R12's whole runs are
-  plain runs with `--record`, and their checks were run one by one in one
-  worktree. Stepping B's hand-off views of release 1.1 wait on it (R11
-  wrote stepping A's);
-- in R11 the stepping B ECO did not route on the new lane (802 router
-  violations where the patch lands, in the column between the SRAM
-  stacks); the wider, sparser zone of R12 is the fix, seen once;
-- margins: in R11 the lane's setup slack fell from +44.7 to +28.9 ps and
-  the flat setup slack from +16.5 to +7.2 ps, on the ready input
-  `cc_rd_ready`, which now enters at the west end of the ordered links; in
-  R12 they are +44.1 and +13.5 ps. fce_order's hold slack at FF is +8.5 ps
-  (R10 +12.6 ps), and the top's VDD drop in R12 is 1.27% of its 1.5%;
-- mutant survivors that no test at the ports can tell apart, each argued:
-  fce_order 8 (`fresh_q`'s reset value is read only when both held
-  candidates are ready, which reset clears) and 29 (a slot's tile is never
-  compared in the cycle it is written, so the inverted gate clock moves that
-  write half a cycle within it), both proved equivalent by the command in
-  R11; fce_lane 92 (`close_start` stuck at 1 matters only if the next tile's
-  last row passes the previous tile's metadata write, which the three-beat
-  write-back stage prevents) and 104 (`update_q` not reset finishes, in the
-  lane's first reset cycle, the metadata write of a tile whose beats were
-  all accepted, which a reset one cycle later also does); fce_top 20 (bit 22
-  of TILES, which a pass of at most 16,384 tiles never sets, set aside by
-  the command). The interface note does not say whether an id is in use
-  before its allocate is answered; the tests retire only after the answer;
+- margins: fce_order's hold slack at FF is +8.5 ps, at its final hold
+  margin of 8 ps; the top's VDD drop is 1.27% of its 1.5%; the flat setup
+  slack at SS is +13.5 ps;
+- mutant survivors that no test at the ports can tell apart, each argued
+  here and none proved by the command: fce_order 8 (`fresh_q`'s reset
+  value is read only when both held candidates are ready, which takes two
+  inserts after reset, and each cycle out of reset overwrites it) and 29 (a
+  slot's tile is never compared in the cycle it is written, so the inverted
+  gate clock moves that write half a cycle within it); fce_lane 92
+  (`close_start` stuck at 1 matters only if the next tile's last row passes
+  the previous tile's metadata write, which the three-beat write-back stage
+  prevents) and 104 (`update_q` not reset finishes, in the lane's first
+  reset cycle, the metadata write of a tile whose beats were all accepted,
+  which a reset one cycle later also does); fce_top 19 (bit 22 of TILES,
+  which is cleared at every START and counts at most 16,384 tiles in a
+  pass). The command proved fce_order's mutants 9 and 16 equivalent and set
+  aside the top's mutant 10 (scan mode only), and drew others in their
+  place. The interface note does not say whether an id is in use before its
+  allocate is answered; the tests retire only after the answer;
 - the proof of stepping B's lane against the frozen RTL is recorded, not
-  judged: INCONCLUSIVE (exit 2), because the two new flops have no partner;
-- `fce_top_b`'s frozen check in the sign-off command keeps the netlist
-  start, because the command will not freeze a layout against a
-  byte-identical file; `make eco-top-frozen` compares the two DEFs byte for
-  byte instead;
+  judged: INCONCLUSIVE (exit 2) again in R13's clone, in 6 min 41 s. The
+  two new flops have no partner in the frozen RTL, and the proof finds no
+  difference within its search from reset, because stepping B differs only
+  at the end of a tile (`tools/README.rst`);
+- `fce_top_b`'s frozen check in the sign-off command starts from stepping
+  A's final netlist (ports, netlist, clock tree, logic), not from its DEF.
+  The command refuses a start whose content equals the final layout
+  ("frozen.start is the final layout itself", seen again with a copy of a
+  routed DEF in R13's clone), and it cannot read the router's own database
+  (a newer schema). `make eco-top-frozen` compares the two DEFs byte for
+  byte instead, which holds placement, wires, pins and outline;
 - the top's drop with the lanes' own current maps (1.35%) and the chip-level
-  figures come from a scratch analysis of release 1.0's layout, and the map
-  is not yet among the hand-off views;
-- open items stand in `signoff/pending` alone, which is empty after R12; the
-  sign-off command refuses a second list in `tb/pending`, and the mutant
-  survivors above fail no check, so they are listed here;
+  figures come from a scratch analysis of release 1.0's layout; the hand-off
+  map of the top rests on the equal-share model (integration note);
+- open items stand in `signoff/pending` alone, which is empty; the sign-off
+  command refuses a second list in `tb/pending`, and the mutant survivors
+  above fail no check, so they are listed here;
 - the SRAMs are the platform's fake macros with typical-only Liberty and no
   layout, so power, drop and the SRAM paths are estimates;
-- the block has about 82,000 placed cells against the estimate of 110,000
+- the block has about 83,000 placed cells against the estimate of 110,000
   (plan, section Measured sizes).
 
 ## Building
@@ -193,11 +177,10 @@ render backend. `runs/` keeps the run table and records, and
 `build/handoff/NAME/` for each level of both steppings (`fce_lane`,
 `fce_order`, `fce_top`, `fce_lane_b`, `fce_top_b`), from a checkout whose
 sources equal their commit, with `MANIFEST.sha256` (the digest of every file)
-and `SOURCE` (the commit). It stops on a missing view, and so fails for
-stepping B until `make eco` has built it. For release 1.1 the views of
-stepping A were written in R11's clone by `make handoff-fce_lane
-handoff-fce_order handoff-fce_top` and the manifest of those three (34
-files, commit cd4f454), because `make eco` fails there.
+and `SOURCE` (the commit). It stops on a missing view. The views of release
+1.1 were written by `make handoff` in R13's clone right after its
+`make signoff`, in 5 min 8 s: 60 views of the five configurations and
+`SOURCE`, 61 files in the manifest, commit e7171b5.
 
 | view | file | made by |
 |---|---|---|
