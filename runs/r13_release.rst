@@ -198,5 +198,5 @@ Not part of this run: the checks on planted faults other than
 ``make eco-proof-fault``, which ``make signoff`` runs, and the Murphi
 models. ``make ci`` ran afterwards through ``.ci/run`` in a fresh clone of
 commit 2f7461a, which records this run, with an empty HOME, and passed in
-20 min 11 s (921 s of it in the bench, coverage and mutants), with the early runs of
-all three levels, the floorplan check and its planted faults.
+20 min 11 s (921 s of it in the bench, coverage and mutants), with the
+early runs of all three levels, the floorplan check and its planted faults.
