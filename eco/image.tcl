@@ -1,6 +1,3 @@
-# Stepping B's lane, cells and macros without wires, with every cell that stepping A's lane
-# does not have ringed, so that the patch's place can be seen. Writes the
-# picture at 10 pixels a micron and the rings as ImageMagick draw commands.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level fce_lane
 source flow/$level.tcl
@@ -30,7 +27,8 @@ if {[dict size $base] == 0} {
 }
 
 # RINGS
-# Fillers, which the patch moves, are left out
+# Drawn afterwards by ImageMagick, at 10 pixels a micron. Fillers, which
+# the patch moves, are left out.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -53,6 +51,8 @@ set stream [open $::env(MARKS) w]
 puts $stream [join $marks "\n"]
 close $stream
 
+# PICTURE
+# Cells and macros only, so that the rings stay readable
 save_image -area [list 0 0 $width_um $height_um] -width [expr {round($scale * $width_um)}] \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
