@@ -131,7 +131,7 @@ pdn: floorplan
 	  STAGE_INPUT=$(BUILD)/floorplan.odb $(call layout,flow/pdn.tcl,$(BUILD)/pdn.log))
 
 scan: pdn
-	$(call stage,scan,$(BUILD)/pdn.odb flow/scan.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
+	$(call stage,scan,$(BUILD)/pdn.odb flow/scan.tcl flow/spares.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
 	  STAGE_INPUT=$(BUILD)/pdn.odb $(call layout,flow/scan.tcl,$(BUILD)/scan.log))
 
 global: scan

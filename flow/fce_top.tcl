@@ -82,6 +82,27 @@ set pdn_macro_grids {
   fce_order {{M6 M7 -cut_pitch {0.34 0.08}}}
 }
 
+# SPARE CELLS
+# One cluster: two scan flops, NAND2, NOR2, inverters, AOI22, OAI22, AO22
+# (with an inverter, the 2:1 multiplexer that the kit lacks), XOR2, a buffer
+# and the hold stage's delay cells, with a tie-low and a tie-high cell of its
+# own, 2.74 um2 on two rows (the plan, section Spare cells)
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4
+  AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1 HB2xp67_ASAP7_75t_R 2 HB4xp67_ASAP7_75t_R 1
+}
+set spare_rows 2
+# Clusters by the registers they sit beside: name, register patterns, clock
+# of the spare flops, clusters. Eight clusters are 21.9 um2, 1.1% of the
+# top's own cell area.
+set spare_clusters {
+  registers {u_registers.*}             fabric_clk 4
+  ahb       {u_ahb.*}                   fabric_clk 1
+  pass      {u_pass.*}                  core_clk 2
+  router    {u_md.* u_link.*}           core_clk 1
+}
+
 # SCAN
 # Chains 21 and 22 take the core flops, chain 23 the fabric flops. The
 # synchronizers keep their plain flops and join no chain.

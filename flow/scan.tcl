@@ -94,6 +94,11 @@ puts "scan flops: [llength $scan_flops]"
 # FIRST PLACEMENT
 global_placement -density $place_density
 
+# SPARE CELLS
+# Placed beside the logic that they serve, their flops chained with the rest
+source flow/spares.tcl
+lappend scan_flops {*}$spare_flops
+
 # CLOCK DOMAINS
 # A flop's clock is traced back through clock gates and buffers to its port
 proc clock_port {inst} {
