@@ -286,8 +286,8 @@ The two steppings differ only in the code that step 4 of the eliminate pass
 writes. Stepping B writes SINGLE (10) when every pixel of the finished tile
 ends with one fragment, and EXPANDED (00) otherwise. Stepping A always
 writes EXPANDED. Beats, done, counters and registers are the same in both,
-and so is the ID register, so software cannot tell the steppings apart from
-the block.
+and so is the ID register, so software cannot tell steppings A and B apart
+from the block.
 
 A pixel ends with one fragment when the four sample indices of its
 written-back value are equal. Bit 2 of every written-back index is 0, so this
@@ -337,6 +337,50 @@ The result belongs to the tile whose beats it was formed from:
 * The scanner treats SINGLE as clean, so a second pass over the target finds
   no CLEARED tile in either stepping.
 
+Expand-only targets (stepping B1)
+---------------------------------
+
+Stepping B1 is stepping B with one more bit in each target's FORMAT
+register. FORMAT[1], EXPAND_ONLY, resets to 0. A pass whose descriptor was
+copied with EXPAND_ONLY set writes EXPANDED (00) for every tile that
+stepping B would mark SINGLE (10), so with the bit set the pass leaves the
+metadata exactly as stepping A does. With the bit clear, the pass writes
+SINGLE and EXPANDED as stepping B does. Beats, done, counters and the other
+registers are the same in all three steppings. The ID register's version
+field reads 2 in stepping B1 and 1 in steppings A and B, so software can
+tell whether EXPAND_ONLY exists. In steppings A and B, FORMAT[1] is an
+unused bit: it reads 0 and a write to it is ignored.
+
+EXPAND_ONLY is part of the target's descriptor, like FORMAT[0]:
+
+* A CTRL write with START copies it with the rest of TARGET's descriptor,
+  as it stands after every earlier write. A FORMAT write that completes
+  before the CTRL write's data phase, back to back included, reaches the
+  pass.
+* A FORMAT write after that CTRL write, while the pass runs, changes the
+  register at once (a read returns the new value) but not the running
+  pass. The next accepted START over that target copies the new value.
+* A refused START (BUSY, or a handshake still open) copies nothing, so the
+  running pass keeps the value that its own START copied. A START that is
+  dropped by a core reset starts no pass.
+* The bit selects the code of each tile as the lane finishes it. A tile
+  that stepping B would judge SINGLE is written EXPANDED, and every other
+  tile is written as in stepping B.
+
+Each reset alone:
+
+* fabric_rst_n returns FORMAT[1] of every target to 0 with the rest of the
+  register bank. The core's copy is unaffected, so a running pass finishes
+  with the value that its START copied. A FORMAT access in the first cycle
+  after fabric_rst_n rises is held with HREADYOUT low until the fabric logic
+  has left reset, as every access is (section First cycle after a reset), and
+  then completes normally. A FORMAT write that is in progress when
+  fabric_rst_n falls is abandoned, so the register reads 0 after the reset.
+* core_rst_n leaves FORMAT[1] unchanged, because the fabric registers keep
+  their values, and a FORMAT write during a core reset is taken with OKAY
+  (only CTRL writes get ERROR). The pass in progress is abandoned as in
+  stepping B, and the next pass uses the value that its own START copies.
+
 Registers
 ---------
 
@@ -349,7 +393,8 @@ both with OKAY.
 ==========  ===========  ======  ==========================================
 offset      name         access  fields
 ==========  ===========  ======  ==========================================
-0x000       ID           R       [31:16] 0x4643, [15:8] version 1,
+0x000       ID           R       [31:16] 0x4643, [15:8] version (1 in
+                                 steppings A and B, 2 in B1),
                                  [7:0] TRACKER_ENTRIES
 0x004       CTRL         W, R    [0] START (reads 0), [5:4] TARGET
 0x008       STATUS       R       [0] BUSY, [1] CORE_IN_RESET,
@@ -366,7 +411,8 @@ offset      name         access  fields
 0x10C+32t   COLOR_BASE   R, W    color base address
 0x110+32t   SLOT_STRIDE  R, W    [15:0] fragment-slot stride in 64 KB
 0x114+32t   SIZE         R, W    [7:0] WIDTH, [23:16] HEIGHT, in tiles
-0x118+32t   FORMAT       R, W    [0] 1 for 64 bpp, 0 for 32 bpp
+0x118+32t   FORMAT       R, W    [0] 1 for 64 bpp, 0 for 32 bpp,
+                                 [1] EXPAND_ONLY (stepping B1 only)
 ==========  ===========  ======  ==========================================
 
 Unused bits read 0. All fabric registers reset to 0 on fabric_rst_n. A
@@ -535,6 +581,7 @@ cfg_target         in     2      static during a pass
 cfg_width          in     8
 cfg_height         in     8
 cfg_format         in     1
+cfg_expand_only    in     1      stepping B1 only: EXPANDED in place of SINGLE
 cfg_fmask_base     in     32
 cfg_color_base     in     32
 cfg_slot_stride    in     16

@@ -19,7 +19,7 @@ define apply_patch
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(2) -i $(CURDIR)/$(ECO_PATCH) > $(2)/patch.log 2>&1; \
 	  status=$$?; cat $(2)/patch.log; \
 	  if [ $$status -ne 0 ] || grep -Eq 'Hunk|fuzz|offset|FAILED|Reversed' $(2)/patch.log; then \
-	    echo "stepping B patch does not apply cleanly to $(1)"; exit 1; \
+	    echo "$(ECO_PATCH) does not apply cleanly to $(1)"; exit 1; \
 	  fi
 endef
 
@@ -49,5 +49,31 @@ eco-rtl-fault:
 	fi
 
 .PHONY: eco-rtl-apply
+ECO_APPLY_DIR = build/stepping_b/fault.work
 eco-rtl-apply:
-	$(call apply_patch,$(ECO_FAULT_SOURCE),build/stepping_b/fault.work)
+	$(call apply_patch,$(ECO_FAULT_SOURCE),$(ECO_APPLY_DIR))
+
+# STEPPING B1 RTL
+# Stepping B's patched copy with the second patch applied on top of it
+ECO_B1_PATCH = eco/stepping_b1.patch
+ECO_B1_RTL_DIR = build/stepping_b1/rtl
+ECO_B1_RTL_STAMP = build/stepping_b1/rtl.applied
+
+RTL_B1_fce_lane = $(patsubst rtl/%,$(ECO_B1_RTL_DIR)/%,$(RTL_fce_lane))
+RTL_B1_fce_top = $(patsubst rtl/%,$(ECO_B1_RTL_DIR)/%,$(RTL_fce_top))
+RTL_B1_files = $(patsubst rtl/%,$(ECO_B1_RTL_DIR)/%,$(ECO_RTL_SOURCES))
+
+.PHONY: eco-b1-rtl
+
+eco-b1-rtl: $(ECO_B1_RTL_STAMP)
+
+$(ECO_B1_RTL_STAMP): $(ECO_RTL_STAMP) $(ECO_B1_PATCH)
+	$(MAKE) --no-print-directory eco-rtl-apply ECO_FAULT_SOURCE=$(ECO_RTL_DIR) ECO_PATCH=$(ECO_B1_PATCH) \
+	  ECO_APPLY_DIR=build/stepping_b1/rtl.work
+	rm -rf $(ECO_B1_RTL_DIR)
+	mv build/stepping_b1/rtl.work/rtl $(ECO_B1_RTL_DIR)
+	mv build/stepping_b1/rtl.work/patch.log build/stepping_b1/rtl.patch.log
+	rm -rf build/stepping_b1/rtl.work
+	touch $@
+
+$(RTL_B1_files): $(ECO_B1_RTL_STAMP) ;

@@ -1,0 +1,184 @@
+--- a/rtl/fce_lane.sv
++++ b/rtl/fce_lane.sv
+@@ -19,6 +19,7 @@
+   input  logic [7:0]           cfg_width,
+   input  logic [7:0]           cfg_height,
+   input  logic                 cfg_format,
++  input  logic                 cfg_expand_only,
+   input  logic [31:0]          cfg_fmask_base,
+   input  logic [31:0]          cfg_color_base,
+   input  logic [15:0]          cfg_slot_stride,
+@@ -160,7 +161,7 @@
+     .close_start  (close_start),
+     .close_tile   (close_tile),
+     .close_slot   (close_slot),
+-    .close_single (close_single),
++    .close_single (close_single & !cfg_expand_only),
+     .close_done   (close_done),
+     .finish_valid (finish_valid),
+     .free_valid   (free_valid),
+--- a/rtl/fce_top.sv
++++ b/rtl/fce_top.sv
+@@ -179,6 +179,7 @@
+   logic [7:0]  held_width;
+   logic [7:0]  held_height;
+   logic        held_format;
++  logic        held_expand_only;
+   logic        snapshot_request;
+   logic        snapshot_ack;
+   logic        snapshot_running;
+@@ -212,6 +213,7 @@
+     .held_width             (held_width),
+     .held_height            (held_height),
+     .held_format            (held_format),
++    .held_expand_only       (held_expand_only),
+     .snapshot_request       (snapshot_request),
+     .snapshot_ack           (snapshot_ack),
+     .snapshot_running       (snapshot_running),
+@@ -231,6 +233,7 @@
+   logic [7:0]  cfg_width;
+   logic [7:0]  cfg_height;
+   logic        cfg_format;
++  logic        cfg_expand_only;
+   logic [31:0] cfg_fmask_base;
+   logic [31:0] cfg_color_base;
+   logic [15:0] cfg_slot_stride;
+@@ -258,6 +261,7 @@
+     .held_width             (held_width),
+     .held_height            (held_height),
+     .held_format            (held_format),
++    .held_expand_only       (held_expand_only),
+     .snapshot_request       (snapshot_request),
+     .snapshot_ack           (snapshot_ack),
+     .snapshot_running       (snapshot_running),
+@@ -274,6 +278,7 @@
+     .cfg_width              (cfg_width),
+     .cfg_height             (cfg_height),
+     .cfg_format             (cfg_format),
++    .cfg_expand_only        (cfg_expand_only),
+     .cfg_fmask_base         (cfg_fmask_base),
+     .cfg_color_base         (cfg_color_base),
+     .cfg_slot_stride        (cfg_slot_stride),
+@@ -370,6 +375,7 @@
+     .cfg_width       (cfg_width),
+     .cfg_height      (cfg_height),
+     .cfg_format      (cfg_format),
++    .cfg_expand_only (cfg_expand_only),
+     .cfg_fmask_base  (cfg_fmask_base),
+     .cfg_color_base  (cfg_color_base),
+     .cfg_slot_stride (cfg_slot_stride),
+@@ -424,6 +430,7 @@
+     .cfg_width       (cfg_width),
+     .cfg_height      (cfg_height),
+     .cfg_format      (cfg_format),
++    .cfg_expand_only (cfg_expand_only),
+     .cfg_fmask_base  (cfg_fmask_base),
+     .cfg_color_base  (cfg_color_base),
+     .cfg_slot_stride (cfg_slot_stride),
+@@ -478,6 +485,7 @@
+     .cfg_width       (cfg_width),
+     .cfg_height      (cfg_height),
+     .cfg_format      (cfg_format),
++    .cfg_expand_only (cfg_expand_only),
+     .cfg_fmask_base  (cfg_fmask_base),
+     .cfg_color_base  (cfg_color_base),
+     .cfg_slot_stride (cfg_slot_stride),
+@@ -532,6 +540,7 @@
+     .cfg_width       (cfg_width),
+     .cfg_height      (cfg_height),
+     .cfg_format      (cfg_format),
++    .cfg_expand_only (cfg_expand_only),
+     .cfg_fmask_base  (cfg_fmask_base),
+     .cfg_color_base  (cfg_color_base),
+     .cfg_slot_stride (cfg_slot_stride),
+--- a/rtl/top_pass_control.sv
++++ b/rtl/top_pass_control.sv
+@@ -15,6 +15,7 @@
+   input  logic [7:0]  held_width,
+   input  logic [7:0]  held_height,
+   input  logic        held_format,
++  input  logic        held_expand_only,
+ 
+   // SNAPSHOT CROSSING
+   output logic        snapshot_request,
+@@ -35,6 +36,7 @@
+   output logic [7:0]  cfg_width,
+   output logic [7:0]  cfg_height,
+   output logic        cfg_format,
++  output logic        cfg_expand_only,
+   output logic [31:0] cfg_fmask_base,
+   output logic [31:0] cfg_color_base,
+   output logic [15:0] cfg_slot_stride,
+@@ -122,6 +124,12 @@
+   );
+ 
+   always_ff @(posedge clk) begin
++    if (take_accept) begin
++      cfg_expand_only <= held_expand_only;
++    end
++  end
++
++  always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       cfg_target <= 2'd0;
+     end else if (take_accept) begin
+--- a/rtl/top_registers.sv
++++ b/rtl/top_registers.sv
+@@ -24,6 +24,7 @@
+   output logic [7:0]  held_width,
+   output logic [7:0]  held_height,
+   output logic        held_format,
++  output logic        held_expand_only,
+ 
+   // SNAPSHOT CROSSING
+   input  logic        snapshot_request,
+@@ -40,7 +41,7 @@
+ );
+ 
+   localparam int TARGETS = 4;
+-  localparam logic [31:0] ID_VALUE = {16'h4643, 8'd1, 8'(fce_pkg::TRACKER_ENTRIES)};
++  localparam logic [31:0] ID_VALUE = {16'h4643, 8'd2, 8'(fce_pkg::TRACKER_ENTRIES)};
+ 
+   localparam logic [2:0] INDEX_CTRL = 3'd1;
+   localparam logic [2:0] INDEX_ERROR = 3'd3;
+@@ -71,6 +72,7 @@
+   logic [15:0] slot_stride [TARGETS];
+   logic [15:0] size [TARGETS];          // {HEIGHT, WIDTH}
+   logic [TARGETS-1:0] format;
++  logic [TARGETS-1:0] expand_only;
+ 
+   for (genvar t = 0; t < TARGETS; t++) begin : g_target
+     logic [6:0] word_load;
+@@ -136,8 +138,10 @@
+     always_ff @(posedge clk) begin
+       if (!rst_n) begin
+         format[t] <= 1'b0;
++        expand_only[t] <= 1'b0;
+       end else if (word_load[6]) begin
+         format[t] <= write_data[0];
++        expand_only[t] <= write_data[1];
+       end
+     end
+   end
+@@ -243,6 +247,12 @@
+           held_width,
+           held_format} = held;
+ 
++  always_ff @(posedge clk) begin
++    if (start_accept) begin
++      held_expand_only <= expand_only[start_target];
++    end
++  end
++
+   // STATUS SNAPSHOT
+   logic        snapshot_request_sync;
+   logic [31:0] status_tiles;
+@@ -372,7 +382,7 @@
+         3'd3: read_data = color_base[read_target];
+         3'd4: read_data[15:0] = slot_stride[read_target];
+         3'd5: read_data = {8'd0, size[read_target][15:8], 8'd0, size[read_target][7:0]};
+-        3'd6: read_data[0] = format[read_target];
++        3'd6: read_data[1:0] = {expand_only[read_target], format[read_target]};
+         default: read_data = 32'd0;
+       endcase
+     end
