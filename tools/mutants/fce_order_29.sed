@@ -1,0 +1,1 @@
+s/^\( *\)\.clk         (clk),$/\1.clk         ((lane == 3 \&\& slot == 30) ? ~clk : clk),/

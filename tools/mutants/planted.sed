@@ -1,0 +1,1 @@
+s/^\( *\)grant_valid <= grant_now;$/\1grant_valid <= 1'b1;/
