@@ -9,6 +9,7 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tools/mutants.mk
 
 export LEVEL THREADS
 
