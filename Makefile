@@ -314,3 +314,6 @@ include scripts/checks.mk
 # STEPPING B
 include eco/rtl.mk
 include eco/layout.mk
+
+# STEPPING B1
+include eco/b1.mk

@@ -1,0 +1,141 @@
+# STEPPING B1
+# A metal-only change of stepping B's routed lane and top. The spare cells
+# that stepping A placed take the new function, the changed nets are routed
+# with every other wire held, and their wires are spliced into stepping B's
+# DEF. No cell is added, removed, moved or resized.
+LANE_B1 = build/fce_lane_b1
+TOP_B1 = build/fce_top_b1
+B1_WORK = build/stepping_b1
+
+# $(call b1_stage,FOLDER,NAME,INPUT_FILES,SETTINGS,COMMAND), as eco_stage
+define b1_stage
+	@mkdir -p $(1)
+	@digest=$$( (sha256sum $(3) | cut -c1-64; echo '$(4)') | sha256sum | cut -c1-64 ); \
+	if [ -f $(1)/$(2).digest ] && [ "$$(cat $(1)/$(2).digest)" = "$$digest" ]; then \
+	  echo "stepping B1 $(2): unchanged"; \
+	else \
+	  rm -f $(1)/$(2).digest; \
+	  echo "stepping B1 $(2)"; \
+	  start=$$(date +%s); \
+	  $(5) || { echo "stepping B1 $(2) failed, see its log in $(1)"; exit 1; }; \
+	  echo "stepping B1 $(2): $$(( $$(date +%s) - start )) s"; \
+	  echo $$digest > $(1)/$(2).digest; \
+	fi
+endef
+
+B1_TARGETS = eco-b1-synth eco-b1-lane eco-b1-lane-edit eco-b1-lane-route eco-b1-lane-views eco-b1-lane-report eco-b1-lane-gds
+.PHONY: $(B1_TARGETS)
+$(B1_TARGETS): LEVEL = fce_lane
+
+LANE_ROUTE_LEF = $(LEF)
+
+# $(call held_route,FOLDER,LEF FILES,LEVEL)
+held_route = python3 eco/held_route.py prepare $(1)/edit.def $(1)/changed.txt --lef $(2) --out $(1)/held.def > $(1)/held.log 2>&1 && \
+  LEVEL=$(3) STAGE_INPUT=$(1)/held.def ROUTE_LEF='$(2)' ECO_OUT=$(1) $(call layout,eco/held_route.tcl,$(1)/route.log) && \
+  python3 eco/held_route.py splice $(1)/edit.def $(1)/routed.def $(1)/changed.txt --out $(1)/spliced.def >> $(1)/held.log 2>&1 && \
+  STAGE_INPUT=$(1)/spliced.def ROUTE_LEF='$(2)' ECO_OUT=$(1) $(call layout,eco/held_final.tcl,$(1)/final.log)
+
+# LANE
+eco-b1-lane-edit: eco-layout
+	$(call b1_stage,$(LANE_B1),edit,$(LANE_B)/final.odb eco/b1_lane.tcl eco/spares.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
+	  STAGE_INPUT=$(LANE_B)/final.odb ECO_OUT=$(LANE_B1) $(call layout,eco/b1_lane.tcl,$(LANE_B1)/edit.log))
+
+eco-b1-lane-route: eco-b1-lane-edit
+	$(call b1_stage,$(LANE_B1),route,$(LANE_B1)/edit.def $(LANE_B1)/changed.txt eco/held_route.py eco/held_route.tcl \
+	  eco/held_final.tcl $(LANE_ROUTE_LEF),$(LAYOUT_SETTINGS),\
+	  $(call held_route,$(LANE_B1),$(LANE_ROUTE_LEF),fce_lane))
+
+eco-b1-lane: eco-b1-lane-route eco-b1-lane-views eco-b1-lane-report eco-b1-lane-gds
+
+# Stepping A's view and report scripts write to build/LEVEL, so they run in a
+# folder that shows the B1 lane's build folder under that name
+B1_LANE_RUN = $(LANE_B1)/run
+b1_lane_run = mkdir -p $(B1_LANE_RUN)/build && ln -sfn $(CURDIR)/flow $(B1_LANE_RUN)/flow && \
+  ln -sfn $(CURDIR)/constraints $(B1_LANE_RUN)/constraints && ln -sfn $(CURDIR)/$(LANE_B1) $(B1_LANE_RUN)/build/fce_lane
+
+eco-b1-lane-views: eco-b1-lane-route
+	$(call b1_stage,$(LANE_B1),views,$(LANE_B1)/final.odb flow/views.tcl constraints/fce_lane.views.sdc $(LAYOUT_INPUTS) \
+	  $(foreach corner,$(CORNERS),$(call corner_liberty,$(corner))) $(PLATFORM)/rcx_patterns.rules,$(LAYOUT_SETTINGS) $(CORNERS),\
+	  $(b1_lane_run) && \
+	  $(foreach corner,$(CORNERS),\
+	    (cd $(B1_LANE_RUN) && STAGE_INPUT=$(CURDIR)/$(LANE_B1)/final.odb CORNER=$(corner) LIBERTY='$(call corner_liberty,$(corner))' \
+	    $(call layout,flow/views.tcl,$(CURDIR)/$(LANE_B1)/views.$(corner).log)) &&) true)
+
+eco-b1-lane-report: eco-b1-lane-route
+	$(call b1_stage,$(LANE_B1),report,$(LANE_B1)/final.odb flow/report.tcl constraints/fce_lane.shift.sdc $(LAYOUT_INPUTS) \
+	  $(CORNER_INPUTS) $(PLATFORM)/rcx_patterns.rules,$(LAYOUT_SETTINGS) $(REPORT_CORNERS),\
+	  $(b1_lane_run) && \
+	  $(foreach mode,func shift,\
+	    (cd $(B1_LANE_RUN) && STAGE_INPUT=$(CURDIR)/$(LANE_B1)/final.odb TIMING_CORNERS='$(REPORT_CORNERS)' MODE=$(mode) \
+	    $(call layout,flow/report.tcl,$(CURDIR)/$(LANE_B1)/report.$(mode).log)) &&) true)
+
+# The patched RTL synthesized with the lane's own settings, which the
+# sign-off compares the routed netlist with
+B1_SYNTH = $(B1_WORK)/synth
+RTL_B1 = $(RTL_B1_fce_lane)
+eco-b1-synth: eco-b1-rtl
+	$(call b1_stage,$(B1_SYNTH),synth,$(RTL_B1) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
+	  $(call synthesize,fce_lane,constraints/fce_lane.func.sdc,$(B1_SYNTH),$(RTL_B1)))
+
+eco-b1-lane-gds: eco-b1-lane-route eco-b1-synth
+	$(call b1_stage,$(LANE_B1),gds,$(LANE_B1)/final.def flow/stream.py $(LEF) $(CELL_GDS) $(B1_SYNTH)/synth.v,$(KLAYOUT_VERSION),\
+	  klayout -zz -r flow/stream.py -rd def_file=$(LANE_B1)/final.def -rd gds_file=$(LANE_B1)/final.gds -rd top=fce_lane \
+	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files='$(LEF)' \
+	    -rd cell_gds='$(CELL_GDS)' -rd block_gds='' > $(LANE_B1)/stream.log 2>&1 && \
+	  cp $(B1_SYNTH)/synth.v $(LANE_B1)/synth.v && rm -rf $(LANE_B1)/stages && cp -r $(B1_SYNTH)/stages $(LANE_B1)/stages)
+
+# TOP
+# The patch of the top's own logic comes from a synthesis of the changed RTL,
+# compared with stepping A's synthesis and the routed top, and is mapped onto
+# the kinds of gate that the spare clusters hold
+B1_TOP_TARGETS = eco-b1-top-synth eco-b1-top-patch eco-b1-top-edit eco-b1-top-route eco-b1-top-gds eco-b1-top
+.PHONY: $(B1_TOP_TARGETS)
+$(B1_TOP_TARGETS): LEVEL = fce_top
+
+B1_TOP_SYNTH = $(B1_WORK)/synth_top
+B1_TOP_PATCH = $(B1_WORK)/top_patch
+TOP_B1_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(LANE_B1)/views/fce_lane.lef build/fce_order/views/fce_order.lef
+TOP_B1_GDS = $(LANE_B1)/final.gds build/fce_order/final.gds
+SPARE_GATES = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+  AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+eco-b1-top-synth: eco-b1-rtl
+	$(call b1_stage,$(B1_TOP_SYNTH),synth,$(RTL_B1_fce_top) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
+	  $(call synthesize,fce_top,constraints/fce_top.func.sdc,$(B1_TOP_SYNTH),$(RTL_B1_fce_top)))
+
+eco-b1-top-patch: eco-b1-top-synth eco-top eco-b1-lane-views
+	$(call b1_stage,$(B1_TOP_PATCH),patch,$(B1_TOP_SYNTH)/synth.v build/fce_top/synth.v $(TOP_B)/final.v scripts/eco_patch.py \
+	  scripts/spare_map.py tools/spare_map.tcl $(TOP_B1_LEF) $(LIBERTY),$(SETTINGS) $(SPARE_GATES),\
+	  python3 scripts/eco_patch.py --before build/fce_top/synth.v --after $(B1_TOP_SYNTH)/synth.v --routed $(TOP_B)/final.v \
+	    --lef $(TOP_B1_LEF) --liberty $(LIBERTY) --rectify --out $(B1_TOP_PATCH)/patch.tcl --json $(B1_TOP_PATCH)/patch.json \
+	    > $(B1_TOP_PATCH)/patch.log 2>&1 && \
+	  python3 scripts/spare_map.py write $(B1_TOP_PATCH)/patch.json --liberty $(LIBERTY) --lef $(TOP_B1_LEF) \
+	    --allowed $(SPARE_GATES) --module $(B1_TOP_PATCH)/patch.sv --ports $(B1_TOP_PATCH)/ports.json \
+	    --barred $(B1_TOP_PATCH)/barred.txt >> $(B1_TOP_PATCH)/patch.log 2>&1 && \
+	  $(call spare_synthesize,$(B1_TOP_PATCH)/patch.sv,$(B1_TOP_PATCH)/barred.txt,$(B1_TOP_PATCH)/mapped.v,$(B1_TOP_PATCH)/map.log) && \
+	  python3 scripts/spare_map.py read $(B1_TOP_PATCH)/mapped.v --ports $(B1_TOP_PATCH)/ports.json --lef $(TOP_B1_LEF) \
+	    --allowed $(SPARE_GATES) --out $(B1_TOP_PATCH)/spare_patch.tcl >> $(B1_TOP_PATCH)/patch.log 2>&1)
+
+eco-b1-top-edit: eco-b1-top-patch
+	$(call b1_stage,$(TOP_B1),edit,$(TOP_B)/final.def $(B1_TOP_PATCH)/spare_patch.tcl eco/b1_top.tcl eco/spares.tcl $(TOP_B1_LEF),\
+	  $(THREADS) $(LAYOUT_VERSION),\
+	  STAGE_INPUT=$(TOP_B)/final.def TOP_LEF='$(TOP_B1_LEF)' SPARE_PATCH=$(B1_TOP_PATCH)/spare_patch.tcl ECO_OUT=$(TOP_B1) \
+	  $(call layout,eco/b1_top.tcl,$(TOP_B1)/edit.log))
+
+eco-b1-top-route: eco-b1-top-edit
+	$(call b1_stage,$(TOP_B1),route,$(TOP_B1)/edit.def $(TOP_B1)/changed.txt eco/held_route.py eco/held_route.tcl \
+	  eco/held_final.tcl $(TOP_B1_LEF),$(THREADS) $(LAYOUT_VERSION),\
+	  $(call held_route,$(TOP_B1),$(TOP_B1_LEF),fce_top))
+
+eco-b1-top-gds: eco-b1-top-route eco-b1-lane-gds
+	$(call b1_stage,$(TOP_B1),gds,$(TOP_B1)/final.def flow/stream.py $(TOP_B1_LEF) $(CELL_GDS) $(TOP_B1_GDS) $(B1_TOP_SYNTH)/synth.v,$(KLAYOUT_VERSION),\
+	  klayout -zz -r flow/stream.py -rd def_file=$(TOP_B1)/final.def -rd gds_file=$(TOP_B1)/final.gds -rd top=fce_top \
+	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files='$(TOP_B1_LEF)' \
+	    -rd cell_gds='$(CELL_GDS)' -rd block_gds='$(TOP_B1_GDS)' > $(TOP_B1)/stream.log 2>&1 && \
+	  cp $(B1_TOP_SYNTH)/synth.v $(TOP_B1)/synth.v)
+
+eco-b1-top: eco-b1-top-gds
+
+.PHONY: eco-b1
+eco-b1: eco-b1-lane eco-b1-top

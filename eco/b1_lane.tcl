@@ -1,0 +1,141 @@
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set micron [$block getDbUnitsPerMicron]
+set out $::env(ECO_OUT)
+source eco/spares.tcl
+
+# Delay cells ahead of the NOR2 on the new input, if its hold budget needs
+# them. The SINGLE flop's leaf arrives 50 ps before the port registers' mean
+# at SS, which leaves the path from the pin over 80 ps of hold at FF without
+# them, and a delay cell at the pin end drives the 90 um to the flop too
+# slowly for setup.
+set b1_lane_delay {}
+
+# NEW PORT
+# cfg_expand_only joins the other cfg_* pins on the south edge: the free
+# track of the pin plan's M3 grid in the south pin region nearest their
+# middle, with at least one free track on each side
+set pin_layer [$tech findLayer M3]
+set track_pitch 36
+set track_offset 9
+lassign [split [lindex [lsearch -inline $pin_regions bottom:*] 0] :] side span
+lassign [lmap value [split $span -] {expr {round($value * $micron)}}] region_min region_max
+set south_pins {}
+set cfg_x {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMin] > 0} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[string match cfg_* [$term getName]]} {
+        lappend cfg_x $x
+      }
+      if {[$box getTechLayer] eq $pin_layer} {
+        lappend south_pins $x
+        set model $box
+      }
+    }
+  }
+}
+set middle [expr {[::tcl::mathop::+ {*}$cfg_x] / [llength $cfg_x]}]
+set half_width [expr {([$model xMax] - [$model xMin]) / 2}]
+set pin_top [$model yMax]
+
+# M3 wires and vias of every net that come near the edge, so that the new
+# pin meets no wire that runs down to a neighbouring pin
+set spacing 18
+set edge_shapes {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape yMin] > $pin_top + $spacing} continue
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || ([[$via getBottomLayer] getName] ne "M3" && [[$via getTopLayer] getName] ne "M3")} continue
+    } elseif {[$shape getTechLayer] ne $pin_layer} {
+      continue
+    }
+    lappend edge_shapes [list [$shape xMin] [$shape xMax]]
+  }
+}
+
+set pin_x {}
+for {set x [expr {$track_offset + (($region_min - $track_offset) / $track_pitch + 1) * $track_pitch}]} {$x < $region_max} {incr x $track_pitch} {
+  set free 1
+  foreach other $south_pins {
+    if {abs($other - $x) < 2 * $track_pitch} {
+      set free 0
+      break
+    }
+  }
+  foreach range $edge_shapes {
+    lassign $range x_min x_max
+    if {$x_min < $x + $half_width + $spacing && $x_max > $x - $half_width - $spacing} {
+      set free 0
+      break
+    }
+  }
+  if {$free && ($pin_x eq "" || abs($x - $middle) < abs($pin_x - $middle))} {
+    set pin_x $x
+  }
+}
+if {$pin_x eq ""} {
+  error "no free M3 track in the south pin region"
+}
+set expand_only [new_net cfg_expand_only]
+set port [odb::dbBTerm_create $expand_only cfg_expand_only]
+$port setIoType INPUT
+$port setSigType SIGNAL
+set port_pin [odb::dbBPin_create $port]
+odb::dbBox_create $port_pin $pin_layer [expr {$pin_x - $half_width}] [$model yMin] [expr {$pin_x + $half_width}] [$model yMax]
+$port_pin setPlacementStatus PLACED
+puts [format "cfg_expand_only on M3 at x %.3f um (cfg_* pins centred at %.3f um)" [expr {$pin_x / double($micron)}] [expr {$middle / double($micron)}]]
+
+# SINGLE RESULT
+# The SINGLE flop loads close_single when close_start is high. Its D input
+# is an AND-OR gate in which one input is close_start through an inverter
+# whose input, the inverted close_start, also reaches the hold term. That
+# input takes close_start & !cfg_expand_only from a spare NOR2 instead.
+set single [find_cell u_bank.finish_single_q*]
+set gate [[driver [[$single findITerm D] getNet]] getInst]
+set inputs [lmap term [$gate getITerms] {expr {[$term isInputSignal] && [$term getSigType] eq "SIGNAL" ? $term : [continue]}}]
+set enable_term {}
+foreach term $inputs {
+  set source [driver [$term getNet]]
+  if {$source eq "NULL" || ![string match INV* [[[$source getInst] getMaster] getName]]} continue
+  set inverted [[[$source getInst] findITerm A] getNet]
+  foreach other $inputs {
+    if {$other ne $term && [$other getNet] eq $inverted} {
+      lappend enable_term $term
+      set close_start_n $inverted
+    }
+  }
+}
+if {[llength $enable_term] != 1} {
+  error "the load enable of [$single getName] is not found in [$gate getName] ([[$gate getMaster] getName])"
+}
+puts "load enable: [$gate getName]/[[$enable_term getMTerm] getName], inverted on [$close_start_n getName]"
+
+lassign [centre_of $gate] gate_x gate_y
+set delayed $expand_only
+set index 0
+foreach master $b1_lane_delay {
+  set cell [take_spare $master $gate_x $gate_y]
+  set next [new_net b1_expand_only_$index]
+  connect_spare $cell [list A $delayed Y $next]
+  set delayed $next
+  incr index
+}
+set nor [take_spare NOR2x1_ASAP7_75t_R $gate_x $gate_y]
+set gated [new_net b1_close_start]
+connect_spare $nor [list A $close_start_n B $delayed Y $gated]
+move_pin $enable_term $gated
+
+write_change $out

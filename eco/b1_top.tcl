@@ -1,0 +1,168 @@
+# Stepping B's routed top, read with the B1 lane's abstract, whose new pin
+# cfg_expand_only is open until the patch connects it
+foreach lef $::env(TOP_LEF) {
+  read_lef $lef
+}
+read_def $::env(STAGE_INPUT)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set out $::env(ECO_OUT)
+source eco/spares.tcl
+source $::env(SPARE_PATCH)
+
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [plain [$inst getName]] $inst
+}
+proc cell {name} {
+  global cells
+  if {![dict exists $cells $name]} {
+    error "no cell $name in the routed top"
+  }
+  dict get $cells $name
+}
+
+# CLOCK DOMAINS
+# A register's clock traced back through buffers, inverters and clock gates
+# to its port
+proc clock_port {inst} {
+  set term [$inst findITerm CLK]
+  while {1} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName] has no clock"
+    }
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set source [driver $net]
+    set previous [$source getInst]
+    switch -glob [[$previous getMaster] getName] {
+      ICG* { set term [$previous findITerm CLK] }
+      BUF* - INV* - CKINV* { set term [$previous findITerm A] }
+      default { error "clock of [$inst getName] comes from [$previous getName]" }
+    }
+  }
+}
+
+# The patch's centre: the cells of the routed top that it reads or rewires
+set points {}
+foreach entry $spare_patch_cells {
+  foreach {pin reference} [lindex $entry 2] {
+    if {[lindex $reference 0] eq "pin"} {
+      lappend points [centre_of [cell [lindex $reference 1]]]
+    }
+  }
+}
+foreach entry $spare_patch_endpoints {
+  lappend points [centre_of [cell [lindex $entry 0]]]
+}
+set centre_x [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+set centre_y [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+puts [format "patch centre: %.2f %.2f um" [expr {$centre_x / double($micron)}] [expr {$centre_y / double($micron)}]]
+
+# NEW REGISTERS
+# Each takes the free spare flop of its peers' clock nearest the centre; its
+# output net, which already feeds the chain, gains the patch's loads
+set register_nets [dict create]
+set register_data {}
+foreach entry $spare_patch_registers {
+  lassign $entry name data peers
+  set domain [clock_port [cell [lindex $peers 0]]]
+  set best {}
+  set best_distance {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {[lsearch -exact $taken_spares $inst] >= 0 || ![spare_free $inst] || [clock_port $inst] ne $domain} continue
+    lassign [centre_of $inst] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare flop on $domain for $name"
+  }
+  lappend taken_spares $best
+  dict set register_nets "$name/QN" [[$best findITerm QN] getNet]
+  lappend register_data $best $data
+  puts "register $name: [$best getName] on $domain"
+}
+
+# NETS BY REFERENCE
+set patch_nets [dict create]
+proc net {reference} {
+  global block patch_nets register_nets
+  lassign $reference kind first second
+  switch $kind {
+    pin { return [[[cell $first] findITerm $second] getNet] }
+    port { return [[$block findBTerm $first] getNet] }
+    new {
+      if {![dict exists $register_nets $first]} {
+        error "no new register drives $first"
+      }
+      set net [dict get $register_nets $first]
+      lappend ::changed_nets [$net getName]
+      return $net
+    }
+    net {
+      if {![dict exists $patch_nets $first]} {
+        dict set patch_nets $first [new_net $first]
+      }
+      return [dict get $patch_nets $first]
+    }
+  }
+  error "unknown net reference $reference"
+}
+
+# GATES
+# Each mapped gate takes the free spare of its kind nearest the cells that
+# it reads, or the patch's centre
+foreach entry $spare_patch_cells {
+  lassign $entry name master pins
+  set near {}
+  foreach {pin reference} $pins {
+    if {[lindex $reference 0] eq "pin"} {
+      lappend near [centre_of [cell [lindex $reference 1]]]
+    }
+  }
+  if {[llength $near]} {
+    set x [expr {[::tcl::mathop::+ {*}[lmap point $near {lindex $point 0}]] / [llength $near]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap point $near {lindex $point 1}]] / [llength $near]}]
+  } else {
+    set x $centre_x
+    set y $centre_y
+  }
+  set spare [take_spare $master $x $y]
+  set connections {}
+  foreach {pin reference} $pins {
+    lappend connections $pin [net $reference]
+  }
+  connect_spare $spare $connections
+}
+
+foreach {flop data} $register_data {
+  connect_spare $flop [list D [net $data]]
+}
+
+# ENDPOINTS
+foreach entry $spare_patch_endpoints {
+  lassign $entry name pin reference
+  set term [[cell $name] findITerm $pin]
+  if {$term eq "NULL"} {
+    error "$name has no pin $pin"
+  }
+  set net [net $reference]
+  if {[$term getNet] eq "NULL"} {
+    $term connect $net
+    lappend changed_nets [$net getName]
+  } else {
+    move_pin $term $net
+  }
+  puts "endpoint $name/$pin on [$net getName]"
+}
+
+write_change $out
