@@ -1,4 +1,4 @@
-lassign $argv source barred out
+lassign $argv top source barred out
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
@@ -9,7 +9,7 @@ set_dont_use -quiet [split [string trim [read $file]] \n]
 close $file
 
 # DESIGN
-read_rtl -top spare_patch $source
+read_rtl -top $top $source
 synthesize
 report_cell_usage -flat
 write_netlist $out

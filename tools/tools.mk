@@ -11,5 +11,5 @@ layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 # $(call prove,TOP,NETLIST,OUT_DIR,SOURCES,CLOCKS)
 prove = mkdir -p $(3) && tools/prove.sh $(1) $(2) $(3) "$(5)" $(4) > $(3)/proof.log 2>&1
 
-# $(call spare_synthesize,MODULE,BARRED_CELLS,NETLIST,LOG)
-spare_synthesize = gatesyn tools/spare_map.tcl $(1) $(2) $(3) > $(4) 2>&1
+# $(call spare_synthesize,TOP,SOURCE,BARRED_CELLS,NETLIST,LOG)
+spare_synthesize = gatesyn tools/spare_map.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
