@@ -55,19 +55,19 @@ set pdn_macro_grids {}
 # One cluster: two scan flops, NAND2, NOR2, inverters, AOI22, OAI22, AO22
 # (with an inverter, the 2:1 multiplexer that the kit lacks), XOR2, a buffer
 # and the hold stage's delay cells, with a tie-low and a tie-high cell of its
-# own, 2.74 um2 on two rows (the plan, section Spare cells)
+# own, 2.35 um2 on two rows (the plan, section Spare cells)
 set spare_mix {
-  SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4
+  SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3
   AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_R 1 HB2xp67_ASAP7_75t_R 2 HB4xp67_ASAP7_75t_R 1
 }
 set spare_rows 2
 # Clusters by the registers they sit beside: name, register patterns, clock
-# of the spare flops, clusters. Fifteen clusters are 41.1 um2, 1.0% of the
-# tracker's cell area.
+# of the spare flops, clusters. Seventeen clusters are 39.9 um2, 0.99% of
+# the tracker's cell area.
 set spare_clusters {
-  entry   {u_elim.*}                    core_clk 5
-  pending {u_pending.*}                 core_clk 4
+  entry   {u_elim.*}                    core_clk 6
+  pending {u_pending.*}                 core_clk 5
   lane    {g_lane*}                     core_clk 4
   grant   {cand_* lookup_* done_* pw_data_q* record_* replay_*} core_clk 2
 }

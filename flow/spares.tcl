@@ -3,14 +3,16 @@
 # place and before the chains are stitched. Each line of spare_clusters in
 # the level's settings names a group of registers by pattern, the clock of
 # the spare flops beside it and how many clusters serve it. The registers
-# (or ports, named pin:PATTERN) that match are split along the longer side of their extent into that many
-# slices of equal count, and each slice's centre is an anchor. A cluster of
-# spare_mix goes on the nearest free rows to each anchor, fixed, with its
-# gate inputs on the cluster's own tie-low cell and its gate outputs open.
-# Spare gates and tie cells are dont_touch, so that repair leaves them
-# alone. Spare flops are not: they join the clock of the logic beside them,
-# their scan enable joins scan_en, D is tied low, and the scan stage
-# stitches them into the chains with the other flops of that clock.
+# that match (or the ports, named pin:PATTERN, or the pins of partitions,
+# named partition:CELLS/PIN) are split along the longer side of their extent
+# into that many slices of equal count, and each slice's centre is an
+# anchor. A cluster of spare_mix goes on the nearest free rows to each
+# anchor, fixed, with its gate inputs on the cluster's own tie-low cell and
+# its gate outputs open. Spare gates and tie cells are dont_touch, so that
+# repair leaves them alone. Spare flops are not: they join the clock of the
+# logic beside them, their scan enable joins scan_en, D is tied low, and the
+# scan stage stitches them into the chains with the other flops of that
+# clock.
 #
 # Instances are named spare_CLUSTER_CELL_N, and the tie nets spare_CLUSTER_lo
 # and spare_CLUSTER_hi.
@@ -26,6 +28,13 @@ proc spare_registers {pattern} {
       foreach term [$block getBTerms] {
         if {[string match [string range $item 4 end] [$term getName]]} {
           lappend found $term
+        }
+      }
+    } elseif {[string match partition:* $item]} {
+      lassign [split [string range $item 10 end] /] cells pin
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $cells [$inst getName]] && [$inst findITerm $pin] ne "NULL"} {
+          lappend found [$inst findITerm $pin]
         }
       }
     }
@@ -47,8 +56,13 @@ proc spare_registers {pattern} {
 # side
 proc spare_anchors {insts count} {
   set points [lmap inst $insts {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[string match *dbITerm* $inst]} {
+      lassign [$inst getAvgXY] found x y
+      list $x $y
+    } else {
+      set box [$inst getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
   }]
   
   set xs [lmap point $points {lindex $point 0}]
