@@ -36,9 +36,14 @@ held_route = python3 eco/held_route.py prepare $(1)/edit.def $(1)/changed.txt --
   STAGE_INPUT=$(1)/spliced.def ROUTE_LEF='$(2)' ECO_OUT=$(1) $(call layout,eco/held_final.tcl,$(1)/final.log)
 
 # LANE
+# The new pin must also be clear of the top's wires below each lane copy,
+# read from the top's DEF, which stepping B shares with stepping A
 eco-b1-lane-edit: eco-layout
-	$(call b1_stage,$(LANE_B1),edit,$(LANE_B)/final.odb eco/b1_lane.tcl eco/spares.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
-	  STAGE_INPUT=$(LANE_B)/final.odb ECO_OUT=$(LANE_B1) $(call layout,eco/b1_lane.tcl,$(LANE_B1)/edit.log))
+	$(call b1_stage,$(LANE_B1),edit,$(LANE_B)/final.odb build/fce_top/final.def eco/b1_lane.tcl eco/spares.tcl eco/top_edge.py \
+	  $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),\
+	  python3 eco/top_edge.py build/fce_top/final.def --out $(LANE_B1)/top_edge.txt > $(LANE_B1)/top_edge.log 2>&1 && \
+	  STAGE_INPUT=$(LANE_B)/final.odb ECO_OUT=$(LANE_B1) TOP_EDGE=$(LANE_B1)/top_edge.txt \
+	  $(call layout,eco/b1_lane.tcl,$(LANE_B1)/edit.log))
 
 eco-b1-lane-route: eco-b1-lane-edit
 	$(call b1_stage,$(LANE_B1),route,$(LANE_B1)/edit.def $(LANE_B1)/changed.txt eco/held_route.py eco/held_route.tcl \
@@ -85,10 +90,11 @@ eco-b1-lane-gds: eco-b1-lane-route eco-b1-synth
 	  cp $(B1_SYNTH)/synth.v $(LANE_B1)/synth.v && rm -rf $(LANE_B1)/stages && cp -r $(B1_SYNTH)/stages $(LANE_B1)/stages)
 
 # TOP
-# The patch of the top's own logic comes from a synthesis of the changed RTL,
-# compared with stepping A's synthesis and the routed top, and is mapped onto
-# the kinds of gate that the spare clusters hold
-B1_TOP_TARGETS = eco-b1-top-synth eco-b1-top-patch eco-b1-top-edit eco-b1-top-route eco-b1-top-gds eco-b1-top
+# The top's change is written by hand over stepping B's registers
+# (eco/b1_top_delta.sv), synthesized onto the kinds of gate that the spare
+# clusters hold, and every gate whose output the routed top already carries
+# is taken from the routed top instead (scripts/delta_patch.py)
+B1_TOP_TARGETS = eco-b1-top-patch eco-b1-top-edit eco-b1-top-route eco-b1-top-gds eco-b1-top eco-b1-top-synth
 .PHONY: $(B1_TOP_TARGETS)
 $(B1_TOP_TARGETS): LEVEL = fce_top
 
@@ -100,22 +106,21 @@ TOP_B1_GDS = $(LANE_B1)/final.gds build/fce_order/final.gds
 SPARE_GATES = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
   AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
+# The patched top RTL synthesized with the top's own settings, which the
+# sign-off compares the routed netlist with
 eco-b1-top-synth: eco-b1-rtl
 	$(call b1_stage,$(B1_TOP_SYNTH),synth,$(RTL_B1_fce_top) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
 	  $(call synthesize,fce_top,constraints/fce_top.func.sdc,$(B1_TOP_SYNTH),$(RTL_B1_fce_top)))
 
-eco-b1-top-patch: eco-b1-top-synth eco-top eco-b1-lane-views
-	$(call b1_stage,$(B1_TOP_PATCH),patch,$(B1_TOP_SYNTH)/synth.v build/fce_top/synth.v $(TOP_B)/final.v scripts/eco_patch.py \
-	  scripts/spare_map.py tools/spare_map.tcl $(TOP_B1_LEF) $(LIBERTY),$(SETTINGS) $(SPARE_GATES),\
-	  python3 scripts/eco_patch.py --before build/fce_top/synth.v --after $(B1_TOP_SYNTH)/synth.v --routed $(TOP_B)/final.v \
-	    --lef $(TOP_B1_LEF) --liberty $(LIBERTY) --rectify --out $(B1_TOP_PATCH)/patch.tcl --json $(B1_TOP_PATCH)/patch.json \
+eco-b1-top-patch: eco-top eco-b1-lane-views
+	$(call b1_stage,$(B1_TOP_PATCH),patch,eco/b1_top_delta.sv eco/b1_top_map.txt $(TOP_B)/final.v scripts/delta_patch.py \
+	  scripts/eco_patch.py tools/spare_map.tcl $(TOP_B1_LEF) $(LIBERTY),$(SETTINGS) $(SPARE_GATES),\
+	  python3 scripts/delta_patch.py barred --liberty $(LIBERTY) --allowed $(SPARE_GATES) --out $(B1_TOP_PATCH)/barred.txt \
 	    > $(B1_TOP_PATCH)/patch.log 2>&1 && \
-	  python3 scripts/spare_map.py write $(B1_TOP_PATCH)/patch.json --liberty $(LIBERTY) --lef $(TOP_B1_LEF) \
-	    --allowed $(SPARE_GATES) --module $(B1_TOP_PATCH)/patch.sv --ports $(B1_TOP_PATCH)/ports.json \
-	    --barred $(B1_TOP_PATCH)/barred.txt >> $(B1_TOP_PATCH)/patch.log 2>&1 && \
-	  $(call spare_synthesize,$(B1_TOP_PATCH)/patch.sv,$(B1_TOP_PATCH)/barred.txt,$(B1_TOP_PATCH)/mapped.v,$(B1_TOP_PATCH)/map.log) && \
-	  python3 scripts/spare_map.py read $(B1_TOP_PATCH)/mapped.v --ports $(B1_TOP_PATCH)/ports.json --lef $(TOP_B1_LEF) \
-	    --allowed $(SPARE_GATES) --out $(B1_TOP_PATCH)/spare_patch.tcl >> $(B1_TOP_PATCH)/patch.log 2>&1)
+	  $(call spare_synthesize,b1_top_delta,eco/b1_top_delta.sv,$(B1_TOP_PATCH)/barred.txt,$(B1_TOP_PATCH)/change.v,$(B1_TOP_PATCH)/synth.log) && \
+	  python3 scripts/delta_patch.py patch --routed $(TOP_B)/final.v --change $(B1_TOP_PATCH)/change.v --map eco/b1_top_map.txt \
+	    --lef $(TOP_B1_LEF) --liberty $(LIBERTY) --allowed $(SPARE_GATES) --out $(B1_TOP_PATCH)/spare_patch.tcl \
+	    >> $(B1_TOP_PATCH)/patch.log 2>&1)
 
 eco-b1-top-edit: eco-b1-top-patch
 	$(call b1_stage,$(TOP_B1),edit,$(TOP_B)/final.def $(B1_TOP_PATCH)/spare_patch.tcl eco/b1_top.tcl eco/spares.tcl $(TOP_B1_LEF),\
@@ -128,14 +133,29 @@ eco-b1-top-route: eco-b1-top-edit
 	  eco/held_final.tcl $(TOP_B1_LEF),$(THREADS) $(LAYOUT_VERSION),\
 	  $(call held_route,$(TOP_B1),$(TOP_B1_LEF),fce_top))
 
-eco-b1-top-gds: eco-b1-top-route eco-b1-lane-gds
+eco-b1-top-gds: eco-b1-top-route eco-b1-lane-gds eco-b1-top-synth
 	$(call b1_stage,$(TOP_B1),gds,$(TOP_B1)/final.def flow/stream.py $(TOP_B1_LEF) $(CELL_GDS) $(TOP_B1_GDS) $(B1_TOP_SYNTH)/synth.v,$(KLAYOUT_VERSION),\
 	  klayout -zz -r flow/stream.py -rd def_file=$(TOP_B1)/final.def -rd gds_file=$(TOP_B1)/final.gds -rd top=fce_top \
 	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files='$(TOP_B1_LEF)' \
 	    -rd cell_gds='$(CELL_GDS)' -rd block_gds='$(TOP_B1_GDS)' > $(TOP_B1)/stream.log 2>&1 && \
 	  cp $(B1_TOP_SYNTH)/synth.v $(TOP_B1)/synth.v)
 
-eco-b1-top: eco-b1-top-gds
+eco-b1-top: eco-b1-top-gds eco-b1-top-report
 
 .PHONY: eco-b1
 eco-b1: eco-b1-lane eco-b1-top
+
+# Timing reports of the B1 top with the B1 lane's views, in a folder that
+# shows the B1 top and lane under the names that stepping A's scripts use
+B1_TOP_RUN = $(TOP_B1)/run
+.PHONY: eco-b1-top-report
+eco-b1-top-report: LEVEL = fce_top
+eco-b1-top-report: eco-b1-top-route eco-b1-lane-views
+	$(call b1_stage,$(TOP_B1),report,$(TOP_B1)/final.odb flow/report.tcl constraints/fce_top.shift.sdc $(LAYOUT_INPUTS) \
+	  $(CORNER_INPUTS) $(PLATFORM)/rcx_patterns.rules,$(LAYOUT_SETTINGS) $(REPORT_CORNERS),\
+	  mkdir -p $(B1_TOP_RUN)/build && ln -sfn $(CURDIR)/flow $(B1_TOP_RUN)/flow && \
+	  ln -sfn $(CURDIR)/constraints $(B1_TOP_RUN)/constraints && ln -sfn $(CURDIR)/$(TOP_B1) $(B1_TOP_RUN)/build/fce_top && \
+	  ln -sfn $(CURDIR)/$(LANE_B1) $(B1_TOP_RUN)/build/fce_lane && ln -sfn $(CURDIR)/build/fce_order $(B1_TOP_RUN)/build/fce_order && \
+	  $(foreach mode,func shift,\
+	    (cd $(B1_TOP_RUN) && STAGE_INPUT=$(CURDIR)/$(TOP_B1)/final.odb TIMING_CORNERS='$(REPORT_CORNERS)' MODE=$(mode) \
+	    $(call layout,flow/report.tcl,$(CURDIR)/$(TOP_B1)/report.$(mode).log)) &&) true)

@@ -15,16 +15,18 @@ source eco/spares.tcl
 set b1_lane_delay {}
 
 # NEW PORT
-# cfg_expand_only joins the other cfg_* pins on the south edge: the free
-# track of the pin plan's M3 grid in the south pin region nearest their
-# middle, with at least one free track on each side
-set pin_layer [$tech findLayer M3]
-set track_pitch 36
-set track_offset 9
+# cfg_expand_only joins the other cfg_* pins on the south edge: the track of
+# the pin plan's layers (M3, then M5) in the south pin region nearest their
+# middle that has three free tracks on each side, no wire of the lane within
+# spacing, and none of the top's wires near any copy of the lane, since the
+# top reaches the pin from below on its own layer
+set tracks {M3 {9 36} M5 {12 48}}
+set spacing 18
 lassign [split [lindex [lsearch -inline $pin_regions bottom:*] 0] :] side span
 lassign [lmap value [split $span -] {expr {round($value * $micron)}}] region_min region_max
 set south_pins {}
 set cfg_x {}
+set models [dict create]
 foreach term [$block getBTerms] {
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
@@ -33,21 +35,15 @@ foreach term [$block getBTerms] {
       if {[string match cfg_* [$term getName]]} {
         lappend cfg_x $x
       }
-      if {[$box getTechLayer] eq $pin_layer} {
-        lappend south_pins $x
-        set model $box
-      }
+      lappend south_pins $x
+      dict set models [[$box getTechLayer] getName] $box
     }
   }
 }
 set middle [expr {[::tcl::mathop::+ {*}$cfg_x] / [llength $cfg_x]}]
-set half_width [expr {([$model xMax] - [$model xMin]) / 2}]
-set pin_top [$model yMax]
 
-# M3 wires and vias of every net that come near the edge, so that the new
-# pin meets no wire that runs down to a neighbouring pin
-set spacing 18
-set edge_shapes {}
+# Wires and vias of the lane's nets that come near the edge, by layer
+set edge_shapes [dict create M3 {} M5 {}]
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -55,39 +51,61 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    if {[$shape yMin] > $pin_top + $spacing} continue
+    if {[$shape yMin] > 100} continue
     if {[$shape isVia]} {
       set via [$shape getTechVia]
-      if {$via eq "NULL" || ([[$via getBottomLayer] getName] ne "M3" && [[$via getTopLayer] getName] ne "M3")} continue
-    } elseif {[$shape getTechLayer] ne $pin_layer} {
-      continue
+      if {$via eq "NULL"} continue
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
     }
-    lappend edge_shapes [list [$shape xMin] [$shape xMax]]
+    foreach layer $layers {
+      if {[dict exists $edge_shapes $layer]} {
+        dict lappend edge_shapes $layer [list [expr {[$shape xMin] - $spacing}] [expr {[$shape xMax] + $spacing}]]
+      }
+    }
   }
+}
+if {[info exists ::env(TOP_EDGE)]} {
+  set file [open $::env(TOP_EDGE)]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line layer low high
+    dict lappend edge_shapes $layer [list $low $high]
+  }
+  close $file
 }
 
 set pin_x {}
-for {set x [expr {$track_offset + (($region_min - $track_offset) / $track_pitch + 1) * $track_pitch}]} {$x < $region_max} {incr x $track_pitch} {
-  set free 1
-  foreach other $south_pins {
-    if {abs($other - $x) < 2 * $track_pitch} {
-      set free 0
-      break
+foreach {layer_name grid} $tracks {
+  lassign $grid track_offset track_pitch
+  set model [dict get $models $layer_name]
+  set half_width [expr {([$model xMax] - [$model xMin]) / 2}]
+  for {set x [expr {$track_offset + (($region_min - $track_offset) / $track_pitch + 1) * $track_pitch}]} {$x < $region_max} {incr x $track_pitch} {
+    set free 1
+    foreach other $south_pins {
+      if {abs($other - $x) < 3 * 36 + $track_pitch} {
+        set free 0
+        break
+      }
+    }
+    foreach range [dict get $edge_shapes $layer_name] {
+      lassign $range x_min x_max
+      if {$x_min < $x + $half_width && $x_max > $x - $half_width} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($pin_x eq "" || abs($x - $middle) < abs($pin_x - $middle))} {
+      set pin_x $x
     }
   }
-  foreach range $edge_shapes {
-    lassign $range x_min x_max
-    if {$x_min < $x + $half_width + $spacing && $x_max > $x - $half_width - $spacing} {
-      set free 0
-      break
-    }
-  }
-  if {$free && ($pin_x eq "" || abs($x - $middle) < abs($pin_x - $middle))} {
-    set pin_x $x
+  if {$pin_x ne ""} {
+    set pin_layer [$tech findLayer $layer_name]
+    break
   }
 }
 if {$pin_x eq ""} {
-  error "no free M3 track in the south pin region"
+  error "no free track on M3 or M5 in the south pin region"
 }
 set expand_only [new_net cfg_expand_only]
 set port [odb::dbBTerm_create $expand_only cfg_expand_only]
@@ -96,7 +114,7 @@ $port setSigType SIGNAL
 set port_pin [odb::dbBPin_create $port]
 odb::dbBox_create $port_pin $pin_layer [expr {$pin_x - $half_width}] [$model yMin] [expr {$pin_x + $half_width}] [$model yMax]
 $port_pin setPlacementStatus PLACED
-puts [format "cfg_expand_only on M3 at x %.3f um (cfg_* pins centred at %.3f um)" [expr {$pin_x / double($micron)}] [expr {$middle / double($micron)}]]
+puts [format "cfg_expand_only on %s at x %.3f um (cfg_* pins centred at %.3f um)" [$pin_layer getName] [expr {$pin_x / double($micron)}] [expr {$middle / double($micron)}]]
 
 # SINGLE RESULT
 # The SINGLE flop loads close_single when close_start is high. Its D input

@@ -165,4 +165,27 @@ foreach entry $spare_patch_endpoints {
   puts "endpoint $name/$pin on [$net getName]"
 }
 
+# LONG ENDPOINTS
+# A pin of a partition that lies far from the gate that now drives it gets
+# the free spare buffer nearest to it, so that the long wire has a driver of
+# its own
+set reach [expr {60 * $micron}]
+foreach entry $spare_patch_endpoints {
+  lassign $entry name pin reference
+  set inst [cell $name]
+  if {![[$inst getMaster] isBlock]} continue
+  set term [$inst findITerm $pin]
+  set net [$term getNet]
+  set source [driver $net]
+  lassign [$term getAvgXY] found x y
+  lassign [centre_of [$source getInst]] source_x source_y
+  if {abs($x - $source_x) + abs($y - $source_y) < $reach} continue
+  set buffer [take_spare BUFx2_ASAP7_75t_R $x $y]
+  set branch [new_net b1_[$inst getName]_$pin]
+  connect_spare $buffer [list A $net Y $branch]
+  move_pin $term $branch
+  puts [format "endpoint %s/%s: buffer %s, %.1f um from the pin" $name $pin [$buffer getName] \
+    [expr {(abs($x - [lindex [centre_of $buffer] 0]) + abs($y - [lindex [centre_of $buffer] 1])) / double($micron)}]]
+}
+
 write_change $out

@@ -3,7 +3,6 @@
 import argparse
 import fnmatch
 import gzip
-import json
 import random
 import re
 import sys
@@ -322,8 +321,6 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="output ports that the layout drives")
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
-    parser.add_argument("--json", help="the same patch as JSON")
-    parser.add_argument("--rectify", action="store_true", help="patch a changed endpoint by its difference where that is smaller")
     arguments = parser.parse_args()
 
     outputs = read_lef(arguments.lef)
@@ -370,10 +367,6 @@ def main():
         if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.inserted):
             continue
         if key not in routed_ends:
-            # A pin that a partition's new abstract adds is a new endpoint
-            if key[0] in routed.cells and not SIZE.match(routed.cells[key[0]][0]) and key[1] not in routed.cells[key[0]][1]:
-                changed.append(key)
-                continue
             fail(f"endpoint {key[0]}/{key[1]} is not in the routed lane")
         if after_values.value(net) == routed_values.value(routed_ends[key]):
             continue
@@ -434,169 +427,6 @@ def main():
         cells.append((instance, master, connections))
         return nets[net]
 
-    # The cells that wire() would copy for a net, counted without copying
-    def cost(net, seen):
-        value = after_values.value(net)
-        if value in built or net in nets or net in seen:
-            return 0
-        seen.add(net)
-        source, driver = after_values.source(net)
-        if driver is None or driver[0] == "port":
-            return 0
-        master, pins = after.cells[driver[0]]
-        if is_register(master):
-            return 0
-        return 1 + sum(cost(pins[pin], seen) for pin in pins if pin not in outputs.get(master, ()) and pins[pin] is not None)
-
-    # DECOMPOSITION OVER THE NEW REGISTERS
-    # A cone that reads new registers is written as its value with every new
-    # register at 0 (its QN high), XOR one term for each new register that it
-    # reads: that register AND the change that it makes. Each of those functions of the
-    # old registers is looked for among the nets of the routed block, whole
-    # or inverted, or as the AND of two of them, before any cell is copied.
-    # The form is taken only where it checks out on every pattern and needs
-    # fewer cells than the new cone.
-    new_leaves = [f"leaf {name} {pin}" for name in added for pin in outputs.get(after.cells[name][0], ())]
-
-    class Forced(Signatures):
-        def __init__(self, forced):
-            super().__init__(after, outputs, functions)
-            self.forced = forced
-
-        def leaf(self, name):
-            if name in self.forced:
-                return self.forced[name]
-            return super().leaf(name)
-
-    forced_values = {}
-
-    def forced(name):
-        if name not in forced_values:
-            forced_values[name] = Forced({leaf: (0 if leaf == name else MASK) for leaf in new_leaves})
-        return forced_values[name]
-
-    def leaf_value(name):
-        return Signatures.leaf(after_values, name)
-
-    after_by_value = {}
-    routed_pool = {}
-    if arguments.rectify:
-        for net in after.driver:
-            after_by_value.setdefault(after_values.value(net), net)
-        for value, reference in built.items():
-            routed_pool[value] = reference
-
-    def find(value):
-        """Cells needed and a builder for a function of the old registers."""
-        options = []
-        for candidate, inverted in ((value, False), (value ^ MASK, True)):
-            if candidate in routed_pool:
-                options.append((int(inverted), ("routed", routed_pool[candidate], inverted)))
-            elif candidate in after_by_value:
-                options.append((int(inverted) + cost(after_by_value[candidate], set()), ("after", after_by_value[candidate], inverted)))
-        if not options and value not in (0, MASK):
-            ones = bin(value).count("1")
-            covering = [(candidate, reference, inverted) for candidate_value, reference in routed_pool.items()
-                        for candidate, inverted in ((candidate_value, False), (candidate_value ^ MASK, True))
-                        if candidate & value == value and bin(candidate).count("1") <= 8 * ones]
-            for first, first_reference, first_inverted in covering[:256]:
-                for second_value, second_reference in routed_pool.items():
-                    for second, second_inverted in ((second_value, False), (second_value ^ MASK, True)):
-                        if first & second == value:
-                            options.append((1 + first_inverted + second_inverted,
-                                            ("and", (first_reference, first_inverted), (second_reference, second_inverted))))
-                if options:
-                    break
-        if value == 0:
-            options.append((0, ("zero",)))
-        if not options:
-            return None
-        return min(options, key=lambda option: option[0])
-
-    built_count = [0]
-
-    def invert(reference):
-        name = f"decompose_{built_count[0]}"
-        built_count[0] += 1
-        cells.append((name, "INVx1_ASAP7_75t_R", [("A", reference), ("Y", ("new", f"{name}/Y"))]))
-        return ("new", f"{name}/Y")
-
-    def gate(master, first, second):
-        name = f"decompose_{built_count[0]}"
-        built_count[0] += 1
-        cells.append((name, master, [("A", first), ("B", second), ("Y", ("new", f"{name}/Y"))]))
-        return ("new", f"{name}/Y")
-
-    def build(option):
-        kind = option[1][0]
-        if kind == "routed":
-            _, reference, inverted = option[1]
-            return invert(reference) if inverted else reference
-        if kind == "after":
-            _, net, inverted = option[1]
-            return invert(wire(net)) if inverted else wire(net)
-        if kind == "and":
-            _, (first, first_inverted), (second, second_inverted) = option[1]
-            first = invert(first) if first_inverted else first
-            second = invert(second) if second_inverted else second
-            return gate("AND2x2_ASAP7_75t_R", first, second)
-        fail(f"cannot build {kind}")
-
-    def decomposed(net, old_reference=None, old_value=None):
-        if not arguments.rectify:
-            return None
-        target = after_values.value(net)
-        base_values = Forced({leaf: MASK for leaf in new_leaves})
-        base = base_values.value(net)
-        support = [leaf for leaf in new_leaves if forced(leaf).value(net) != base]
-        if not support:
-            return None
-        changes = {leaf: forced(leaf).value(net) ^ base for leaf in support}
-        check = base
-        for leaf in support:
-            check ^= (leaf_value(leaf) ^ MASK) & changes[leaf]
-        if check != target:
-            print(f"  {net}: not linear in the new registers")
-            return None
-        options = {}
-        if old_reference is not None and base != old_value:
-            old_reference = None
-        if old_reference is not None:
-            options["base"] = (0, None)
-        else:
-            options["base"] = find(base)
-        for leaf in support:
-            options[leaf] = find(changes[leaf])
-        missing = [name for name, option in options.items() if option is None]
-        if missing:
-            print(f"  {net}: no net of the routed block gives the terms of {', '.join(missing)}")
-            return None
-        price = sum(option[0] for option in options.values()) + 3 * len(support)
-        whole = cost(net, set())
-        print(f"  {net}: {len(support)} new registers read, {price} cells decomposed against {whole} copied")
-        if price >= whole:
-            return None
-        terms = []
-        for leaf in support:
-            register = leaf.split(" ")[1]
-            pin = leaf.split(" ")[2]
-            terms.append(gate("AND2x2_ASAP7_75t_R", invert(("new", f"{register}/{pin}")), build(options[leaf])))
-        if old_reference is not None:
-            result = old_reference
-        elif options["base"][1][0] == "zero":
-            result = None
-        else:
-            result = build(options["base"])
-        for term in terms:
-            result = term if result is None else gate("XOR2x1_ASAP7_75t_R", result, term)
-        return result
-
-    def routed_reference(net):
-        driver = routed.driver.get(net)
-        if driver is None:
-            fail(f"routed net {net} has no driver")
-        return ("port", driver[1]) if driver[0] == "port" else ("pin", driver[0], driver[1])
-
     registers = []
     for name in added:
         master, pins = after.cells[name]
@@ -604,15 +434,12 @@ def main():
                              if other in before_registers and other_pins.get("CLK") == pins["CLK"] and function(other_master) == "DFFHQN")
         if not clock_peers:
             fail(f"no register of the routed lane shares the clock of {name}")
-        registers.append((name, master, decomposed(pins["D"]) or wire(pins["D"]), clock_peers))
+        registers.append((name, master, wire(pins["D"]), clock_peers))
     rewired = []
     for key in changed:
         if key[0] in added:
             continue
-        reference = None
-        if key in routed_ends:
-            reference = decomposed(after_ends[key], routed_reference(routed_ends[key]), routed_values.value(routed_ends[key]))
-        rewired.append((key[0], key[1], reference or wire(after_ends[key])))
+        rewired.append((key[0], key[1], wire(after_ends[key])))
 
     # RESULT
     def reference(item):
@@ -639,15 +466,6 @@ def main():
         for instance, pin, net in rewired:
             out.write(f"  {{{tcl(instance)} {tcl(pin)} {reference(net)}}}\n")
         out.write("}\n")
-
-    if arguments.json:
-        with open(arguments.json, "w") as out:
-            json.dump({"registers": [{"name": name, "master": master, "data": data, "peers": peers}
-                                     for name, master, data, peers in registers],
-                       "cells": [{"name": name, "master": master, "pins": dict(connections)}
-                                 for name, master, connections in cells],
-                       "endpoints": [{"instance": instance, "pin": pin, "net": net} for instance, pin, net in rewired]},
-                      out, indent=1)
 
     print(f"registers: {len(before_registers)} before, {len(after_registers)} after, added {', '.join(added) or 'none'}")
     print(f"endpoints changed: {len(changed)} ({len(rewired)} rewired, {len(changed) - len(rewired)} of new registers)")
