@@ -255,6 +255,23 @@ picture-b: eco-layout
 	convert build/fce_lane_b/final.png -fill none -stroke '#0030ff' -strokewidth 4 -draw "$$(cat build/fce_lane_b/final.marks)" \
 	  -resize 600x600 doc/images/fce_lane_b.final.png
 
+# Each level's final layout with its spare clusters ringed. The pictures
+# read the layouts as they stand and build none of them.
+SPARE_IMAGES = build/checks/spares
+.PHONY: spare-pictures spare-picture
+spare-pictures:
+	for level in fce_lane fce_order fce_top; do \
+	  $(MAKE) LEVEL=$$level spare-picture || exit 1; \
+	done
+
+spare-picture:
+	@mkdir -p $(SPARE_IMAGES)
+	STAGE_INPUT=$(BUILD)/final.def IMAGE=$(SPARE_IMAGES)/$(LEVEL).png MARKS=$(SPARE_IMAGES)/$(LEVEL).marks \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/spares_image.tcl \
+	  > $(SPARE_IMAGES)/$(LEVEL).image.log 2>&1 || { tail -5 $(SPARE_IMAGES)/$(LEVEL).image.log; exit 1; }
+	convert $(SPARE_IMAGES)/$(LEVEL).png -fill none -stroke '#ff00ff' -strokewidth 4 -draw "$$(cat $(SPARE_IMAGES)/$(LEVEL).marks)" \
+	  -resize 600x600 doc/images/$(LEVEL).spares.png
+
 # SIGN-OFF AND HAND-OFF
 include scripts/signoff.mk
 include scripts/power.mk

@@ -46,20 +46,20 @@ that pin ``k`` of the field (from the west, ``k`` = 0 to 511) carries
 ``ccN_col_data[64 * (k mod 8) + k div 8]``, which is bit ``k div 8`` of
 pixel ``k mod 8``.
 
-======  =====  ==================================================  ============
-link    pins   order from west to east                             x in lane
-                                                                   (um)
-======  =====  ==================================================  ============
-rd      34     rd_valid, rd_ready, rd_addr[0..31]                  12.732 -
-                                                                   14.748
-rdata   130    rdata_valid, rdata_ready, rdata[0..127]             14.805 -
-                                                                   23.553
-wb      162    wb_valid, wb_ready, wb_addr[0..31], wb_data[0..127] 23.661 -
-                                                                   34.353
-col     587    col_valid, col_ready, col_addr[0..31], col_data     34.461 -
-               (copies side by side), col_slot[0..15],             73.356
+======  =====  ===================================================  ============
+link    pins   order from west to east                              x in lane
+                                                                    (um)
+======  =====  ===================================================  ============
+rd      34     rd_valid, rd_ready, rd_addr[0..31]                   12.732 -
+                                                                    14.748
+rdata   130    rdata_valid, rdata_ready, rdata[0..127]              14.805 -
+                                                                    23.553
+wb      162    wb_valid, wb_ready, wb_addr[0..31], wb_data[0..127]  23.661 -
+                                                                    34.353
+col     587    col_valid, col_ready, col_addr[0..31], col_data      34.461 -
+               (copies side by side), col_slot[0..15],              73.356
                col_mask[0..7], col_stride[0..15], col_format
-======  =====  ==================================================  ============
+======  =====  ===================================================  ============
 
 The pins use every third track of M3 and of M5, in the lane's frame at
 ``x = 0.549 + 0.108 n`` um on M3 and ``x = 0.636 + 0.144 n`` um on M5, and
@@ -72,6 +72,26 @@ pins and ports are shifted by the lane's origin, x = 2.016, 80.064, 157.968
 and 236.016 um, which are multiples of 0.144 um, so every pin stays on the
 block's M3 and M5 tracks. ``make check-floorplan`` holds each level's north
 pins to this order and pitch.
+
+Lane partition pins
+~~~~~~~~~~~~~~~~~~~
+
+Inside the block each lane has its color-cache pins on its north edge, as
+above, and its other 359 pins on the south edge between x = 19.0 and
+39.0 um in the lane's frame, on M3 and M5, where the top's wires from the
+descriptor, the tracker and the metadata router meet them. Stepping B1 adds
+one:
+
+=================  =====  ======  ========================================
+pin                layer  x (um)  notes
+=================  =====  ======  ========================================
+cfg_expand_only    M3     34.965  stepping B1 only, 0.018 x 0.037 um, on
+                                  an M3 track with three free tracks on
+                                  each side and no wire of the lane, or of
+                                  the top below any lane, within spacing;
+                                  the other cfg_* pins lie from 20.46 to
+                                  38.99 um
+=================  =====  ======  ========================================
 
 Power
 -----
@@ -252,6 +272,116 @@ traces every chain and writes its order, flop count and polarity to
 ``build/checks/scan/LEVEL/chains.txt``, from which the tester's patterns are
 made. The reset synchronizers are not scanned. Stepping B adds one flop to
 two of each lane's chains (chains 1 and 2 of every lane).
+
+Spare cells
+-----------
+
+Every level of stepping A carries spare cells for metal-only changes, in
+clusters of 20 cells on two rows: two scan flops that are already clocked
+and chained, 16 gates with every input tied low and every output open, and
+a tie-low and a tie-high cell (plan, section Spare cells). Instances are
+named ``spare_CLUSTER_CELL_N``, and the cluster's tie nets
+``spare_CLUSTER_lo`` and ``spare_CLUSTER_hi``.
+
+The tables below are written by ``scripts/spare_inventory.py`` from each
+level's final layout (``make spare-inventory``), which also fails when a
+spare breaks the plan's rules or the spares take more than 1.3% of the
+level's standard-cell area. They come from the layouts of the run record
+Spare cells and stepping B1, which the run table lists. Coordinates are in
+the level's own frame, and the clock column gives the clock tree's leaf net
+at the spare flops with the port that it is traced back to. The top holds
+each lane's six clusters four times, shifted by the lane origins (2.016, 99.90),
+(80.064, 99.90), (157.968, 99.90) and (236.016, 99.90) um, and fce_order's
+seventeen shifted by (75.024, 1.89) um.
+
+=======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+cluster  x (um)       y (um)       beside                    CLK net (port)                      SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
+=======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+bank     28.30-32.67  18.09-18.63  u_bank.*                  clknet_leaf_45_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+elim     30.78-35.15  79.38-79.92  u_elim.*                  clknet_leaf_22_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+config0  28.30-32.67  0.54-1.08    cfg_* ports, 1 of 2       clknet_leaf_41_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+config1  33.64-38.02  0.54-1.08    cfg_* ports, 2 of 2       clknet_leaf_44_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+scan     28.30-32.67  34.02-34.56  u_scan.* u_queue.*        clknet_leaf_48_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+north    31.21-35.59  91.53-92.07  u_wb_link.* u_col_skid.*  clknet_leaf_15_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+total                                                                                            12      12       12      18     6        6        12      6       6      12       6        6        6
+=======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+
+6 clusters, 120 cells (12 flops), 14.08 um2, 0.85% of the level's 1655.0 um2 of standard cells (tap cells included, fillers and macros left out).
+
+========  =============  ===========  ===========================================================  ===================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+cluster   x (um)         y (um)       beside                                                       CLK net (port)                       SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
+========  =============  ===========  ===========================================================  ===================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+entry0    14.58-18.95    28.35-28.89  u_elim.*, 1 of 6                                             clknet_leaf_50_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+entry1    21.11-25.49    26.46-27.00  u_elim.*, 2 of 6                                             clknet_leaf_50_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+entry2    30.83-35.21    27.00-27.54  u_elim.*, 3 of 6                                             clknet_leaf_52_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+entry3    127.44-131.81  22.14-22.68  u_elim.*, 4 of 6                                             clknet_leaf_115_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+entry4    135.59-139.97  27.00-27.54  u_elim.*, 5 of 6                                             clknet_leaf_117_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+entry5    142.83-147.20  28.89-29.43  u_elim.*, 6 of 6                                             clknet_leaf_117_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+pending0  42.34-46.71    25.38-25.92  u_pending.*, 1 of 5                                          clknet_leaf_53_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+pending1  58.75-63.13    26.46-27.00  u_pending.*, 2 of 5                                          clknet_leaf_66_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+pending2  77.54-81.92    26.46-27.00  u_pending.*, 3 of 5                                          clknet_leaf_94_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+pending3  95.20-99.58    24.57-25.11  u_pending.*, 4 of 5                                          clknet_leaf_101_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+pending4  114.21-118.58  26.46-27.00  u_pending.*, 5 of 5                                          clknet_leaf_88_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+lane0     50.98-55.35    26.19-26.73  g_lane*, 1 of 4                                              clknet_leaf_57_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+lane1     68.31-72.68    25.65-26.19  g_lane*, 2 of 4                                              clknet_leaf_67_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+lane2     91.53-95.90    25.65-26.19  g_lane*, 3 of 4                                              clknet_leaf_101_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+lane3     108.22-112.59  28.89-29.43  g_lane*, 4 of 4                                              clknet_leaf_88_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+grant0    50.54-54.92    33.75-34.29  cand_* lookup_* done_* pw_data_q* record_* replay_*, 1 of 2  clknet_leaf_54_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
+grant1    120.91-125.28  34.56-35.10  cand_* lookup_* done_* pw_data_q* record_* replay_*, 2 of 2  clknet_leaf_108_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+total                                                                                                                                   34      34       34      51     17       17       34      17      17     34       17       17       17
+========  =============  ===========  ===========================================================  ===================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+
+17 clusters, 340 cells (34 flops), 39.91 um2, 0.97% of the level's 4105.1 um2 of standard cells (tap cells included, fillers and macros left out).
+
+==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+cluster     x (um)         y (um)       beside                                CLK net (port)                                                     SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
+==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+registers0  15.01-19.39    83.70-84.24  u_registers.*, 1 of 4                 clknet_leaf_12_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
+registers1  22.09-26.46    83.70-84.24  u_registers.*, 2 of 4                 clknet_leaf_14_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
+registers2  29.92-34.29    81.00-81.54  u_registers.*, 3 of 4                 clknet_leaf_16_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
+registers3  38.99-43.36    80.46-81.00  u_registers.*, 4 of 4                 clknet_leaf_16_fabric_clk, clknet_leaf_17_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+ahb         3.94-8.32      83.16-83.70  u_ahb.*                               clknet_leaf_12_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
+pass        32.78-37.15    79.38-79.92  u_pass.*                              clknet_leaf_19_core_clk, clknet_leaf_20_core_clk (core_clk)        2       2        2       3      1        1        2       1       1      2        1        1        1
+router      89.42-93.80    71.82-72.36  u_md.* u_link.*                       clknet_leaf_34_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes0      32.40-36.77    99.09-99.63  partition:u_lane*/cfg_format, 1 of 4  clknet_leaf_19_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes1      110.48-114.86  99.09-99.63  partition:u_lane*/cfg_format, 2 of 4  clknet_leaf_39_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes2      188.35-192.73  99.09-99.63  partition:u_lane*/cfg_format, 3 of 4  clknet_leaf_44_core_clk, clknet_leaf_45_core_clk (core_clk)        2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes3      266.44-270.81  99.09-99.63  partition:u_lane*/cfg_format, 4 of 4  clknet_leaf_51_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+total                                                                                                                                            22      22       22      33     11       11       22      11      11     22       11       11       11
+==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+
+11 clusters, 220 cells (22 flops), 25.82 um2, 1.23% of the level's 2094.5 um2 of standard cells (tap cells included, fillers and macros left out).
+
+A metal-only change takes each new gate from the cluster nearest the logic
+that it joins, moves the gate's inputs off the tie-low net and wires its
+output to its loads, and the x and y ranges above give the length of wire
+to expect. A new register uses a spare flop, whose D leaves the tie-low net
+while its clock, scan enable and place in the chain stay, so the chains
+keep their lengths and order.
+
+The clusters are placed on the scan stage's first placement, which is not
+timing driven. The timing-driven placement after it moves the top's register
+bank, AHB-Lite slave and pass control east, so the top's clusters by those
+registers lie some 36 to 80 um (in x plus y) west of the registers that
+they serve (plan, section Spare cells). The four clusters below the lanes sit
+under each lane's configuration pins.
+
+.. figure:: images/fce_lane.spares.png
+   :width: 300
+
+   fce_lane's final layout, north up, with its six spare clusters ringed in
+   magenta. Supply and signal wires are hidden (``make spare-pictures``).
+
+.. figure:: images/fce_order.spares.png
+   :width: 600
+
+   fce_order's final layout with its seventeen clusters ringed.
+
+.. figure:: images/fce_top.spares.png
+   :width: 600
+
+   fce_top's final layout with its eleven own clusters ringed. The clusters
+   inside the lanes and fce_order are not shown.
 
 Steppings
 ---------

@@ -48,3 +48,75 @@ unit-tests:
 
 unit-tests-faults:
 	scripts/unit_faults.sh $(CHECKS)/unit_faults $(UNIT_FILES)
+
+# SPARE CELLS
+# Each level's spare clusters read from its final layout, written as the
+# integration note's table and held to the rules for spare cells
+SPARES = $(CHECKS)/spares
+SPARE_STAGE ?= final
+
+.PHONY: spare-inventory spare-inventory-level spare-inventory-faults
+
+spare-inventory:
+	@failed=0; \
+	for level in fce_lane fce_order fce_top; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level spare-inventory-level || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "SPARE INVENTORY FAIL: $$failed of 3 levels"; exit 1; fi; \
+	echo "SPARE INVENTORY PASS: 3 of 3 levels, tables in $(SPARES)"
+
+spare-inventory-level:
+	@mkdir -p $(SPARES)
+	@python3 scripts/spare_inventory.py $(LEVEL) $(BUILD)/$(SPARE_STAGE).def $(addprefix --lef ,$(CHECK_LEF)) \
+	  --settings flow/$(LEVEL).tcl --rst $(SPARES)/$(LEVEL).rst > $(SPARES)/$(LEVEL).log; \
+	status=$$?; cat $(SPARES)/$(LEVEL).log; exit $$status
+
+# Copies of the lane's final layout, each with one fault planted, must each
+# fail on the rule named beside it, and the layout itself must pass
+SPARE_FAULT_DEF = build/fce_lane/final.def
+SPARE_FAULTS = gate_input_on_logic spare_area_over_limit gate_not_fixed gate_output_loaded \
+  flop_data_on_logic flop_clock_tied flop_enable_off_tree flop_output_open
+# The first synthesis net of the layout stands in for a logic net
+SPARE_LOGIC_NET = 0,/^( +- _[0-9]+_ )\(/s//\1
+SPARE_FAULT_gate_input_on_logic = -e 's/ \( spare_bank_NAND2x1_0 A \)//' -e '$(SPARE_LOGIC_NET)( spare_bank_NAND2x1_0 A ) (/'
+SPARE_RULE_gate_input_on_logic = every spare gate input
+# Larger cells with the same pins take the spares past the limit
+SPARE_FAULT_spare_area_over_limit = -e '/^ +- spare_/s/ (BUFx2|HB2xp67|HB4xp67)_ASAP7_75t_R / BUFx24_ASAP7_75t_R /' \
+  -e '/^ +- spare_/s/ INVx1_ASAP7_75t_R / INVx13_ASAP7_75t_R /' -e '/^ +- spare_/s/ (NAND2|NOR2)x1_ASAP7_75t_R / \1x2_ASAP7_75t_R /' \
+  -e '/^ +- spare_/s/ SDFHx1_ASAP7_75t_R / SDFHx4_ASAP7_75t_R /'
+SPARE_RULE_spare_area_over_limit = spare area
+SPARE_FAULT_gate_not_fixed = -e 's/^( +- spare_elim_XOR2x1_0 [^ ]+ \+ )FIXED/\1PLACED/'
+SPARE_RULE_gate_not_fixed = every spare gate and tie cell FIXED
+SPARE_FAULT_gate_output_loaded = -e '$(SPARE_LOGIC_NET)( spare_north_NOR2x1_1 Y ) (/'
+SPARE_RULE_gate_output_loaded = no spare gate output loaded
+SPARE_FAULT_flop_data_on_logic = -e 's/ \( spare_scan_SDFHx1_0 D \)//' -e '$(SPARE_LOGIC_NET)( spare_scan_SDFHx1_0 D ) (/'
+SPARE_RULE_flop_data_on_logic = every spare flop's D
+SPARE_FAULT_flop_clock_tied = -e 's/ \( spare_elim_SDFHx1_1 CLK \)//' -e 's/^( +- spare_elim_hi )\(/\1( spare_elim_SDFHx1_1 CLK ) (/'
+SPARE_RULE_flop_clock_tied = every spare flop's CLK
+SPARE_FAULT_flop_enable_off_tree = -e 's/ \( spare_config1_SDFHx1_0 SE \)//' -e 's/^( +- spare_config1_lo )\(/\1( spare_config1_SDFHx1_0 SE ) (/'
+SPARE_RULE_flop_enable_off_tree = every spare flop's SE
+SPARE_FAULT_flop_output_open = -e 's/ \( spare_bank_SDFHx1_1 QN \)//'
+SPARE_RULE_flop_output_open = every spare flop's QN
+
+spare-inventory-faults: LEVEL = fce_lane
+spare-inventory-faults:
+	@mkdir -p $(SPARES)/faults
+	@python3 scripts/spare_inventory.py fce_lane $(SPARE_FAULT_DEF) $(addprefix --lef ,$(CHECK_LEF)) \
+	  --settings flow/fce_lane.tcl > $(SPARES)/faults/clean.log \
+	  || { grep FAIL $(SPARES)/faults/clean.log; echo "SPARE FAULTS FAIL: the clean layout does not pass"; exit 1; }
+	@missed=0; \
+	$(foreach fault,$(SPARE_FAULTS),\
+	  sed -E $(SPARE_FAULT_$(fault)) $(SPARE_FAULT_DEF) > $(SPARES)/faults/$(fault).def; \
+	  if cmp -s $(SPARE_FAULT_DEF) $(SPARES)/faults/$(fault).def; then \
+	    echo "not planted: $(fault)"; missed=$$((missed + 1)); \
+	  elif python3 scripts/spare_inventory.py fce_lane $(SPARES)/faults/$(fault).def $(addprefix --lef ,$(CHECK_LEF)) \
+	      --settings flow/fce_lane.tcl > $(SPARES)/faults/$(fault).log; then \
+	    echo "missed: $(fault)"; missed=$$((missed + 1)); \
+	  elif grep -q "^FAIL  $(SPARE_RULE_$(fault))" $(SPARES)/faults/$(fault).log; then \
+	    echo "caught: $(fault) ($$(grep -m1 "^FAIL  $(SPARE_RULE_$(fault))" $(SPARES)/faults/$(fault).log))"; \
+	  else \
+	    echo "caught by another rule only: $(fault) ($$(grep -m1 '^FAIL' $(SPARES)/faults/$(fault).log))"; missed=$$((missed + 1)); \
+	  fi; \
+	  rm -f $(SPARES)/faults/$(fault).def;) \
+	if [ $$missed -ne 0 ]; then echo "SPARE FAULTS FAIL: $$missed of $(words $(SPARE_FAULTS)) faults not caught by their rule"; exit 1; fi; \
+	echo "SPARE FAULTS PASS: $(words $(SPARE_FAULTS)) of $(words $(SPARE_FAULTS)) faults caught by their rule"
