@@ -8,7 +8,10 @@ with its changes to the architecture (a read on the metadata port, one wait
 state on every AHB-Lite transfer, the static stride on the color link and the
 second synchronizer on the core-in-reset flag), was reviewed the same way
 and added R3-1 to R3-13. Release 1.0 was then read as chip integration
-would read it at hand-off, which added R4-1 to R4-6. Each row gives the
+would read it at hand-off, which added R4-1 to R4-6. The plan for spare
+cells and the metal-only stepping B1 was reviewed before any design work
+and added SP-01 to SP-06, and the reading of release 1.1 added R5-1 and
+R5-2. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it. A
 row stays open until that test or run exists and passes.
 
@@ -353,3 +356,90 @@ row stays open until that test or run exists and passes.
      - make supply-map in runs R11 and R13; supply-map study; the current
        maps among the hand-off views of R13
      - closed
+   * - SP-01
+     - Spare flops with clock, scan enable and scan input tied stop the
+       flow's setup check on unclocked pins and the scan check on flops in
+       no chain, and a dont_touch spare flop stops the clock tree builder.
+     - serious
+     - Spare flops are clocked by the logic beside them, have scan_en on
+       their enable and D tied low, are stitched into their clock's chains
+       by the scan stage, and carry no dont_touch. Only spare gates and tie
+       cells are dont_touch.
+     - Every level's flow to GDS with spares; the spare inventory's rules
+       (``make spare-inventory``); fce_lane's sign-off run with spares, in
+       which every check passed but the record of figures, which the
+       spares moved; scan shift through every chain with the spares counted
+       is to run in R14
+     - open until R14
+   * - SP-02
+     - A B1 spare flop that joins one leaf but sits in the chain between
+       two flops of another loses up to 30 ps of hold in shift mode, with no
+       cell to mend it.
+     - serious
+     - Spare flops are clocked and stitched in stepping A, so B1 edits no
+       chain and no clock.
+     - Stepping B1's lane takes no spare flop; the top's six new registers
+       are spare flops already on their chains. Flat timing in shift mode at
+       FF and scan shift for B1 wait for B1's top.
+     - open
+   * - SP-03
+     - cfg_expand_only runs from a south pin to a register; a path of the
+       same kind held at +1.2 ps at FF and needed hold cells, which B1 may
+       not add.
+     - serious
+     - Two clusters sit at the lane's cfg_* pins with delay cells; the plan
+       gives the path its hold budget. The SINGLE flop's leaf arrives about
+       50 ps before the port registers' mean, so the lane's side holds with
+       no delay cell.
+     - B1 lane's sign-off hold at FF; flat hold for B1 is open with the top
+     - open
+   * - SP-04
+     - An incremental route of the B1 change moves neighbouring wires and
+       clock trunks next to endpoints within 12 ps of the hold margin.
+     - serious
+     - Every unchanged net is held as special wiring, only the changed nets
+       are routed, and their wires are spliced into stepping B's DEF. A goal
+       bounds nets_rerouted to the nets changed.
+     - fce_lane_b1's frozen check (base_layers, outline, clock tree, pins)
+       and its nets_rerouted goal of 5; the B1 lane's DEF equals stepping
+       B's in every net but the five changed
+     - open until R14
+   * - SP-05
+     - The mix names a 2:1 multiplexer, which the kit lacks, and sizes that
+       the dont-use list bars.
+     - minor
+     - AO22 with an inverter serves as the multiplexer; only allowed sizes
+       and the hold stage's delay cells are used.
+     - Spare inventory of each level, read from the final layout
+       (``make spare-inventory``)
+     - open until R14
+   * - SP-06
+     - With spares at 1% of cell area, stepping B's lane comes near its 54%
+       bound.
+     - minor
+     - Spare area about 1% and at most 1.3% of each level's cell area.
+     - Utilization check of every level in both steppings
+     - open until R14
+   * - R5-1
+     - The interface did not say what happens when a retire of an id meets
+       that id's allocate before the allocate is answered, and no test
+       retired an id before its answer.
+     - moderate
+     - The interface gives the outcome (section Pending-write stream), and
+       the bench drives the meeting at the top's ports.
+     - Directed case in the bench runs of every configuration
+     - open until R14
+   * - R5-2
+     - The mutant survivors were argued as unobservable at the ports, not
+       proved.
+     - moderate
+     - Each survivor was put once to the equivalence tool, mutated unit
+       against the design, from reset. All five came out NOT-EQUIVALENT at
+       the unit's ports, so none is proved; three differences cannot reach
+       the block's ports, lane 104 reaches them as a timing of a core reset
+       that the interface allows, and fce_order 8 reaches them as a
+       different grant order between two ready tiles, which the interface
+       leaves free.
+     - ``make mutant-proofs`` (run record Mutant survivor proofs), with
+       its planted fault
+     - closed: argued, not proved

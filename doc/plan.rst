@@ -18,18 +18,18 @@ the clocking and the budgets behind it.
 Levels
 ------
 
-==========  =========  ===============  =====================================
-level       instances  estimate         contents
-==========  =========  ===============  =====================================
-fce_top     1          10,000 own cells AHB-Lite registers, crossings, pass
-                                        control, metadata pipeline, link
-                                        stage, reset and test control
-fce_lane    4          20,000 cells,    metadata banks, scanner, dirty-tile
-                       4 SRAMs          queue, tile buffer, eliminate array,
-                                        color-cache links
-fce_order   1          20,000 cells at  pending-write tracker
+==========  =========  ================  =====================================
+level       instances  estimate          contents
+==========  =========  ================  =====================================
+fce_top     1          10,000 own cells  AHB-Lite registers, crossings, pass
+                                         control, metadata pipeline, link
+                                         stage, reset and test control
+fce_lane    4          20,000 cells,     metadata banks, scanner, dirty-tile
+                       4 SRAMs           queue, tile buffer, eliminate array,
+                                         color-cache links
+fce_order   1          20,000 cells at   pending-write tracker
                        64 entries
-==========  =========  ===============  =====================================
+==========  =========  ================  =====================================
 
 The lanes (u_lane0 to u_lane3) and the ordering partition (u_order) are
 hardened once and instantiated with no parameter override. A lane learns its
@@ -560,6 +560,161 @@ top are frozen.
    between the SRAM stacks, and a column in the zone along the east edge of
    the lower metadata SRAM. Supply and signal wires are hidden
    (``make picture-b``).
+
+Spare cells
+-----------
+
+Every level of stepping A carries spare cells in its base layers, so that a
+late change can be made in the metal layers alone. Steppings B and B1 inherit
+them. They stand in clusters of one mix, 20 cells and 2.35 um2 on two rows:
+
+============  =====  =============================================
+cell          count  use
+============  =====  =============================================
+SDFHx1        2      new register, already clocked and chained
+NAND2x1       2
+NOR2x1        2
+INVx1         3      also the select inverter of a 2:1 multiplexer
+AOI22x1       1
+OAI22x1       1
+AO22x1        2      2:1 multiplexer with an inverter (the kit has none)
+XOR2x1        1
+BUFx2         1
+HB2xp67       2      hold delay, as the hold stage uses
+HB4xp67       1      hold delay
+TIELOx1       1      ties every gate input and the flops' D
+TIEHIx1       1      for a change that needs a constant 1
+============  =====  =============================================
+
+Only sizes that the flow's dont-use list allows are used, and the delay
+cells are those that the hold stage frees for itself. We size the spare
+area at about 1% of each level's cell area, since stepping B's lane sits
+0.7 points under its 54% bound and every cluster counts towards the
+utilization of both steppings:
+
+=========  ========  ======  ==========  ====================================
+level      clusters  cells   area        where
+=========  ========  ======  ==========  ====================================
+fce_lane   6         120     14.08 um2   bank controllers, eliminate array,
+                                         two at the south cfg_* pins, scanner
+                                         and queue, north link band
+fce_order  17        340     39.91 um2   six along the tracker entries, five
+                                         along the pending writes, four by
+                                         the lane ports, two by the grant
+                                         and lookup registers
+fce_top    11        220     25.82 um2   four by the register bank and one
+                                         by the AHB-Lite slave (fabric_clk),
+                                         one by the descriptor and pass
+                                         control, one by the metadata router,
+                                         one below each lane's configuration
+                                         pins
+=========  ========  ======  ==========  ====================================
+
+The scan stage places them once the first placement has put the logic in
+place (``flow/spares.tcl``). Each cluster line in the level's settings names
+the registers that the cluster serves by pattern, or the ports (the lane's
+``cfg_*`` pins), and how many clusters serve them; the registers that match
+are cut along the longer side of their extent into that many slices of equal
+count, and a cluster goes on the nearest free rows to each slice's centre,
+clear of macro halos, blockages and the sparse zone that stepping B uses. We
+put them where late changes are likely: along the lane's metadata write
+path and bank controllers, beside the configuration inputs, and by the
+register bank, descriptor and metadata router of the top, and below each
+lane's configuration pins, where a new lane input needs a driver for its
+long wire. A metal-only change reaches about 20 um on M2 to M5 without
+costing a timing path anything that matters at 1 GHz, which is about the
+spacing of the clusters inside each group.
+
+The anchors come from the scan stage's first placement, which is not timing
+driven. The timing-driven placement that follows moves the top's register
+bank, AHB-Lite slave and pass control some 35 to 58 um east, so the top's
+clusters by those registers end up 36 to 80 um west of them (spare
+inventory, integration note). Placing the spares after the timing-driven
+placement instead, and placing again around them, was laid out once: the
+lane's setup slack at SS fell from +31.5 to -7.4 ps, the top's from +12.4
+to -51.3 ps, and with the spares placed after it without a second
+placement stepping B's lane reached 54.3% utilization. We keep the scan
+stage, at the cost of longer wires for a change by the top's register bank.
+
+* Gate inputs sit on the cluster's own tie-low cell and gate outputs are
+  open. Spare gates and tie cells are fixed and dont_touch, so no repair
+  resizes, moves or buffers them.
+* Spare flops are fixed but not dont_touch, because the clock tree builder
+  stops on a dont_touch flop (SP-01). Each one's clock pin is on the clock
+  of the logic beside it, fabric_clk beside the register bank and core_clk
+  elsewhere, so the tree builder puts it on a leaf of that logic. Its scan
+  enable is on scan_en, its D is tied low, and the scan stage stitches it
+  into its clock's chain by place with the other flops of that clock. A
+  later change rewires only D and the output, and edits no chain or clock
+  (SP-02). The chains grow by the spare flops, which scan shift counts.
+* The inventory of every level, read from the final layout, is in the
+  integration note, section Spare cells.
+
+Stepping B1
+-----------
+
+Stepping B1 adds EXPAND_ONLY (FORMAT[1]) to each target, as the interface
+note gives it. The RTL change is ``eco/stepping_b1.patch``, which make
+applies after stepping B's patch (``make eco-b1-rtl``). In the lane it is one
+term: ``finish_single_q`` loads ``close_single & !cfg_expand_only``. In the
+top it is four fabric registers for the bit, its read-back, the version
+field of the ID register, one more bit in the held descriptor and one in the
+core's descriptor, and the new lane input.
+
+B1 is a metal-only revision of stepping B. No cell is added, removed, moved
+or resized, fill included, and the outline and clock tree are stepping B's.
+A script on stepping B's routed database finds by query the cells that the
+change needs, takes free spare cells of the right kind nearest to them,
+connects them, and lists the nets that it touches. Those nets lose their
+wires. A second session, read from the DEF, holds every other net as
+special wiring, so that the router routes the touched nets alone and can
+move no neighbour and no clock trunk (SP-04), and their new wires are
+spliced into stepping B's DEF (``eco/held_route.py``).
+
+In the lane (``eco/b1_lane.tcl``) the SINGLE flop's D input is an AND-OR
+gate whose load term reads close_start through an inverter. That input is
+taken by a spare NOR2 of the inverted close_start and ``cfg_expand_only``.
+The new pin goes on the M3 track (M5 if no M3 track serves) of the south
+pin region nearest the middle of the ``cfg_*`` pins that has three free
+tracks on each side and no wire within spacing, neither of the lane nor of
+the top below any copy of the lane, so that the top can reach it. The change
+touches five nets.
+
+The hold budget of ``cfg_expand_only`` (SP-03) runs from the top's
+descriptor register through the top's wires to the lane pin, and in the
+lane through the NOR2 and the AND-OR gate to the SINGLE flop. The lane's
+input budget takes the arrival from the mean clock of the lane's port
+registers, and the SINGLE flop's leaf arrives about 50 ps before that mean,
+so the path inside the lane holds without delay cells. A delay cell at the
+pin end was tried first and drove the 90 um to the flop 292 ps too slowly
+for setup at SS. The spare delay cells stay free for the top's side.
+
+The top's part is written by hand over stepping B's registers
+(``eco/b1_top_delta.sv``): the four EXPAND_ONLY registers with their write
+and reset, the held and core descriptor bits, the read-back, the version
+field and the lane input, each in terms of the registers, clock-gate
+enables and read-multiplexer bits of the routed top, which a map names by
+query (``eco/b1_top_map.txt``). Synthesis maps it onto the kinds of gate
+that the spare clusters hold, and every gate whose output a net of the
+routed top already carries, on 65,536 random patterns, is taken from the
+routed top instead (``scripts/delta_patch.py``). The decodes that the change
+needs are kept apart in the hand-written RTL for that reason. The result is
+57 gates and six registers, with 18 nets of the routed top reused, and it
+fits the top's eleven clusters. A first try that copied the cones of a new
+synthesis of the whole patched RTL needed 61 gates of any kind, 119 once
+mapped onto spare kinds, because the new synthesis builds the read
+multiplexer's bit 1 anew.
+
+The top is open. The patch needs 19 NOR2, and the seven clusters by the
+register bank, the AHB-Lite slave, the pass control and the metadata router
+hold 14, so the rest come from the clusters below the lanes, 41 to 149 um
+from the logic that they join. The held route then ends with seven router
+violations at those clusters, right below the lanes, where the top's wires
+into each lane's south pins crowd their pins. The lane pin itself must sit
+on a track that is also clear of the top's own wires below every copy of
+the lane (``eco/top_edge.py``), or the top cannot reach it. The next step is
+a patch with fewer NOR2, or spare kinds and clusters by the register bank
+that match what such a change takes.
 
 Verification
 ------------
