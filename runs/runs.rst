@@ -394,3 +394,113 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      - 1,950
      - :doc:`r13_release`
+   * - R14a
+     - working tree
+     - all
+     - routed, spares at the scan stage (20-cell mix), flow report
+     - +11.8
+     -
+     - +10.3
+     -
+     -
+     -
+     - :doc:`r14_spares`
+   * - R14b
+     - working tree
+     - all
+     - routed, 25-cell mix; stepping B's lane misses setup
+     - -63.9
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14_spares`
+   * - R14c
+     - working tree
+     - all
+     - routed, spares after the timing-driven placement; B lane at 54.3%
+     - -6.5
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14_spares`
+   * - R14d
+     - working tree
+     - all
+     - routed, spares placed and the logic placed again
+     - -51.3
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14_spares`
+   * - R14e
+     - working tree
+     - fce_top
+     - routed, ten top clusters
+     - +0.6
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14_spares`
+   * - R14f
+     - eff5ea5
+     - fce_lane
+     - routed with spares; sign-off run: every check but the record passed
+     - +43.3
+     - 0
+     - +18.1
+     -
+     - 0
+     - 1,631
+     - :doc:`r14_spares`
+   * - R14f
+     - eff5ea5
+     - fce_top
+     - routed, eleven top clusters, flow report
+     - +12.4
+     -
+     - +10.7
+     -
+     -
+     -
+     - :doc:`r14_spares`
+   * - R14f
+     - 30a37ce
+     - fce_lane_b1
+     - metal-only change routed with every other wire held, flow report
+     - +31.6
+     -
+     - +16.4
+     -
+     - 0
+     -
+     - :doc:`r14_spares`
+   * - R14g
+     - working tree
+     - fce_top
+     - routed, clusters 5 um from the lanes
+     - -11.0
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14_spares`
+   * - R14f
+     - 30a37ce
+     - fce_top_b1
+     - spare patch placed; held route ends with 7 violations
+     -
+     -
+     -
+     -
+     - 7
+     -
+     - :doc:`r14_spares`

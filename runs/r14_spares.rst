@@ -1,0 +1,102 @@
+R14a to R14g: spare cells and stepping B1 before release 1.2
+=============================================================
+
+These runs put spare cells into every level of stepping A, ran stepping B's
+ECO again on the new lane, and built stepping B1's lane and a first B1 top.
+They precede release 1.2's run R14, which has not been made. Each is one
+layout of the levels with ``make LEVEL=... report``, ``make eco`` and ``make
+eco-b1-lane`` at 4 threads; slack is from the flow's own report after
+extraction (``build/LEVEL/report.func.log``), which read R13's layouts 7 to
+8 ps worse than the sign-off command at the top and the lane. R14a to R14e
+and R14g were laid out from the working tree between commits 4d4f843 and
+eff5ea5; the layouts that stay (R14f) are those of eff5ea5, with the B1
+scripts of 30a37ce.
+
+Spare cells
+-----------
+
+===== ======================================== ======== ======= ======== ========= ========= ============
+run   spares                                   lane     lane B  lane B1  fce_order  fce_top   B lane util
+===== ======================================== ======== ======= ======== ========= ========= ============
+R14a  20-cell mix at the scan stage,           +31.5    +37.0   +31.6    +102.7    +11.8     53.2%
+      top 8 clusters
+R14b  25-cell mix at the scan stage            +66.4    -63.9   -63.8    +149.4    +38.9     53.3%
+R14c  20-cell mix after the timing-driven      +49.2    +47.8   +47.7    +153.9    -6.5      54.3%
+      placement
+R14d  as R14c, placed again around them        -7.4     -6.4             +152.9    -51.3     53.0%
+R14e  as R14a, top 10 clusters                                                     +0.6
+R14f  as R14a, top 11 clusters, four below     +31.5    +37.0   +31.6    +102.7    +12.4     53.2%
+      the lanes (kept)
+R14g  as R14f, top clusters 5 um from lanes                                        -11.0
+===== ======================================== ======== ======= ======== ========= ========= ============
+
+Setup slack at SS in ps. Hold at FF stayed between +10.3 and +18.9 ps in
+every level of every run. A blank is a level that the run did not lay out
+again.
+
+R14b's richer mix was meant to give a metal-only change at the top more
+NAND2, NOR2 and inverters. It moved stepping B's ECO cells apart: the path
+into ``tile_single_q`` grew to ten gates over 976 ps and missed by 63.9 ps.
+R14c placed the spares where the timing-driven placement had put the logic,
+which brings the top's clusters to their registers (R14a leaves them 36 to
+80 um west), but the lane came out with 33 um2 more cells (1,704 against
+1,671 um2), and stepping B's lane reached 54.3% against its 54% bound.
+R14d placed the logic again around the fixed clusters and lost setup in the
+lane (on ``u_elim.element_wb_addr_q``) and at the top (on ``scan_out``
+paths out of the lanes). R14f
+is R14a with the top's clusters recounted and four placed below the lanes,
+and it is the layout kept: the lane, fce_order and stepping B reproduce
+R14a exactly.
+
+The sign-off command ran on R14f's lane without --release (35 min at 4
+jobs, with other runs beside it): every check passed but the record, whose
+wire length (130,780 um) lies more than 2% from R13's 133,720 um. Setup
+slack +43.3 ps at SS, hold +18.1 ps at FF, cell area 1,630.8 um2. The record
+of figures must be written again with ``--record`` for every configuration
+before R14.
+
+Stepping B1's lane
+------------------
+
+The first B1 lane put a spare HB4xp67 at the pin, ahead of the NOR2 beside
+the SINGLE flop 90 um away: setup at SS missed by 291.9 ps, the delay cell
+driving 29.5 fF with a 706 ps slew. Without it the path holds at FF (the
+flop's leaf arrives about 50 ps before the port registers' mean) and meets
+setup: +31.6 ps at SS, +16.4 ps hold at FF, the same as stepping B but for
+the new path. The change touches five nets, and the B1 lane's DEF equals
+stepping B's in every component, special net and via. The pin went first on
+x = 32.769 um, where the top's held route then met another net's wire on
+the same track below lane 2, and now sits at 34.965 um on M3, clear of the
+lane's and the top's wires.
+
+Stepping B1's top
+-----------------
+
+=====================================================  =========  ======  ============
+patch                                                  gates      reused  route
+=====================================================  =========  ======  ============
+cones of a new synthesis of the patched RTL, copied    61, 119    91      not routed
+  (then mapped onto spare kinds)                       mapped
+the same, decomposed over the new registers            61         91      not routed
+hand-written change over stepping B's registers,       57         18      7 violations
+  mapped onto spare kinds (kept)
+=====================================================  =========  ======  ============
+
+With eight clusters at the top the kept patch's 19 NOR2 did not fit (16).
+With eleven it fits, but five NOR2 come from the clusters below the lanes,
+41 to 149 um from the logic they join, and the held route ends with seven
+violations at those clusters (end-of-line spacing on M2 beside their tie
+nets, and one short). Before the lanes had clusters (R14e), the lane pins'
+long wires left an INVx1 driving 175.7 fF with a 2.8 ns slew and setup at
+SS 1,598.5 ps short; the nearest free spare buffer for each far lane pin,
+49.6 to 246.2 um from it, brought that to 285.8 ps short, with one
+inverter still driving the buffers. The top of stepping B1 stays open.
+
+Not run
+-------
+
+* The release run R14, and the sign-off runs of fce_order, fce_top,
+  fce_lane_b, fce_top_b and fce_lane_b1 on these layouts to their end in
+  this record.
+* Flat timing, clock insertion, scan shift, the floorplan check and the
+  proofs for stepping B1.
