@@ -712,9 +712,11 @@ from the logic that they join. The held route then ends with seven router
 violations at those clusters, right below the lanes, where the top's wires
 into each lane's south pins crowd their pins. The lane pin itself must sit
 on a track that is also clear of the top's own wires below every copy of
-the lane (``eco/top_edge.py``), or the top cannot reach it. The next step is
-a patch with fewer NOR2, or spare kinds and clusters by the register bank
-that match what such a change takes.
+the lane (``eco/top_edge.py``), or the top cannot reach it, and such a track
+exists only as the top happens to route (a top laid out with a richer
+mix left none). The next steps are a reserved pin track in stepping A, in
+the lane's pin plan and the top's routing below the lanes, and spare kinds
+by the register bank that match what such a change takes.
 
 Verification
 ------------

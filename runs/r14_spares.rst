@@ -28,6 +28,8 @@ R14e  as R14a, top 10 clusters                                                  
 R14f  as R14a, top 11 clusters, four below     +31.5    +37.0   +31.6    +102.7    +12.4     53.2%
       the lanes (kept)
 R14g  as R14f, top clusters 5 um from lanes                                        -11.0
+R14h  as R14f, top mix with four NAND2, NOR2                                       +5.3
+      and inverters, nine clusters
 ===== ======================================== ======== ======= ======== ========= ========= ============
 
 Setup slack at SS in ps. Hold at FF stayed between +10.3 and +18.9 ps in
@@ -83,6 +85,11 @@ hand-written change over stepping B's registers,       57         18      7 viol
 =====================================================  =========  ======  ============
 
 With eight clusters at the top the kept patch's 19 NOR2 did not fit (16).
+R14h gave the top's own clusters four NAND2, NOR2 and inverters each, which
+holds the patch by the register bank, but in its top no M3 or M5 track of
+the lane's south pin region was clear of the top's wires below every lane,
+so the B1 lane could not place its pin. The pin's track depends on how the
+top happens to route into the lanes, and stepping A reserves none.
 With eleven it fits, but five NOR2 come from the clusters below the lanes,
 41 to 149 um from the logic they join, and the held route ends with seven
 violations at those clusters (end-of-line spacing on M2 beside their tie

@@ -504,3 +504,14 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 7
      -
      - :doc:`r14_spares`
+   * - R14h
+     - working tree
+     - fce_top
+     - routed, top mix with four NAND2, NOR2 and inverters; B1 lane pin finds no track
+     - +5.3
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14_spares`
