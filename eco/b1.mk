@@ -159,3 +159,25 @@ eco-b1-top-report: eco-b1-top-route eco-b1-lane-views
 	  $(foreach mode,func shift,\
 	    (cd $(B1_TOP_RUN) && STAGE_INPUT=$(CURDIR)/$(TOP_B1)/final.odb TIMING_CORNERS='$(REPORT_CORNERS)' MODE=$(mode) \
 	    $(call layout,flow/report.tcl,$(CURDIR)/$(TOP_B1)/report.$(mode).log)) &&) true)
+
+# EQUIVALENCE
+# The routed B1 lane against the RTL with both patches, and the same proof
+# on a copy with the SINGLE flop's data input inverted, in the changed cone,
+# which it must find NOT-EQUIVALENT at a point in the fault's fan-out
+B1_PROOF = $(B1_WORK)/proof
+B1_FAULT = $(B1_WORK)/fault
+.PHONY: eco-b1-proof eco-b1-proof-fault
+eco-b1-proof eco-b1-proof-fault: LEVEL = fce_lane
+
+eco-b1-proof: eco-b1-lane-gds
+	$(call b1_stage,$(B1_PROOF),proof,$(LANE_B1)/final.proof.v $(LANE_B1)/synth.v $(RTL_B1) tools/prove.sh $(LIBERTY),$(SETTINGS) $(PROOF_VERSION),\
+	  $(call prove,fce_lane,$(LANE_B1)/final.proof.v,$(B1_PROOF),$(RTL_B1),core_clk))
+
+eco-b1-proof-fault: eco-b1-lane-gds
+	rm -rf $(B1_FAULT) && mkdir -p $(B1_FAULT)/netlist
+	cp -r $(LANE_B1)/stages $(B1_FAULT)/netlist/stages
+	python3 eco/plant_fault.py $(LANE_B1)/final.proof.v --cell 'u_bank.finish_single_q*' --pin D --lef $(ECO_LEF) \
+	  --out $(B1_FAULT)/netlist/final.proof.v --points $(B1_FAULT)/points.txt
+	@status=0; $(call prove,fce_lane,$(B1_FAULT)/netlist/final.proof.v,$(B1_FAULT)/proof,$(RTL_B1),core_clk) || status=$$?; \
+	python3 tools/proof_result.py fault --status $$status --report $(B1_FAULT)/proof/proof.json \
+	  --log $(B1_FAULT)/proof/proof.log --points $(B1_FAULT)/points.txt
