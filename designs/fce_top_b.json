@@ -77,12 +77,12 @@
       "+test=draws +stepping=b",
       "+test=end_stall,tracker_order +stepping=b",
       "+test=collide +stepping=b",
-      "+test=ahb,retire +stepping=b",
+      "+test=ahb,retire,early_retire +stepping=b",
       "+test=core_reset +stepping=b",
-      "+test=fabric_reset +stepping=b",
+      "+test=fabric_reset,expand_reset +stepping=b",
       "+test=metadata +stepping=b",
       "+test=mixed +seed=1 +stepping=b",
-      "+test=single +stepping=b",
+      "+test=single,expand_only +stepping=b",
       "+test=single_backpressure +stepping=b"
     ],
     "timescale": "1ns/1ps"

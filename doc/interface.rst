@@ -241,6 +241,14 @@ tile and retires it once the write has landed in the color cache.
   ``TRACKER_ENTRIES`` or more set ERROR.PW_PROTOCOL and are otherwise
   ignored. Such an allocate is answered not busy and never starts a replay,
   also during a replay.
+* A retire can be transferred one or two cycles after the allocate of its
+  own id, that is before that allocate's answer or in the cycle of the
+  answer. The tracker judges it after the allocate, in stream order. If the
+  allocate is answered not busy, the retire clears the write that the
+  allocate recorded, as a retire after the answer would, and the tile is
+  free again. If the allocate is refused, the id is idle when the retire is
+  judged, so the retire sets ERROR.PW_PROTOCOL and is otherwise ignored, and
+  the refused allocate must still be replayed.
 * While the tracker holds a pending write to a tile, no lane reads that tile,
   so the eliminator never works on a tile with a draw write in flight.
 

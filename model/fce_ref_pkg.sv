@@ -17,6 +17,7 @@ package fce_ref_pkg;
     logic [7:0]  width;
     logic [7:0]  height;
     logic        format_64;
+    logic        expand_only;           // FORMAT[1], stepping B1 only
   } descriptor_t;
 
   // ONE REWRITTEN ROW
@@ -79,7 +80,8 @@ package fce_ref_pkg;
 
   // SINGLE-FRAGMENT TILES
   // A pixel ends with one fragment when index[1:0] of its four written-back
-  // samples are equal. Stepping A writes EXPANDED whatever the result.
+  // samples are equal. Stepping A writes EXPANDED whatever the result, and so
+  // does a stepping B1 pass whose descriptor has EXPAND_ONLY set.
   function automatic bit pixel_single(input logic [15:0] written);
     for (int s = 1; s < 4; s++) begin
       if (written[3*s+:2] != written[1:0]) begin
@@ -98,8 +100,8 @@ package fce_ref_pkg;
     return 1'b1;
   endfunction
 
-  function automatic logic [1:0] finished_state(input bit stepping_b, input bit single);
-    return (stepping_b && single) ? STATE_SINGLE : STATE_EXPANDED;
+  function automatic logic [1:0] finished_state(input bit stepping_b, input bit expand_only, input bit single);
+    return (stepping_b && !expand_only && single) ? STATE_SINGLE : STATE_EXPANDED;
   endfunction
 
   // SIZES
@@ -312,7 +314,7 @@ package fce_ref_pkg;
     pixels = 0;
     foreach (tiles[i]) begin
       pixels += memory.eliminate_tile(d, tiles[i], single);
-      metadata.set_state(target, tiles[i], finished_state(stepping_b, single));
+      metadata.set_state(target, tiles[i], finished_state(stepping_b, d.expand_only, single));
     end
     return tiles.size();
   endfunction

@@ -32,7 +32,7 @@ xcheck-faults:
 # Row order, read-only registers and the stepping B result, each seen to fail
 # on a copy of the RTL with one fault planted
 .PHONY: bench-faults
-bench-faults: eco-rtl
+bench-faults: eco-rtl eco-b1-rtl
 	sh tb/faults.sh $(CHECKS)/bench_faults
 
 # REGISTER UNIT TESTS

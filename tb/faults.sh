@@ -2,20 +2,23 @@
 # Usage: tb/faults.sh [WORK_DIR]
 # Plants one fault for each of the bench's later checks in a copy of the RTL,
 # builds the bench on it as the sign-off bench check does, and expects the
-# named run to fail with that check's message. The stepping B cases need the
-# patched copy that `make eco-rtl` writes.
+# named run to fail with that check's message. The stepping B and B1 cases
+# need the patched copies that `make eco-rtl eco-b1-rtl` writes.
 set -u
 work=${1:-build/tb_check/faults}
 patched=build/stepping_b/rtl
+patched_b1=build/stepping_b1/rtl
 rm -rf "$work"
 mkdir -p "$work"
 status=0
 
-if [ ! -f "$patched/lane_elim.sv" ]; then
-  echo "no patched RTL in $patched: run make eco-rtl first"
-  echo "BENCH FAULTS FAIL"
-  exit 1
-fi
+for folder in "$patched" "$patched_b1"; do
+  if [ ! -f "$folder/lane_elim.sv" ]; then
+    echo "no patched RTL in $folder: run make eco-rtl eco-b1-rtl first"
+    echo "BENCH FAULTS FAIL"
+    exit 1
+  fi
+done
 
 # SOURCES
 sources=$(python3 -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
@@ -96,6 +99,9 @@ expect_pass() {
 # starts, so rows of tile N that left while N-1 waited are forgotten
 # The tracker: a write to the tile one address bit away holds a candidate,
 # and a retire of an idle id leaves ERROR.PW_PROTOCOL clear
+# Early retire: a retire in the cycle after its own allocate misses the
+# allocate's record and is taken as a retire of an idle id
+# Stepping B1: EXPAND_ONLY does not reach the lane's tile result
 make_rtl stepping_a rtl
 make_rtl stepping_b "$patched"
 make_rtl checks rtl \
@@ -106,13 +112,19 @@ make_rtl restart "$patched" \
 make_rtl tracker rtl \
   order_lane.sv 's/entry_tile\[i\] == cand_tile;/entry_tile[i][15:1] == cand_tile[15:1];/' \
   fce_order.sv 's/: (is_retire \&\& !id_in_use);/: 1'"'"'b0;/'
+make_rtl early_retire rtl \
+  fce_order.sv 's/assign id_in_use = |(id_hit \& entry_held) || (record_q \&\& record_id_q == request_id);/assign id_in_use = |(id_hit \& entry_held);/'
+make_rtl stepping_b1 "$patched_b1"
+make_rtl expand_lost "$patched_b1" \
+  fce_lane.sv 's/(close_single \& !cfg_expand_only)/(close_single)/'
 
 # The builds are slow and single-threaded in their largest file, so they run side by side
-for name in stepping_a stepping_b checks restart tracker; do
+names="stepping_a stepping_b stepping_b1 checks restart tracker early_retire expand_lost"
+for name in $names; do
   build $name &
 done
 wait
-for name in stepping_a stepping_b checks restart tracker; do
+for name in $names; do
   if [ ! -x "$work/$name.obj/bench" ]; then
     echo "no build: $name, see $work/$name.build.log"
     echo "BENCH FAULTS FAIL"
@@ -125,6 +137,8 @@ expect_pass stepping_a +test=ahb,retire
 expect_pass stepping_a +test=end_stall,tracker_order
 expect_pass stepping_b +test=single_backpressure +stepping=b
 expect_pass stepping_b +test=workload +stepping=b
+expect_pass stepping_a +test=early_retire
+expect_pass stepping_b1 +test=expand_only,expand_reset +stepping=b1
 expect_fail row_order checks "before its color beat was accepted" +test=partial
 expect_fail read_only_writes checks "after writes to read-only registers" +test=ahb
 expect_fail held_tile tracker "for writes pending to other tiles" +test=end_stall,tracker_order
@@ -132,6 +146,9 @@ expect_fail idle_retire tracker "after a retire of an idle id" +test=ahb,retire
 expect_fail single_restart restart "metadata read of" +test=single_backpressure +stepping=b
 expect_fail b_bench_on_a stepping_a "metadata read of" +test=single +stepping=b
 expect_fail a_bench_on_b stepping_b "metadata read of" +test=workload
+expect_fail early_retire early_retire "after a retire in cycle 1 after its own allocate" +test=early_retire
+expect_fail expand_lost expand_lost "metadata read of" +test=expand_only +stepping=b1
+expect_fail b1_bench_on_b stepping_b "ID version reads 1" +test=expand_only +stepping=b1
 
 if [ $status -eq 0 ]; then
   echo "BENCH FAULTS PASS"

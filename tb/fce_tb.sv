@@ -12,7 +12,7 @@ module fce_tb;
   localparam logic [11:0] REG_PIXELS = 12'h014;
   localparam logic [11:0] REG_CYCLES = 12'h018;
   localparam logic [11:0] REG_REFUSED = 12'h01c;
-  localparam logic [31:0] ID_VALUE = 32'h4643_0100;
+  localparam logic [15:0] ID_NAME = 16'h4643;
 
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam realtime FABRIC_HALF = 1.0;
@@ -335,6 +335,23 @@ module fce_tb;
     latency_max = latency_min + (chance(state, 25) ? 20 + pick(state, 20) : pick(state, 10));
   endfunction
 
+  // ID and FORMAT as the stepping defines them
+  function automatic logic [31:0] id_value();
+    return {ID_NAME, stepping_b1 ? 8'd2 : 8'd1, 8'(entries)};
+  endfunction
+
+  function automatic logic [31:0] format_mask();
+    return stepping_b1 ? 32'h3 : 32'h1;
+  endfunction
+
+  function automatic logic [11:0] format_register(input int target);
+    return 12'h118 + 12'(32 * target);
+  endfunction
+
+  function automatic logic [31:0] format_value(input descriptor_t d);
+    return {30'h0, d.expand_only, d.format_64};
+  endfunction
+
   // REGISTER ACCESS
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic expect_resp = 1'b0);
     logic resp;
@@ -385,7 +402,7 @@ module fce_tb;
     u_ahb.push(1'b1, base + 12'h0c, d.color_base);
     u_ahb.push(1'b1, base + 12'h10, {16'h0, d.slot_stride});
     u_ahb.push(1'b1, base + 12'h14, {8'h0, d.height, 8'h0, d.width});
-    u_ahb.push(1'b1, base + 12'h18, {31'h0, d.format_64});
+    u_ahb.push(1'b1, base + 12'h18, format_value(d));
   endfunction
 
   task automatic program_target(input int target, input descriptor_t d);
@@ -452,6 +469,11 @@ module fce_tb;
     logic [31:0] id;
     longint start;
 
+    // A later test of the run starts on any edge, and a reset that falls on a
+    // core edge would race the bench's own count of reset edges.
+    if (powered_up) begin
+      @(negedge core_clk);
+    end
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     core_wait(10);
@@ -465,8 +487,11 @@ module fce_tb;
     wait_core_ready();
 
     reg_read(REG_ID, id);
-    if (id[31:8] !== ID_VALUE[31:8]) begin
-      fail($sformatf("ID reads %08h, expected %06hxx", id, ID_VALUE[31:8]));
+    if (id[31:16] !== ID_NAME) begin
+      fail($sformatf("ID reads %08h, expected %04hxxxx", id, ID_NAME));
+    end
+    if (id[15:8] !== (stepping_b1 ? 8'd2 : 8'd1)) begin
+      fail($sformatf("ID version reads %0d, stepping %s has version %0d", id[15:8], stepping, stepping_b1 ? 2 : 1));
     end
     entries = int'(id[7:0]);
     if (entries < 48) begin
@@ -508,6 +533,7 @@ module fce_tb;
     d.width = 8'(width);
     d.height = 8'(height);
     d.format_64 = format_64;
+    d.expand_only = 1'b0;
     if (wrap) begin
       d.fmask_base = 32'hfff0_0000 + 32'(16 * pick(state, 4096));
       d.color_base = 32'hffc0_0000 + 32'(8 * pick(state, 1024));
@@ -719,12 +745,13 @@ module fce_tb;
   endtask
 
   // ALL-DIRTY WORKLOAD AT 64 BPP
-  task automatic test_workload();
+  task automatic test_workload(input bit expand_only);
     descriptor_t d;
     real rate;
 
     bring_up();
     d = make_descriptor(2, 128, 64, 1'b1, 1'b0);
+    d.expand_only = expand_only;
     program_target(2, d);
     for (int tile_y = 0; tile_y < 64; tile_y++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -747,11 +774,10 @@ module fce_tb;
     if (rate < 28.0) begin
       fail($sformatf("pixels_per_cycle is %0.2f, below the required 28", rate));
     end
-    expect_states(2, 128, 64, stepping_b ? 8192 : 0);
+    expect_states(2, 128, 64, writes_single(expand_only) ? 8192 : 0);
   endtask
 
-  // The model's count of SINGLE tiles in a window, against the count the case was built for
-  task automatic expect_states(input logic [1:0] target, input int columns, input int rows, input int singles);
+  function automatic int model_singles(input logic [1:0] target, input int columns, input int rows);
     int count;
 
     count = 0;
@@ -760,7 +786,15 @@ module fce_tb;
         count += (board.metadata.state(target, tile_y * 128 + tile_x) == STATE_SINGLE) ? 1 : 0;
       end
     end
-    $display("stepping %s: %0d SINGLE tiles expected on target %0d", stepping_b ? "b" : "a", count, target);
+    return count;
+  endfunction
+
+  // The model's count of SINGLE tiles in a window, against the count the case was built for
+  task automatic expect_states(input logic [1:0] target, input int columns, input int rows, input int singles);
+    int count;
+
+    count = model_singles(target, columns, rows);
+    $display("stepping %s: %0d SINGLE tiles expected on target %0d", stepping, count, target);
     if (count != singles) begin
       fail($sformatf("the model expects %0d SINGLE tiles, the case was built for %0d", count, singles));
     end
@@ -1135,7 +1169,7 @@ module fce_tb;
     bring_up();
 
     // reset values
-    reg_expect(REG_ID, ID_VALUE | 32'(entries), "ID");
+    reg_expect(REG_ID, id_value(), "ID");
     reg_expect(REG_CTRL, 32'h0, "CTRL");
     reg_expect(REG_STATUS, 32'h0, "STATUS");
     reg_expect(REG_ERROR, 32'h0, "ERROR");
@@ -1150,7 +1184,8 @@ module fce_tb;
     end
 
     // read-back of every descriptor field
-    masks = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h0000_ffff, 32'h00ff_00ff, 32'h1};
+    masks = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h0000_ffff, 32'h00ff_00ff, 32'h0};
+    masks[6] = format_mask();
     for (int target = 0; target < 4; target++) begin
       base = 12'h100 + 12'(32 * target);
       for (int index = 0; index < 7; index++) begin
@@ -1181,7 +1216,7 @@ module fce_tb;
     u_ahb.push_transfer(2'b10, 1'b1, 1'b0, 12'h002, 32'h0, 3'd0);
     run_queued();
     if (u_ahb.results.size() != 5 || u_ahb.results[2].data !== 32'ha5c3_5a3c ||
-        u_ahb.results[3].data !== 32'h1357_9bdf || u_ahb.results[4].data !== (ID_VALUE | 32'(entries))) begin
+        u_ahb.results[3].data !== 32'h1357_9bdf || u_ahb.results[4].data !== id_value()) begin
       fail("a byte or halfword access was not taken as a word access");
     end
     u_ahb.results.delete();
@@ -1216,7 +1251,9 @@ module fce_tb;
 
     // descriptor writes, START and STATUS with no idle cycle (DR-04)
     first = make_descriptor(1, 7, 5, 1'b1, 1'b0);
+    first.expand_only = 1'b1;
     d = first;
+    d.expand_only = 1'b0;
     d.width = 8'd20;
     d.height = 8'd20;
     program_target(1, d);
@@ -1592,7 +1629,7 @@ module fce_tb;
     #0.3;
     fabric_rst_n = 1'b1;
     u_ahb.wait_idle();
-    if (u_ahb.results[0].resp !== 1'b0 || u_ahb.results[0].data !== (ID_VALUE | 32'(entries))) begin
+    if (u_ahb.results[0].resp !== 1'b0 || u_ahb.results[0].data !== id_value()) begin
       fail($sformatf("ID read in the first cycle after fabric reset returned %08h (%s)", u_ahb.results[0].data,
                      u_ahb.results[0].resp ? "ERROR" : "OKAY"));
     end
@@ -1764,30 +1801,44 @@ module fce_tb;
     end
   endtask
 
+  // Single-fragment tiles are written SINGLE in steppings B and B1, unless
+  // the pass copied EXPAND_ONLY set in stepping B1.
+  function automatic bit writes_single(input bit expand_only);
+    return stepping_b && !(stepping_b1 && expand_only);
+  endfunction
+
   // Directed tiles of every lane in scan order, so that each kind follows
-  // every other one in some lane.
-  task automatic directed_tiles(input int target, input int columns, input int rows, input tile_kind_t kinds[$],
-                                output descriptor_t d, output int singles);
+  // every other one in some lane. The whole window is CLEARED again.
+  task automatic load_directed(input int target, input descriptor_t d, input int columns, input int rows,
+                               input tile_kind_t kinds[$], output int single_kinds);
     tile_kind_t kind;
     int index;
 
-    d = make_descriptor(target, columns, rows, 1'b1, 1'b0);
-    program_target(target, d);
     for (int tile_y = 0; tile_y < rows; tile_y++) begin
       for (int lane = 0; lane < 4; lane++) begin
         u_md.push(1'b1, md_address(2'(target), tile_y, lane), {32{STATE_CLEARED}});
       end
     end
     md_settle();
-    singles = 0;
+    single_kinds = 0;
     for (int tile_y = 0; tile_y < rows; tile_y++) begin
       for (int tile_x = 0; tile_x < columns; tile_x++) begin
         index = tile_y * (columns / 4) + tile_x / 4 + 3 * (tile_x % 4);
         kind = kinds[index % kinds.size()];
         load_tile(d, tile_y * 128 + tile_x, kind);
-        singles += (stepping_b && kind_single(kind)) ? 1 : 0;
+        single_kinds += kind_single(kind) ? 1 : 0;
       end
     end
+  endtask
+
+  task automatic directed_tiles(input int target, input int columns, input int rows, input tile_kind_t kinds[$],
+                                output descriptor_t d, output int singles);
+    int single_kinds;
+
+    d = make_descriptor(target, columns, rows, 1'b1, 1'b0);
+    program_target(target, d);
+    load_directed(target, d, columns, rows, kinds, single_kinds);
+    singles = writes_single(1'b0) ? single_kinds : 0;
   endtask
 
   task automatic test_single();
@@ -1853,6 +1904,190 @@ module fce_tb;
       fail($sformatf("only %0d of %0d tiles were in the tile buffer while the tile ahead of them waited", overlaps,
                      pairs));
     end
+  endtask
+
+  // EXPAND-ONLY TARGETS (STEPPING B1)
+  // Steppings A and B ignore FORMAT[1], so there the same cases expect
+  // their own codes and a FORMAT[1] that reads 0.
+  task automatic load_expand_tiles(input int target, input descriptor_t d, input int columns, input int rows,
+                                   output int single_kinds);
+    load_directed(target, d, columns, rows, '{TILE_CLEARED, TILE_LAST_ROW, TILE_UNIFORM, TILE_FIRST_ROW, TILE_MIXED,
+                                              TILE_CLEARED}, single_kinds);
+  endtask
+
+  task automatic test_expand_only();
+    descriptor_t d;
+    int single_kinds;
+    bit copied;
+
+    bring_up();
+    d = make_descriptor(1, 32, 3, 1'b1, 1'b0);
+
+    // set, clear and set again on one target
+    for (int pass = 0; pass < 3; pass++) begin
+      d.expand_only = pass != 1;
+      program_target(1, d);
+      reg_expect(format_register(1), format_value(d) & format_mask(), "FORMAT");
+      load_expand_tiles(1, d, 32, 3, single_kinds);
+      start_pass(1);
+      wait_pass();
+      expect_states(1, 32, 3, writes_single(d.expand_only) ? single_kinds : 0);
+    end
+
+    // FORMAT written while a pass runs, the first time with a refused START
+    // after it
+    for (int pass = 0; pass < 3; pass++) begin
+      copied = d.expand_only;
+      load_expand_tiles(1, d, 32, 3, single_kinds);
+      start_pass(1);
+      d.expand_only = !d.expand_only;
+      reg_write(format_register(1), format_value(d));
+      reg_expect(format_register(1), format_value(d) & format_mask(), "FORMAT written during a pass");
+      if (pass == 0) begin
+        reg_write(REG_CTRL, 32'h11);
+      end
+      if (board.tiles_finished >= board.pass_tiles) begin
+        fail("the pass ended before FORMAT was written in it, so the case proves nothing");
+      end
+      wait_pass();
+      expect_states(1, 32, 3, writes_single(copied) ? single_kinds : 0);
+    end
+    if (board.starts_refused != 1) begin
+      fail("the START during the pass was not seen as refused");
+    end
+
+    // a FORMAT write back to back with the START reaches the pass
+    load_expand_tiles(1, d, 32, 3, single_kinds);
+    d.expand_only = !d.expand_only;
+    u_ahb.results.delete();
+    u_ahb.push(1'b1, format_register(1), format_value(d));
+    u_ahb.push(1'b1, REG_CTRL, 32'h11);
+    run_queued();
+    u_ahb.results.delete();
+    if (!board.pass_open) begin
+      fail("the START right after a FORMAT write did not open a pass");
+    end
+    wait_pass();
+    expect_states(1, 32, 3, writes_single(d.expand_only) ? single_kinds : 0);
+    check_error_register();
+    clear_error_register();
+  endtask
+
+  // Results of transfers queued to go out in the first fabric cycle after a
+  // reset. Reads are compared, writes must be answered OKAY.
+  task automatic check_first_transfers(input longint rise_cycle, input logic [31:0] expected[$], input string what);
+    if (u_ahb.results.size() != expected.size()) begin
+      fail($sformatf("%0d of %0d register accesses after %s completed", u_ahb.results.size(), expected.size(), what));
+    end else if (u_ahb.results[0].address_cycle != rise_cycle + 1) begin
+      fail($sformatf("the first access after %s had its address phase %0d fabric cycles after the reset, not 1", what,
+                     u_ahb.results[0].address_cycle - rise_cycle));
+    end
+    foreach (u_ahb.results[i]) begin
+      if (u_ahb.results[i].resp !== 1'b0) begin
+        fail($sformatf("%s of %03h after %s answered ERROR", u_ahb.results[i].write ? "write" : "read",
+                       u_ahb.results[i].address, what));
+      end else if (!u_ahb.results[i].write && i < expected.size() && u_ahb.results[i].data !== expected[i]) begin
+        fail($sformatf("%03h reads %08h in access %0d after %s, expected %08h", u_ahb.results[i].address,
+                       u_ahb.results[i].data, i, what, expected[i]));
+      end
+    end
+    u_ahb.results.delete();
+  endtask
+
+  task automatic wait_tiles(input int count);
+    longint limit;
+
+    limit = cycle + 20000;
+    while (board.tiles_finished < count && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (board.tiles_finished < count || board.tiles_finished >= board.pass_tiles) begin
+      fail($sformatf("the pass finished %0d of %0d tiles, the reset was to fall after %0d", board.tiles_finished,
+                     board.pass_tiles, count));
+    end
+  endtask
+
+  // Each reset alone in mid-pass, with FORMAT accessed in the first fabric
+  // cycle after it
+  task automatic test_expand_reset();
+    descriptor_t d;
+    descriptor_t other;
+    int single_kinds;
+    longint rise_cycle;
+    longint limit;
+
+    bring_up();
+    other = make_descriptor(1, 4, 1, 1'b0, 1'b0);
+    other.expand_only = 1'b1;
+    program_target(1, other);
+    program_target(3, other);
+    d = make_descriptor(2, 64, 4, 1'b1, 1'b0);
+    program_target(2, d);
+    load_expand_tiles(2, d, 64, 4, single_kinds);
+    start_pass(2);
+    wait_tiles(16);
+
+    // fabric reset: FORMAT[1] of every target returns to 0, the pass keeps its copy
+    @(posedge fabric_clk);
+    #0.7;
+    fabric_rst_n = 1'b0;
+    fabric_wait(4);
+    u_ahb.results.delete();
+    u_ahb.push(1'b0, format_register(2), '0);
+    u_ahb.push(1'b1, format_register(2), 32'h3);
+    u_ahb.push(1'b0, format_register(2), '0);
+    u_ahb.push(1'b0, format_register(1), '0);
+    u_ahb.push(1'b0, format_register(3), '0);
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    rise_cycle = u_ahb.fabric_cycle;
+    u_ahb.wait_idle();
+    check_first_transfers(rise_cycle, '{32'h0, 32'h3, 32'h3 & format_mask(), 32'h0, 32'h0}, "fabric reset");
+    limit = cycle + 20000;
+    while ((board.pending.num() > 0 || board.open_tiles.size() > 0) && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    wait_pass();
+    expect_states(2, 64, 4, writes_single(1'b0) ? single_kinds : 0);
+    check_error_register();
+
+    // core reset: FORMAT keeps its value and takes writes, the pass is abandoned
+    d.expand_only = 1'b1;
+    program_target(2, d);
+    load_expand_tiles(2, d, 64, 4, single_kinds);
+    start_pass(2);
+    wait_tiles(16);
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    board.abandon_pass(cycle);
+    core_rst_n = 1'b0;
+    reg_expect(format_register(2), 32'h3 & format_mask(), "FORMAT in core reset");
+    reg_write(format_register(1), 32'h2);
+    reg_expect(format_register(1), 32'h2 & format_mask(), "FORMAT written in core reset");
+    @(negedge fabric_clk);
+    u_ahb.results.delete();
+    u_ahb.push(1'b1, format_register(2), 32'h1);
+    u_ahb.push(1'b0, format_register(2), '0);
+    u_ahb.push(1'b0, format_register(1), '0);
+    @(posedge fabric_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    rise_cycle = u_ahb.fabric_cycle;
+    u_ahb.wait_idle();
+    check_first_transfers(rise_cycle, '{32'h1, 32'h1, 32'h2 & format_mask()}, "core reset");
+    wait_core_ready();
+    check_error_register();
+    clear_error_register();
+
+    // the next pass copies FORMAT as written after the reset and finishes the target
+    readback_metadata(2'd2, 5);
+    start_pass(2);
+    wait_pass();
+    if (writes_single(1'b0) && model_singles(2'd2, 64, 4) == 0) begin
+      fail("the pass after the core reset wrote no SINGLE tile, so it proves nothing");
+    end
+    check_error_register();
   endtask
 
   // PENDING WRITES AGAINST ONE CANDIDATE
@@ -2140,7 +2375,7 @@ module fce_tb;
     fabric_rst_n = 1'b1;
     u_ahb.wait_idle();
     foreach (u_ahb.results[i]) begin
-      data = (i == 0) ? (ID_VALUE | 32'(entries)) : 32'h0;
+      data = (i == 0) ? id_value() : 32'h0;
       if (u_ahb.results[i].resp !== 1'b0 || u_ahb.results[i].data !== data) begin
         fail($sformatf("register %03h reads %08h in transfer %0d after fabric reset, expected %08h",
                        u_ahb.results[i].address, u_ahb.results[i].data, i, data));
@@ -2151,6 +2386,66 @@ module fce_tb;
     end
     u_ahb.results.delete();
     check_error_register();
+  endtask
+
+  // A RETIRE THAT MEETS ITS OWN ALLOCATE
+  // The retire is transferred one or two cycles after the allocate of its
+  // id, before the answer.
+  task automatic test_early_retire();
+    descriptor_t d;
+    int t;
+    int tile;
+    int id;
+    int early;
+    bit finished;
+    longint at;
+
+    bring_up();
+    latency_min = 2;
+    latency_max = 2;
+    t = 2 * 128 + 9;
+    tile = tile_address(2'd0, t);
+    id = entries - 1;
+
+    // answered not busy: the retire clears the write, so the tile is not held
+    for (int gap = 1; gap <= 2; gap++) begin
+      early = u_draw.early_retires;
+      at = cycle + 8;
+      u_draw.push_command(1'b1, id, tile, at, 0);
+      u_draw.push_command(1'b0, id, tile, at + gap);
+      commands_wait();
+      if (u_draw.early_retires != early + 1 || u_draw.early_gap != gap) begin
+        fail($sformatf("the retire was not transferred in cycle %0d after its own allocate", gap));
+      end
+      expect_error(4'b0000, $sformatf("a retire in cycle %0d after its own allocate, answered not busy", gap));
+      dirty_tile(2'd0, t, d);
+      start_pass(0);
+      wait_finished(tile, 2000, finished);
+      if (!finished) begin
+        fail($sformatf("tile %04h was held by a write retired in cycle %0d after its allocate", tile, gap));
+      end
+      wait_pass(0);
+      readback_tile(2'd0, t);
+    end
+
+    // answered busy: the id is idle when the retire is judged
+    for (int gap = 1; gap <= 2; gap++) begin
+      dirty_tile(2'd0, t, d);
+      start_pass(0);
+      wait_read(tile, at);
+      early = u_draw.early_retires;
+      u_draw.push_command(1'b1, id, tile, at + 2, 1);
+      u_draw.push_command(1'b0, id, tile, at + 2 + gap);
+      commands_wait();
+      if (u_draw.early_retires != early + 1 || u_draw.early_gap != gap) begin
+        fail($sformatf("the retire was not transferred in cycle %0d after its own refused allocate", gap));
+      end
+      wait_pass(0);
+      readback_tile(2'd0, t);
+      settle_raw(id, tile);
+      expect_error(4'b0100, $sformatf("a retire in cycle %0d after its own allocate, answered busy", gap));
+    end
+    check_refused();
   endtask
 
   // MIXED TRAFFIC
@@ -2188,8 +2483,9 @@ module fce_tb;
     if (!$value$plusargs("stepping=%s", stepping)) begin
       stepping = "a";
     end
-    stepping_b = stepping == "b";
-    if (stepping != "a" && stepping != "b") begin
+    stepping_b = stepping == "b" || stepping == "b1";
+    stepping_b1 = stepping == "b1";
+    if (stepping != "a" && !stepping_b) begin
       fail($sformatf("no stepping named %s", stepping));
     end
     seed = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed_value) << 17) ^ 64'(seed_value);
@@ -2204,7 +2500,8 @@ module fce_tb;
         default_knobs();
       end
       case (names[i])
-        "workload": test_workload();
+        "workload": test_workload(1'b0);
+        "all_dirty_expand_only": test_workload(1'b1);
         "partial": test_partial();
         "draws": test_draws();
         "end_stall": test_end_stall();
@@ -2218,6 +2515,9 @@ module fce_tb;
         "single_backpressure": test_single_backpressure();
         "tracker_order": test_tracker_order();
         "retire": test_retire();
+        "early_retire": test_early_retire();
+        "expand_only": test_expand_only();
+        "expand_reset": test_expand_reset();
         default: fail($sformatf("no test named %s", names[i]));
       endcase
     end

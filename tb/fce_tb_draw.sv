@@ -24,6 +24,9 @@ module fce_tb_draw (
     bit     written;
     bit     doomed;                     // already queued again behind an older refusal
     int     expect_busy;                // answer a directed case requires, -1 for the rules alone
+    bit     retire_behind;              // a retire of the same id was transferred before the answer
+    int     retire_tile;
+    longint retire_transfer;
   } op_t;
 
   op_t script[$];                       // directed allocates in draw order
@@ -44,6 +47,8 @@ module fce_tb_draw (
   int refused;
   int answers;
   longint first_transfer;               // first transfer after reset
+  int early_retires;                    // retires transferred before the answer to their own allocate
+  longint early_gap;                    // cycles from that allocate to the last such retire
 
   bit driving;
   op_t driven;
@@ -62,6 +67,8 @@ module fce_tb_draw (
     accepted = 0;
     refused = 0;
     answers = 0;
+    early_retires = 0;
+    early_gap = 0;
   end
 
   // DIRECTED TRAFFIC
@@ -69,7 +76,8 @@ module fce_tb_draw (
     op_t op;
 
     op = '{sequence_number: 0, allocate: 1'b1, id: -1, tile: tile, not_before: not_before, hold: hold,
-           transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0, expect_busy: -1};
+           transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0, expect_busy: -1,
+           retire_behind: 1'b0, retire_tile: 0, retire_transfer: 0};
     script.push_back(op);
   endfunction
 
@@ -78,7 +86,8 @@ module fce_tb_draw (
     op_t op;
 
     op = '{sequence_number: -1, allocate: allocate, id: id, tile: tile, not_before: not_before, hold: 0,
-           transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0, expect_busy: expect_busy};
+           transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0, expect_busy: expect_busy,
+           retire_behind: 1'b0, retire_tile: 0, retire_transfer: 0};
     commands.push_back(op);
   endfunction
 
@@ -126,6 +135,14 @@ module fce_tb_draw (
     driving = 1'b1;
     valid_next = 1'b1;
     data_next = {op.allocate, 7'(op.id), 16'(op.tile)};
+  endfunction
+
+  function automatic void apply_retire(input int id, input int tile, input longint transfer);
+    if (board.tracker.apply_retire(id)) begin
+      board.error_expected[2] = 1'b1;
+    end else begin
+      board.retired(tile, transfer);
+    end
   endfunction
 
   // ANSWER TO THE OLDEST ALLOCATE
@@ -266,10 +283,23 @@ module fce_tb_draw (
         if (op.allocate) begin
           waiting.push_back(op);
         end else begin
-          if (board.tracker.apply_retire(op.id)) begin
-            board.error_expected[2] = 1'b1;
+          // The tracker judges a retire after every allocate transferred
+          // before it, so one that overtakes the answer to its own id's
+          // allocate is applied with that answer.
+          index = -1;
+          foreach (waiting[i]) begin
+            if (waiting[i].id == op.id) begin
+              index = i;
+            end
+          end
+          if (index >= 0) begin
+            waiting[index].retire_behind = 1'b1;
+            waiting[index].retire_tile = op.tile;
+            waiting[index].retire_transfer = cycle;
+            early_retires++;
+            early_gap = cycle - waiting[index].transfer;
           end else begin
-            board.retired(op.tile);
+            apply_retire(op.id, op.tile, cycle);
           end
           if (op.sequence_number >= 0) begin
             free_ids.push_back(op.id);
@@ -285,12 +315,19 @@ module fce_tb_draw (
         if (op.sequence_number >= 0) begin
           insert_replay(op);
         end
+        if (op.retire_behind) begin
+          apply_retire(op.id, op.retire_tile, op.retire_transfer);
+        end
       end
       if (pw_resp_valid) begin
         if (waiting.size() == 0 || waiting[0].transfer + 2 != cycle) begin
           fail("pw_resp_valid with no allocate transferred two cycles before");
         end else begin
-          answer(waiting.pop_front(), pw_resp_busy);
+          op = waiting.pop_front();
+          answer(op, pw_resp_busy);
+          if (op.retire_behind) begin
+            apply_retire(op.id, op.retire_tile, op.retire_transfer);
+          end
         end
       end
 
@@ -330,7 +367,7 @@ module fce_tb_draw (
         end else if (want_allocate) begin
           op = '{sequence_number: 0, allocate: 1'b1, id: -1, tile: board.pick_tile(state), not_before: 0,
                  hold: draw_hold_max, transfer: 0, write_due: 0, retire_due: 0, written: 1'b0, doomed: 1'b0,
-                 expect_busy: -1};
+                 expect_busy: -1, retire_behind: 1'b0, retire_tile: 0, retire_transfer: 0};
           start_op(op);
         end
       end

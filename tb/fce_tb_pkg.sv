@@ -19,6 +19,7 @@ package fce_tb_pkg;
   bit verbose;
   longint unsigned seed;
   bit stepping_b;                       // SINGLE expected for single-fragment tiles
+  bit stepping_b1;                      // FORMAT[1] EXPAND_ONLY exists, ID version 2
 
   // COLOR-CACHE KNOBS
   int rd_ready_pct[4];
@@ -245,7 +246,10 @@ package fce_tb_pkg;
           registers[target].width = data[7:0];
           registers[target].height = data[23:16];
         end
-        5'h18: registers[target].format_64 = data[0];
+        5'h18: begin
+          registers[target].format_64 = data[0];
+          registers[target].expand_only = stepping_b1 && data[1];
+        end
         default: ;
       endcase
     endfunction
@@ -272,7 +276,7 @@ package fce_tb_pkg;
     function void fabric_reset();
       foreach (registers[t]) begin
         registers[t] = '{clear_color: '0, fmask_base: '0, color_base: '0, slot_stride: '0, width: '0,
-                         height: '0, format_64: 1'b0};
+                         height: '0, format_64: 1'b0, expand_only: 1'b0};
       end
       ctrl_target = 2'd0;
       error_expected = '0;
@@ -471,7 +475,8 @@ package fce_tb_pkg;
       result = rewrite_row(data);
       window[tile].single &= row_single(result.beat);
       if (r == 7) begin
-        metadata.set_state(pass_target, t, finished_state(stepping_b, window[tile].single));
+        metadata.set_state(pass_target, t, finished_state(stepping_b, pass_descriptor.expand_only,
+                                                          window[tile].single));
         window[tile].last_read = cycle;
       end
       beat.address = address;
@@ -643,9 +648,9 @@ package fce_tb_pkg;
       draws_seen = 1'b1;
     endfunction
 
-    function void retired(input int tile);
+    function void retired(input int tile, input longint at);
       pending_writes[tile]--;
-      last_retire[tile] = cycle;
+      last_retire[tile] = at;
     endfunction
 
     // One draw write as the color cache sees it, applied to both images
