@@ -38,18 +38,18 @@ fce_order,bench_pass_cycles,16403
 fce_order,bench_pass_end_ns,18802
 fce_order,bench_pass_start_ns,2400
 fce_order,bench_pixels_per_cycle,31.996
-fce_order,cell_area_um2,4038.95
+fce_order,cell_area_um2,4076.96
 fce_order,core_area_um2,8342.09
 fce_order,die_area_um2,8586
 fce_order,excepted_endpoints,0
 fce_order,exceptions,4
-fce_order,hold_slack_ns,0.008498
+fce_order,hold_slack_ns,0.00995
 fce_order,period_ns,1
-fce_order,power_mw,3.57269
-fce_order,setup_slack_ns,0.167413
+fce_order,power_mw,3.70086
+fce_order,setup_slack_ns,0.107224
 fce_order,synth_cells,22382
-fce_order,timed_endpoints,21704
-fce_order,wire_length_um,178535
+fce_order,timed_endpoints,21772
+fce_order,wire_length_um,177467
 fce_top,bench_cycles,20195
 fce_top,bench_pass_cycles,16403
 fce_top,bench_pass_end_ns,18802

@@ -13,6 +13,15 @@ pending-write tracker `fce_order`.
 
 <img src="doc/images/fce_top.final.png" alt="fce_top routed" width="360">
 
+Release 1.2 is in progress on this branch and is not signed off: every
+level now carries spare cells in its base layers, stepping B's ECO has run
+again on the new lane, and stepping B1, a metal-only revision of stepping B
+that adds EXPAND_ONLY to each target's FORMAT register, has its RTL patch,
+its testbench runs and its lane; its top is open (run record
+`runs/r14_spares.rst`). The layouts that this branch builds differ from
+release 1.1's, so the figures below, which are release 1.1's, do not
+describe them.
+
 Release 1.1 is commit e7171b5. One `make signoff` from a fresh clone of
 it with an empty build folder, at 4 threads (run R13), gave SIGNOFF PASS
 under the sign-off command's release bars for `fce_lane`, `fce_order`,
@@ -93,15 +102,68 @@ Closed:
 - the integration notes (`doc/integration.rst`): pins, power and what the
   chip's grid must hold.
 
-Open, or held with a weaker check than wanted:
+Release 1.2, closed so far:
+
+- spare cells in every level, placed by the scan stage beside the logic
+  that each cluster serves (fce_lane 6 clusters, 14.08 um2; fce_order 17,
+  39.91 um2; fce_top 11, 25.82 um2), their inventory read from each final
+  layout and held to the plan's rules (`make spare-inventory`, with 8
+  planted faults caught), and a picture of each level with its clusters
+  ringed (`doc/images/*.spares.png`);
+- stepping B1's function in the interface note and its RTL patch
+  (`eco/stepping_b1.patch`, `make eco-b1-rtl`);
+- stepping B1's lane as a metal-only change of stepping B's routed lane
+  (`make eco-b1-lane`): one spare NOR2, five nets rerouted with every other
+  wire held, no cell added, removed, moved or resized, and the new pin on a
+  track that the top can reach; flow report +31.6 ps setup at SS and
+  +16.4 ps hold at FF; proved EQUIVALENT to the RTL with both patches
+  (`make eco-b1-proof`), and a fault planted in the changed cone found
+  NOT-EQUIVALENT (`make eco-b1-proof-fault`);
+- the bench of stepping B1, written from the interface note: EXPAND_ONLY
+  set and clear in both orders, written during a pass, each reset alone
+  with a FORMAT access in the first cycle after it, the ID version in
+  every stepping, and the all-dirty workload with the bit set and clear
+  (31.996 pixels per cycle in both); the bench passes in all seven
+  configurations and B1's coverage and mutants pass their bars (the
+  command's `--only` runs), with two more planted faults caught
+  (`make bench-faults`);
+- what a retire does that meets its own id's allocate before the answer
+  (interface note, section on the pending-write stream), with a directed
+  case at the top's ports in every configuration;
+- one try of the equivalence tool on each mutant survivor
+  (`make mutant-proofs`, run record `runs/mutant_proofs.rst`): all five are
+  NOT-EQUIVALENT at their units, so none is proved.
+
+Release 1.2, open:
+
+- stepping B1's top: the hand-written patch (57 spare gates and six spare
+  flops) needs more NOR2 than the clusters by the register bank hold, and
+  its held route ends with seven router violations at the clusters below
+  the lanes (plan, section Stepping B1);
+- sign-off of every configuration on the new layouts, with the record of
+  figures written again (`--record`), and the release run R14; of the new
+  layouts fce_lane's sign-off run passed every check but the record
+  (+43.3 ps setup, +18.1 ps hold) and fce_order's record run gave SIGNOFF
+  PASS; the design review's rows SP-01 to SP-06 and R5-1 wait for R14;
+- stepping B1's sign-off configurations (`signoff/fce_lane_b1.toml`,
+  `signoff/fce_top_b1.toml`), proofs, flat timing, clock insertion, scan
+  shift and floorplan checks, which `make signoff` does not run yet, and
+  B1's hand-off views;
+- the top's spare clusters by the register bank, the AHB-Lite slave and the
+  pass control lie 36 to 80 um west of those registers, because the
+  anchors come from the scan stage's first placement, which is not timing
+  driven; placing them later cost setup and utilization (run record).
+
+Release 1.1, open, or held with a weaker check than wanted:
 
 - margins: fce_order's hold slack at FF is +8.5 ps, at its final hold
   margin of 8 ps; the top's VDD drop is 1.27% of its 1.5%; the flat setup
   slack at SS is +13.5 ps;
-- mutant survivors that no test at the ports can tell apart, each argued
-  here and none proved by the command: fce_order 8 (`fresh_q`'s reset
-  value is read only when both held candidates are ready, which takes two
-  inserts after reset, and each cycle out of reset overwrites it) and 29 (a
+- mutant survivors, each argued here; the equivalence tool found every one
+  NOT-EQUIVALENT at its own unit (`runs/mutant_proofs.rst`), so none is
+  proved: fce_order 8 (it grants two ready candidates of lane 0 in the
+  other order, which the interface leaves free; the earlier argument, that
+  only a reset value changes, did not hold) and 29 (a
   slot's tile is never compared in the cycle it is written, so the inverted
   gate clock moves that write half a cycle within it); fce_lane 92
   (`close_start` stuck at 1 matters only if the next tile's last row passes
@@ -112,8 +174,9 @@ Open, or held with a weaker check than wanted:
   which is cleared at every START and counts at most 16,384 tiles in a
   pass). The command proved fce_order's mutants 9 and 16 equivalent and set
   aside the top's mutant 10 (scan mode only), and drew others in their
-  place. The interface note does not say whether an id is in use before its
-  allocate is answered; the tests retire only after the answer;
+  place. In release 1.1 the interface note does not say what a retire
+  does that meets its own id's allocate before the answer, and the tests
+  retire only after the answer (mended for release 1.2, above);
 - the proof of stepping B's lane against the frozen RTL is recorded, not
   judged: INCONCLUSIVE (exit 2) again in R13's clone, in 6 min 41 s. The
   two new flops have no partner in the frozen RTL, and the proof finds no
