@@ -34,7 +34,7 @@ state      code  meaning
 =========  ====  ===================================================
 EXPANDED   00    fragment mask and colors are complete
 CLEARED    01    fast-cleared; the block eliminates it (dirty)
-SINGLE     10    complete, one fragment per pixel (stepping B only)
+SINGLE     10    complete, one fragment per pixel (steppings B and B1)
 reserved   11    never written by the block, treated as clean
 =========  ====  ===================================================
 
@@ -589,7 +589,10 @@ cfg_target         in     2      static during a pass
 cfg_width          in     8
 cfg_height         in     8
 cfg_format         in     1
-cfg_expand_only    in     1      stepping B1 only: EXPANDED in place of SINGLE
+cfg_expand_only    in     1      stepping B1 only: EXPANDED in place of
+                                 SINGLE; static during a pass and not
+                                 registered, read where the tile's result
+                                 is loaded
 cfg_fmask_base     in     32
 cfg_color_base     in     32
 cfg_slot_stride    in     16

@@ -149,6 +149,9 @@ Release 1.2, open:
   `signoff/fce_top_b1.toml`), proofs, flat timing, clock insertion, scan
   shift and floorplan checks, which `make signoff` does not run yet, and
   B1's hand-off views;
+- no test covers the interface's statement that a FORMAT write in progress
+  when fabric_rst_n falls is abandoned, because at the ports it cannot be
+  told apart from the register bank's reset;
 - the top's spare clusters by the register bank, the AHB-Lite slave and the
   pass control lie 36 to 80 um west of those registers, because the
   anchors come from the scan stage's first placement, which is not timing
