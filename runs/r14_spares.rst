@@ -99,6 +99,16 @@ SS 1,598.5 ps short; the nearest free spare buffer for each far lane pin,
 49.6 to 246.2 um from it, brought that to 285.8 ps short, with one
 inverter still driving the buffers. The top of stepping B1 stays open.
 
+Continuous integration
+----------------------
+
+``.ci/run`` (``make ci``) with an empty HOME in a fresh clone of ba8e042,
+the commit that adds stepping B1's bench, passed in 18 min (1,080 s): the
+sign-off command's function checks of fce_top (bench, coverage, mutants),
+the lane through global placement with its spares and its proof, the early
+constraint checks of every level, and the floorplan check with its planted
+faults.
+
 Not run
 -------
 
