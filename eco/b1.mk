@@ -181,3 +181,20 @@ eco-b1-proof-fault: eco-b1-lane-gds
 	@status=0; $(call prove,fce_lane,$(B1_FAULT)/netlist/final.proof.v,$(B1_FAULT)/proof,$(RTL_B1),core_clk) || status=$$?; \
 	python3 tools/proof_result.py fault --status $$status --report $(B1_FAULT)/proof/proof.json \
 	  --log $(B1_FAULT)/proof/proof.log --points $(B1_FAULT)/points.txt
+
+# PROJECT CHECKS OF STEPPING B1
+# The B1 lane held to the lane's floorplan rules, its chains shifted, and the
+# four-state reset check of the whole block with both patches
+.PHONY: check-floorplan-b1 scan-shift-b1 xcheck-b1
+check-floorplan-b1: LEVEL = fce_lane
+check-floorplan-b1:
+	$(call check_floorplan,$(LANE_B1)/final.def,final,build/checks/floorplan/fce_lane_b1.log)
+
+scan-shift-b1: LEVEL = fce_lane
+scan-shift-b1:
+	python3 scripts/scan_shift.py $(LANE_B1)/final.v --chains $(SCAN_CHAINS_fce_lane) \
+	  --work $(CHECKS)/scan_b1/fce_lane $(SCAN_OPTIONS)
+
+XCHECK_B1_FILES = $(patsubst rtl/%,$(ECO_B1_RTL_DIR)/%,$(XCHECK_RTL)) $(SIMULATION_MODELS) tests/xcheck_tb.sv
+xcheck-b1: eco-b1-rtl
+	tools/xcheck.sh $(CHECKS)/xcheck_b1 $(XCHECK_B1_FILES)

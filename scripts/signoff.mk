@@ -1,6 +1,7 @@
 # SIGN-OFF
 # Every level to GDS and through its sign-off run, the project's own checks,
-# then stepping B from the ECO. Each step leaves its log in build/signoff/logs
+# then stepping B from the ECO, then stepping B1's lane and top. Each step
+# leaves its log in build/signoff/logs
 # and one line in build/signoff/summary.txt, and the target fails when any
 # line is not PASS. Steps run one after another at THREADS threads, because a
 # whole sign-off run of this size was seen to take up to 36 GB.
@@ -57,6 +58,14 @@ signoff:
 	@$(STEP) fce_lane_b/check-floorplan stepping_b/eco $(MAKE) check-floorplan-b
 	@$(foreach name,$(STEPPING_B),\
 	  $(STEP) $(name)/check-targets stepping_b/eco $(MAKE) check-targets TARGETS_NAME=$(name);)
+	@$(STEP) stepping_b1/eco-lane stepping_b/eco $(MAKE) eco-b1-lane
+	@$(call signoff_runs,fce_lane_b1,stepping_b1/eco-lane)
+	@$(foreach target,eco-b1-proof eco-b1-proof-fault scan-shift-b1 xcheck-b1,\
+	  $(STEP) stepping_b1/$(target) stepping_b1/eco-lane $(MAKE) $(target);)
+	@$(STEP) fce_lane_b1/check-floorplan stepping_b1/eco-lane $(MAKE) check-floorplan-b1
+	@$(STEP) fce_lane_b1/check-targets stepping_b1/eco-lane $(MAKE) check-targets TARGETS_NAME=fce_lane_b1
+	@$(STEP) stepping_b1/eco-top stepping_b1/eco-lane $(MAKE) eco-b1-top
+	@$(call signoff_runs,fce_top_b1,stepping_b1/eco-top)
 # Flat timing and clock insertion lines of both steppings
 	@{ $(call flat_lines,A,$(FLAT)) $(call flat_lines,B,$(FLAT_STEPPING_B)) } > $(FLAT_RECORD)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SUMMARY); \
