@@ -1,9 +1,8 @@
 # SIGN-OFF
 # Every level to GDS and through its sign-off run, the project's own checks,
 # then stepping B from the ECO, then stepping B1's lane and top. Each step
-# leaves its log in build/signoff/logs
-# and one line in build/signoff/summary.txt, and the target fails when any
-# line is not PASS. Steps run one after another at THREADS threads, because a
+# leaves its log in build/signoff/logs and one line in
+# build/signoff/summary.txt, and the target fails when any line is not PASS. Steps run one after another at THREADS threads, because a
 # whole sign-off run of this size was seen to take up to 36 GB.
 LEVELS = fce_lane fce_order fce_top
 STEPPING_B = fce_lane_b fce_top_b
