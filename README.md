@@ -145,10 +145,11 @@ Release 1.2, open:
   layouts fce_lane's sign-off run passed every check but the record
   (+43.3 ps setup, +18.1 ps hold) and fce_order's record run gave SIGNOFF
   PASS; the design review's rows SP-01 to SP-06 and R5-1 wait for R14;
-- stepping B1's sign-off configurations (`signoff/fce_lane_b1.toml`,
-  `signoff/fce_top_b1.toml`), proofs, flat timing, clock insertion, scan
-  shift and floorplan checks, which `make signoff` does not run yet, and
-  B1's hand-off views;
+- stepping B1's flat timing, clock insertion across the hierarchy and
+  hand-off views, which wait for its top; `make signoff` runs B1's lane
+  (release run, proof and planted fault, scan shift, four-state reset,
+  floorplan and target checks, the last four seen passing on R14f's B1
+  lane) and then its top, so it cannot pass while the top is open;
 - no test covers the interface's statement that a FORMAT write in progress
   when fabric_rst_n falls is abandoned, because at the ports it cannot be
   told apart from the register bank's reset;
