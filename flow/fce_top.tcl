@@ -93,6 +93,9 @@ set spare_mix {
   BUFx2_ASAP7_75t_R 1 HB2xp67_ASAP7_75t_R 2 HB4xp67_ASAP7_75t_R 1
 }
 set spare_rows 2
+# Clusters anchored on the lanes' pins go 6 um below them, where a held
+# route reached their pins (the clusters right below the lanes could not)
+set spare_partition_offset 6.0
 # Clusters by the registers they sit beside: name, register patterns, clock
 # of the spare flops, clusters. Eleven clusters are 25.9 um2, 1.2% of the
 # top's own cell area. A new field of the register bank needs storage, its

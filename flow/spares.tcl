@@ -17,7 +17,8 @@
 # Instances are named spare_CLUSTER_CELL_N, and the tie nets spare_CLUSTER_lo
 # and spare_CLUSTER_hi.
 #
-# In: block, db, micron, macro_halo, spare_mix, spare_clusters, spare_rows
+# In: block, db, micron, macro_halo, spare_mix, spare_clusters, spare_rows,
+# and spare_partition_offset where a cluster is anchored on partition pins
 # Out: spare_flops (the spare flops, for the chains)
 
 proc spare_registers {pattern} {
@@ -57,8 +58,10 @@ proc spare_registers {pattern} {
 proc spare_anchors {insts count} {
   set points [lmap inst $insts {
     if {[string match *dbITerm* $inst]} {
+      # The wires that fan into a partition's pins crowd the rows right
+      # beside them, so such a cluster goes the given distance below
       lassign [$inst getAvgXY] found x y
-      list $x $y
+      list $x [expr {$y - round($::spare_partition_offset * $::micron)}]
     } else {
       set box [$inst getBBox]
       list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
