@@ -166,25 +166,35 @@ foreach entry $spare_patch_endpoints {
 }
 
 # LONG ENDPOINTS
-# A pin of a partition that lies far from the gate that now drives it gets
-# the free spare buffer nearest to it, so that the long wire has a driver of
-# its own
+# Pins of partitions that lie far from the gate that now drives them get
+# the free spare buffer nearest each, chained in order of distance from the
+# driver, so that every long wire has a driver of its own
 set reach [expr {60 * $micron}]
+set far {}
 foreach entry $spare_patch_endpoints {
   lassign $entry name pin reference
   set inst [cell $name]
   if {![[$inst getMaster] isBlock]} continue
   set term [$inst findITerm $pin]
-  set net [$term getNet]
-  set source [driver $net]
+  set source [driver [$term getNet]]
   lassign [$term getAvgXY] found x y
   lassign [centre_of [$source getInst]] source_x source_y
-  if {abs($x - $source_x) + abs($y - $source_y) < $reach} continue
+  set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+  if {$distance >= $reach} {
+    lappend far [list $distance $term $x $y]
+  }
+}
+set previous {}
+foreach item [lsort -integer -index 0 $far] {
+  lassign $item distance term x y
+  set net [$term getNet]
   set buffer [take_spare BUFx2_ASAP7_75t_R $x $y]
-  set branch [new_net b1_[$inst getName]_$pin]
-  connect_spare $buffer [list A $net Y $branch]
+  set name [[$term getInst] getName]_[[$term getMTerm] getName]
+  set branch [new_net b1_$name]
+  connect_spare $buffer [list A [expr {$previous eq "" ? $net : $previous}] Y $branch]
   move_pin $term $branch
-  puts [format "endpoint %s/%s: buffer %s, %.1f um from the pin" $name $pin [$buffer getName] \
+  set previous $branch
+  puts [format "endpoint %s: buffer %s, %.1f um from the pin" $name [$buffer getName] \
     [expr {(abs($x - [lindex [centre_of $buffer] 0]) + abs($y - [lindex [centre_of $buffer] 1])) / double($micron)}]]
 }
 
