@@ -85,7 +85,7 @@ one:
 =================  =====  ======  ========================================
 pin                layer  x (um)  notes
 =================  =====  ======  ========================================
-cfg_expand_only    M3     34.965  stepping B1 only, 0.018 x 0.037 um, on
+cfg_expand_only    M3     35.001  stepping B1 only, 0.018 x 0.037 um, on
                                   an M3 track with three free tracks on
                                   each side and no wire of the lane, or of
                                   the top below any lane, within spacing;
@@ -294,6 +294,9 @@ each lane's six clusters four times, shifted by the lane origins (2.016, 99.90),
 (80.064, 99.90), (157.968, 99.90) and (236.016, 99.90) um, and fce_order's
 seventeen shifted by (75.024, 1.89) um.
 
+fce_lane
+~~~~~~~~
+
 =======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
 cluster  x (um)       y (um)       beside                    CLK net (port)                      SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
 =======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
@@ -307,6 +310,9 @@ total                                                                           
 =======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
 
 6 clusters, 120 cells (12 flops), 14.08 um2, 0.85% of the level's 1655.0 um2 of standard cells (tap cells included, fillers and macros left out).
+
+fce_order
+~~~~~~~~~
 
 ========  =============  ===========  ===========================================================  ===================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
 cluster   x (um)         y (um)       beside                                                       CLK net (port)                       SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
@@ -333,24 +339,27 @@ total                                                                           
 
 17 clusters, 340 cells (34 flops), 39.91 um2, 0.97% of the level's 4105.1 um2 of standard cells (tap cells included, fillers and macros left out).
 
+fce_top
+~~~~~~~
+
 ==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
 cluster     x (um)         y (um)       beside                                CLK net (port)                                                     SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
 ==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
-registers0  15.01-19.39    83.70-84.24  u_registers.*, 1 of 4                 clknet_leaf_12_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
-registers1  22.09-26.46    83.70-84.24  u_registers.*, 2 of 4                 clknet_leaf_14_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
+registers0  15.01-19.39    83.70-84.24  u_registers.*, 1 of 4                 clknet_leaf_13_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
+registers1  22.09-26.46    83.70-84.24  u_registers.*, 2 of 4                 clknet_leaf_15_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
 registers2  29.92-34.29    81.00-81.54  u_registers.*, 3 of 4                 clknet_leaf_16_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
-registers3  38.99-43.36    80.46-81.00  u_registers.*, 4 of 4                 clknet_leaf_16_fabric_clk, clknet_leaf_17_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-ahb         3.94-8.32      83.16-83.70  u_ahb.*                               clknet_leaf_12_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
-pass        32.78-37.15    79.38-79.92  u_pass.*                              clknet_leaf_19_core_clk, clknet_leaf_20_core_clk (core_clk)        2       2        2       3      1        1        2       1       1      2        1        1        1
-router      89.42-93.80    71.82-72.36  u_md.* u_link.*                       clknet_leaf_34_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
-lanes0      32.40-36.77    99.09-99.63  partition:u_lane*/cfg_format, 1 of 4  clknet_leaf_19_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
-lanes1      110.48-114.86  99.09-99.63  partition:u_lane*/cfg_format, 2 of 4  clknet_leaf_39_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
-lanes2      188.35-192.73  99.09-99.63  partition:u_lane*/cfg_format, 3 of 4  clknet_leaf_44_core_clk, clknet_leaf_45_core_clk (core_clk)        2       2        2       3      1        1        2       1       1      2        1        1        1
-lanes3      266.44-270.81  99.09-99.63  partition:u_lane*/cfg_format, 4 of 4  clknet_leaf_51_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+registers3  38.99-43.36    80.46-81.00  u_registers.*, 4 of 4                 clknet_leaf_17_fabric_clk, clknet_leaf_18_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+ahb         3.94-8.32      83.16-83.70  u_ahb.*                               clknet_leaf_13_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
+pass        32.78-37.15    79.38-79.92  u_pass.*                              clknet_leaf_15_core_clk, clknet_leaf_18_core_clk (core_clk)        2       2        2       3      1        1        2       1       1      2        1        1        1
+router      89.42-93.80    71.82-72.36  u_md.* u_link.*                       clknet_leaf_24_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes0      32.40-36.77    93.69-94.23  partition:u_lane*/cfg_format, 1 of 4  clknet_leaf_18_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes1      110.48-114.86  93.69-94.23  partition:u_lane*/cfg_format, 2 of 4  clknet_leaf_27_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes2      188.35-192.73  93.69-94.23  partition:u_lane*/cfg_format, 3 of 4  clknet_leaf_34_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes3      266.44-270.81  93.69-94.23  partition:u_lane*/cfg_format, 4 of 4  clknet_leaf_36_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
 total                                                                                                                                            22      22       22      33     11       11       22      11      11     22       11       11       11
 ==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
 
-11 clusters, 220 cells (22 flops), 25.82 um2, 1.23% of the level's 2094.5 um2 of standard cells (tap cells included, fillers and macros left out).
+11 clusters, 220 cells (22 flops), 25.82 um2, 1.23% of the level's 2099.2 um2 of standard cells (tap cells included, fillers and macros left out).
 
 A metal-only change takes each new gate from the cluster nearest the logic
 that it joins, moves the gate's inputs off the tie-low net and wires its
@@ -363,8 +372,8 @@ The clusters are placed on the scan stage's first placement, which is not
 timing driven. The timing-driven placement after it moves the top's register
 bank, AHB-Lite slave and pass control east, so the top's clusters by those
 registers lie some 36 to 80 um (in x plus y) west of the registers that
-they serve (plan, section Spare cells). The four clusters below the lanes sit
-under each lane's configuration pins.
+they serve (plan, section Spare cells). The four clusters named lanes sit
+6 um below each lane's configuration pins.
 
 .. figure:: images/fce_lane.spares.png
    :width: 300

@@ -620,8 +620,8 @@ clear of macro halos, blockages and the sparse zone that stepping B uses. We
 put them where late changes are likely: along the lane's metadata write
 path and bank controllers, beside the configuration inputs, and by the
 register bank, descriptor and metadata router of the top, and below each
-lane's configuration pins, where a new lane input needs a driver for its
-long wire. A metal-only change reaches about 20 um on M2 to M5 without
+lane's configuration pins, 6 um below the lane so that a metal-only route
+can reach them, where a new lane input needs a driver for its long wire. A metal-only change reaches about 20 um on M2 to M5 without
 costing a timing path anything that matters at 1 GHz, which is about the
 spacing of the clusters inside each group.
 
@@ -708,15 +708,19 @@ multiplexer's bit 1 anew.
 The top is open. The patch needs 19 NOR2, and the seven clusters by the
 register bank, the AHB-Lite slave, the pass control and the metadata router
 hold 14, so the rest come from the clusters below the lanes, 41 to 149 um
-from the logic that they join. The held route then ends with seven router
-violations at those clusters, right below the lanes, where the top's wires
-into each lane's south pins crowd their pins. The lane pin itself must sit
-on a track that is also clear of the top's own wires below every copy of
-the lane (``eco/top_edge.py``), or the top cannot reach it, and such a track
-exists only as the top happens to route (a top laid out with a richer
-mix left none). The next steps are a reserved pin track in stepping A, in
-the lane's pin plan and the top's routing below the lanes, and spare kinds
-by the register bank that match what such a change takes.
+from the logic that they join. With those clusters right below the lanes,
+where the top's wires into each lane's south pins crowd their pins, the
+held route ended with seven violations; 6 um lower, it routes clean. The
+lane pin must also sit on a track that is clear of the top's own wires
+below every copy of the lane (``eco/top_edge.py``), and such a track exists
+only as the top happens to route (one top layout left none). What stays
+open is the timing of the new lane input: the one spare inverter after the
+descriptor bit and a chain of spare BUFx2, one below each far lane, drive
+about 50 fF each across the top, and the path to lane 3 arrives 628 ps
+late at SS. The next steps are stronger drivers in the clusters below the
+lanes, or a written multicycle path for this static input with a bench
+assertion behind it, a reserved pin track in stepping A, and spare kinds by
+the register bank that match what such a change takes.
 
 Verification
 ------------
