@@ -1,4 +1,4 @@
-R14a to R14g: spare cells and stepping B1 before release 1.2
+R14a to R14i: spare cells and stepping B1 before release 1.2
 =============================================================
 
 These runs put spare cells into every level of stepping A, ran stepping B's
@@ -7,10 +7,10 @@ They precede release 1.2's run R14, which has not been made. Each is one
 layout of the levels with ``make LEVEL=... report``, ``make eco`` and ``make
 eco-b1-lane`` at 4 threads; slack is from the flow's own report after
 extraction (``build/LEVEL/report.func.log``), which read R13's layouts 7 to
-8 ps worse than the sign-off command at the top and the lane. R14a to R14e
-and R14g were laid out from the working tree between commits 4d4f843 and
-eff5ea5; the layouts that stay (R14f) are those of eff5ea5, with the B1
-scripts of 30a37ce.
+8 ps worse than the sign-off command at the top and the lane. R14a to R14e,
+R14g and R14h were laid out from the working tree between commits 4d4f843
+and eff5ea5, R14f is eff5ea5, and the layouts that stay (R14i) are those of
+604cf05, with the B1 top script of fe8c874.
 
 Spare cells
 -----------
@@ -30,6 +30,8 @@ R14f  as R14a, top 11 clusters, four below     +31.5    +37.0   +31.6    +102.7 
 R14g  as R14f, top clusters 5 um from lanes                                        -11.0
 R14h  as R14f, top mix with four NAND2, NOR2                                       +5.3
       and inverters, nine clusters
+R14i  as R14f, clusters below the lanes 6 um   +31.5    +37.0   +31.6    +102.7    +5.3      53.2%
+      lower (kept)
 ===== ======================================== ======== ======= ======== ========= ========= ============
 
 Setup slack at SS in ps. Hold at FF stayed between +10.3 and +18.9 ps in
@@ -47,10 +49,11 @@ R14d placed the logic again around the fixed clusters and lost setup in the
 lane (on ``u_elim.element_wb_addr_q``) and at the top (on ``scan_out``
 paths out of the lanes). R14f
 is R14a with the top's clusters recounted and four placed below the lanes,
-and it is the layout kept: the lane, fce_order and stepping B reproduce
-R14a exactly.
+and R14i moves those four 6 um further from the lanes, so that stepping
+B1's route reaches them. R14i is the layout kept: the lane, fce_order and
+stepping B reproduce R14a exactly, and the top's hold at FF is +13.4 ps.
 
-The sign-off command ran on R14f's lane without --release (35 min at 4
+The sign-off command ran on R14f's lane, which R14i keeps, without --release (35 min at 4
 jobs, with other runs beside it): every check passed but the record, whose
 wire length (130,780 um) lies more than 2% from R13's 133,720 um. Setup
 slack +43.3 ps at SS, hold +18.1 ps at FF, cell area 1,630.8 um2. The record
@@ -85,19 +88,25 @@ hand-written change over stepping B's registers,       57         18      7 viol
 =====================================================  =========  ======  ============
 
 With eight clusters at the top the kept patch's 19 NOR2 did not fit (16).
-R14h gave the top's own clusters four NAND2, NOR2 and inverters each, which
-holds the patch by the register bank, but in its top no M3 or M5 track of
-the lane's south pin region was clear of the top's wires below every lane,
-so the B1 lane could not place its pin. The pin's track depends on how the
-top happens to route into the lanes, and stepping A reserves none.
 With eleven it fits, but five NOR2 come from the clusters below the lanes,
-41 to 149 um from the logic they join, and the held route ends with seven
-violations at those clusters (end-of-line spacing on M2 beside their tie
-nets, and one short). Before the lanes had clusters (R14e), the lane pins'
-long wires left an INVx1 driving 175.7 fF with a 2.8 ns slew and setup at
-SS 1,598.5 ps short; the nearest free spare buffer for each far lane pin,
-49.6 to 246.2 um from it, brought that to 285.8 ps short, with one
-inverter still driving the buffers. The top of stepping B1 stays open.
+41 to 149 um from the logic they join. In R14f, with those clusters right
+below the lanes, the held route ended with seven violations at them
+(end-of-line spacing on M2 beside their tie nets, and one short). R14h gave
+the top's own clusters four NAND2, NOR2 and inverters each, which holds the
+patch by the register bank, but in its top no M3 or M5 track of the lane's
+south pin region was clear of the top's wires below every lane, so the B1
+lane could not place its pin. In R14i the clusters sit 6 um lower, the pin
+goes on M3 at 35.001 um, and the held route of the 105 changed nets ends
+with no violation; the B1 top's DEF equals stepping B's in every
+component, special net and pin.
+
+Timing of the new lane input stays open. Before the lanes had clusters
+(R14e), an INVx1 drove all four lane pins, 175.7 fF with a 2.8 ns slew, and
+setup at SS was 1,598.5 ps short; the nearest free buffer for each far pin,
+49.6 to 246.2 um from it, left 285.8 ps. In R14i a BUFx2 below each far lane,
+chained from the nearest lane out, drives about 50 fF each, and the path to
+lane 3 arrives 627.6 ps late at SS (52.2 ps at TT). Hold at FF is +12.7 ps
+core and +17.5 ps fabric. The top of stepping B1 stays open.
 
 Continuous integration
 ----------------------

@@ -515,3 +515,25 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      -
      -
      - :doc:`r14_spares`
+   * - R14i
+     - 604cf05
+     - fce_top
+     - routed, clusters below the lanes 6 um lower (kept)
+     - +5.3
+     -
+     - +13.4
+     -
+     -
+     -
+     - :doc:`r14_spares`
+   * - R14i
+     - fe8c874
+     - fce_top_b1
+     - metal-only change routed clean with every other wire held; setup open
+     - -627.6
+     -
+     - +12.7
+     -
+     - 0
+     -
+     - :doc:`r14_spares`
