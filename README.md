@@ -106,7 +106,8 @@ Release 1.2, closed so far:
 
 - spare cells in every level, placed by the scan stage beside the logic
   that each cluster serves (fce_lane 6 clusters, 14.08 um2; fce_order 17,
-  39.91 um2; fce_top 11, 25.82 um2), their inventory read from each final
+  39.91 um2; fce_top 11, 25.82 um2, four of them below the lanes), their
+  inventory read from each final
   layout and held to the plan's rules (`make spare-inventory`, with 8
   planted faults caught), and a picture of each level with its clusters
   ringed (`doc/images/*.spares.png`);
@@ -115,8 +116,9 @@ Release 1.2, closed so far:
 - stepping B1's lane as a metal-only change of stepping B's routed lane
   (`make eco-b1-lane`): one spare NOR2, five nets rerouted with every other
   wire held, no cell added, removed, moved or resized, and the new pin on a
-  track that the top can reach; flow report +31.6 ps setup at SS and
-  +16.4 ps hold at FF; proved EQUIVALENT to the RTL with both patches
+  track that the top can reach (M3 at 35.001 um); flow report +31.6 ps
+  setup at SS and +16.4 ps hold at FF; proved EQUIVALENT to the RTL with
+  both patches
   (`make eco-b1-proof`), and a fault planted in the changed cone found
   NOT-EQUIVALENT (`make eco-b1-proof-fault`);
 - the bench of stepping B1, written from the interface note: EXPAND_ONLY
@@ -136,10 +138,13 @@ Release 1.2, closed so far:
 
 Release 1.2, open:
 
-- stepping B1's top: the hand-written patch (57 spare gates and six spare
-  flops) needs more NOR2 than the clusters by the register bank hold, and
-  its held route ends with seven router violations at the clusters below
-  the lanes (plan, section Stepping B1);
+- stepping B1's top: the hand-written patch (`eco/b1_top_delta.sv`, 57
+  spare gates and six spare flops, 18 nets of the routed top reused) is
+  placed on spares and routed with every other wire held, no violation,
+  the DEF equal to stepping B's in every component, special net and pin;
+  its timing is open: the new lane input reaches lane 3 627.6 ps late at SS
+  through one spare inverter and a chain of spare BUFx2, one below each far
+  lane (plan, section Stepping B1);
 - sign-off of every configuration on the new layouts, with the record of
   figures written again (`--record`), and the release run R14; of the new
   layouts fce_lane's sign-off run passed every check but the record
@@ -148,8 +153,9 @@ Release 1.2, open:
 - stepping B1's flat timing, clock insertion across the hierarchy and
   hand-off views, which wait for its top; `make signoff` runs B1's lane
   (release run, proof and planted fault, scan shift, four-state reset,
-  floorplan and target checks, the last four seen passing on R14f's B1
-  lane) and then its top, so it cannot pass while the top is open;
+  floorplan and target checks; the proofs, scan shift, four-state reset
+  and floorplan checks pass on R14i's B1 lane) and then its top, so it
+  cannot pass while the top is open;
 - no test covers the interface's statement that a FORMAT write in progress
   when fabric_rst_n falls is abandoned, because at the ports it cannot be
   told apart from the register bank's reset;
