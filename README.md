@@ -107,10 +107,9 @@ Release 1.2, closed so far:
 - spare cells in every level, placed by the scan stage beside the logic
   that each cluster serves (fce_lane 6 clusters, 14.08 um2; fce_order 17,
   39.91 um2; fce_top 11, 25.82 um2, four of them below the lanes), their
-  inventory read from each final
-  layout and held to the plan's rules (`make spare-inventory`, with 8
-  planted faults caught), and a picture of each level with its clusters
-  ringed (`doc/images/*.spares.png`);
+  inventory read from each final layout and held to the plan's rules
+  (`make spare-inventory`, with 8 planted faults caught), and a picture of
+  each level with its clusters ringed (`doc/images/*.spares.png`);
 - stepping B1's function in the interface note and its RTL patch
   (`eco/stepping_b1.patch`, `make eco-b1-rtl`);
 - stepping B1's lane as a metal-only change of stepping B's routed lane
