@@ -116,7 +116,8 @@ the commit that adds stepping B1's bench, passed in 18 min (1,080 s): the
 sign-off command's function checks of fce_top (bench, coverage, mutants),
 the lane through global placement with its spares and its proof, the early
 constraint checks of every level, and the floorplan check with its planted
-faults.
+faults. It passed again in a fresh clone of ed2e410, the commit that ends
+this record's layout changes, in 19 min 31 s (1,171 s).
 
 Not run
 -------
