@@ -58,7 +58,11 @@ jobs, with other runs beside it): every check passed but the record, whose
 wire length (130,780 um) lies more than 2% from R13's 133,720 um. Setup
 slack +43.3 ps at SS, hold +18.1 ps at FF, cell area 1,630.8 um2. The record
 of figures must be written again with ``--record`` for every configuration
-before R14.
+before R14. Two such runs finished on R14i's layouts, without --release:
+fce_order gave SIGNOFF PASS with +107.2 ps setup and +9.95 ps hold, and
+fce_lane_b SIGNOFF PASS with +40.9 ps setup, +18.0 ps hold and its frozen
+check passing against the new lane; ``runs/signoff.csv`` holds their
+figures. fce_top's record run was stopped when its layout changed in R14i.
 
 Stepping B1's lane
 ------------------
@@ -122,8 +126,7 @@ this record's layout changes, in 19 min 31 s (1,171 s).
 Not run
 -------
 
-* The release run R14, and the sign-off runs of fce_order, fce_top,
-  fce_lane_b, fce_top_b and fce_lane_b1 on these layouts to their end in
-  this record.
+* The release run R14, and record runs of fce_lane, fce_top, fce_top_b,
+  fce_lane_b1 and fce_top_b1 on these layouts.
 * Flat timing, clock insertion, scan shift, the floorplan check and the
   proofs for stepping B1.

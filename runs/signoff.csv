@@ -21,18 +21,18 @@ fce_lane_b,bench_pass_cycles,16403
 fce_lane_b,bench_pass_end_ns,18802
 fce_lane_b,bench_pass_start_ns,2400
 fce_lane_b,bench_pixels_per_cycle,31.996
-fce_lane_b,cell_area_um2,1649.32
+fce_lane_b,cell_area_um2,1646.64
 fce_lane_b,core_area_um2,7656.69
 fce_lane_b,die_area_um2,7850.02
 fce_lane_b,excepted_endpoints,0
 fce_lane_b,exceptions,4
-fce_lane_b,hold_slack_ns,0.017183
+fce_lane_b,hold_slack_ns,0.017956
 fce_lane_b,period_ns,1
-fce_lane_b,power_mw,41.601
-fce_lane_b,setup_slack_ns,0.042737
+fce_lane_b,power_mw,41.6185
+fce_lane_b,setup_slack_ns,0.040858
 fce_lane_b,synth_cells,8593
-fce_lane_b,timed_endpoints,12774
-fce_lane_b,wire_length_um,136258
+fce_lane_b,timed_endpoints,12798
+fce_lane_b,wire_length_um,133669
 fce_order,bench_cycles,20195
 fce_order,bench_pass_cycles,16403
 fce_order,bench_pass_end_ns,18802

@@ -147,8 +147,9 @@ Release 1.2, open:
 - sign-off of every configuration on the new layouts, with the record of
   figures written again (`--record`), and the release run R14; of the new
   layouts fce_lane's sign-off run passed every check but the record
-  (+43.3 ps setup, +18.1 ps hold) and fce_order's record run gave SIGNOFF
-  PASS; the design review's rows SP-01 to SP-06 and R5-1 wait for R14;
+  (+43.3 ps setup, +18.1 ps hold), and the record runs of fce_order and
+  fce_lane_b gave SIGNOFF PASS; the design review's rows SP-01 to SP-06 and
+  R5-1 wait for R14;
 - stepping B1's flat timing, clock insertion across the hierarchy and
   hand-off views, which wait for its top; `make signoff` runs B1's lane
   (release run, proof and planted fault, scan shift, four-state reset,
