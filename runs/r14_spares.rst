@@ -62,7 +62,8 @@ before R14. Two such runs finished on R14i's layouts, without --release:
 fce_order gave SIGNOFF PASS with +107.2 ps setup and +9.95 ps hold, and
 fce_lane_b SIGNOFF PASS with +40.9 ps setup, +18.0 ps hold and its frozen
 check passing against the new lane; ``runs/signoff.csv`` holds their
-figures. fce_top's record run was stopped when its layout changed in R14i.
+figures. Stepping B's ECO on the new lane added 190 cells and resized and
+moved none (``make eco-check``, bound 300), as in R13. fce_top's record run was stopped when its layout changed in R14i.
 
 Stepping B1's lane
 ------------------
