@@ -16,8 +16,11 @@ mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
 cp -r "$(dirname "$netlist")/stages" "$work/in/stages"
 
+# A top's partitions (BLACKBOXES) are boxes in the reference as in its
+# synthesis, so that their pins are compared and not their insides
 gatesyn ref --top "$top" --threads "$THREADS" --remove-port scan_out \
   $(for library in $LIBERTY; do printf -- '--lib %s ' "$library"; done) \
+  $(for box in $BLACKBOXES; do printf -- '--blackbox %s ' "$box"; done) \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@"
 
 libraries=$(for library in $LIBERTY; do printf "'%s', " "$library"; done)
