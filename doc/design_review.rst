@@ -378,8 +378,9 @@ row stays open until that test or run exists and passes.
      - serious
      - Spare flops are clocked and stitched in stepping A, so B1 edits no
        chain and no clock.
-     - Stepping B1's lane takes no spare flop; the top's six new registers
-       are spare flops already on their chains. Flat timing in shift mode at
+     - Stepping B1's lane takes one spare flop for ``expand_only_q`` and the
+       top six for its new registers, each already on its clock's leaf and
+       chain; only D and the output are rewired. Flat timing in shift mode at
        FF and scan shift for B1 wait for B1's top.
      - open
    * - SP-03
@@ -388,9 +389,10 @@ row stays open until that test or run exists and passes.
        not add.
      - serious
      - Two clusters sit at the lane's cfg_* pins with delay cells; the plan
-       gives the path its hold budget. The SINGLE flop's leaf arrives about
-       50 ps before the port registers' mean, so the lane's side holds with
-       no delay cell.
+       gives the path its hold budget. The spare flop that takes the pin
+       arrives about 48 ps after the port registers' mean at SS, and the
+       path missed hold by 63.2 ps there straight from the pin; two spare
+       HB4xp67 of the config clusters mend it.
      - B1 lane's sign-off hold at FF; flat hold for B1 is open with the top
      - open
    * - SP-04

@@ -590,9 +590,9 @@ cfg_width          in     8
 cfg_height         in     8
 cfg_format         in     1
 cfg_expand_only    in     1      stepping B1 only: EXPANDED in place of
-                                 SINGLE; static during a pass and not
-                                 registered, read where the tile's result
-                                 is loaded
+                                 SINGLE; static during a pass, registered
+                                 every cycle, and read where the tile's
+                                 result is loaded
 cfg_fmask_base     in     32
 cfg_color_base     in     32
 cfg_slot_stride    in     16

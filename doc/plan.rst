@@ -655,11 +655,16 @@ Stepping B1
 
 Stepping B1 adds EXPAND_ONLY (FORMAT[1]) to each target, as the interface
 note gives it. The RTL change is ``eco/stepping_b1.patch``, which make
-applies after stepping B's patch (``make eco-b1-rtl``). In the lane it is one
-term: ``finish_single_q`` loads ``close_single & !cfg_expand_only``. In the
-top it is four fabric registers for the bit, its read-back, the version
-field of the ID register, one more bit in the held descriptor and one in the
-core's descriptor, and the new lane input.
+applies after stepping B's patch (``make eco-b1-rtl``). In the lane it is a
+register and one term: ``expand_only_q`` takes ``cfg_expand_only`` every
+cycle, as the lane's other ``cfg_*`` inputs are taken one cycle after
+``pass_start``, and ``finish_single_q`` loads ``close_single &
+!expand_only_q``. The top changes the input only between passes, when no
+tile closes, so the register holds the pass's value wherever close_single is
+read; the bench's EXPAND_ONLY cases, both orders and the write during a pass
+included, pass on it. In the top it is four fabric registers for the bit,
+its read-back, the version field of the ID register, one more bit in the
+held descriptor and one in the core's descriptor, and the new lane input.
 
 B1 is a metal-only revision of stepping B. No cell is added, removed, moved
 or resized, fill included, and the outline and clock tree are stepping B's.
@@ -671,23 +676,29 @@ special wiring, so that the router routes the touched nets alone and can
 move no neighbour and no clock trunk (SP-04), and their new wires are
 spliced into stepping B's DEF (``eco/held_route.py``).
 
-In the lane (``eco/b1_lane.tcl``) the SINGLE flop's D input is an AND-OR
-gate whose load term reads close_start through an inverter. That input is
-taken by a spare NOR2 of the inverted close_start and ``cfg_expand_only``.
-The new pin goes on the M3 track (M5 if no M3 track serves) of the south
-pin region nearest the middle of the ``cfg_*`` pins that has three free
-tracks on each side and no wire within spacing, neither of the lane nor of
-the top below any copy of the lane, so that the top can reach it. The change
-touches five nets.
+In the lane (``eco/b1_lane.tcl``) the free spare flop nearest the new pin,
+in a config cluster on a core-clock leaf and in a chain, becomes
+``expand_only_q``: its D takes the pin through two spare HB4xp67 delay
+cells of the config clusters, and its QN, which already drives the next
+scan input, gains the config cluster's spare BUFx2, which drives the 90 um
+up the lane. The SINGLE flop's D input is an AND-OR gate whose load term
+reads close_start through an inverter; a spare AO22 by that gate takes
+close_start and the buffered QN, its other pair left on the tie-low net,
+and replaces close_start there. The new pin goes on the M3 track (M5 if no
+M3 track serves) of the south pin region nearest the middle of the
+``cfg_*`` pins that has three free tracks on each side and no wire within
+spacing, neither of the lane nor of the top below any copy of the lane, so
+that the top can reach it. The change touches ten nets.
 
 The hold budget of ``cfg_expand_only`` (SP-03) runs from the top's
 descriptor register through the top's wires to the lane pin, and in the
-lane through the NOR2 and the AND-OR gate to the SINGLE flop. The lane's
-input budget takes the arrival from the mean clock of the lane's port
-registers, and the SINGLE flop's leaf arrives about 50 ps before that mean,
-so the path inside the lane holds without delay cells. A delay cell at the
-pin end was tried first and drove the 90 um to the flop 292 ps too slowly
-for setup at SS. The spare delay cells stay free for the top's side.
+lane to ``expand_only_q``. The lane's input budget takes the arrival from
+the mean clock of the lane's port registers, and the spare flops' leaves by
+the config pins arrive about 48 ps after that mean at SS. Straight from the
+pin the path missed hold by 63.2 ps at SS and 38.1 ps at FF; the two spare
+delay cells mend it with spare cells alone, and the lane's worst hold stays
+that of stepping B (+41.2 ps SS, +16.4 ps FF at the flow's report). The pin
+loads the top with a delay cell's input and a few micrometres of wire.
 
 The top's part is written by hand over stepping B's registers
 (``eco/b1_top_delta.sv``): the four EXPAND_ONLY registers with their write
@@ -705,22 +716,28 @@ synthesis of the whole patched RTL needed 61 gates of any kind, 119 once
 mapped onto spare kinds, because the new synthesis builds the read
 multiplexer's bit 1 anew.
 
-The top is open. The patch needs 19 NOR2, and the seven clusters by the
-register bank, the AHB-Lite slave, the pass control and the metadata router
-hold 14, so the rest come from the clusters below the lanes, 41 to 149 um
-from the logic that they join. With those clusters right below the lanes,
-where the top's wires into each lane's south pins crowd their pins, the
-held route ended with seven violations; 6 um lower, it routes clean. The
-lane pin must also sit on a track that is clear of the top's own wires
-below every copy of the lane (``eco/top_edge.py``), and such a track exists
-only as the top happens to route (one top layout left none). What stays
-open is the timing of the new lane input: the one spare inverter after the
-descriptor bit and a chain of spare BUFx2, one below each far lane, drive
-about 50 fF each across the top, and the path to lane 3 arrives 628 ps
-late at SS. The next steps are stronger drivers in the clusters below the
-lanes, or a written multicycle path for this static input with a bench
-assertion behind it, a reserved pin track in stepping A, and spare kinds by
-the register bank that match what such a change takes.
+The patch needs 19 NOR2, and the seven clusters by the register bank, the
+AHB-Lite slave, the pass control and the metadata router hold 14, so the
+rest come from the clusters below the lanes, 41 to 149 um from the logic
+that they join. With those clusters right below the lanes, where the top's
+wires into each lane's south pins crowd their pins, the held route ended
+with seven violations; 6 um lower, it routes clean. The lane pin must also
+sit on a track that is clear of the top's own wires below every copy of the
+lane (``eco/top_edge.py``), and such a track exists only as the top happens
+to route (one top layout left none).
+
+The new lane input crosses the top from the core descriptor bit by the pass
+control to four lanes 78 um apart. Each gate of the patch takes the free
+spare nearest the cells and new registers that it reads, and where a gate
+drives partition pins of which one is over 60 um away, every one of those
+pins gets the spare BUFx2 below it, chained from the nearest lane out, so
+that the gate's own wire ends at the first buffer. With the lane's input
+read straight by its gate 90 um up the lane, each lane pin loaded the top
+with 29 fF and the path to lane 3 arrived 628 ps late at SS; with a buffer
+at the lane pin instead, 70 ps late, since four spare buffers in a row
+across 235 um take 460 ps at SS. With ``expand_only_q`` beside the pin the
+path ends at a register, and the B1 top's worst setup at SS is that of the
+other paths (+7.0 ps at the flow's report, with the B1 lane's views).
 
 Verification
 ------------

@@ -7,12 +7,10 @@ set micron [$block getDbUnitsPerMicron]
 set out $::env(ECO_OUT)
 source eco/spares.tcl
 
-# Delay cells ahead of the NOR2 on the new input, if its hold budget needs
-# them. The SINGLE flop's leaf arrives 50 ps before the port registers' mean
-# at SS, which leaves the path from the pin over 80 ps of hold at FF without
-# them, and a delay cell at the pin end drives the 90 um to the flop too
-# slowly for setup.
-set b1_lane_delay {}
+# Delay cells between the pin and the EXPAND_ONLY register, if the hold of
+# the lane's input needs them. The register is a port register and takes
+# the input over a few micrometres of wire.
+set b1_lane_delay {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # NEW PORT
 # cfg_expand_only joins the other cfg_* pins on the south edge: the track of
@@ -120,7 +118,7 @@ puts [format "cfg_expand_only on %s at x %.3f um (cfg_* pins centred at %.3f um)
 # The SINGLE flop loads close_single when close_start is high. Its D input
 # is an AND-OR gate in which one input is close_start through an inverter
 # whose input, the inverted close_start, also reaches the hold term. That
-# input takes close_start & !cfg_expand_only from a spare NOR2 instead.
+# input takes close_start & !expand_only_q from a spare AND-OR gate instead.
 set single [find_cell u_bank.finish_single_q*]
 set gate [[driver [[$single findITerm D] getNet]] getInst]
 set inputs [lmap term [$gate getITerms] {expr {[$term isInputSignal] && [$term getSigType] eq "SIGNAL" ? $term : [continue]}}]
@@ -132,28 +130,47 @@ foreach term $inputs {
   foreach other $inputs {
     if {$other ne $term && [$other getNet] eq $inverted} {
       lappend enable_term $term
-      set close_start_n $inverted
+      set close_start [$term getNet]
     }
   }
 }
 if {[llength $enable_term] != 1} {
   error "the load enable of [$single getName] is not found in [$gate getName] ([[$gate getMaster] getName])"
 }
-puts "load enable: [$gate getName]/[[$enable_term getMTerm] getName], inverted on [$close_start_n getName]"
+puts "load enable: [$gate getName]/[[$enable_term getMTerm] getName] on [$close_start getName]"
 
-lassign [centre_of $gate] gate_x gate_y
+# EXPAND_ONLY REGISTER
+# The free spare flop nearest the pin, in a config cluster, already on a
+# leaf of the core clock and in a chain, takes the input on D, so that the
+# pin loads the top with a flop's input and a few micrometres of wire. Its
+# QN, the inverted expand_only_q, which already drives the next scan input,
+# gains a spare buffer beside it that drives the 90 um up the lane to the
+# SINGLE result's gate.
 set delayed $expand_only
 set index 0
 foreach master $b1_lane_delay {
-  set cell [take_spare $master $gate_x $gate_y]
+  set cell [take_spare $master $pin_x 0]
   set next [new_net b1_expand_only_$index]
   connect_spare $cell [list A $delayed Y $next]
   set delayed $next
   incr index
 }
-set nor [take_spare NOR2x1_ASAP7_75t_R $gate_x $gate_y]
+set register [take_spare SDFHx1_ASAP7_75t_R $pin_x 0]
+connect_spare $register [list D $delayed]
+set register_n [[$register findITerm QN] getNet]
+lappend changed_nets [$register_n getName]
+lassign [centre_of $register] register_x register_y
+set register_buffer [take_spare BUFx2_ASAP7_75t_R $register_x $register_y]
+set expand_only_n [new_net b1_expand_only_n]
+connect_spare $register_buffer [list A $register_n Y $expand_only_n]
+
+# GATING
+# close_start & !expand_only_q from the spare AND-OR gate nearest the SINGLE
+# result's gate, its second pair of inputs left on the tie-low net
+lassign [centre_of $gate] gate_x gate_y
+set and_or [take_spare AO22x1_ASAP7_75t_R $gate_x $gate_y]
 set gated [new_net b1_close_start]
-connect_spare $nor [list A $close_start_n B $delayed Y $gated]
+connect_spare $and_or [list A1 $close_start A2 $expand_only_n Y $gated]
 move_pin $enable_term $gated
 
 write_change $out

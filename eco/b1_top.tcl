@@ -67,6 +67,7 @@ puts [format "patch centre: %.2f %.2f um" [expr {$centre_x / double($micron)}] [
 # Each takes the free spare flop of its peers' clock nearest the centre; its
 # output net, which already feeds the chain, gains the patch's loads
 set register_nets [dict create]
+set register_cells [dict create]
 set register_data {}
 foreach entry $spare_patch_registers {
   lassign $entry name data peers
@@ -88,6 +89,7 @@ foreach entry $spare_patch_registers {
   }
   lappend taken_spares $best
   dict set register_nets "$name/QN" [[$best findITerm QN] getNet]
+  dict set register_cells "$name/QN" $best
   lappend register_data $best $data
   puts "register $name: [$best getName] on $domain"
 }
@@ -120,13 +122,18 @@ proc net {reference} {
 
 # GATES
 # Each mapped gate takes the free spare of its kind nearest the cells that
-# it reads, or the patch's centre
+# it reads (routed cells and new registers), or the patch's centre
 foreach entry $spare_patch_cells {
   lassign $entry name master pins
   set near {}
   foreach {pin reference} $pins {
-    if {[lindex $reference 0] eq "pin"} {
-      lappend near [centre_of [cell [lindex $reference 1]]]
+    switch [lindex $reference 0] {
+      pin { lappend near [centre_of [cell [lindex $reference 1]]] }
+      new {
+        if {[dict exists $register_cells [lindex $reference 1]]} {
+          lappend near [centre_of [dict get $register_cells [lindex $reference 1]]]
+        }
+      }
     }
   }
   if {[llength $near]} {
@@ -166,11 +173,14 @@ foreach entry $spare_patch_endpoints {
 }
 
 # LONG ENDPOINTS
-# Pins of partitions that lie far from the gate that now drives them get
-# the free spare buffer nearest each, chained in order of distance from the
-# driver, so that every long wire has a driver of its own
+# Where a gate now drives partition pins of which one lies far from it, each
+# of those pins gets the free spare buffer nearest it, chained in order of
+# distance from the driver, so that every wire between partitions has a
+# buffer of its own and the driver's wire ends at the first buffer. A spare
+# gate is too weak for a wire of more than about 60 um at SS within the slew
+# limit.
 set reach [expr {60 * $micron}]
-set far {}
+set partition_pins [dict create]
 foreach entry $spare_patch_endpoints {
   lassign $entry name pin reference
   set inst [cell $name]
@@ -180,22 +190,22 @@ foreach entry $spare_patch_endpoints {
   lassign [$term getAvgXY] found x y
   lassign [centre_of [$source getInst]] source_x source_y
   set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
-  if {$distance >= $reach} {
-    lappend far [list $distance $term $x $y]
-  }
+  dict lappend partition_pins [[$term getNet] getName] [list $distance $term $x $y]
 }
-set previous {}
-foreach item [lsort -integer -index 0 $far] {
-  lassign $item distance term x y
-  set net [$term getNet]
-  set buffer [take_spare BUFx2_ASAP7_75t_R $x $y]
-  set name [[$term getInst] getName]_[[$term getMTerm] getName]
-  set branch [new_net b1_$name]
-  connect_spare $buffer [list A [expr {$previous eq "" ? $net : $previous}] Y $branch]
-  move_pin $term $branch
-  set previous $branch
-  puts [format "endpoint %s: buffer %s, %.1f um from the pin" $name [$buffer getName] \
-    [expr {(abs($x - [lindex [centre_of $buffer] 0]) + abs($y - [lindex [centre_of $buffer] 1])) / double($micron)}]]
+dict for {net_name pins} $partition_pins {
+  if {[lindex [lsort -integer -index 0 $pins] end 0] < $reach} continue
+  set previous [[lindex $pins 0 1] getNet]
+  foreach item [lsort -integer -index 0 $pins] {
+    lassign $item distance term x y
+    set buffer [take_spare BUFx2_ASAP7_75t_R $x $y]
+    set name [[$term getInst] getName]_[[$term getMTerm] getName]
+    set branch [new_net b1_$name]
+    connect_spare $buffer [list A $previous Y $branch]
+    move_pin $term $branch
+    set previous $branch
+    puts [format "endpoint %s: buffer %s, %.1f um from the pin" $name [$buffer getName] \
+      [expr {(abs($x - [lindex [centre_of $buffer] 0]) + abs($y - [lindex [centre_of $buffer] 1])) / double($micron)}]]
+  }
 }
 
 write_change $out

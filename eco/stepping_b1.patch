@@ -8,12 +8,30 @@
    input  logic [31:0]          cfg_fmask_base,
    input  logic [31:0]          cfg_color_base,
    input  logic [15:0]          cfg_slot_stride,
-@@ -160,7 +161,7 @@
+@@ -140,6 +141,17 @@
+   logic free_valid;
+   logic [SLOT_BITS-1:0] free_slot;
+ 
++  // EXPAND_ONLY
++  // cfg_expand_only is static from pass_start on, as the other cfg_* inputs
++  // are, and a register of its own takes it every cycle, so that the top's
++  // path to the lane ends at a register beside the pin. The top changes it
++  // only between passes, when no tile closes, so the register holds the
++  // pass's value wherever close_single is read.
++  logic expand_only_q;
++  always_ff @(posedge core_clk) begin
++    expand_only_q <= cfg_expand_only;
++  end
++
+   lane_bank u_bank (
+     .clk          (core_clk),
+     .rst_n        (reset_n_q),
+@@ -160,7 +172,7 @@
      .close_start  (close_start),
      .close_tile   (close_tile),
      .close_slot   (close_slot),
 -    .close_single (close_single),
-+    .close_single (close_single & !cfg_expand_only),
++    .close_single (close_single & !expand_only_q),
      .close_done   (close_done),
      .finish_valid (finish_valid),
      .free_valid   (free_valid),

@@ -95,10 +95,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change touches five nets: the new input, the inverted close_start that
-# the spare NOR2 also reads, the NOR2's output, the AND-OR gate's input that
-# it replaces, and the tie net of the spare's cluster
-# (build/fce_lane_b1/changed.txt)
+# The change touches ten nets: the new input; the two delay cells' outputs
+# ahead of the EXPAND_ONLY register; that register's QN, which also drives
+# the next scan input; the buffer's output up the lane; the close_start net
+# that the spare AND-OR gate also reads; that gate's output, which replaces
+# it at the SINGLE result's gate; and the tie nets of the three clusters
+# whose spares leave them (build/fce_lane_b1/changed.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 5
+max = 10
