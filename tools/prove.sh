@@ -25,6 +25,21 @@ gatesyn ref --top "$top" --threads "$THREADS" --remove-port scan_out \
 
 libraries=$(for library in $LIBERTY; do printf "'%s', " "$library"; done)
 clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
+
+# A level with resets named in PROOF_RESETS starts both designs from them,
+# held low for four ticks, and one with several clocks has no pulse guard
+# across them (eqcheck's control_rule, which it asks to be off there); the
+# crossings are the sign-off command's to judge
+options=""
+if [ -n "${PROOF_RESETS:-}" ]; then
+  resets=$(for reset in $PROOF_RESETS; do printf "%s: 0, " "$reset"; done)
+  options="reset: {${resets%, }}
+reset_cycles: 4"
+fi
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+  options="$options
+control_rule: off"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -42,6 +57,7 @@ hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 900
 report_json: 'proof.json'
+$options
 JOB
 
 cd "$work"
