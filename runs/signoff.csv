@@ -4,18 +4,18 @@ fce_lane,bench_pass_cycles,16403
 fce_lane,bench_pass_end_ns,18802
 fce_lane,bench_pass_start_ns,2400
 fce_lane,bench_pixels_per_cycle,31.996
-fce_lane,cell_area_um2,1633.48
+fce_lane,cell_area_um2,1630.8
 fce_lane,core_area_um2,7656.69
 fce_lane,die_area_um2,7850.02
 fce_lane,excepted_endpoints,0
 fce_lane,exceptions,4
-fce_lane,hold_slack_ns,0.017183
+fce_lane,hold_slack_ns,0.018075
 fce_lane,period_ns,1
-fce_lane,power_mw,41.5798
-fce_lane,setup_slack_ns,0.044087
+fce_lane,power_mw,41.5947
+fce_lane,setup_slack_ns,0.043292
 fce_lane,synth_cells,8502
-fce_lane,timed_endpoints,12766
-fce_lane,wire_length_um,133717
+fce_lane,timed_endpoints,12790
+fce_lane,wire_length_um,130783
 fce_lane_b,bench_cycles,20195
 fce_lane_b,bench_pass_cycles,16403
 fce_lane_b,bench_pass_end_ns,18802
