@@ -113,7 +113,7 @@ define stage
 endef
 
 .PHONY: synth partitions floorplan pdn scan global place cts route hold finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures picture-b flat-timing hierarchy-clocks \
-  flat-timing-b hierarchy-clocks-b check-floorplan-b clean
+  flat-timing-b hierarchy-clocks-b flat-timing-b1 hierarchy-clocks-b1 check-floorplan-b clean
 
 synth:
 	$(call stage,synth,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(LIBERTY),$(SETTINGS) $(SYNTHESIS_VERSION),\
@@ -282,7 +282,8 @@ FLAT = build/flat
 FLAT_LANE = build/fce_lane
 FLAT_LANE_NETLIST = $(FLAT_LANE)/final.v
 FLAT_LANE_PARASITICS = $(FLAT_LANE)
-FLAT_INPUTS = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_PARASITICS=$(FLAT_LANE_PARASITICS)
+FLAT_TOP = build/fce_top
+FLAT_INPUTS = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_PARASITICS=$(FLAT_LANE_PARASITICS) TOP_FOLDER=$(FLAT_TOP)
 SRAM_LIBERTY = $(foreach macro,fakeram_256x64 fakeram7_64x256,$(LIBERTY_DIR)/$(macro).lib)
 flat-timing:
 	mkdir -p $(FLAT)
@@ -294,8 +295,8 @@ flat-timing:
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(mode).$(corner).log 2>&1 && passed=1 || passed=0; \
 	  cat $(FLAT)/$(mode).$(corner).summary 2>/dev/null || { echo "FLAT FAIL $(mode) $(corner): no summary"; passed=0; }; \
 	  [ $$passed -eq 1 ] || failed=$$((failed + 1)); )) \
-	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL: $$failed of $(words $(CORNERS) $(CORNERS)) sessions, lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"; exit 1; fi; \
-	echo "FLAT TIMING PASS: $(words $(CORNERS) $(CORNERS)) of $(words $(CORNERS) $(CORNERS)) sessions, lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"
+	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL: $$failed of $(words $(CORNERS) $(CORNERS)) sessions, top $(FLAT_TOP), lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"; exit 1; fi; \
+	echo "FLAT TIMING PASS: $(words $(CORNERS) $(CORNERS)) of $(words $(CORNERS) $(CORNERS)) sessions, top $(FLAT_TOP), lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"
 
 # Core clock insertion at every level's registers across the hierarchy
 hierarchy-clocks:
@@ -308,8 +309,8 @@ hierarchy-clocks:
 	  sta -no_splash -exit scripts/hierarchy_clocks.tcl > $(FLAT)/clocks.$(corner).log 2>&1 && passed=1 || passed=0; \
 	  cat $(FLAT)/clocks.$(corner).summary 2>/dev/null || { echo "HIERARCHY CLOCKS FAIL $(corner): no summary"; passed=0; }; \
 	  [ $$passed -eq 1 ] || failed=$$((failed + 1)); ) \
-	if [ $$failed -ne 0 ]; then echo "HIERARCHY CLOCKS FAIL: $$failed of $(words $(CORNERS)) corners, lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"; exit 1; fi; \
-	echo "HIERARCHY CLOCKS PASS: $(words $(CORNERS)) of $(words $(CORNERS)) corners, lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"
+	if [ $$failed -ne 0 ]; then echo "HIERARCHY CLOCKS FAIL: $$failed of $(words $(CORNERS)) corners, top $(FLAT_TOP), lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"; exit 1; fi; \
+	echo "HIERARCHY CLOCKS PASS: $(words $(CORNERS)) of $(words $(CORNERS)) corners, top $(FLAT_TOP), lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"
 
 # Stepping B's block is its own lane inside stepping A's top and fce_order
 FLAT_STEPPING_B = build/flat_b
@@ -318,6 +319,14 @@ flat-timing-b:
 
 hierarchy-clocks-b:
 	$(MAKE) FLAT=$(FLAT_STEPPING_B) FLAT_LANE=$(LANE_B) hierarchy-clocks
+
+# Stepping B1's block is its own lane inside its own top, with fce_order
+FLAT_STEPPING_B1 = build/flat_b1
+flat-timing-b1:
+	$(MAKE) FLAT=$(FLAT_STEPPING_B1) FLAT_LANE=$(LANE_B1) FLAT_TOP=$(TOP_B1) flat-timing
+
+hierarchy-clocks-b1:
+	$(MAKE) FLAT=$(FLAT_STEPPING_B1) FLAT_LANE=$(LANE_B1) FLAT_TOP=$(TOP_B1) hierarchy-clocks
 
 clean:
 	rm -rf build/fce_lane build/fce_order build/fce_top

@@ -138,7 +138,7 @@ eco-b1-top-gds: eco-b1-top-route eco-b1-lane-gds eco-b1-top-synth
 	  klayout -zz -r flow/stream.py -rd def_file=$(TOP_B1)/final.def -rd gds_file=$(TOP_B1)/final.gds -rd top=fce_top \
 	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files='$(TOP_B1_LEF)' \
 	    -rd cell_gds='$(CELL_GDS)' -rd block_gds='$(TOP_B1_GDS)' > $(TOP_B1)/stream.log 2>&1 && \
-	  cp $(B1_TOP_SYNTH)/synth.v $(TOP_B1)/synth.v)
+	  cp $(B1_TOP_SYNTH)/synth.v $(TOP_B1)/synth.v && rm -rf $(TOP_B1)/stages && cp -r $(B1_TOP_SYNTH)/stages $(TOP_B1)/stages)
 
 eco-b1-top: eco-b1-top-gds eco-b1-top-report
 
@@ -163,24 +163,78 @@ eco-b1-top-report: eco-b1-top-route eco-b1-lane-views
 # EQUIVALENCE
 # The routed B1 lane against the RTL with both patches, and the same proof
 # on a copy with the SINGLE flop's data input inverted, in the changed cone,
-# which it must find NOT-EQUIVALENT at a point in the fault's fan-out
+# which it must find NOT-EQUIVALENT at a point in the fault's fan-out. The
+# proof reads a copy of the routed netlist in which each spare flop that the
+# change took bears the name of the register that it holds, from the
+# change's own map (scripts/name_spare_registers.py): under its spare name
+# the proof finds no partner for it and ends INCONCLUSIVE.
+# $(call b1_proof_netlist,LEVEL FOLDER,OUT FOLDER)
+b1_proof_netlist = rm -rf $(2) && mkdir -p $(2) && cp -r $(1)/stages $(2)/stages && \
+  python3 scripts/name_spare_registers.py $(1)/final.proof.v --map $(1)/registers.txt --synth $(1)/synth.v \
+    --out $(2)/final.proof.v > $(2)/names.log 2>&1 || { cat $(2)/names.log; exit 1; }
 B1_PROOF = $(B1_WORK)/proof
 B1_FAULT = $(B1_WORK)/fault
+B1_PROOF_INPUTS = scripts/name_spare_registers.py tools/prove.sh $(LIBERTY)
 .PHONY: eco-b1-proof eco-b1-proof-fault
 eco-b1-proof eco-b1-proof-fault: LEVEL = fce_lane
 
 eco-b1-proof: eco-b1-lane-gds
-	$(call b1_stage,$(B1_PROOF),proof,$(LANE_B1)/final.proof.v $(LANE_B1)/synth.v $(RTL_B1) tools/prove.sh $(LIBERTY),$(SETTINGS) $(PROOF_VERSION),\
-	  $(call prove,fce_lane,$(LANE_B1)/final.proof.v,$(B1_PROOF),$(RTL_B1),core_clk))
+	$(call b1_stage,$(B1_PROOF),proof,$(LANE_B1)/final.proof.v $(LANE_B1)/registers.txt $(LANE_B1)/synth.v $(RTL_B1) $(B1_PROOF_INPUTS),$(SETTINGS) $(PROOF_VERSION),\
+	  $(call b1_proof_netlist,$(LANE_B1),$(B1_PROOF)/netlist) && \
+	  $(call prove,fce_lane,$(B1_PROOF)/netlist/final.proof.v,$(B1_PROOF)/run,$(RTL_B1),core_clk))
 
 eco-b1-proof-fault: eco-b1-lane-gds
-	rm -rf $(B1_FAULT) && mkdir -p $(B1_FAULT)/netlist
-	cp -r $(LANE_B1)/stages $(B1_FAULT)/netlist/stages
-	python3 eco/plant_fault.py $(LANE_B1)/final.proof.v --cell 'u_bank.finish_single_q*' --pin D --lef $(ECO_LEF) \
+	rm -rf $(B1_FAULT) && mkdir -p $(B1_FAULT)
+	$(call b1_proof_netlist,$(LANE_B1),$(B1_FAULT)/named)
+	mkdir -p $(B1_FAULT)/netlist && cp -r $(LANE_B1)/stages $(B1_FAULT)/netlist/stages
+	python3 eco/plant_fault.py $(B1_FAULT)/named/final.proof.v --cell 'u_bank.finish_single_q*' --pin D --lef $(ECO_LEF) \
 	  --out $(B1_FAULT)/netlist/final.proof.v --points $(B1_FAULT)/points.txt
 	@status=0; $(call prove,fce_lane,$(B1_FAULT)/netlist/final.proof.v,$(B1_FAULT)/proof,$(RTL_B1),core_clk) || status=$$?; \
 	python3 tools/proof_result.py fault --status $$status --report $(B1_FAULT)/proof/proof.json \
 	  --log $(B1_FAULT)/proof/proof.log --points $(B1_FAULT)/points.txt
+
+# The naming must refuse a map whose spare is not in the netlist or whose
+# register is not in the synthesized netlist
+.PHONY: eco-b1-names-fault
+eco-b1-names-fault: eco-b1-lane-gds
+	rm -rf $(B1_WORK)/names_fault && mkdir -p $(B1_WORK)/names_fault
+	echo "spare_config9_SDFHx1_0 expand_only_q" > $(B1_WORK)/names_fault/spare.txt
+	echo "$$(cut -d' ' -f1 $(LANE_B1)/registers.txt) expand_only_r" > $(B1_WORK)/names_fault/register.txt
+	@status=0; for fault in spare register; do \
+	  if python3 scripts/name_spare_registers.py $(LANE_B1)/final.proof.v --map $(B1_WORK)/names_fault/$$fault.txt \
+	      --synth $(LANE_B1)/synth.v --out $(B1_WORK)/names_fault/$$fault.v > $(B1_WORK)/names_fault/$$fault.log; then \
+	    echo "NAMES FAULT $$fault: passed"; status=1; \
+	  else \
+	    echo "NAMES FAULT $$fault: refused ($$(tail -1 $(B1_WORK)/names_fault/$$fault.log))"; \
+	  fi; \
+	done; exit $$status
+
+# The routed B1 top against the top RTL with both patches, the partitions
+# as boxes, both clocks and both resets, read the same way, and the same
+# proof on a copy with the data input of the spare flop that now holds
+# EXPAND_ONLY of target 0 inverted. Its fan-out is followed two register
+# stages on, since the read-back reaches the AHB-Lite port through the
+# read-data register.
+B1_TOP_PROOF = $(B1_WORK)/top_proof
+B1_TOP_FAULT = $(B1_WORK)/top_fault
+.PHONY: eco-b1-top-proof eco-b1-top-proof-fault
+eco-b1-top-proof eco-b1-top-proof-fault: LEVEL = fce_top
+eco-b1-top-proof eco-b1-top-proof-fault: export PROOF_RESETS = $(RESETS_fce_top)
+
+eco-b1-top-proof: eco-b1-top-gds
+	$(call b1_stage,$(B1_TOP_PROOF),proof,$(TOP_B1)/final.proof.v $(TOP_B1)/registers.txt $(TOP_B1)/synth.v $(RTL_B1_fce_top) $(B1_PROOF_INPUTS),$(SETTINGS) $(PROOF_VERSION),\
+	  $(call b1_proof_netlist,$(TOP_B1),$(B1_TOP_PROOF)/netlist) && \
+	  $(call prove,fce_top,$(B1_TOP_PROOF)/netlist/final.proof.v,$(B1_TOP_PROOF)/run,$(RTL_B1_fce_top),$(CLOCKS_fce_top)))
+
+eco-b1-top-proof-fault: eco-b1-top-gds
+	rm -rf $(B1_TOP_FAULT) && mkdir -p $(B1_TOP_FAULT)
+	$(call b1_proof_netlist,$(TOP_B1),$(B1_TOP_FAULT)/named)
+	mkdir -p $(B1_TOP_FAULT)/netlist && cp -r $(TOP_B1)/stages $(B1_TOP_FAULT)/netlist/stages
+	python3 eco/plant_fault.py $(B1_TOP_FAULT)/named/final.proof.v --cell 'u_registers.expand_only[[]0[]]*' --pin D --stages 2 --lef $(TOP_B1_LEF) \
+	  --out $(B1_TOP_FAULT)/netlist/final.proof.v --points $(B1_TOP_FAULT)/points.txt
+	@status=0; $(call prove,fce_top,$(B1_TOP_FAULT)/netlist/final.proof.v,$(B1_TOP_FAULT)/proof,$(RTL_B1_fce_top),$(CLOCKS_fce_top)) || status=$$?; \
+	python3 tools/proof_result.py fault --status $$status --report $(B1_TOP_FAULT)/proof/proof.json \
+	  --log $(B1_TOP_FAULT)/proof/proof.log --points $(B1_TOP_FAULT)/points.txt
 
 # PROJECT CHECKS OF STEPPING B1
 # The B1 lane held to the lane's floorplan rules, its chains shifted, and the
@@ -192,8 +246,44 @@ check-floorplan-b1:
 
 scan-shift-b1: LEVEL = fce_lane
 scan-shift-b1:
+	status=0; \
 	python3 scripts/scan_shift.py $(LANE_B1)/final.v --chains $(SCAN_CHAINS_fce_lane) \
-	  --work $(CHECKS)/scan_b1/fce_lane $(SCAN_OPTIONS)
+	  --work $(CHECKS)/scan_b1/fce_lane $(SCAN_OPTIONS) || status=1; \
+	python3 scripts/scan_shift.py $(TOP_B1)/final.v $(LANE_B1)/final.v build/fce_order/final.v --chains $(SCAN_CHAINS_fce_top) \
+	  --work $(CHECKS)/scan_b1/fce_top $(SCAN_OPTIONS) || status=1; \
+	exit $$status
+
+# The B1 top held to the top's floorplan rules, with the B1 lane's abstract
+.PHONY: check-floorplan-b1-top
+check-floorplan-b1-top: LEVEL = fce_top
+check-floorplan-b1-top: PARTITION_LEF = $(LANE_B1)/views/fce_lane.lef build/fce_order/views/fce_order.lef
+check-floorplan-b1-top:
+	$(call check_floorplan,$(TOP_B1)/final.def,final,build/checks/floorplan/fce_top_b1.log)
+
+# Clock insertion of every level across the B1 hierarchy against stepping
+# B's, lane by lane. B1 edits no clock net and adds no register, so each
+# level's earliest, latest and mean insertion must stay within 5 ps, a tenth
+# of the bound on the spread of the levels' means, at every corner. The
+# comparison must fail on a copy of B1's figures with one lane's mean moved
+# by 6 ps.
+CLOCKS_BOUND_B1 = 5
+.PHONY: clocks-compare-b1 clocks-compare-b1-fault
+clocks-compare-b1:
+	python3 scripts/compare_clocks.py $(FLAT_STEPPING_B) $(FLAT_STEPPING_B1) --corners $(CORNERS) \
+	  --bound $(CLOCKS_BOUND_B1) --names B B1
+
+clocks-compare-b1-fault:
+	rm -rf $(CHECKS)/clocks_b1_fault && mkdir -p $(CHECKS)/clocks_b1_fault
+	cp $(FLAT_STEPPING_B1)/clocks.*.summary $(CHECKS)/clocks_b1_fault/
+	python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  moved = re.sub(r"^(SS u_lane2: .* mean )(-?[0-9.]+)( ps)$$", lambda m: m.group(1) + "%.1f" % (float(m.group(2)) + 6) + m.group(3), text, flags=re.M); \
+	  assert moved != text, "no SS line of u_lane2"; open(path, "w").write(moved)' $(CHECKS)/clocks_b1_fault/clocks.SS.summary
+	@if python3 scripts/compare_clocks.py $(FLAT_STEPPING_B) $(CHECKS)/clocks_b1_fault --corners $(CORNERS) \
+	    --bound $(CLOCKS_BOUND_B1) --names B B1 > $(CHECKS)/clocks_b1_fault/check.log; then \
+	  echo "CLOCKS COMPARE FAULT: a lane moved by 6 ps passed"; cat $(CHECKS)/clocks_b1_fault/check.log; exit 1; \
+	else \
+	  echo "CLOCKS COMPARE FAULT: caught ($$(grep FAIL $(CHECKS)/clocks_b1_fault/check.log | head -1))"; \
+	fi
 
 XCHECK_B1_FILES = $(patsubst rtl/%,$(ECO_B1_RTL_DIR)/%,$(XCHECK_RTL)) $(SIMULATION_MODELS) tests/xcheck_tb.sv
 xcheck-b1: eco-b1-rtl

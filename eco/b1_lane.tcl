@@ -157,6 +157,10 @@ foreach master $b1_lane_delay {
 }
 set register [take_spare SDFHx1_ASAP7_75t_R $pin_x 0]
 connect_spare $register [list D $delayed]
+# The spare flop that holds each register of the RTL, for the proof
+set file [open $out/registers.txt w]
+puts $file "[$register getName] expand_only_q"
+close $file
 set register_n [[$register findITerm QN] getNet]
 lappend changed_nets [$register_n getName]
 lassign [centre_of $register] register_x register_y

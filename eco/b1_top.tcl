@@ -93,6 +93,12 @@ foreach entry $spare_patch_registers {
   lappend register_data $best $data
   puts "register $name: [$best getName] on $domain"
 }
+# The spare flop that holds each register of the RTL, for the proof
+set file [open $out/registers.txt w]
+foreach {flop data} $register_data entry $spare_patch_registers {
+  puts $file "[$flop getName] [lindex $entry 0]"
+}
+close $file
 
 # NETS BY REFERENCE
 set patch_nets [dict create]

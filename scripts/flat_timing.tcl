@@ -3,7 +3,8 @@
 # Environment: CORNER (SS, TT or FF), MODE (func or shift), LIBERTY (the
 # corner's cell and SRAM Liberty files), LANE_NETLIST and LANE_PARASITICS
 # (the lane's final netlist and the folder of its final.MODE.spef), REPORT
-# (a file).
+# (a file), and TOP_FOLDER (the top's folder of final.v and its
+# final.MODE.spef; build/fce_top when unset).
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -11,9 +12,10 @@ set report [open $::env(REPORT) w]
 
 # INPUTS
 set lane_netlist $::env(LANE_NETLIST)
+set top [expr {[info exists ::env(TOP_FOLDER)] ? $::env(TOP_FOLDER) : "build/fce_top"}]
 set lane_spef $::env(LANE_PARASITICS)/final.$mode.spef
 foreach file [list $lane_netlist $lane_spef build/fce_order/final.v build/fce_order/final.$mode.spef \
-  build/fce_top/final.v build/fce_top/final.$mode.spef] {
+  $top/final.v $top/final.$mode.spef] {
   if {![file isfile $file]} {
     puts $report "$mode $corner: no $file"
     close $report
@@ -29,7 +31,7 @@ foreach liberty $::env(LIBERTY) {
 # NETLISTS
 read_verilog $lane_netlist
 read_verilog build/fce_order/final.v
-read_verilog build/fce_top/final.v
+read_verilog $top/final.v
 link_design fce_top
 
 # PARASITICS
@@ -50,7 +52,7 @@ proc read_parasitics {path args} {
     exit 1
   }
 }
-read_parasitics build/fce_top/final.$mode.spef
+read_parasitics $top/final.$mode.spef
 foreach lane {0 1 2 3} {
   read_parasitics $lane_spef -path u_lane$lane
 }

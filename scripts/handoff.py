@@ -34,7 +34,7 @@ def configuration(name):
     if not path.is_file():
         fail("no sign-off configuration %s" % path)
     config = tomllib.loads(path.read_text())
-    level = re.sub(r"_b$", "", name)
+    level = re.sub(r"_b1?$", "", name)
     return config, level, HANDOFF / name
 
 

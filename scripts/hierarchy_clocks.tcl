@@ -4,16 +4,18 @@
 # the period), applied across the partition boundaries.
 # Environment: CORNER, LIBERTY (the corner's cell and SRAM Liberty),
 # LANE_NETLIST and LANE_PARASITICS (the lane's final netlist and the folder
-# of its final.func.spef), REPORT.
+# of its final.func.spef), REPORT, and TOP_FOLDER (the top's folder of
+# final.v and final.func.spef; build/fce_top when unset).
 
 set corner $::env(CORNER)
 set report [open $::env(REPORT) w]
 
 # INPUTS
 set lane_netlist $::env(LANE_NETLIST)
+set top [expr {[info exists ::env(TOP_FOLDER)] ? $::env(TOP_FOLDER) : "build/fce_top"}]
 set lane_spef $::env(LANE_PARASITICS)/final.func.spef
 foreach file [list $lane_netlist $lane_spef build/fce_order/final.v build/fce_order/final.func.spef \
-  build/fce_top/final.v build/fce_top/final.func.spef] {
+  $top/final.v $top/final.func.spef] {
   if {![file isfile $file]} {
     puts $report "$corner: no $file"
     close $report
@@ -27,7 +29,7 @@ foreach liberty $::env(LIBERTY) {
 }
 read_verilog $lane_netlist
 read_verilog build/fce_order/final.v
-read_verilog build/fce_top/final.v
+read_verilog $top/final.v
 link_design fce_top
 
 # A SPEF written for another netlist is read with warnings alone and leaves
@@ -45,7 +47,7 @@ proc read_parasitics {path args} {
     exit 1
   }
 }
-read_parasitics build/fce_top/final.func.spef
+read_parasitics $top/final.func.spef
 foreach lane {0 1 2 3} {
   read_parasitics $lane_spef -path u_lane$lane
 }

@@ -36,7 +36,7 @@ signoff_runs = $(STEP) $(1)/release "$(2)" signoff run signoff/$(1).toml --relea
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@: > $(SUMMARY)
-	@rm -f $(FLAT_RECORD) $(FLAT)/*.summary $(FLAT_STEPPING_B)/*.summary
+	@rm -f $(FLAT_RECORD) $(FLAT)/*.summary $(FLAT_STEPPING_B)/*.summary $(FLAT_STEPPING_B1)/*.summary
 	@$(foreach level,$(LEVELS),\
 	  $(STEP) $(level)/build "" $(MAKE) LEVEL=$(level) report; \
 	  $(call signoff_runs,$(level),$(level)/build))
@@ -59,14 +59,22 @@ signoff:
 	  $(STEP) $(name)/check-targets stepping_b/eco $(MAKE) check-targets TARGETS_NAME=$(name);)
 	@$(STEP) stepping_b1/eco-lane stepping_b/eco $(MAKE) eco-b1-lane
 	@$(call signoff_runs,fce_lane_b1,stepping_b1/eco-lane)
-	@$(foreach target,eco-b1-proof eco-b1-proof-fault scan-shift-b1 xcheck-b1,\
+	@$(foreach target,eco-b1-proof eco-b1-proof-fault eco-b1-names-fault xcheck-b1,\
 	  $(STEP) stepping_b1/$(target) stepping_b1/eco-lane $(MAKE) $(target);)
 	@$(STEP) fce_lane_b1/check-floorplan stepping_b1/eco-lane $(MAKE) check-floorplan-b1
 	@$(STEP) fce_lane_b1/check-targets stepping_b1/eco-lane $(MAKE) check-targets TARGETS_NAME=fce_lane_b1
 	@$(STEP) stepping_b1/eco-top stepping_b1/eco-lane $(MAKE) eco-b1-top
 	@$(call signoff_runs,fce_top_b1,stepping_b1/eco-top)
-# Flat timing and clock insertion lines of both steppings
-	@{ $(call flat_lines,A,$(FLAT)) $(call flat_lines,B,$(FLAT_STEPPING_B)) } > $(FLAT_RECORD)
+	@$(foreach target,eco-b1-top-proof eco-b1-top-proof-fault scan-shift-b1,\
+	  $(STEP) stepping_b1/$(target) stepping_b1/eco-top $(MAKE) $(target);)
+	@$(STEP) fce_top_b1/check-floorplan stepping_b1/eco-top $(MAKE) check-floorplan-b1-top
+	@$(STEP) fce_top_b1/check-targets stepping_b1/eco-top $(MAKE) check-targets TARGETS_NAME=fce_top_b1
+	@$(STEP) stepping_b1/flat-timing stepping_b1/eco-top $(MAKE) flat-timing-b1
+	@$(STEP) stepping_b1/hierarchy-clocks stepping_b1/eco-top $(MAKE) hierarchy-clocks-b1
+	@$(STEP) stepping_b1/clocks-compare "stepping_b/hierarchy-clocks stepping_b1/hierarchy-clocks" $(MAKE) clocks-compare-b1
+	@$(STEP) stepping_b1/clocks-compare-fault stepping_b1/hierarchy-clocks $(MAKE) clocks-compare-b1-fault
+# Flat timing and clock insertion lines of the three steppings
+	@{ $(call flat_lines,A,$(FLAT)) $(call flat_lines,B,$(FLAT_STEPPING_B)) $(call flat_lines,B1,$(FLAT_STEPPING_B1)) } > $(FLAT_RECORD)
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SUMMARY); \
 	  total=$$(grep -c . $(SUMMARY)); missed=$$(grep -vc '^PASS' $(SUMMARY)); \
 	  if [ "$$missed" -ne 0 ]; then echo "make signoff: $$missed of $$total steps did not pass"; exit 1; fi; \
@@ -95,13 +103,15 @@ hierarchy-clocks-faults:
 
 # HAND-OFF
 # Layout, abstract, timing views, netlist, parasitics and constraints of
-# every level of both steppings, with a manifest of their digests. The
+# every level of the three steppings, with a manifest of their digests. The
 # partitions' views come from the flow; the tops' are written here, one
 # corner a session.
 HANDOFF = build/handoff
-HANDOFF_NAMES = $(LEVELS) $(STEPPING_B)
+HANDOFF_NAMES = $(LEVELS) $(STEPPING_B) fce_lane_b1 fce_top_b1
 HANDOFF_PARTITIONS_fce_top = build/fce_lane/views/fce_lane build/fce_order/views/fce_order
 HANDOFF_PARTITIONS_fce_top_b = build/fce_lane_b/views/fce_lane build/fce_order/views/fce_order
+HANDOFF_PARTITIONS_fce_top_b1 = build/fce_lane_b1/views/fce_lane build/fce_order/views/fce_order
+handoff_level = $(patsubst %_b,%,$(patsubst %_b1,%,$(1)))
 handoff_liberty = $(call cell_liberty,$(2)) \
   $(if $(HANDOFF_PARTITIONS_$(1)),$(addsuffix .$(call lower,$(2)).lib,$(HANDOFF_PARTITIONS_$(1))),$(SRAM_LIBERTY))
 
@@ -111,6 +121,7 @@ handoff:
 	$(MAKE) LEVEL=fce_order views
 	$(MAKE) LEVEL=fce_top finish
 	$(MAKE) eco
+	$(MAKE) eco-b1
 	$(foreach name,$(HANDOFF_NAMES),$(MAKE) handoff-$(name) &&) true
 	python3 scripts/handoff.py manifest $(HANDOFF_NAMES)
 
@@ -125,6 +136,6 @@ handoff-%:
 	  $(call layout,scripts/handoff_views.tcl,$(HANDOFF)/work/$*/views.$(corner).log) &&) true)
 	python3 scripts/handoff.py collect $*
 	python3 scripts/handoff.py current $* --threads $(THREADS) \
-	  $(if $(SUPPLY_PITCH_$(patsubst %_b,%,$*)),--pitch $(SUPPLY_PITCH_$(patsubst %_b,%,$*)))
+	  $(if $(SUPPLY_PITCH_$(call handoff_level,$*)),--pitch $(SUPPLY_PITCH_$(call handoff_level,$*)))
 
 .PHONY: check-targets check-targets-faults hierarchy-clocks-faults handoff
