@@ -113,6 +113,63 @@ chained from the nearest lane out, drives about 50 fF each, and the path to
 lane 3 arrives 627.6 ps late at SS (52.2 ps at TT). Hold at FF is +12.7 ps
 core and +17.5 ps fabric. The top of stepping B1 stays open.
 
+R14j: stepping B1's new input closed
+------------------------------------
+
+R14j changes stepping B1 alone, at commits 58696a0 and 0bf162c, on R14i's
+layouts of stepping A and B; slack is from the flow's report after
+extraction.
+
+=============================================  ===========  ============  ==========  =========
+B1 change                                      lane pin     top, path to  top worst   lane hold
+                                               load         lane 3 (SS)   setup (SS)  FF
+=============================================  ===========  ============  ==========  =========
+R14i: lane gate reads the pin 90 um up the     28.8 fF      -627.6        -627.6      +16.4
+lane; top inverter, then buffers below far
+lanes
+pin buffer in the lane's config cluster; top   about 2 fF   -70.2         -70.2       +16.4
+gates by their new registers, a buffer below
+every lane pin
+the lane registers the input beside the pin    about 2 fF   not among     +7.0        +16.4
+(expand_only_q on a spare flop), no delay                   the worst                 (pin path
+cell                                                                                  -38.1)
+as above, two spare HB4xp67 ahead of the       about 2 fF   not among     +7.0        +16.4
+register (kept)                                             the worst
+=============================================  ===========  ============  ==========  =========
+
+Four spare BUFx2 in a row across 235 um of the top take 460 ps at SS, and
+the path from the core descriptor bit to lane 3 cannot end inside a lane
+within one cycle through them. The lane now registers ``cfg_expand_only``
+every cycle beside its pin, as it registers its other ``cfg_*`` inputs
+after ``pass_start``; the top changes the bit only between passes, and the
+bench's B1 runs (``signoff run --only design,bench`` on fce_lane_b1 and
+fce_top_b1) pass on the new RTL. The spare flops by the config pins arrive
+about 48 ps after the lane's port registers' mean at SS, so straight from
+the pin the path missed hold by 63.2 ps at SS, 47.3 ps at TT and 38.1 ps at
+FF; the two spare HB4xp67 of the config clusters mend it. The B1 lane's
+change touches ten nets, and the flow's report reads its worst slack as
+stepping B's: +31.6 ps setup at SS and +16.4 ps hold at FF. A timing-only
+sign-off run of the lane with the pin buffer alone passed slack, clocks
+and the other timing checks (+41.6 ps setup, +18.5 ps hold).
+
+Proofs of B1. Under their spare names the new registers found no partner,
+and the proofs of the B1 lane and the B1 top against the patched RTL ended
+INCONCLUSIVE (exit 2; the lane in 3 and 11 min, with and without its reset,
+and the top in 3 to 18 min from the RTL and from its synthesized netlist).
+A copy of each routed netlist in which the spare flops that the change took
+bear their registers' names, from the change's own map, proves EQUIVALENT
+in 6 s (lane) and 5 s (top, with both resets named). The planted faults
+are found NOT-EQUIVALENT in their fan-outs: the lane's at
+``u_bank.g_bank[0].u_meta.u_ram.wd_in[11]``, the top's (EXPAND_ONLY of
+target 0 inverted at its flop) at ``ahb_hrdata[1]``.
+
+B1 flat timing with the B1 top and lane and fce_order: func setup +10.5 ps
+at SS, +194.9 ps at TT, +257.3 ps at FF; hold +35.7, +24.3 and +14.3 ps;
+shift hold +48.0, +28.0 and +16.2 ps. Clock insertion of every level is
+within 2 ps of stepping B's at every corner (spread of the levels' means
+8.5 ps at SS), the B1 top's and lane's chains shift (24 and 4 chains), and
+the B1 top passes the top's floorplan rules.
+
 Continuous integration
 ----------------------
 
@@ -129,5 +186,3 @@ Not run
 
 * The release run R14, and record runs of fce_lane, fce_top, fce_top_b,
   fce_lane_b1 and fce_top_b1 on these layouts.
-* Flat timing, clock insertion, scan shift, the floorplan check and the
-  proofs for stepping B1.

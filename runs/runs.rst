@@ -537,3 +537,25 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      -
      - :doc:`r14_spares`
+   * - R14j
+     - 58696a0
+     - fce_lane_b1
+     - metal-only change: the new input registered on a spare flop by the pin, behind two spare delay cells; ten nets rerouted
+     - +31.6
+     -
+     - +16.4
+     -
+     - 0
+     -
+     - :doc:`r14_spares`
+   * - R14j
+     - 58696a0
+     - fce_top_b1
+     - metal-only change with a spare buffer below every lane pin; the new input closed
+     - +7.0
+     -
+     - +12.7
+     -
+     - 0
+     -
+     - :doc:`r14_spares`
