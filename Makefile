@@ -285,14 +285,18 @@ FLAT_LANE_PARASITICS = $(FLAT_LANE)
 FLAT_TOP = build/fce_top
 FLAT_INPUTS = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_PARASITICS=$(FLAT_LANE_PARASITICS) TOP_FOLDER=$(FLAT_TOP)
 SRAM_LIBERTY = $(foreach macro,fakeram_256x64 fakeram7_64x256,$(LIBERTY_DIR)/$(macro).lib)
+# The six sessions run side by side, one thread each
 flat-timing:
 	mkdir -p $(FLAT)
-	rm -f $(FLAT)/func.*.summary $(FLAT)/shift.*.summary
+	rm -f $(FLAT)/func.*.summary $(FLAT)/shift.*.summary $(FLAT)/func.*.status $(FLAT)/shift.*.status
+	$(foreach mode,func shift,$(foreach corner,$(CORNERS),\
+	  { MODE=$(mode) CORNER=$(corner) REPORT=$(FLAT)/$(mode).$(corner).summary $(FLAT_INPUTS) \
+	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(mode).$(corner).log 2>&1; \
+	  echo $$? > $(FLAT)/$(mode).$(corner).status; } & )) wait
 	failed=0; \
 	$(foreach mode,func shift,$(foreach corner,$(CORNERS),\
-	  MODE=$(mode) CORNER=$(corner) REPORT=$(FLAT)/$(mode).$(corner).summary $(FLAT_INPUTS) \
-	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
-	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(mode).$(corner).log 2>&1 && passed=1 || passed=0; \
+	  [ "$$(cat $(FLAT)/$(mode).$(corner).status 2>/dev/null)" = 0 ] && passed=1 || passed=0; \
 	  cat $(FLAT)/$(mode).$(corner).summary 2>/dev/null || { echo "FLAT FAIL $(mode) $(corner): no summary"; passed=0; }; \
 	  [ $$passed -eq 1 ] || failed=$$((failed + 1)); )) \
 	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL: $$failed of $(words $(CORNERS) $(CORNERS)) sessions, top $(FLAT_TOP), lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"; exit 1; fi; \
@@ -301,12 +305,15 @@ flat-timing:
 # Core clock insertion at every level's registers across the hierarchy
 hierarchy-clocks:
 	mkdir -p $(FLAT)
-	rm -f $(FLAT)/clocks.*.summary
+	rm -f $(FLAT)/clocks.*.summary $(FLAT)/clocks.*.status
+	$(foreach corner,$(CORNERS),\
+	  { CORNER=$(corner) REPORT=$(FLAT)/clocks.$(corner).summary $(FLAT_INPUTS) \
+	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
+	  sta -no_splash -exit scripts/hierarchy_clocks.tcl > $(FLAT)/clocks.$(corner).log 2>&1; \
+	  echo $$? > $(FLAT)/clocks.$(corner).status; } & ) wait
 	failed=0; \
 	$(foreach corner,$(CORNERS),\
-	  CORNER=$(corner) REPORT=$(FLAT)/clocks.$(corner).summary $(FLAT_INPUTS) \
-	  LIBERTY='$(call cell_liberty,$(corner)) $(SRAM_LIBERTY)' \
-	  sta -no_splash -exit scripts/hierarchy_clocks.tcl > $(FLAT)/clocks.$(corner).log 2>&1 && passed=1 || passed=0; \
+	  [ "$$(cat $(FLAT)/clocks.$(corner).status 2>/dev/null)" = 0 ] && passed=1 || passed=0; \
 	  cat $(FLAT)/clocks.$(corner).summary 2>/dev/null || { echo "HIERARCHY CLOCKS FAIL $(corner): no summary"; passed=0; }; \
 	  [ $$passed -eq 1 ] || failed=$$((failed + 1)); ) \
 	if [ $$failed -ne 0 ]; then echo "HIERARCHY CLOCKS FAIL: $$failed of $(words $(CORNERS)) corners, top $(FLAT_TOP), lane $(FLAT_LANE_NETLIST), parasitics from $(FLAT_LANE_PARASITICS)"; exit 1; fi; \

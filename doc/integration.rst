@@ -90,7 +90,10 @@ cfg_expand_only    M3     35.001  stepping B1 only, 0.018 x 0.037 um, on
                                   each side and no wire of the lane, or of
                                   the top below any lane, within spacing;
                                   the other cfg_* pins lie from 20.46 to
-                                  38.99 um
+                                  38.99 um; registered beside the pin
+                                  behind two spare delay cells, so it
+                                  loads the top with about 2 fF, with the
+                                  500 ps input budget of the cfg_* pins
 =================  =====  ======  ========================================
 
 Power
