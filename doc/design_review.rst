@@ -380,9 +380,11 @@ row stays open until that test or run exists and passes.
        chain and no clock.
      - Stepping B1's lane takes one spare flop for ``expand_only_q`` and the
        top six for its new registers, each already on its clock's leaf and
-       chain; only D and the output are rewired. Flat timing in shift mode at
-       FF and scan shift for B1 wait for B1's top.
-     - open
+       chain; only D and the output are rewired.
+     - Scan shift through every chain of the B1 lane and of the B1 top with
+       it, and B1's flat hold in shift mode (+16.2 ps at FF), in run R14j;
+       the release run R14
+     - open until R14
    * - SP-03
      - cfg_expand_only runs from a south pin to a register; a path of the
        same kind held at +1.2 ps at FF and needed hold cells, which B1 may
@@ -393,8 +395,9 @@ row stays open until that test or run exists and passes.
        arrives about 48 ps after the port registers' mean at SS, and the
        path missed hold by 63.2 ps there straight from the pin; two spare
        HB4xp67 of the config clusters mend it.
-     - B1 lane's sign-off hold at FF; flat hold for B1 is open with the top
-     - open
+     - fce_lane_b1's sign-off hold; B1's flat hold, +14.3 ps at FF in run
+       R14j; the release run R14
+     - open until R14
    * - SP-04
      - An incremental route of the B1 change moves neighbouring wires and
        clock trunks next to endpoints within 12 ps of the hold margin.
@@ -402,9 +405,10 @@ row stays open until that test or run exists and passes.
      - Every unchanged net is held as special wiring, only the changed nets
        are routed, and their wires are spliced into stepping B's DEF. A goal
        bounds nets_rerouted to the nets changed.
-     - fce_lane_b1's frozen check (base_layers, outline, clock tree, pins)
-       and its nets_rerouted goal of 5; the B1 lane's DEF equals stepping
-       B's in every net but the five changed
+     - fce_lane_b1's and fce_top_b1's frozen checks (base_layers, outline,
+       clock tree, pins) and their nets_rerouted goals of 10 and 106, the
+       nets that each change touches; B1's clock insertion within 2 ps of
+       stepping B's at every level (``make clocks-compare-b1``)
      - open until R14
    * - SP-05
      - The mix names a 2:1 multiplexer, which the kit lacks, and sizes that

@@ -76,8 +76,8 @@ reason = "flops are swapped to scan flops and stitched into chains after placeme
 [frozen]
 start = "build/fce_lane_b/final.def"
 keep = ["base_layers", "outline", "clock_tree", "pins", "pin_order"]
-except = ["cfg_expand_only"]
-reason = "the metal-only change adds the lane's cfg_expand_only pin, which the top drives from the descriptor"
+except = ["cfg_expand_only", "cfg_clear_color[1]"]
+reason = "the metal-only change adds the lane's cfg_expand_only pin, which the top drives from the descriptor; it lies between cfg_clear_color[0] and cfg_clear_color[1] on the south edge, so cfg_clear_color[1] follows it in the edge's order, in its own place"
 
 [[goal]]
 figure = "cells_added"
