@@ -33,6 +33,23 @@ fce_lane_b,setup_slack_ns,0.040858
 fce_lane_b,synth_cells,8593
 fce_lane_b,timed_endpoints,12798
 fce_lane_b,wire_length_um,133669
+fce_lane_b1,bench_cycles,20195
+fce_lane_b1,bench_pass_cycles,16403
+fce_lane_b1,bench_pass_end_ns,18802
+fce_lane_b1,bench_pass_start_ns,2400
+fce_lane_b1,bench_pixels_per_cycle,31.996
+fce_lane_b1,cell_area_um2,1646.64
+fce_lane_b1,core_area_um2,7656.69
+fce_lane_b1,die_area_um2,7850.02
+fce_lane_b1,excepted_endpoints,0
+fce_lane_b1,exceptions,4
+fce_lane_b1,hold_slack_ns,0.016591
+fce_lane_b1,period_ns,1
+fce_lane_b1,power_mw,41.6202
+fce_lane_b1,setup_slack_ns,0.041557
+fce_lane_b1,synth_cells,8570
+fce_lane_b1,timed_endpoints,12800
+fce_lane_b1,wire_length_um,133817
 fce_order,bench_cycles,20195
 fce_order,bench_pass_cycles,16403
 fce_order,bench_pass_end_ns,18802
