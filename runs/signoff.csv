@@ -72,19 +72,19 @@ fce_top,bench_pass_cycles,16403
 fce_top,bench_pass_end_ns,18802
 fce_top,bench_pass_start_ns,2400
 fce_top,bench_pixels_per_cycle,31.996
-fce_top,cell_area_um2,1949.73
+fce_top,cell_area_um2,1949.45
 fce_top,core_area_um2,64049.4
 fce_top,die_area_um2,64932.4
 fce_top,excepted_endpoints,1220
 fce_top,exceptions,14
-fce_top,hold_slack_ns,0.014571
+fce_top,hold_slack_ns,0.011981
 fce_top,max_delays_ns,1
 fce_top,period_ns,1
-fce_top,power_mw,172.011
-fce_top,setup_slack_ns,0.027015
+fce_top,power_mw,172.156
+fce_top,setup_slack_ns,0.003312
 fce_top,synth_cells,5091
-fce_top,timed_endpoints,17934
-fce_top,wire_length_um,181127
+fce_top,timed_endpoints,17978
+fce_top,wire_length_um,184746
 fce_top_b,bench_cycles,20195
 fce_top_b,bench_pass_cycles,16403
 fce_top_b,bench_pass_end_ns,18802
