@@ -245,6 +245,7 @@ pictures:
 	  done; \
 	done
 	$(MAKE) picture-b
+	$(MAKE) pictures-b1
 
 # Stepping B's routed lane, with the patch's new cells ringed
 picture-b: eco-layout

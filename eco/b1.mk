@@ -288,3 +288,15 @@ clocks-compare-b1-fault:
 XCHECK_B1_FILES = $(patsubst rtl/%,$(ECO_B1_RTL_DIR)/%,$(XCHECK_RTL)) $(SIMULATION_MODELS) tests/xcheck_tb.sv
 xcheck-b1: eco-b1-rtl
 	tools/xcheck.sh $(CHECKS)/xcheck_b1 $(XCHECK_B1_FILES)
+
+# PICTURES
+# The B1 lane and top with the spare cells that the change took ringed
+.PHONY: pictures-b1
+b1_picture = IMAGE_LEF='$(2)' STAGE_INPUT=$(1)/final.def IMAGE=$(1)/final.png MARKS=$(1)/final.marks \
+  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit eco/b1_image.tcl > $(1)/image.log 2>&1 \
+  || { tail -5 $(1)/image.log; exit 1; }; \
+  convert $(1)/final.png -fill none -stroke '\#0030ff' -strokewidth 4 -draw "$$(cat $(1)/final.marks)" \
+  -resize 600x600 doc/images/$(3).final.png
+pictures-b1:
+	$(call b1_picture,$(LANE_B1),$(TARGET_LEF),fce_lane_b1)
+	$(call b1_picture,$(TOP_B1),$(TOP_B1_LEF),fce_top_b1)
