@@ -90,16 +90,16 @@ fce_top_b,bench_pass_cycles,16403
 fce_top_b,bench_pass_end_ns,18802
 fce_top_b,bench_pass_start_ns,2400
 fce_top_b,bench_pixels_per_cycle,31.996
-fce_top_b,cell_area_um2,1949.73
+fce_top_b,cell_area_um2,1949.45
 fce_top_b,core_area_um2,64049.4
 fce_top_b,die_area_um2,64932.4
 fce_top_b,excepted_endpoints,1220
 fce_top_b,exceptions,14
-fce_top_b,hold_slack_ns,0.014571
+fce_top_b,hold_slack_ns,0.011883
 fce_top_b,max_delays_ns,1
 fce_top_b,period_ns,1
-fce_top_b,power_mw,172.106
-fce_top_b,setup_slack_ns,0.027134
+fce_top_b,power_mw,172.261
+fce_top_b,setup_slack_ns,0.003762
 fce_top_b,synth_cells,5091
-fce_top_b,timed_endpoints,17934
-fce_top_b,wire_length_um,181127
+fce_top_b,timed_endpoints,17978
+fce_top_b,wire_length_um,184746
