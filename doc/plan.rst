@@ -711,20 +711,29 @@ routed top already carries, on 65,536 random patterns, is taken from the
 routed top instead (``scripts/delta_patch.py``). The decodes that the change
 needs are kept apart in the hand-written RTL for that reason. The result is
 57 gates and six registers, with 18 nets of the routed top reused, and it
-fits the top's eleven clusters. A first try that copied the cones of a new
+fits the top's eleven clusters, with four spare buffers below the lanes for
+the new lane input. A first try that copied the cones of a new
 synthesis of the whole patched RTL needed 61 gates of any kind, 119 once
 mapped onto spare kinds, because the new synthesis builds the read
 multiplexer's bit 1 anew.
 
 The patch needs 19 NOR2, and the seven clusters by the register bank, the
-AHB-Lite slave, the pass control and the metadata router hold 14, so the
-rest come from the clusters below the lanes, 41 to 149 um from the logic
-that they join. With those clusters right below the lanes, where the top's
-wires into each lane's south pins crowd their pins, the held route ended
-with seven violations; 6 um lower, it routes clean. The lane pin must also
-sit on a track that is clear of the top's own wires below every copy of the
-lane (``eco/top_edge.py``), and such a track exists only as the top happens
-to route (one top layout left none).
+AHB-Lite slave, the pass control and the metadata router hold 14. Taken
+from the clusters below the lanes, the other five sat 80 to 156 um from
+the logic that they join, and the sign-off command found the slew of four
+of their inputs over the limit (636 ps against 320 at SS) on wires that
+ran from lane 0 to lane 2 and back. Each patch gate now goes by the spares
+already taken for the gates that drive it, and a NOR2 or NAND2 may take an
+AOI22 or OAI22 spare over 10 um nearer, with one input of each pair on its
+cluster's tie-high or tie-low net; the five NOR2 are AOI22 by the register
+bank, the pass control and the metadata router, and no changed net runs
+more than 80 um from its driver. With the clusters below the lanes right
+against the lanes, where the top's wires into each lane's south pins crowd
+their pins, the held route ended with seven violations; 6 um lower, it
+routes clean. The lane pin must also sit on a track that is clear of the
+top's own wires below every copy of the lane (``eco/top_edge.py``), and
+such a track exists only as the top happens to route (one top layout left
+none).
 
 The new lane input crosses the top from the core descriptor bit by the pass
 control to four lanes 78 um apart. Each gate of the patch takes the free
@@ -737,7 +746,7 @@ with 29 fF and the path to lane 3 arrived 628 ps late at SS; with a buffer
 at the lane pin instead, 70 ps late, since four spare buffers in a row
 across 235 um take 460 ps at SS. With ``expand_only_q`` beside the pin the
 path ends at a register, and the B1 top's worst setup at SS is that of the
-other paths (+7.0 ps at the flow's report, with the B1 lane's views).
+other paths (+6.7 ps at the flow's report, with the B1 lane's views).
 
 Verification
 ------------

@@ -128,7 +128,12 @@ proc net {reference} {
 
 # GATES
 # Each mapped gate takes the free spare of its kind nearest the cells that
-# it reads (routed cells and new registers), or the patch's centre
+# it reads: routed cells, new registers, and the spares already taken for
+# the patch's gates that drive it, which the patch lists first; a gate that
+# reads none of them goes by the patch's centre. A gate that follows its
+# drivers keeps the patch's chains of gates together where spares of one
+# kind run short by the logic.
+set patch_drivers [dict create]
 foreach entry $spare_patch_cells {
   lassign $entry name master pins
   set near {}
@@ -140,6 +145,11 @@ foreach entry $spare_patch_cells {
           lappend near [centre_of [dict get $register_cells [lindex $reference 1]]]
         }
       }
+      net {
+        if {$pin ne "Y" && [dict exists $patch_drivers [lindex $reference 1]]} {
+          lappend near [centre_of [dict get $patch_drivers [lindex $reference 1]]]
+        }
+      }
     }
   }
   if {[llength $near]} {
@@ -149,10 +159,16 @@ foreach entry $spare_patch_cells {
     set x $centre_x
     set y $centre_y
   }
-  set spare [take_spare $master $x $y]
+  lassign [take_gate $master $x $y] spare pin_map tie_high
   set connections {}
   foreach {pin reference} $pins {
-    lappend connections $pin [net $reference]
+    lappend connections [expr {$pin_map eq "" ? $pin : [dict get $pin_map $pin]}] [net $reference]
+    if {$pin eq "Y" && [lindex $reference 0] eq "net"} {
+      dict set patch_drivers [lindex $reference 1] $spare
+    }
+  }
+  foreach pin $tie_high {
+    lappend connections $pin [cluster_high $spare]
   }
   connect_spare $spare $connections
 }
@@ -212,6 +228,28 @@ dict for {net_name pins} $partition_pins {
     puts [format "endpoint %s: buffer %s, %.1f um from the pin" $name [$buffer getName] \
       [expr {(abs($x - [lindex [centre_of $buffer] 0]) + abs($y - [lindex [centre_of $buffer] 1])) / double($micron)}]]
   }
+}
+
+# The longest changed nets from driver to load, for the record; a spare
+# gate drives about 60 um within the slew limit at SS
+set spans {}
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [string match spare_*_lo $name] || [string match spare_*_hi $name]} continue
+  set source [driver $net]
+  if {$source eq "NULL"} continue
+  lassign [$source getAvgXY] found source_x source_y
+  set longest 0
+  foreach term [$net getITerms] {
+    if {$term eq $source} continue
+    lassign [$term getAvgXY] found x y
+    set longest [expr {max($longest, abs($x - $source_x) + abs($y - $source_y))}]
+  }
+  lappend spans [list $longest $name [[$source getInst] getName]]
+}
+foreach item [lrange [lsort -integer -decreasing -index 0 $spans] 0 7] {
+  lassign $item longest name source
+  puts [format "changed net %s from %s: %.1f um to its farthest load" $name $source [expr {$longest / double($micron)}]]
 }
 
 write_change $out

@@ -109,4 +109,4 @@ max = 0
 # The nets that the change touches (build/fce_top_b1/changed.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 106
+max = 110
