@@ -116,8 +116,8 @@ core and +17.5 ps fabric. The top of stepping B1 stays open.
 R14j: stepping B1's new input closed
 ------------------------------------
 
-R14j changes stepping B1 alone, at commits 58696a0 and 0bf162c, on R14i's
-layouts of stepping A and B; slack is from the flow's report after
+R14j changes stepping B1 alone, at commits 58696a0, 0bf162c and f448c48, on
+R14i's layouts of stepping A and B; slack is from the flow's report after
 extraction.
 
 =============================================  ===========  ============  ==========  =========
@@ -152,6 +152,21 @@ stepping B's: +31.6 ps setup at SS and +16.4 ps hold at FF. A timing-only
 sign-off run of the lane with the pin buffer alone passed slack, clocks
 and the other timing checks (+41.6 ps setup, +18.5 ps hold).
 
+The first sign-off run of fce_top_b1 on that top (with ``--record``)
+failed electrical: four inputs of patch gates in the clusters below the
+lanes slewed up to 636 ps at SS (limit 320), on wires of 116 to 156 um
+from lane 0's cluster to lane 2's and back, since the patch needs 19 NOR2
+and the clusters by the logic hold 14. At f448c48 each patch gate also
+goes by the spares of the gates that drive it, and the five NOR2 short
+are AOI22 spares by the register bank, the pass control and the router
+with one input of each pair tied high. The longest changed net then runs
+80 um from its driver, the change touches 110 nets and routes with no
+violation, flat timing at SS shows no slew over the limit at the top, and
+the flow's report gives +6.7 ps setup at SS and +12.8 ps hold at FF. The
+same flat report shows 340 ps at ``u_config.slot_stride_q[1]``'s input
+inside each lane, in stepping B as well, where the lane's own sign-off
+run, with its input drivers, passes.
+
 Proofs of B1. Under their spare names the new registers found no partner,
 and the proofs of the B1 lane and the B1 top against the patched RTL ended
 INCONCLUSIVE (exit 2; the lane in 3 and 11 min, with and without its reset,
@@ -163,11 +178,11 @@ are found NOT-EQUIVALENT in their fan-outs: the lane's at
 ``u_bank.g_bank[0].u_meta.u_ram.wd_in[11]``, the top's (EXPAND_ONLY of
 target 0 inverted at its flop) at ``ahb_hrdata[1]``.
 
-B1 flat timing with the B1 top and lane and fce_order: func setup +10.5 ps
-at SS, +194.9 ps at TT, +257.3 ps at FF; hold +35.7, +24.3 and +14.3 ps;
-shift hold +48.0, +28.0 and +16.2 ps. Clock insertion of every level is
+B1 flat timing with the B1 top and lane and fce_order (at f448c48): func
+setup +10.2 ps at SS, +196.0 ps at TT, +257.5 ps at FF; hold +34.8, +23.6
+and +14.5 ps; shift hold +46.8, +27.1 and +16.2 ps. Clock insertion of every level is
 within 2 ps of stepping B's at every corner (spread of the levels' means
-8.5 ps at SS), the B1 top's and lane's chains shift (24 and 4 chains), and
+8.5 ps at SS, 9.2 at TT, 9.7 at FF), the B1 top's and lane's chains shift (24 and 4 chains), and
 the B1 top passes the top's floorplan rules.
 
 Continuous integration

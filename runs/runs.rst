@@ -559,3 +559,14 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      -
      - :doc:`r14_spares`
+   * - R14j
+     - f448c48
+     - fce_top_b1
+     - patch gates by their drivers, AOI22 spares as NOR2; no slew over the limit; 110 nets
+     - +6.7
+     -
+     - +12.8
+     -
+     - 0
+     -
+     - :doc:`r14_spares`
