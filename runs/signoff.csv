@@ -103,3 +103,21 @@ fce_top_b,setup_slack_ns,0.003762
 fce_top_b,synth_cells,5091
 fce_top_b,timed_endpoints,17978
 fce_top_b,wire_length_um,184746
+fce_top_b1,bench_cycles,20195
+fce_top_b1,bench_pass_cycles,16403
+fce_top_b1,bench_pass_end_ns,18802
+fce_top_b1,bench_pass_start_ns,2400
+fce_top_b1,bench_pixels_per_cycle,31.996
+fce_top_b1,cell_area_um2,1949.45
+fce_top_b1,core_area_um2,64049.4
+fce_top_b1,die_area_um2,64932.4
+fce_top_b1,excepted_endpoints,1224
+fce_top_b1,exceptions,14
+fce_top_b1,hold_slack_ns,0.0112
+fce_top_b1,max_delays_ns,1
+fce_top_b1,period_ns,1
+fce_top_b1,power_mw,172.27
+fce_top_b1,setup_slack_ns,0.009206
+fce_top_b1,synth_cells,5113
+fce_top_b1,timed_endpoints,17998
+fce_top_b1,wire_length_um,186787
