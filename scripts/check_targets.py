@@ -164,7 +164,7 @@ def check_keepout(design, def_text, scale):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config", help="the sign-off configuration, signoff/NAME.toml")
-    parser.add_argument("--level", help="the level whose targets apply (default: NAME less _b)")
+    parser.add_argument("--level", help="the level whose targets apply (default: NAME less _b or _b1)")
     parser.add_argument("--report", help="the sign-off run's report.json (default: build/signoff/NAME)")
     parser.add_argument("--def", dest="def_file", help="read this DEF instead of the configuration's")
     parser.add_argument("--lef", action="append", default=[])
@@ -172,7 +172,7 @@ def main():
 
     config = tomllib.loads(Path(args.config).read_text())
     name = config.get("name", Path(args.config).stem)
-    level = args.level or re.sub(r"_b$", "", name)
+    level = args.level or re.sub(r"_b1?$", "", name)
     rules = tomllib.loads(RULES.read_text())[level]
     def_key = config["files"]["def"]
     def_path = args.def_file or def_key
