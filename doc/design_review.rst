@@ -366,11 +366,10 @@ row stays open until that test or run exists and passes.
        by the scan stage, and carry no dont_touch. Only spare gates and tie
        cells are dont_touch.
      - Every level's flow to GDS with spares; the spare inventory's rules
-       (``make spare-inventory``); fce_lane's sign-off run with spares, in
-       which every check passed but the record of figures, which the
-       spares moved; scan shift through every chain with the spares counted
-       is to run in R14
-     - open until R14
+       (``make spare-inventory``); scan shift through every chain with the
+       spares counted, and SIGNOFF PASS of every configuration under the
+       release bars, in run R14
+     - closed
    * - SP-02
      - A B1 spare flop that joins one leaf but sits in the chain between
        two flops of another loses up to 30 ps of hold in shift mode, with no
@@ -382,9 +381,8 @@ row stays open until that test or run exists and passes.
        top six for its new registers, each already on its clock's leaf and
        chain; only D and the output are rewired.
      - Scan shift through every chain of the B1 lane and of the B1 top with
-       it, and B1's flat hold in shift mode (+16.2 ps at FF), in run R14j;
-       the release run R14
-     - open until R14
+       it, and B1's flat hold in shift mode at FF, in run R14
+     - closed
    * - SP-03
      - cfg_expand_only runs from a south pin to a register; a path of the
        same kind held at +1.2 ps at FF and needed hold cells, which B1 may
@@ -395,9 +393,9 @@ row stays open until that test or run exists and passes.
        arrives about 48 ps after the port registers' mean at SS, and the
        path missed hold by 63.2 ps there straight from the pin; two spare
        HB4xp67 of the config clusters mend it.
-     - fce_lane_b1's sign-off hold; B1's flat hold, +14.3 ps at FF in run
-       R14j; the release run R14
-     - open until R14
+     - fce_lane_b1's release run (hold +16.6 ps at FF) and B1's flat hold
+       at FF, in run R14
+     - closed
    * - SP-04
      - An incremental route of the B1 change moves neighbouring wires and
        clock trunks next to endpoints within 12 ps of the hold margin.
@@ -406,26 +404,28 @@ row stays open until that test or run exists and passes.
        are routed, and their wires are spliced into stepping B's DEF. A goal
        bounds nets_rerouted to the nets changed.
      - fce_lane_b1's and fce_top_b1's frozen checks (base_layers, outline,
-       clock tree, pins) and their nets_rerouted goals of 10 and 106, the
+       clock tree, pins) and their nets_rerouted goals of 10 and 110, the
        nets that each change touches; B1's clock insertion within 2 ps of
-       stepping B's at every level (``make clocks-compare-b1``)
-     - open until R14
+       stepping B's at every level (``make clocks-compare-b1``); run R14
+     - closed
    * - SP-05
      - The mix names a 2:1 multiplexer, which the kit lacks, and sizes that
        the dont-use list bars.
      - minor
-     - AO22 with an inverter serves as the multiplexer; only allowed sizes
-       and the hold stage's delay cells are used.
+     - AO22 with an inverter serves as the multiplexer, and AOI22 and OAI22
+       with one input of each pair tied serve as NOR2 and NAND2; only
+       allowed sizes and the hold stage's delay cells are used.
      - Spare inventory of each level, read from the final layout
-       (``make spare-inventory``)
-     - open until R14
+       (``make spare-inventory``); B1's top takes five AOI22 as NOR2
+     - closed
    * - SP-06
      - With spares at 1% of cell area, stepping B's lane comes near its 54%
        bound.
      - minor
      - Spare area about 1% and at most 1.3% of each level's cell area.
-     - Utilization check of every level in both steppings
-     - open until R14
+     - Utilization check of every level in every stepping: stepping B's
+       lane 53.2% with spares, in run R14
+     - closed
    * - R5-1
      - The interface did not say what happens when a retire of an id meets
        that id's allocate before the allocate is answered, and no test
@@ -433,8 +433,9 @@ row stays open until that test or run exists and passes.
      - moderate
      - The interface gives the outcome (section Pending-write stream), and
        the bench drives the meeting at the top's ports.
-     - Directed case in the bench runs of every configuration
-     - open until R14
+     - Directed case in the bench runs of every configuration, in the
+       release runs of R14
+     - closed
    * - R5-2
      - The mutant survivors were argued as unobservable at the ports, not
        proved.

@@ -3,7 +3,7 @@ R14a to R14i: spare cells and stepping B1 before release 1.2
 
 These runs put spare cells into every level of stepping A, ran stepping B's
 ECO again on the new lane, and built stepping B1's lane and a first B1 top.
-They precede release 1.2's run R14, which has not been made. Each is one
+They precede release 1.2's run R14. Each is one
 layout of the levels with ``make LEVEL=... report``, ``make eco`` and ``make
 eco-b1-lane`` at 4 threads; slack is from the flow's own report after
 extraction (``build/LEVEL/report.func.log``), which read R13's layouts 7 to
@@ -196,8 +196,9 @@ constraint checks of every level, and the floorplan check with its planted
 faults. It passed again in a fresh clone of ed2e410, the commit that ends
 this record's layout changes, in 19 min 31 s (1,171 s).
 
-Not run
--------
+Release run
+-----------
 
-* The release run R14, and record runs of fce_lane, fce_top, fce_top_b,
-  fce_lane_b1 and fce_top_b1 on these layouts.
+The record runs of fce_lane, fce_top, fce_top_b, fce_lane_b1 and fce_top_b1
+on these layouts wrote ``runs/signoff.csv`` again, and the release run R14
+followed (run record R14: release 1.2).

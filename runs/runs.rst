@@ -570,3 +570,14 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      -
      - :doc:`r14_spares`
+   * - R14
+     - 0ef8964
+     - all seven configurations
+     - release 1.2: make signoff from a fresh clone, every release run SIGNOFF PASS, 58 of 59 steps (one target check failed on its own name mapping, mended)
+     - +3.3
+     -
+     - +10.0
+     -
+     - 0
+     -
+     - :doc:`r14_release`
