@@ -254,3 +254,12 @@ Stepping B1 takes five of the lane's spares (a flop, two HB4xp67, a BUFx2
 and an AO22) and 67 of the top's (61 gates, five AOI22 of them as NOR2,
 and six flops), as ``doc/images/fce_lane_b1.final.png`` and
 ``doc/images/fce_top_b1.final.png`` ring them.
+
+Hand-off
+--------
+
+``make handoff`` in the same clone right after the run, from 03:13:26, took
+7 min 59 s: 84 views of the seven configurations (12 each: layout,
+abstract, timing and parasitics at SS, TT and FF, netlist, constraints of
+both modes and the current map) and ``SOURCE``, 85 files in
+``build/handoff/MANIFEST.sha256``, commit 0ef8964.
