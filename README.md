@@ -78,7 +78,34 @@ section Measured sizes).
 
 ## What is closed and what is open
 
-Closed in release 1.2, in R14 unless another run is named:
+Closed, in R14 unless another run is named:
+
+- the specification (`doc/interface.rst`, `doc/plan.rst`), with the rules
+  of steppings B and B1, and six rounds of design review (`doc/design_review.rst`,
+  46 rows, every one closed);
+- the Murphi models of the tracker (`make model`, outside CI);
+- the reference model, the RTL of all three levels (frozen at commit
+  24895d5, with stepping B's and B1's patches), and the testbench of the
+  three steppings: 12 runs each, with coverage and mutants above their
+  bars;
+- the three steppings signed off at every level with the release bars, the
+  lane's color-cache pins in a published order (`doc/integration.rst`), and
+  a stage after routing at every level that repairs hold under a final
+  margin and slew on the extracted wires by ECO;
+- flat timing in both modes at SS, TT and FF, clock insertion across the
+  hierarchy, the floorplan (with the pin order), scan, target and
+  supply-map checks, the scan shift through every chain, the four-state
+  reset check and the register bank's unit test, each seen to fail on a
+  planted fault, for the three steppings in `make signoff`;
+- stepping B's proof against the patched RTL with its planted fault, its
+  cell count, and the byte-for-byte freeze of its top (`make
+  eco-top-frozen`, with its planted fault);
+- the hand-off views of the three steppings, current maps included,
+  written by `make handoff` in R14's clone;
+- the integration notes (`doc/integration.rst`): pins, power, the spare
+  inventory and what the chip's grid must hold.
+
+New in release 1.2:
 
 - spare cells in the base layers of every level, placed by the scan stage
   beside the logic that each cluster serves: fce_lane 6 clusters of 20
