@@ -37,8 +37,8 @@ configuration's name, and found no level ``fce_lane_b1`` in its rules. It
 was mended in 0ef8964 before ``fce_top_b1/check-targets`` ran, which
 passed, and ``make check-targets TARGETS_NAME=fce_lane_b1`` in the same
 clone after the run passed too (utilization 53.2%, channels, the DEF read
-by the release run). A run of every step passing from one commit has not
-been made. Its summary (``build/signoff/summary.txt``)::
+by the release run). A run of every step passing from one commit was not
+made here; it followed as R15 (``runs/r15_release.rst``). Its summary (``build/signoff/summary.txt``)::
 
   PASS  fce_lane/build  fce_lane report: 12 s
   PASS  fce_lane/release  SIGNOFF PASS fce_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

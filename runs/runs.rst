@@ -581,3 +581,14 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      -
      - :doc:`r14_release`
+   * - R15
+     - 7106e89
+     - all seven configurations
+     - release 1.2: make signoff from a fresh clone, alone on the machine, every release run SIGNOFF PASS and all 59 steps passing; make handoff in the same clone
+     - +3.3
+     -
+     - +10.0
+     -
+     - 0
+     -
+     - :doc:`r15_release`
