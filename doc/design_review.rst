@@ -368,7 +368,7 @@ row stays open until that test or run exists and passes.
      - Every level's flow to GDS with spares; the spare inventory's rules
        (``make spare-inventory``); scan shift through every chain with the
        spares counted, and SIGNOFF PASS of every configuration under the
-       release bars, in run R14
+       release bars, in runs R14 and R15
      - closed
    * - SP-02
      - A B1 spare flop that joins one leaf but sits in the chain between
@@ -381,7 +381,7 @@ row stays open until that test or run exists and passes.
        top six for its new registers, each already on its clock's leaf and
        chain; only D and the output are rewired.
      - Scan shift through every chain of the B1 lane and of the B1 top with
-       it, and B1's flat hold in shift mode at FF, in run R14
+       it, and B1's flat hold in shift mode at FF, in runs R14 and R15
      - closed
    * - SP-03
      - cfg_expand_only runs from a south pin to a register; a path of the
@@ -394,7 +394,7 @@ row stays open until that test or run exists and passes.
        path missed hold by 63.2 ps there straight from the pin; two spare
        HB4xp67 of the config clusters mend it.
      - fce_lane_b1's release run (hold +16.6 ps at FF) and B1's flat hold
-       at FF, in run R14
+       at FF, in runs R14 and R15
      - closed
    * - SP-04
      - An incremental route of the B1 change moves neighbouring wires and
@@ -406,7 +406,7 @@ row stays open until that test or run exists and passes.
      - fce_lane_b1's and fce_top_b1's frozen checks (base_layers, outline,
        clock tree, pins) and their nets_rerouted goals of 10 and 110, the
        nets that each change touches; B1's clock insertion within 2 ps of
-       stepping B's at every level (``make clocks-compare-b1``); run R14
+       stepping B's at every level (``make clocks-compare-b1``); runs R14 and R15
      - closed
    * - SP-05
      - The mix names a 2:1 multiplexer, which the kit lacks, and sizes that
@@ -424,7 +424,7 @@ row stays open until that test or run exists and passes.
      - minor
      - Spare area about 1% and at most 1.3% of each level's cell area.
      - Utilization check of every level in every stepping: stepping B's
-       lane 53.2% with spares, in run R14
+       lane 53.2% with spares, in runs R14 and R15
      - closed
    * - R5-1
      - The interface did not say what happens when a retire of an id meets
@@ -434,7 +434,7 @@ row stays open until that test or run exists and passes.
      - The interface gives the outcome (section Pending-write stream), and
        the bench drives the meeting at the top's ports.
      - Directed case in the bench runs of every configuration, in the
-       release runs of R14
+       release runs of R14 and R15
      - closed
    * - R5-2
      - The mutant survivors were argued as unobservable at the ports, not

@@ -16,20 +16,21 @@ base layers, from which stepping B1 is made.
 
 <img src="doc/images/fce_top.final.png" alt="fce_top routed" width="360">
 
-Release 1.2 is commit 0ef8964 (run R14, run record `runs/r14_release.rst`):
+Release 1.2 is commit 7106e89 (run R15, run record `runs/r15_release.rst`):
 spare cells in the base layers of every level, stepping B's ECO run again
 on the new lane, and stepping B1 made from stepping B's routed lane and top
-with spare cells and wires alone. One `make signoff` from a fresh clone
-with an empty build folder, at 4 threads, gave SIGNOFF PASS under the
+with spare cells and wires alone. One `make signoff` from a fresh clone of
+that commit with an empty build folder, at 4 threads and with nothing else
+running, passed all 59 of its steps in 3 h 28 min: SIGNOFF PASS under the
 sign-off command's release bars for all seven configurations (`fce_lane`,
 `fce_order`, `fce_top`, `fce_lane_b`, `fce_top_b`, `fce_lane_b1`,
-`fce_top_b1`), with every figure equal to its record, in 4 h 9 min. 58 of
-its 59 steps passed: the target check of `fce_lane_b1` failed on its own
-reading of the configuration's name before it checked anything, was
-mended in 0ef8964 while the run went on, and passes in the same clone. The
-clone was fast-forwarded to 0ef8964 during the run, each time before the
-step that reads what changed (run record). A run in which every step
-passes from one commit is still to be made. The figures below are R14's.
+`fce_top_b1`), every figure equal to its record, and every project check.
+`make handoff` ran in the same clone. The first release run, R14 (commit
+0ef8964, `runs/r14_release.rst`), built the same layouts byte for byte and
+passed 58 of 59 steps; its one miss, the target check of `fce_lane_b1`,
+failed on the check's own reading of the configuration's name and was
+mended in 0ef8964. 7106e89 changes no input of any stage against 0ef8964.
+The figures below are R15's, equal to R14's.
 
 Release 1.1 is commit e7171b5 (run R13), signed off under the release bars
 for `fce_lane`, `fce_order`, `fce_top`, `fce_lane_b` and `fce_top_b`; it
@@ -69,7 +70,7 @@ stepping A's byte for byte.
 | stepping B1 | metal-only: no cell added, removed, moved or resized; nets rerouted no more than the change touches | no cell added, removed, moved or resized in the lane or the top; 10 and 110 nets rerouted, the nets that each change touches | met |
 | proofs | routed netlist equal to the patched RTL, and a planted fault found | stepping B and both B1 levels EQUIVALENT; each planted fault NOT-EQUIVALENT at a point in its fan-out | met |
 | size | about 110,000 placed cells | 82,659 (lanes 10,476 each, fce_order 24,984, top 15,771 own); steppings B and B1 83,163 | below estimate, see the plan |
-| sign-off | SIGNOFF PASS at every level and every project check passing | SIGNOFF PASS with the release bars for all seven configurations; 58 of 59 steps of `make signoff`, the 59th (a target check) passing once mended | met, one step rerun |
+| sign-off | SIGNOFF PASS at every level and every project check passing | SIGNOFF PASS with the release bars for all seven configurations, and all 59 steps of `make signoff` passing from one commit (R15) | met |
 
 The lane synthesizes to 8,502 cells against its estimate of 20,000, so the
 block stays well under the planned size even with the tracker at its
@@ -78,7 +79,7 @@ section Measured sizes).
 
 ## What is closed and what is open
 
-Closed, in R14 unless another run is named:
+Closed, in R15 unless another run is named:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`), with the rules
   of steppings B and B1, and six rounds of design review (`doc/design_review.rst`,
@@ -101,7 +102,7 @@ Closed, in R14 unless another run is named:
   cell count, and the byte-for-byte freeze of its top (`make
   eco-top-frozen`, with its planted fault);
 - the hand-off views of the three steppings, current maps included,
-  written by `make handoff` in R14's clone;
+  written by `make handoff` in R15's clone;
 - the integration notes (`doc/integration.rst`): pins, power, the spare
   inventory and what the chip's grid must hold.
 
@@ -158,10 +159,6 @@ New in release 1.2:
 
 Open in release 1.2, or held with a weaker check than wanted:
 
-- R14 passed 58 of its 59 steps; the target check of `fce_lane_b1` failed
-  on the check's own name mapping, and passes once mended, rerun in R14's
-  clone. The release has no `make signoff` in which every step passed from
-  one commit;
 - flat timing at SS reads a slew of 340 ps (limit 320) at the input of
   `u_config.slot_stride_q[1]` inside each lane, in every stepping, where
   the top's driver takes the place of the lane's input model; the lane's
@@ -185,8 +182,11 @@ Open in release 1.2, or held with a weaker check than wanted:
   come from the scan stage's first placement, which is not timing driven;
   placing them later cost setup and utilization (run record R14a to R14i);
 - no test covers the interface's statement that a FORMAT write in progress
-  when fabric_rst_n falls is abandoned, because at the ports it cannot be
-  told apart from the register bank's reset;
+  when fabric_rst_n falls is abandoned: no directed case makes a FORMAT
+  write whose data phase meets the falling reset. The outcome that the
+  statement gives (the register reads 0) is also what the register bank's
+  reset gives, so such a case could only tell an abandoned write from one
+  that lands after the reset rises;
 - mutant survivors, each argued here; the equivalence tool found every one
   NOT-EQUIVALENT at its own unit (`runs/mutant_proofs.rst`), so none is
   proved: fce_order 8 (it grants two ready candidates of lane 0 in the
@@ -199,7 +199,7 @@ Open in release 1.2, or held with a weaker check than wanted:
   the metadata write of a tile whose beats were all accepted, which a reset
   one cycle later also does); fce_top's survivor (bit 22 of TILES, which is
   cleared at every START and counts at most 16,384 tiles in a pass), drawn
-  as number 20 in steppings A and B and 19 in B1 (R14);
+  as number 20 in steppings A and B and 19 in B1 (R14 and R15);
 - the proof of stepping B's lane against the frozen RTL is recorded, not
   judged: its two new flops have no partner in the frozen RTL, and the
   proof ends INCONCLUSIVE (`tools/README.rst`);
@@ -266,9 +266,9 @@ render backend. `runs/` keeps the run table and records, and
 `fce_top_b1`), from a checkout whose sources equal their commit, with
 `MANIFEST.sha256` (the digest of every file) and `SOURCE` (the commit). It
 stops on a missing view. The views of
-release 1.2 were written by `make handoff` in R14's clone right after its
-`make signoff`, in 7 min 59 s: 84 views of the seven configurations and
-`SOURCE`, 85 files in the manifest, commit 0ef8964.
+release 1.2 were written by `make handoff` in R15's clone right after its
+`make signoff`, in 7 min 56 s: 84 views of the seven configurations and
+`SOURCE`, 85 files in the manifest, commit 7106e89.
 
 | view | file | made by |
 |---|---|---|
