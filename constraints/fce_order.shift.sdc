@@ -16,7 +16,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The functional mode's drivers and class wires
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load -max -wire_load 2.60 $data_inputs
+set_input_transition 40 [get_ports core_clk]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -17,6 +17,42 @@ set_propagated_clock [all_clocks]
 # clock-to-output delays
 write_timing_model -library_name ${level}_$corner $views/$level.$corner.lib
 
+# INPUT TRANSITION BUDGETS
+# Every input pin of the view carries as its max transition the budget that
+# the block was closed with at this corner, the functional constraints'
+# driver and class wire, so that the top's repair and checks hold it
+set port_drivers 1
+read_sdc constraints/$level.func.sdc
+set budgets [dict create]
+foreach port [all_inputs] {
+  dict set budgets [get_full_name $port] [get_property $port slew_max]
+}
+set file [open $views/$level.$corner.lib]
+set lines [split [read $file] "\n"]
+close $file
+set text {}
+set pin ""
+set patched 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin [expr {[dict exists $budgets $name] ? $name : ""}]
+  }
+  if {$pin ne "" && [regexp {^(\s*)max_transition : ([0-9.]+);} $line -> indent limit]} {
+    set line [format "%smax_transition : %.2f;" $indent [expr {min($limit, [dict get $budgets $pin])}]]
+    dict unset budgets $pin
+    set pin ""
+    incr patched
+  }
+  lappend text $line
+}
+if {[dict size $budgets]} {
+  error "the view gives no max transition for [dict size $budgets] inputs, such as [lindex [dict keys $budgets] 0]"
+}
+set file [open $views/$level.$corner.lib w]
+puts -nonewline $file [join $text "\n"]
+close $file
+puts "input transition budgets: $patched pins"
+
 # ABSTRACT
 # Every routing layer of the block is closed to the top, pins and supply
 # straps excepted
