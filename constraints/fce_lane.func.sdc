@@ -19,21 +19,19 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # PORT DRIVERS AND LOADS
-# Hold sees a BUFx2 at every data input, the fastest drive that the top may
-# give. Setup adds the wire of the pin's class, the longest that the top's
+# Hold sees a BUFx2 at every input, the fastest drive that the top may give.
+# Setup adds the wire of the pin's class, the longest that the top's
 # floorplan gives it plus a margin: 6 um at the color-cache links, whose port
-# buffers sit right above them, and 15 um at the south pins, which the top
-# drives from its rows below the lane. The clock pin takes the transition
-# budget of the top's leaf buffer. The top holds each budget as the pin's
-# max transition in the lane's timing views.
-set data_inputs [all_inputs -no_clocks]
+# buffers sit right above them, and 15 um at the south pins and the clock,
+# which the top drives from its rows below the lane. The top holds each
+# budget as the pin's max transition in the lane's timing views.
+set data_inputs [all_inputs]
 set link_inputs [get_ports -filter "direction == input" cc_*]
 set south_inputs [lmap port $data_inputs {expr {[string match cc_* [get_full_name $port]] ? [continue] : $port}}]
 if {![info exists port_drivers] || $port_drivers} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
   set_load -max -wire_load 1.04 $link_inputs
   set_load -max -wire_load 2.60 $south_inputs
-  set_input_transition 40 [get_ports core_clk]
 }
 set_load 10 [all_outputs]
 

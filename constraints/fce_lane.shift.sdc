@@ -20,13 +20,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # PORT DRIVERS AND LOADS
 # The functional mode's drivers and class wires
-set data_inputs [all_inputs -no_clocks]
+set data_inputs [all_inputs]
 set link_inputs [get_ports -filter "direction == input" cc_*]
 set south_inputs [lmap port $data_inputs {expr {[string match cc_* [get_full_name $port]] ? [continue] : $port}}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load -max -wire_load 1.04 $link_inputs
 set_load -max -wire_load 2.60 $south_inputs
-set_input_transition 40 [get_ports core_clk]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -16,18 +16,16 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # PORT DRIVERS AND LOADS
-# Hold sees a BUFx2 at every data input, the fastest drive that the top may
-# give. Setup adds 15 um of wire at every input, the longest that the top's
-# floorplan gives a pin of fce_order plus a margin: the pending-write pins
-# hang from port buffers about 10 um away, the rest from the top's rows
-# above the block. The clock pin takes the transition budget of the top's
-# leaf buffer. The top holds each budget as the pin's max transition in the
-# timing views of fce_order.
-set data_inputs [all_inputs -no_clocks]
+# Hold sees a BUFx2 at every input, the fastest drive that the top may give.
+# Setup adds 15 um of wire at every input, the clock included, the longest
+# that the top's floorplan gives a pin of fce_order plus a margin: the
+# pending-write pins hang from port buffers about 10 um away, the rest from
+# the top's rows above the block. The top holds each budget as the pin's max
+# transition in the timing views of fce_order.
+set data_inputs [all_inputs]
 if {![info exists port_drivers] || $port_drivers} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
   set_load -max -wire_load 2.60 $data_inputs
-  set_input_transition 40 [get_ports core_clk]
 }
 set_load 10 [all_outputs]
 

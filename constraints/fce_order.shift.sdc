@@ -17,10 +17,9 @@ set_timing_derate -late -net_delay 1.05
 
 # PORT DRIVERS AND LOADS
 # The functional mode's drivers and class wires
-set data_inputs [all_inputs -no_clocks]
+set data_inputs [all_inputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load -max -wire_load 2.60 $data_inputs
-set_input_transition 40 [get_ports core_clk]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

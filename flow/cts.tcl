@@ -284,9 +284,11 @@ report_worst_slack -min
 repair_design
 repair_timing -setup
 set before [llength [$block getInsts]]
+hold_held_inputs 1
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_cells
+hold_held_inputs 0
 puts "hold buffers: [expr {[llength [$block getInsts]] - $before}]"
 global_connect
 

@@ -129,4 +129,8 @@ set route_hold_margin 18
 # once more by ECO. Flat timing reads hold inside a block a few ps worse than
 # the block alone.
 set final_hold_margin 12
+# The color-cache inputs keep their port nets free of hold cells. A hold
+# cell there delayed every branch of cc_rd_ready, and the top's setup at
+# that pin fell from +27.0 ps to +3.3 ps.
+set hold_untouched_inputs {cc_*}
 set route_adjustments {M2-M5 0.10}

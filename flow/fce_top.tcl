@@ -138,6 +138,10 @@ set hold_margin 15
 # Global routing capacity held back by layer, and the hold margin of the
 # repair on global routes, which extraction reads about 12 ps worse
 set route_hold_margin 20
+# Hold repair keeps 30 ps of setup slack. On global routes it read a
+# color-cache input into lane 3 at 17 ps of hold, under its 20 ps margin,
+# and a delay cell there took the top's setup at that pin to +12.5 ps.
+set hold_setup_margin 30
 # The final margin under which a routed endpoint gets hold cells by ECO
 set final_hold_margin 8
 set route_adjustments {M2-M7 0.05}

@@ -36,9 +36,19 @@ read_sdc $constraints
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst hold slack after routing: %.1f ps, final margin %.1f ps" $worst $final_hold_margin]
 if {$worst < $final_hold_margin} {
+  hold_held_inputs 1
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $final_hold_margin
+  repair_timing -hold -hold_margin $final_hold_margin -setup_margin $hold_setup_margin
   set_dont_use $hold_cells
+  hold_held_inputs 0
+
+  # A delay cell goes in beside the pin that needs it and can be left
+  # driving a long wire, so slew is repaired once more. In release 1.2 an
+  # HB1xp67 at a lane's south pin drove 125 um to a configuration register
+  # in the north band, 340 ps at SS against the limit of 320.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $final_slew_margin
+  read_sdc $constraints
 }
 set added [lmap inst [$block getInsts] {expr {[dict exists $before $inst] ? [continue] : $inst}}]
 set resized {}

@@ -67,6 +67,42 @@ set_dont_use [lmap gate [get_lib_cells */ICG*] {expr {[get_name $gate] eq "ICGx1
 # The delay cells serve hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Setup slack that hold repair keeps, unless a level's settings give more
+if {![info exists hold_setup_margin]} {
+  set hold_setup_margin 0
+}
+
+# Input nets into logic, and their input buffers, that hold repair leaves
+# alone, so that its delay cells go on the branches that need them and not
+# ahead of every load of the port, where they also slow the port's setup
+# paths that the top times. An input that feeds a register directly keeps
+# its hold cells on the port net.
+proc hold_held_inputs {held} {
+  if {![info exists ::hold_untouched_inputs]} return
+  set count 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set net [$term getNet]
+    set registers [lmap load [$net getITerms] {expr {[[[$load getInst] getMaster] isSequential] ? $load : [continue]}}]
+    if {[llength $registers]} continue
+    foreach pattern $::hold_untouched_inputs {
+      if {[string match $pattern [$term getName]]} {
+        $net setDoNotTouch $held
+        foreach load [$net getITerms] {
+          if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+            [$load getInst] setDoNotTouch $held
+          }
+        }
+        incr count
+        break
+      }
+    }
+  }
+  if {$held} {
+    puts "inputs held out of hold repair: $count"
+  }
+}
+
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb

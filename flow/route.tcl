@@ -41,9 +41,11 @@ foreach inst [$block getInsts] {
 }
 puts "links held out of hold repair: [llength $held_links]"
 
+hold_held_inputs 1
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_cells
+hold_held_inputs 0
 foreach net $held_links {
   $net setDoNotTouch 0
 }
