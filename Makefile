@@ -93,7 +93,7 @@ export LIBERTY DONT_USE BLACKBOXES RESETS PARTITION_LEF PARTITION_LIBERTY
 SETTINGS = $(LEVEL) $(THREADS) $(LIBERTY) $(DONT_USE) $(BLACKBOXES) $(RESETS)
 LAYOUT_SETTINGS = $(SETTINGS) $(LAYOUT_VERSION)
 CONSTRAINTS = constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl
-LAYOUT_INPUTS = flow/load.tcl flow/$(LEVEL).tcl $(CONSTRAINTS) $(LIBERTY) $(LEF) \
+LAYOUT_INPUTS = flow/load.tcl flow/$(LEVEL).tcl flow/pin_slots.tcl $(CONSTRAINTS) $(LIBERTY) $(LEF) \
   $(PARTITION_LEF) $(PARTITION_LIBERTY) $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
 
 # $(call stage,NAME,INPUT_FILES,SETTINGS,COMMAND)
@@ -112,7 +112,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth partitions floorplan pdn scan global place cts route hold finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults pictures picture-b flat-timing hierarchy-clocks \
+.PHONY: synth partitions floorplan pdn scan global place cts route hold finish image views report signoff ci-flow proof ci check-floorplan check-floorplan-faults check-floorplan-faults-top pictures picture-b flat-timing hierarchy-clocks \
   flat-timing-b hierarchy-clocks-b flat-timing-b1 hierarchy-clocks-b1 check-floorplan-b clean
 
 synth:
@@ -235,6 +235,11 @@ check-floorplan-b:
 check-floorplan-faults:
 	$(MAKE) LEVEL=fce_lane place
 	sh scripts/check_floorplan_faults.sh fce_lane build/fce_lane/place.def $(LEF)
+
+# The top's slot rules, on the routed top
+check-floorplan-faults-top: LEVEL = fce_top
+check-floorplan-faults-top:
+	sh scripts/check_floorplan_faults.sh fce_top build/fce_top/final.def $(CHECK_LEF)
 
 # Committed pictures of the placed levels, made smaller for the documents
 pictures:

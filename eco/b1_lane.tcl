@@ -13,35 +13,50 @@ source eco/spares.tcl
 set b1_lane_delay {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # NEW PORT
-# cfg_expand_only joins the other cfg_* pins on the south edge: the track of
-# the pin plan's layers (M3, then M5) in the south pin region nearest their
-# middle that has three free tracks on each side, no wire of the lane within
-# spacing, and none of the top's wires near any copy of the lane, since the
-# top reaches the pin from below on its own layer
-set tracks {M3 {9 36} M5 {12 48}}
-set spacing 18
-lassign [split [lindex [lsearch -inline $pin_regions bottom:*] 0] :] side span
-lassign [lmap value [split $span -] {expr {round($value * $micron)}}] region_min region_max
-set south_pins {}
+# cfg_expand_only takes the configuration slot nearest the middle of the
+# cfg_* pins. The slot's blockage is taken off, which changes no mask, and
+# the pin takes the shape of the other south pins on that layer. No wire of
+# the lane may lie on the slot, and none of the top's wires near any copy of
+# the lane, since the top reaches the pin from below on its own layer.
 set cfg_x {}
 set models [dict create]
 foreach term [$block getBTerms] {
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
       if {[$box yMin] > 0} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
       if {[string match cfg_* [$term getName]]} {
-        lappend cfg_x $x
+        lappend cfg_x [expr {([$box xMin] + [$box xMax]) / 2}]
       }
-      lappend south_pins $x
       dict set models [[$box getTechLayer] getName] $box
     }
   }
 }
 set middle [expr {[::tcl::mathop::+ {*}$cfg_x] / [llength $cfg_x]}]
+set pin_x ""
+foreach {name layer_name x} $pin_slots {
+  if {![string match cfg* $name]} continue
+  set x [expr {round($x * $micron)}]
+  if {$pin_x eq "" || abs($x - $middle) < abs($pin_x - $middle)} {
+    lassign [list $name $layer_name $x] slot slot_layer pin_x
+  }
+}
+set pin_layer [$tech findLayer $slot_layer]
+set model [dict get $models $slot_layer]
+set half_width [expr {([$model xMax] - [$model xMin]) / 2}]
 
-# Wires and vias of the lane's nets that come near the edge, by layer
-set edge_shapes [dict create M3 {} M5 {}]
+set removed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $pin_layer && [$box yMin] == 0 && [$box xMin] < $pin_x && [$box xMax] > $pin_x} {
+    lappend removed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+if {[llength $removed] != 1} {
+  error "slot $slot has [llength $removed] blockages, not one"
+}
+lassign [lindex $removed 0] slot_x_min slot_y_min slot_x_max slot_y_max
+
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -49,7 +64,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    if {[$shape yMin] > 100} continue
+    if {[$shape yMin] >= $slot_y_max} continue
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} continue
@@ -57,10 +72,8 @@ foreach net [$block getNets] {
     } else {
       set layers [list [[$shape getTechLayer] getName]]
     }
-    foreach layer $layers {
-      if {[dict exists $edge_shapes $layer]} {
-        dict lappend edge_shapes $layer [list [expr {[$shape xMin] - $spacing}] [expr {[$shape xMax] + $spacing}]]
-      }
+    if {$slot_layer in $layers && [$shape xMin] < $slot_x_max && [$shape xMax] > $slot_x_min} {
+      error "the lane's net [$net getName] lies on slot $slot"
     }
   }
 }
@@ -68,43 +81,13 @@ if {[info exists ::env(TOP_EDGE)]} {
   set file [open $::env(TOP_EDGE)]
   foreach line [split [string trim [read $file]] \n] {
     lassign $line layer low high
-    dict lappend edge_shapes $layer [list $low $high]
+    if {$layer eq $slot_layer && $low < $slot_x_max && $high > $slot_x_min} {
+      error "a wire of the top lies on slot $slot below a copy of the lane"
+    }
   }
   close $file
 }
 
-set pin_x {}
-foreach {layer_name grid} $tracks {
-  lassign $grid track_offset track_pitch
-  set model [dict get $models $layer_name]
-  set half_width [expr {([$model xMax] - [$model xMin]) / 2}]
-  for {set x [expr {$track_offset + (($region_min - $track_offset) / $track_pitch + 1) * $track_pitch}]} {$x < $region_max} {incr x $track_pitch} {
-    set free 1
-    foreach other $south_pins {
-      if {abs($other - $x) < 3 * 36 + $track_pitch} {
-        set free 0
-        break
-      }
-    }
-    foreach range [dict get $edge_shapes $layer_name] {
-      lassign $range x_min x_max
-      if {$x_min < $x + $half_width && $x_max > $x - $half_width} {
-        set free 0
-        break
-      }
-    }
-    if {$free && ($pin_x eq "" || abs($x - $middle) < abs($pin_x - $middle))} {
-      set pin_x $x
-    }
-  }
-  if {$pin_x ne ""} {
-    set pin_layer [$tech findLayer $layer_name]
-    break
-  }
-}
-if {$pin_x eq ""} {
-  error "no free track on M3 or M5 in the south pin region"
-}
 set expand_only [new_net cfg_expand_only]
 set port [odb::dbBTerm_create $expand_only cfg_expand_only]
 $port setIoType INPUT
@@ -112,7 +95,7 @@ $port setSigType SIGNAL
 set port_pin [odb::dbBPin_create $port]
 odb::dbBox_create $port_pin $pin_layer [expr {$pin_x - $half_width}] [$model yMin] [expr {$pin_x + $half_width}] [$model yMax]
 $port_pin setPlacementStatus PLACED
-puts [format "cfg_expand_only on %s at x %.3f um (cfg_* pins centred at %.3f um)" [$pin_layer getName] [expr {$pin_x / double($micron)}] [expr {$middle / double($micron)}]]
+puts [format "cfg_expand_only on slot %s, %s at x %.3f um (cfg_* pins centred at %.3f um)" $slot [$pin_layer getName] [expr {$pin_x / double($micron)}] [expr {$middle / double($micron)}]]
 
 # SINGLE RESULT
 # The SINGLE flop loads close_single when close_start is high. Its D input

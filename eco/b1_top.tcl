@@ -12,6 +12,31 @@ set out $::env(ECO_OUT)
 source eco/spares.tcl
 source $::env(SPARE_PATCH)
 
+# SLOTS
+# The top's blockage below each lane's slot that the B1 lane's new pin
+# takes comes off, which changes no mask
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set term [$inst findITerm cfg_expand_only]
+  if {$term eq "NULL"} continue
+  set box [lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0]
+  lassign [$inst getOrigin] origin_x origin_y
+  set pin_x [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set blocked [$obstruction getBBox]
+    if {[$blocked getTechLayer] eq [$box getTechLayer] && [$blocked yMax] == $origin_y \
+        && [$blocked xMin] < $pin_x && [$blocked xMax] > $pin_x} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != 1} {
+    error "the slot below [$inst getName]/cfg_expand_only has $removed blockages, not one"
+  }
+  puts [format "slot below %s opened at x %.3f um" [$inst getName] [expr {$pin_x / double($micron)}]]
+}
+
 set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [plain [$inst getName]] $inst
@@ -197,10 +222,11 @@ foreach entry $spare_patch_endpoints {
 # LONG ENDPOINTS
 # Where a gate now drives partition pins of which one lies far from it, each
 # of those pins gets the free spare buffer nearest it, chained in order of
-# distance from the driver, so that every wire between partitions has a
-# buffer of its own and the driver's wire ends at the first buffer. A spare
-# gate is too weak for a wire of more than about 60 um at SS within the slew
-# limit.
+# distance from the driver, so that the driver's wire ends at the first
+# buffer. A second spare buffer beside each drives only the stub up to the
+# pin, whose transition budget a buffer that also drives the chain would
+# miss. A spare gate is too weak for a wire of more than about 60 um at SS
+# within the slew limit.
 set reach [expr {60 * $micron}]
 set partition_pins [dict create]
 foreach entry $spare_patch_endpoints {
@@ -223,10 +249,15 @@ dict for {net_name pins} $partition_pins {
     set name [[$term getInst] getName]_[[$term getMTerm] getName]
     set branch [new_net b1_$name]
     connect_spare $buffer [list A $previous Y $branch]
-    move_pin $term $branch
+    lassign [centre_of $buffer] buffer_x buffer_y
+    set stub_buffer [take_spare BUFx2_ASAP7_75t_R $buffer_x $buffer_y]
+    set stub [new_net b1_${name}_stub]
+    connect_spare $stub_buffer [list A $branch Y $stub]
+    move_pin $term $stub
     set previous $branch
-    puts [format "endpoint %s: buffer %s, %.1f um from the pin" $name [$buffer getName] \
-      [expr {(abs($x - [lindex [centre_of $buffer] 0]) + abs($y - [lindex [centre_of $buffer] 1])) / double($micron)}]]
+    lassign [centre_of $stub_buffer] stub_x stub_y
+    puts [format "endpoint %s: buffer %s, stub buffer %s %.1f um from the pin" $name [$buffer getName] [$stub_buffer getName] \
+      [expr {(abs($x - $stub_x) + abs($y - $stub_y)) / double($micron)}]]
   }
 }
 

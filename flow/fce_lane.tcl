@@ -63,6 +63,14 @@ set pin_regions [list \
   bottom:19-39 {*}]
 set aligned_pins {}
 
+# The pin slots keep pins 0.15 um clear of their tracks, and their tracks are
+# closed to the lane's own wires for 2 um from the edge, so that no stepping
+# A or B net takes them
+source flow/pin_slots.tcl
+set pin_slots $lane_pin_slots
+set pin_slot_clearance 0.15
+set pin_slot_depth 2.0
+
 # TAPS
 set tap_distance 25
 

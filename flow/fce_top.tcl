@@ -62,6 +62,13 @@ set pin_regions {
   {bottom:$edge_gap-[expr {[lindex $keepouts 0] - $channel}]} {*}
 }
 
+# Each lane's pin slots stay free of the top's wires from the lane's edge
+# down to the spare clusters below it, whose buffers drive a later
+# stepping's new lane input
+source flow/pin_slots.tcl
+set partition_pin_slots [dict create fce_lane $lane_pin_slots]
+set partition_slot_depth 6.0
+
 # TAPS
 set tap_distance 25
 

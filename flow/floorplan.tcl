@@ -257,7 +257,45 @@ foreach {region patterns} $pin_regions {
   set_io_pin_constraint -region $region -pin_names $names
   lappend assigned {*}$names
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# PIN SLOTS
+# A slot's track is kept out of pin placement and closed to the level's own
+# wires on its layer from the south edge inward, so that later steppings
+# find it free. The blockage takes the track and its spacing on each side,
+# because the router lets a via pad on the next track come closer to a
+# blockage than to a wire.
+set slot_exclusions {}
+if {[info exists pin_slots]} {
+  foreach {name layer_name x} $pin_slots {
+    set layer [$tech findLayer $layer_name]
+    set half_width [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set centre [expr {round($x * $micron)}]
+    odb::dbObstruction_create $block $layer [expr {$centre - $half_width}] 0 \
+      [expr {$centre + $half_width}] [expr {round($pin_slot_depth * $micron)}]
+    lappend slot_exclusions -exclude [format "bottom:%.3f-%.3f" [expr {$x - $pin_slot_clearance}] [expr {$x + $pin_slot_clearance}]]
+    puts [format "pin slot %s: %s at %.3f um" $name $layer_name $x]
+  }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$slot_exclusions
+
+# A partition's slot tracks stay closed to the level's wires from the
+# partition's edge down to the given depth, where a later stepping's driver
+# sits
+if {[info exists partition_pin_slots]} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $partition_pin_slots $master]} continue
+    lassign [$inst getOrigin] origin_x origin_y
+    foreach {name layer_name x} [dict get $partition_pin_slots $master] {
+      set layer [$tech findLayer $layer_name]
+      set half_width [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+      set centre [expr {$origin_x + round($x * $micron)}]
+      odb::dbObstruction_create $block $layer [expr {$centre - $half_width}] \
+        [expr {$origin_y - round($partition_slot_depth * $micron)}] [expr {$centre + $half_width}] $origin_y
+    }
+    puts "pin slots below [$inst getName]: [expr {[llength [dict get $partition_pin_slots $master]] / 3}]"
+  }
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

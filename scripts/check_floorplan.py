@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed or routed DEF to the floorplan and scan targets of its level."""
-
 import argparse
 import fnmatch
 import re
@@ -14,6 +12,8 @@ PINS_WEST = {"N", "FS"}        # orientations that keep the LEF's west edge west
 PINS_EAST = {"FN", "S"}
 UNROTATED = PINS_WEST | PINS_EAST
 FILL_PREFIXES = ("FILLER", "FILLERxp5", "DECAP")
+VIA_PAD_UM = 0.014             # half the widest via pad on M2 to M5
+WIRE_HALF_UM = 0.009           # half the narrowest wire, to which a centreline is widened
 
 failures = []
 
@@ -118,7 +118,7 @@ def read_def(path):
         words = statement.split()
         members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", statement))
-        nets[words[1]] = {"members": members, "layers": layers}
+        nets[words[1]] = {"members": members, "layers": layers, "shapes": net_shapes(statement, scale)}
     design["nets"] = nets
 
     special_wires = []
@@ -131,6 +131,36 @@ def read_def(path):
             special_wires.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), int(width) / scale))
     design["special_wires"] = special_wires
     return design
+
+
+def net_shapes(statement, scale):
+    """Wire segments and via pads of one routed net as (layers, x0, y0, x1, y1) in um"""
+    shapes = []
+    for part in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+        words = part.split()
+        if not words:
+            continue
+        layer = words[0]
+        points = []
+        last = None
+        for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)\s*(VIA(\d)(\d)\w*)?|RECT\s*\(([^)]*)\)", part):
+            if match.group(6) is not None:
+                continue
+            x, y = match.group(1), match.group(2)
+            x = last[0] if x == "*" else int(x) / scale
+            y = last[1] if y == "*" else int(y) / scale
+            last = (x, y)
+            points.append(last)
+            if match.group(3):
+                pad = VIA_PAD_UM
+                shapes.append(({"M" + match.group(4), "M" + match.group(5)}, x - pad, y - pad, x + pad, y + pad))
+        half = WIRE_HALF_UM
+        for a, b in zip(points, points[1:]):
+            shapes.append(({layer}, min(a[0], b[0]) - half, min(a[1], b[1]) - half,
+                           max(a[0], b[0]) + half, max(a[1], b[1]) + half))
+        if len(points) == 1:
+            shapes.append(({layer}, points[0][0] - half, points[0][1] - half, points[0][0] + half, points[0][1] + half))
+    return shapes
 
 
 def matches(name, patterns):
@@ -245,6 +275,85 @@ def check_pin_order(design, rules):
                 < w[3] + w[5] / 2 + clearance.get(w[0], 0.05)]
     report(not crossing, "no north pin in line with a supply wire of its layer within %.1f um of the edge (%d%s)" % (
         band, len(crossing), ": " + crossing[0] if crossing else ""))
+
+
+def check_pin_slots(design, rules):
+    """A lane's pin slots: kept clear of pins, closed by a routing blockage on
+    their track from the south edge inward, and free of every wire there. A
+    pin of a later stepping may take a slot, which then has no blockage."""
+    slots = rules.get("pin_slots")
+    if not slots:
+        return
+    depth = rules["pin_slot_depth_um"]
+    clearance = rules["pin_slot_clearance_um"]
+    half_width = rules["pin_slot_half_width_um"]
+    south = [p for p in design["pins"] if p["x"] is not None and abs(p["y"] - design["die"][1]) <= 1.0
+             and p["use"] not in ("POWER", "GROUND")]
+    for slot in slots:
+        x, layer, name = slot["x"], slot["layer"], slot["name"]
+        group = [p["x"] for p in south if matches(p["name"], slot["beside"])]
+        report(bool(group) and min(group) < x < max(group), "slot %s at %.3f um among the %s pins (%s)" % (
+            name, x, ",".join(slot["beside"]), "%.3f to %.3f um" % (min(group), max(group)) if group else "none"))
+        takers = [p["name"] for p in south if abs(p["x"] - x) < 0.0005 and p["layer"] == layer
+                  and matches(p["name"], rules.get("slot_pins", []))]
+        near = [p["name"] for p in south if abs(p["x"] - x) < clearance - 0.0005 and p["name"] not in takers]
+        report(not near, "slot %s clear of other pins by %.2f um (%d closer%s)" % (
+            name, clearance, len(near), ": " + near[0] if near else ""))
+        blocked = [b for b in design["blockages"] if b["layer"] == layer and not b["placement"]
+                   and b["box"][0] <= x - half_width + 0.0005 and b["box"][2] >= x + half_width - 0.0005
+                   and b["box"][1] <= design["die"][1] + 0.0005 and b["box"][3] >= design["die"][1] + depth - 0.0005]
+        if takers:
+            report(not blocked, "slot %s taken by %s, its blockage gone" % (name, takers[0]))
+        else:
+            report(len(blocked) == 1, "slot %s blocked on %s for %.1f um from the edge (%d blockages)" % (
+                name, layer, depth, len(blocked)))
+        window = (x - half_width, design["die"][1], x + half_width, design["die"][1] + depth)
+        entering = [net for net, data in design["nets"].items()
+                    if not any(member == ("PIN", taker) for taker in takers for member in data["members"])
+                    and any(layer in shape[0] and shape[1] < window[2] and shape[3] > window[0]
+                            and shape[2] < window[3] and shape[4] > window[1] for shape in data["shapes"])]
+        report(not entering, "slot %s free of wires within %.1f um of the edge (%d nets%s)" % (
+            name, depth, len(entering), ": " + entering[0] if entering else ""))
+
+
+def check_partition_slots(design, lefs, rules):
+    """Below each lane, the top's blockage over every slot track down to the
+    spare clusters, and no wire of the top in it. A slot that a later
+    stepping's pin takes has its blockage removed, one slot a lane at most."""
+    slots = rules.get("partition_pin_slots")
+    if not slots:
+        return
+    depth = rules["partition_slot_depth_um"]
+    half_width = rules["pin_slot_half_width_um"]
+    taken_pins = rules.get("slot_pins", [])
+    for block in rules["north_blocks"]:
+        component = next((c for c in design["components"] if c["name"] == block), None)
+        if not component or not component["placed"]:
+            report(False, "%s placed for its slots" % block)
+            continue
+        uses_slot = any((block, pin) in data["members"] for pin in taken_pins for data in design["nets"].values())
+        open_slots = []
+        for slot in slots:
+            x = component["x"] + slot["x"]
+            bottom, top = component["y"] - depth, component["y"]
+            blocked = [b for b in design["blockages"] if b["layer"] == slot["layer"] and not b["placement"]
+                       and b["box"][0] <= x - half_width + 0.0005 and b["box"][2] >= x + half_width - 0.0005
+                       and b["box"][1] <= bottom + 0.0005 and b["box"][3] >= top - 0.0005]
+            if not blocked:
+                open_slots.append(slot["name"])
+                continue
+            window = (x - half_width, bottom, x + half_width, top)
+            entering = [net for net, data in design["nets"].items()
+                        if any(slot["layer"] in shape[0] and shape[1] < window[2] and shape[3] > window[0]
+                               and shape[2] < window[3] and shape[4] > window[1] for shape in data["shapes"])]
+            report(not entering, "%s slot %s blocked and free of the top's wires for %.1f um below the lane (%d nets%s)" % (
+                block, slot["name"], depth, len(entering), ": " + entering[0] if entering else ""))
+        if uses_slot:
+            report(len(open_slots) == 1 and open_slots[0].startswith("cfg"),
+                   "%s: one configuration slot opened for %s (%s)" % (block, ",".join(taken_pins), ",".join(open_slots) or "none"))
+        else:
+            report(not open_slots, "%s: every slot blocked (%d open%s)" % (
+                block, len(open_slots), ": " + open_slots[0] if open_slots else ""))
 
 
 def check_macros(design, lefs, rules, core):
@@ -464,10 +573,12 @@ def main():
 
     check_pins(design, rules)
     check_pin_order(design, rules)
+    check_pin_slots(design, rules)
     check_macros(design, lefs, rules, core)
     if args.level == "fce_top":
         check_top_blocks(design, lefs, rules)
         check_keepout(design, lefs, rules)
+        check_partition_slots(design, lefs, rules)
 
     # Routing layers
     top_layer = rules["top_layer"]
