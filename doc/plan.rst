@@ -670,11 +670,15 @@ B1 is a metal-only revision of stepping B. No cell is added, removed, moved
 or resized, fill included, and the outline and clock tree are stepping B's.
 A script on stepping B's routed database finds by query the cells that the
 change needs, takes free spare cells of the right kind nearest to them,
-connects them, and lists the nets that it touches. Those nets lose their
-wires. A second session, read from the DEF, holds every other net as
-special wiring, so that the router routes the touched nets alone and can
-move no neighbour and no clock trunk (SP-04), and their new wires are
-spliced into stepping B's DEF (``eco/held_route.py``).
+connects them, and lists the nets that it touches. A spare gate is free
+while its output is open, and a spare flop while its D input is on its
+cluster's tie-low net. A gate that is taken keeps its place and its
+dont_touch, and the B1 pictures ring every spare that is no longer free.
+The touched nets lose their wires. A second session, read from the DEF,
+holds every other net as special wiring, so that the router routes the
+touched nets alone and can move no neighbour and no clock trunk (SP-04),
+and their new wires are spliced into stepping B's DEF
+(``eco/held_route.py``).
 
 In the lane (``eco/b1_lane.tcl``) the free spare flop nearest the new pin,
 in a config cluster on a core-clock leaf and in a chain, becomes
@@ -705,10 +709,14 @@ The top's part is written by hand over stepping B's registers
 and reset, the held and core descriptor bits, the read-back, the version
 field and the lane input, each in terms of the registers, clock-gate
 enables and read-multiplexer bits of the routed top, which a map names by
-query (``eco/b1_top_map.txt``). Synthesis maps it onto the kinds of gate
-that the spare clusters hold, and every gate whose output a net of the
-routed top already carries, on 65,536 random patterns, is taken from the
-routed top instead (``scripts/delta_patch.py``). The decodes that the change
+query (``eco/b1_top_map.txt``). Each line of the map gives a port of the
+change and its place. An input is the net on a routed cell's pin, an input
+port or a new register, and an output is the data of a new register, with
+a routed register whose clock it takes, or the net that rewired pins take.
+Synthesis maps the change onto the kinds of gate that the spare clusters
+hold, and every gate whose output a net of the routed top already
+carries, on 65,536 random patterns, is taken from the routed top instead
+(``scripts/delta_patch.py``). The decodes that the change
 needs are kept apart in the hand-written RTL for that reason. The result is
 57 gates and six registers, with 18 nets of the routed top reused, and it
 fits the top's eleven clusters, with four spare buffers below the lanes for

@@ -1,8 +1,4 @@
 # STEPPING B1
-# A metal-only change of stepping B's routed lane and top. The spare cells
-# that stepping A placed take the new function, the changed nets are routed
-# with every other wire held, and their wires are spliced into stepping B's
-# DEF. No cell is added, removed, moved or resized.
 LANE_B1 = build/fce_lane_b1
 TOP_B1 = build/fce_top_b1
 B1_WORK = build/stepping_b1

@@ -1,7 +1,3 @@
-# A routed B1 level with the spare cells that its metal-only change took
-# ringed: spare gates whose output now drives a net and spare flops whose D
-# has left its cluster's tie-low net. Environment: IMAGE_LEF (the LEF
-# files), STAGE_INPUT (the DEF), IMAGE and MARKS (outputs).
 foreach lef $::env(IMAGE_LEF) {
   read_lef $lef
 }

@@ -1,5 +1,3 @@
-# Stepping B's routed top, read with the B1 lane's abstract, whose new pin
-# cfg_expand_only is open until the patch connects it
 foreach lef $::env(TOP_LEF) {
   read_lef $lef
 }

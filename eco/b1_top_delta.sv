@@ -1,4 +1,3 @@
-// The top's stepping B1 change, written over the registers of stepping B's routed top.
 module b1_top_delta (
   // fabric reset and AHB-Lite slave registers, each by its inverted output
   input  logic       test_mode,

@@ -1,7 +1,3 @@
-# Places of the ports of eco/b1_top_delta.sv in stepping B's routed top,
-# read by scripts/delta_patch.py. An input is a routed cell's pin (the net
-# on it), an input port, or a new register; an output is a new register's
-# data, with a register on the same clock, or the net of rewired pins.
 test_mode                  port  test_mode
 fabric_rst_n               port  fabric_rst_n
 fabric_stage_n             pin   u_reset.u_fabric_sync.stage[[]1]$*  QN

@@ -1,4 +1,3 @@
-# The spliced DEF as the final database, netlist and proof netlist
 foreach lef $::env(ROUTE_LEF) {
   read_lef $lef
 }

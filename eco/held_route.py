@@ -1,14 +1,3 @@
-"""Route a metal-only change with every other wire held.
-
-prepare: from the edited DEF, every net that the change leaves alone moves
-to SPECIALNETS with its wires written as special wiring, so that the router
-sees them as fixed shapes and routes only the changed nets, which stay in
-NETS without wires.
-
-splice: the changed nets' routed entries, and any via that the router
-defined for them, go from the router's DEF into the edited DEF, whose other
-nets keep their wires exactly.
-"""
 import argparse
 import re
 import sys
@@ -225,7 +214,7 @@ def splice(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Route a metal-only change with every other wire held.")
     commands = parser.add_subparsers(dest="command", required=True)
     first = commands.add_parser("prepare")
     first.add_argument("edited")

@@ -1,4 +1,3 @@
-# The changed nets alone are routed: every other net is special wiring here
 source flow/$::env(LEVEL).tcl
 foreach lef $::env(ROUTE_LEF) {
   read_lef $lef

@@ -1,7 +1,4 @@
 # STEPPING B LANE
-# The functional change is made on stepping A's routed lane. The patched RTL
-# is synthesized with the lane's own settings, and the changed registers'
-# cones are copied into a copy of the routed database.
 ECO = build/stepping_b/eco
 LANE_B = build/fce_lane_b
 TOP_B = build/fce_top_b

@@ -1,6 +1,4 @@
 # STEPPING B RTL
-# The frozen RTL is copied and patched outside the source tree. The copy is
-# made again only when the patch or a frozen source changes.
 ECO_PATCH = eco/stepping_b.patch
 ECO_RTL_DIR = build/stepping_b/rtl
 ECO_RTL_STAMP = build/stepping_b/rtl.applied

@@ -1,7 +1,3 @@
-# Spare cells for a metal-only change: a spare gate is free while its output
-# is open, and a spare flop while its D input sits on its cluster's tie-low
-# net. A gate that is taken keeps its place and its dont_touch.
-
 proc plain {name} {
   string map {\\ {}} $name
 }

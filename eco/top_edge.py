@@ -1,11 +1,7 @@
-"""x ranges, in the lane's own frame, that the top's M3 and M5 wires and vias take
-just below the south edge of any copy of the lane, so that a new lane pin
-can be put where the top can reach it.
-"""
 import argparse
 import re
 
-parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser = argparse.ArgumentParser(description="x ranges, in the lane's own frame, that the top's M3 and M5 wires and vias take just below the south edge of any copy of the lane")
 parser.add_argument("top_def")
 parser.add_argument("--master", default="fce_lane")
 parser.add_argument("--depth", type=float, default=0.5, help="um below the lane's edge")
