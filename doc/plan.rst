@@ -773,3 +773,48 @@ Verification
   four-state simulation in which no control output is unknown after reset,
   flat timing across the hierarchy, utilization, the SLVT share and the
   floorplan rules.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+Each script is called by its make target. What neither the target nor the
+code shows is noted here.
+
+================================  ==============================================
+script                            notes
+================================  ==============================================
+``scripts/signoff_step.sh``       Runs one step of ``make signoff``, logs it in
+                                  ``build/signoff/logs`` and adds one line to
+                                  ``build/signoff/summary.txt``. It always
+                                  exits 0, so that the later steps run, and a
+                                  step whose prerequisites did not pass is
+                                  recorded as FAIL without running.
+                                  ``make signoff`` fails on any line that is
+                                  not PASS.
+``scripts/hierarchy_clocks.tcl``  Reads the final netlists flat, each level
+                                  with its own ``final.func.spef``. The caller
+                                  names the lane's netlist and parasitics and
+                                  the top's folder, so that every stepping can
+                                  be read. fce_order is always stepping A's.
+``scripts/compare_clocks.py``     Holds the ``clocks.CORNER.summary`` files of
+                                  one stepping to another's. A metal-only
+                                  revision adds no register and edits no clock
+                                  net, so every level must keep its register
+                                  count and its earliest, latest and mean
+                                  insertion within the bound. A missing file,
+                                  corner or level, or a line not understood,
+                                  fails.
+``scripts/*_faults.sh``           Plant their faults one at a time in copies of
+                                  real results, and fail when a fault is not
+                                  planted or not caught.
+                                  ``check_targets_faults.sh`` copies the final
+                                  DEFs and sign-off reports of fce_lane and
+                                  fce_top, so it runs after their sign-off
+                                  runs.
+``scripts/floorplan_rules.toml``  The targets of sections Floorplan and Scan and
+                                  clock gating, utilization as defined there,
+                                  for the floorplan and target checks.
+``scripts/supply_map.py``         Compares the current under each supply pin
+                                  piece of an abstract with an equal share per
+                                  piece.
+================================  ==============================================

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Plant one fault at a time in a copy of a placed DEF and expect the
-# floorplan check to fail on each. Usage: check_floorplan_faults.sh LEVEL DEF LEF...
 set -u
 level=$1
 def=$2

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: check_targets_faults.sh WORK LEF...
 set -u
 work=$1
 shift

@@ -1,5 +1,4 @@
 # SCAN SHIFT
-# The level's stitched netlist with its partitions' netlists of the same stage
 CHECKS = build/checks
 SIMULATION_MODELS = scripts/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv
 SCAN_CHAINS_fce_lane = 4

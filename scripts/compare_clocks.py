@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Clock insertion across the hierarchy of one stepping against another's,
-level by level and corner by corner.
-
-Reads the clocks.CORNER.summary files that scripts/hierarchy_clocks.tcl
-writes for each stepping's flat netlist. A metal-only revision edits no clock
-net and adds no register, so every level must keep its register count, and
-its earliest, latest and mean insertion must stay within the bound of the
-reference. Any line that is not understood, a missing file, corner or level,
-fails the check.
-"""
 
 import argparse
 import re
@@ -44,7 +34,7 @@ def read(path, corner):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Clock insertion across the hierarchy of one stepping against another's, level by level and corner by corner.")
     parser.add_argument("reference", help="folder of the reference stepping's clocks.CORNER.summary")
     parser.add_argument("candidate", help="folder of the stepping to compare")
     parser.add_argument("--corners", nargs="+", required=True)

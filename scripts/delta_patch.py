@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Turn a hand-written change, synthesized onto the spare kinds, into a spare patch.
-
-The change is a module whose inputs are nets of the routed block (register
-outputs, clock-gate enables, data inputs of registers) or outputs of new
-registers, and whose outputs are the new registers' data and the nets that
-rewired endpoints take. A map names each port's place. Every net of the
-synthesized change is simulated on the routed block's own patterns, and a
-gate whose output some net of the routed block already carries is not
-copied. The result is the spare patch that eco/b1_top.tcl reads.
-"""
 import argparse
 import fnmatch
 import gzip
@@ -204,7 +194,7 @@ def patch(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Turn a hand-written change, synthesized onto the spare kinds, into a spare patch.")
     commands = parser.add_subparsers(dest="command", required=True)
     first = commands.add_parser("barred", help="the cells that synthesis of the change may not use")
     first.add_argument("--liberty", nargs="+", required=True)

@@ -1,12 +1,3 @@
-# Core clock insertion delay at every level's registers, read flat across
-# the hierarchy, and the spread between the levels' means. The bound is the
-# per-level one of the sign-off limits for registers on port paths (5% of
-# the period), applied across the partition boundaries.
-# Environment: CORNER, LIBERTY (the corner's cell and SRAM Liberty),
-# LANE_NETLIST and LANE_PARASITICS (the lane's final netlist and the folder
-# of its final.func.spef), REPORT, and TOP_FOLDER (the top's folder of
-# final.v and final.func.spef; build/fce_top when unset).
-
 set corner $::env(CORNER)
 set report [open $::env(REPORT) w]
 
@@ -98,6 +89,9 @@ if {$missing ne {}} {
   puts "HIERARCHY CLOCKS FAIL $corner"
   exit 1
 }
+# The levels' means may spread by 50 ps, the sign-off limits' per-level bound
+# for registers on port paths (5% of the period), applied across the
+# partition boundaries
 set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 puts $report [format "%s spread of the levels' means %.1f ps, at most 50" $corner $spread]
 close $report

@@ -1,7 +1,4 @@
 #!/bin/sh
-# Usage: hierarchy_clocks_faults.sh WORK
-# Environment: LIBERTY, the slow corner's cell and SRAM Liberty files, and
-# LANE_NETLIST and LANE_PARASITICS, as for the check itself
 set -u
 work=$1
 root=$(pwd)

@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""A copy of a routed netlist for the equivalence proof, with each spare flop
-that a metal-only change took named as the register of the RTL that it holds.
-
-A spare flop keeps its spare name in the layout, since renaming a cell would
-remove one and add another. The proof pairs registers by name before it
-searches for other relations, and found none for a spare name (INCONCLUSIVE
-on both B1 levels), so the copy that it reads carries the register's name as
-synthesis writes it. The map comes from the change's own script
-(registers.txt: SPARE_CELL RTL_REGISTER per line). Only instance names
-change; each spare named must be a flop of the netlist and each register
-must match one flop of the synthesized netlist, or the copy is not written.
-"""
 
 import argparse
 import re
@@ -27,7 +15,7 @@ def escaped(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="A copy of a routed netlist for the equivalence proof, with each spare flop that a metal-only change took named as the register of the RTL that it holds.")
     parser.add_argument("netlist", help="the routed proof netlist")
     parser.add_argument("--map", required=True, help="registers.txt of the change")
     parser.add_argument("--synth", required=True, help="the synthesized netlist of the same RTL")

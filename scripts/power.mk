@@ -1,13 +1,11 @@
 # SUPPLY MAP
-# The current under each supply pin piece of a level's abstract, from that
-# level's own drop analysis in a sign-off run, against an equal share per
-# piece. The top's abstract gives its M7 straps whole, so its map is cut at
-# 10.8 um, the pitch of those straps, until the chip's grid is known.
 SUPPLY_LEVEL ?= fce_lane
 SUPPLY_RUN ?= build/signoff/$(SUPPLY_LEVEL)
 SUPPLY_ABSTRACT_fce_lane = build/fce_lane/views/fce_lane.lef
 SUPPLY_ABSTRACT_fce_top = build/handoff/fce_top/fce_top.lef
 SUPPLY_ABSTRACT ?= $(SUPPLY_ABSTRACT_$(SUPPLY_LEVEL))
+# The top's abstract gives its M7 straps whole, so its map is cut at the
+# pitch of those straps until the chip's grid is known
 SUPPLY_PITCH_fce_top = 10.8
 SUPPLY_PITCH ?= $(SUPPLY_PITCH_$(SUPPLY_LEVEL))
 SUPPLY_WORK ?= build/checks/supply_map

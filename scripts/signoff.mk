@@ -1,9 +1,4 @@
 # SIGN-OFF
-# Every level to GDS and through its sign-off run, the project's own checks,
-# then stepping B from the ECO, then stepping B1's lane and top. Each step
-# leaves its log in build/signoff/logs and one line in
-# build/signoff/summary.txt, and the target fails when any line is not PASS. Steps run one after another at THREADS threads, because a
-# whole sign-off run of this size was seen to take up to 36 GB.
 LEVELS = fce_lane fce_order fce_top
 STEPPING_B = fce_lane_b fce_top_b
 SIGNOFF_RUNS = build/signoff
@@ -33,6 +28,8 @@ signoff_runs = $(STEP) $(1)/release "$(2)" signoff run signoff/$(1).toml --relea
     $(STEP) $(1)/signoff "$(2)" signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1); \
   fi;
 
+# Steps run one after another at THREADS threads, because a whole sign-off
+# run of this size was seen to take up to 36 GB
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@: > $(SUMMARY)

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Usage: signoff_step.sh SUMMARY LOGS NAME "STEPS THAT MUST HAVE PASSED" COMMAND...
-# Always exits 0: the step's result goes to SUMMARY as one line.
 set -u
 summary=$1
 logs=$2

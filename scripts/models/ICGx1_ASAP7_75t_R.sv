@@ -1,4 +1,3 @@
-// Simulation model of the kit's latch-based clock gate.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
