@@ -1,4 +1,3 @@
-// Sticky ERROR bits of the register bank against a clearing write on the edge of each event.
 `timescale 1ns/1ps
 module registers_w1c_tb;
 

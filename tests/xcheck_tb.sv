@@ -1,4 +1,3 @@
-// Four-state check that no control output of fce_top is unknown after reset.
 `timescale 1ns/1ps
 module fce_xcheck_tb;
 
