@@ -1,8 +1,4 @@
 # MUTANT PROOFS
-# Each survivor of the sign-off mutant check is rebuilt from a copy of its
-# unit's RTL with the mutant's change (mutants/NAME.sed) and proved against the
-# unmutated unit from reset. Only EQUIVALENT passes. The run record is
-# runs/mutant_proofs.rst.
 MUTANT_PROOFS = build/checks/mutant_proofs
 MUTANT_FAULTS = $(MUTANT_PROOFS)/faults
 MUTANTS = fce_order_8 fce_order_29 fce_lane_92 fce_lane_104 fce_top_19
