@@ -1,9 +1,5 @@
 import pya
 
-# Reads def_file, gds_file, top, tech_file, lef_files, cell_gds and block_gds,
-# given to KLayout with -rd. Cells are streamed as instances of the kit's
-# cells and of the partitions' own layouts.
-
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
