@@ -1705,7 +1705,82 @@ module fce_tb;
     reg_expect(REG_STATUS, 32'h0, "STATUS after both resets");
     reg_expect(REG_TILES, 32'h0, "TILES after both resets");
     check_error_register();
+
+    // FORMAT write abandoned in either cycle of its data phase
+    for (int data_cycle = 0; data_cycle < 2; data_cycle++) begin
+      abandon_format_write(data_cycle, 1'b1);
+      abandon_format_write(data_cycle, 1'b0);
+    end
+    check_error_register();
   endtask
+
+  // A read held in the two cycles after the reset takes over the slave's data
+  // phase, which would also bury a write left pending by the reset, so the
+  // reads start either in the first cycle after it or after the held cycles.
+  // They drive the write's data on HWDATA, so that a late write would show.
+  task automatic abandon_format_write(input int data_cycle, input bit first_cycle);
+    string position;
+    longint rise_cycle;
+
+    position = $sformatf("the %s cycle of its data phase", data_cycle ? "second" : "first");
+    reg_expect(format_register(2), 32'h0, "FORMAT before the write that a fabric reset abandons");
+    u_ahb.push(1'b1, format_register(2), 32'h3);
+    while (!u_ahb.data_active) begin
+      @(negedge fabric_clk);
+    end
+    if (data_cycle == 1) begin
+      @(posedge fabric_clk);
+    end
+    #0.3;
+    if (!u_ahb.data_active || u_ahb.data_cycles != data_cycle || ahb_hwdata !== 32'h3) begin
+      fail($sformatf("the FORMAT write was not in %s when fabric_rst_n fell", position));
+    end
+    fabric_rst_n = 1'b0;
+    fabric_wait(4);
+    u_ahb.results.delete();
+    if (first_cycle) begin
+      queue_format_reads();
+    end
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    rise_cycle = u_ahb.fabric_cycle;
+    if (!first_cycle) begin
+      fabric_wait(4);
+      queue_format_reads();
+    end
+    u_ahb.wait_idle();
+
+    // FORMAT first, then the whole descriptor block
+    if (u_ahb.results.size() != 33) begin
+      fail($sformatf("%0d of 33 register reads after the abandoned FORMAT write completed", u_ahb.results.size()));
+    end else if (first_cycle && u_ahb.results[0].address_cycle != rise_cycle + 1) begin
+      fail($sformatf("the FORMAT read had its address phase %0d fabric cycles after the reset, not 1",
+                     u_ahb.results[0].address_cycle - rise_cycle));
+    end else if (!first_cycle && u_ahb.results[0].address_cycle <= rise_cycle + 2) begin
+      fail($sformatf("the late FORMAT read had its address phase %0d fabric cycles after the reset, while held",
+                     u_ahb.results[0].address_cycle - rise_cycle));
+    end
+    foreach (u_ahb.results[i]) begin
+      if (u_ahb.results[i].resp !== 1'b0) begin
+        fail($sformatf("read of %03h after the abandoned FORMAT write answered ERROR", u_ahb.results[i].address));
+      end else if (u_ahb.results[i].address == format_register(2) && u_ahb.results[i].data !== 32'h0) begin
+        fail($sformatf("FORMAT (%03h) reads %08h in access %0d: the write met by fabric_rst_n in %s landed after the reset",
+                       u_ahb.results[i].address, u_ahb.results[i].data, i, position));
+      end else if (u_ahb.results[i].data !== 32'h0) begin
+        fail($sformatf("%03h reads %08h in access %0d after the abandoned FORMAT write, expected 00000000",
+                       u_ahb.results[i].address, u_ahb.results[i].data, i));
+      end
+    end
+    u_ahb.results.delete();
+  endtask
+
+  function automatic void queue_format_reads();
+    u_ahb.push(1'b0, format_register(2), 32'h3);
+    for (int address = 12'h100; address < 12'h180; address += 4) begin
+      u_ahb.push(1'b0, 12'(address), 32'h3);
+    end
+  endfunction
 
   // METADATA PORT DURING A PASS (DR-13)
   task automatic test_metadata();
