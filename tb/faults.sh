@@ -116,7 +116,7 @@ make_rtl early_retire rtl \
   fce_order.sv 's/assign id_in_use = |(id_hit \& entry_held) || (record_q \&\& record_id_q == request_id);/assign id_in_use = |(id_hit \& entry_held);/'
 make_rtl stepping_b1 "$patched_b1"
 make_rtl expand_lost "$patched_b1" \
-  fce_lane.sv 's/(close_single \& !cfg_expand_only)/(close_single)/'
+  fce_lane.sv 's/(close_single \& !expand_only_q)/(close_single)/'
 
 # The builds are slow and single-threaded in their largest file, so they run side by side
 names="stepping_a stepping_b stepping_b1 checks restart tracker early_retire expand_lost"
