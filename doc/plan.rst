@@ -773,14 +773,6 @@ Verification
   four-state simulation in which no control output is unknown after reset,
   flat timing across the hierarchy, utilization, the SLVT share and the
   floorplan rules.
-
-Project scripts
-~~~~~~~~~~~~~~~
-
-Each script is called by its make target. What neither the target nor the
-code shows is noted here.
-
-================================  ==============================================
 script                            notes
 ================================  ==============================================
 ``scripts/signoff_step.sh``       Runs one step of ``make signoff``, logs it in
@@ -818,3 +810,17 @@ script                            notes
                                   piece of an abstract with an equal share per
                                   piece.
 ================================  ==============================================
+=======
+* ``tb/faults.sh`` plants one fault for each of the testbench's later checks
+  in a copy of the RTL and expects the run of that check to fail with its
+  message. It is run from the project's root as ``sh tb/faults.sh [WORK_DIR]``
+  (``build/tb_check/faults`` by default) after ``make eco-rtl eco-b1-rtl``,
+  which ``make bench-faults`` does first, and ends with ``BENCH FAULTS PASS``.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+Each script is called by its make target. What neither the target nor the
+code shows is noted here.
+
+================================  =======================================

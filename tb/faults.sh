@@ -1,9 +1,4 @@
 #!/bin/sh
-# Usage: tb/faults.sh [WORK_DIR]
-# Plants one fault for each of the bench's later checks in a copy of the RTL,
-# builds the bench on it as the sign-off bench check does, and expects the
-# named run to fail with that check's message. The stepping B and B1 cases
-# need the patched copies that `make eco-rtl eco-b1-rtl` writes.
 set -u
 work=${1:-build/tb_check/faults}
 patched=build/stepping_b/rtl
