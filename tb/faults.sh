@@ -97,6 +97,8 @@ expect_pass() {
 # Early retire: a retire in the cycle after its own allocate misses the
 # allocate's record and is taken as a retire of an idle id
 # Stepping B1: EXPAND_ONLY does not reach the lane's tile result
+# Fabric reset: the slave's phase keeps its value in reset, so a write met in
+# its data phase completes once the reset ends
 make_rtl stepping_a rtl
 make_rtl stepping_b "$patched"
 make_rtl checks rtl \
@@ -112,9 +114,11 @@ make_rtl early_retire rtl \
 make_rtl stepping_b1 "$patched_b1"
 make_rtl expand_lost "$patched_b1" \
   fce_lane.sv 's/(close_single \& !expand_only_q)/(close_single)/'
+make_rtl reset_phase rtl \
+  top_ahb_slave.sv '/end else if (!rst_n) begin/,/phase <= PHASE_IDLE;/s/phase <= PHASE_IDLE;/phase <= phase;/'
 
 # The builds are slow and single-threaded in their largest file, so they run side by side
-names="stepping_a stepping_b stepping_b1 checks restart tracker early_retire expand_lost"
+names="stepping_a stepping_b stepping_b1 checks restart tracker early_retire expand_lost reset_phase"
 for name in $names; do
   build $name &
 done
@@ -134,6 +138,7 @@ expect_pass stepping_b +test=single_backpressure +stepping=b
 expect_pass stepping_b +test=workload +stepping=b
 expect_pass stepping_a +test=early_retire
 expect_pass stepping_b1 +test=expand_only,expand_reset +stepping=b1
+expect_pass stepping_a +test=fabric_reset
 expect_fail row_order checks "before its color beat was accepted" +test=partial
 expect_fail read_only_writes checks "after writes to read-only registers" +test=ahb
 expect_fail held_tile tracker "for writes pending to other tiles" +test=end_stall,tracker_order
@@ -144,6 +149,7 @@ expect_fail a_bench_on_b stepping_b "metadata read of" +test=workload
 expect_fail early_retire early_retire "after a retire in cycle 1 after its own allocate" +test=early_retire
 expect_fail expand_lost expand_lost "metadata read of" +test=expand_only +stepping=b1
 expect_fail b1_bench_on_b stepping_b "ID version reads 1" +test=expand_only +stepping=b1
+expect_fail late_format_write reset_phase "landed after the reset" +test=fabric_reset
 
 if [ $status -eq 0 ]; then
   echo "BENCH FAULTS PASS"
