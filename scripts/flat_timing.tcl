@@ -1,11 +1,3 @@
-# Whole-block timing with every level's final netlist linked flat and each
-# level's own extracted parasitics, one corner and one mode a session.
-# Environment: CORNER (SS, TT or FF), MODE (func or shift), LIBERTY (the
-# corner's cell and SRAM Liberty files), LANE_NETLIST and LANE_PARASITICS
-# (the lane's final netlist and the folder of its final.MODE.spef), REPORT
-# (a file), and TOP_FOLDER (the top's folder of final.v and its
-# final.MODE.spef; build/fce_top when unset).
-
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set report [open $::env(REPORT) w]
