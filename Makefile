@@ -283,7 +283,8 @@ include scripts/signoff.mk
 include scripts/power.mk
 
 # Flat timing of the whole block from every level's final netlist and
-# parasitics, one corner and one mode a session
+# parasitics, one corner and one mode a session. A session fails on a setup
+# or hold miss and on any pin over its slew or capacitance limit.
 FLAT = build/flat
 FLAT_LANE = build/fce_lane
 FLAT_LANE_NETLIST = $(FLAT_LANE)/final.v

@@ -56,7 +56,7 @@ set ::clock_tree_built 1
 read_sdc constraints/fce_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# REPORTS
+# PATHS
 set failed 0
 foreach check {max min} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $check]]
@@ -66,10 +66,58 @@ foreach check {max min} {
     set failed 1
   }
 }
-close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -violators
+
+# SLEW, CAPACITANCE AND FANOUT
+# Every violator is read back from the timer's own report, and the rows
+# found must match its count, so that a report in another form fails the
+# session rather than passing it. Neither Liberty nor the constraints limit
+# fanout today, so it is judged only once a limit appears.
+set checks {max_slew " ps" max_capacitance " fF"}
+if {[sta::max_fanout_check_limit] < 1e29} {
+  lappend checks max_fanout ""
+}
+set listed 10
+foreach {check unit} $checks {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -max_count 1000000
+  set text [sta::redirect_string_end]
+  puts $text
+  set violators {}
+  # The fanout report leaves the slack blank where it is -1
+  foreach {-> pin limit figure slack} [regexp -all -inline \
+    {(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)?\s*\(VIOLATED\)} $text] {
+    if {$slack eq ""} {
+      set slack [expr {$limit - $figure}]
+    }
+    lappend violators [list $pin $figure $limit $slack]
+  }
+  set count [sta::${check}_violation_count]
+  if {[llength $violators] != $count} {
+    puts $report "$mode $corner $check: $count violators counted, [llength $violators] read from the report"
+    close $report
+    puts "FLAT FAIL $mode $corner: $check report not read"
+    exit 1
+  }
+  set violators [lsort -real -index 3 $violators]
+  set worst [sta::${check}_check_slack]
+  puts $report [format "%s %s %s %d violators, worst slack %.1f%s%s" $mode $corner $check $count $worst $unit \
+    [expr {$count > $listed ? ", the $listed worst below" : ""}]]
+  foreach violator [lrange $violators 0 [expr {$listed - 1}]] {
+    lassign $violator pin figure limit slack
+    puts $report [format "%s %s %s %s %.1f%s, limit %.1f%s, slack %.1f%s" $mode $corner $check $pin \
+      $figure $unit $limit $unit $slack $unit]
+  }
+  if {$count} {
+    set failed 1
+  }
+}
+if {"max_fanout" ni $checks} {
+  puts $report "$mode $corner note: fanout is not judged, as neither Liberty nor the constraints limit it"
+}
+close $report
+
 if {$failed} {
   puts "FLAT FAIL $mode $corner"
   exit 1
