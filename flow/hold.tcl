@@ -43,12 +43,32 @@ if {$worst < $final_hold_margin} {
   hold_held_inputs 0
 
   # A delay cell goes in beside the pin that needs it and can be left
-  # driving a long wire, so slew is repaired once more. In release 1.2 an
-  # HB1xp67 at a lane's south pin drove 125 um to a configuration register
-  # in the north band, 340 ps at SS against the limit of 320.
+  # driving a long wire, so the nets that the new delay cells drive are
+  # repaired for slew once more, and only those. In release 1.2 an HB1xp67
+  # at a lane's south pin drove 125 um to a configuration register in the
+  # north band, 340 ps at SS against the limit of 320. Repairing every net
+  # again put a 59 ps buffer on the top's scan path from lane 2.
+  set delay_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before $inst]} continue
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        dict set delay_nets [$term getNet] 1
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[dict exists $delay_nets $net] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $final_slew_margin
   read_sdc $constraints
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
 }
 set added [lmap inst [$block getInsts] {expr {[dict exists $before $inst] ? [continue] : $inst}}]
 set resized {}
