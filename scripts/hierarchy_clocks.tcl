@@ -48,17 +48,20 @@ read_sdc constraints/fce_top.func.sdc
 set_propagated_clock [all_clocks]
 
 # ARRIVALS BY LEVEL
+# Registers are taken by the clock that reaches them, so that the fabric
+# clock's registers, spare flops by the register bank included, are compared
+# with nothing of the core
+set core_pins [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  dict set core_pins [get_full_name $pin] 1
+}
 set groups [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {![regexp {^(DFF|SDF)} $master]} continue
   set name [get_full_name $pin]
-  # The fabric clock reaches only the AHB-Lite slave, the register bank and
-  # their reset synchronizer; it is compared with nothing of the core
-  if {[regexp {^(u_lane[0-3]|u_order)/} $name -> level]} {
-  } elseif {[regexp {^(u_registers|u_ahb|u_reset\.u_fabric_sync|u_reset\.u_core_flag)} $name]} {
-    continue
-  } else {
+  if {![dict exists $core_pins $name]} continue
+  if {![regexp {^(u_lane[0-3]|u_order)/} $name -> level]} {
     set level top
   }
   set arrival [get_property $pin arrival_max_rise]
