@@ -115,6 +115,8 @@ set scan_exclude {}
 # PLACEMENT
 set port_buffers {}
 set output_buffers 1
+set pinned_output_drivers {scan_out*}
+set pinned_driver_row 10
 set port_buffer_master BUFx2_ASAP7_75t_R
 set place_density 0.62
 

@@ -72,6 +72,36 @@ if {$output_buffers} {
   buffer_ports -outputs -buffer_cell $port_buffer_master
 }
 
+# The drivers of the given outputs stay a few rows from their pins, one row
+# each, so that the top meets a strong driver at the pin and not the wire
+# inside the block. In the rows right at the pins they left the router
+# 16 violations among the south pins. Placement once pulled the driver of a scan output
+# 60 um towards the chain's last flop, and the top then read 18 fF at the pin.
+if {[info exists pinned_output_drivers]} {
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  set row 0
+  foreach port [get_ports $pinned_output_drivers] {
+    set term [$block findBTerm [get_full_name $port]]
+    set driver [lindex [lmap load [[$term getNet] getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
+    lassign [$term getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$driver getMaster] getWidth])}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    set y [expr {$y <= [$core yMin] ? [$core yMin] + ($pinned_driver_row + $row) * $row_height \
+      : [$core yMax] - ($pinned_driver_row + $row + 1) * $row_height}]
+    foreach candidate [$block getRows] {
+      if {[lindex [$candidate getOrigin] 1] == $y} {
+        $driver setOrient [$candidate getOrient]
+      }
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus LOCKED
+    incr row
+  }
+  puts "output drivers held beside their pins: $row"
+}
+
 # An input that drives logic rather than registers alone gets a buffer of its
 # own, so that no port meets a gate directly. Clock ports are left to the tree.
 set clock_ports [lmap port [all_inputs] {expr {[get_property $port is_clock] ? [get_full_name $port] : [continue]}}]
