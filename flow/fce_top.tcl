@@ -104,7 +104,7 @@ set spare_rows 2
 # route reached their pins (the clusters right below the lanes could not)
 set spare_partition_offset 6.0
 # Clusters by the registers they sit beside: name, register patterns, clock
-# of the spare flops, clusters. Eleven clusters are 25.9 um2, 1.2% of the
+# of the spare flops, clusters. Eleven clusters are 26.1 um2, 1.2% of the
 # top's own cell area. A new field of the register bank needs storage, its
 # write and its read-back beside the bank, and a new lane input needs a
 # driver beside each lane's configuration pins.
@@ -115,6 +115,9 @@ set spare_clusters {
   router    {u_md.* u_link.*}           core_clk 1
   lanes     {partition:u_lane*/cfg_format} core_clk 4
 }
+# Each cluster below a lane has a second buffer, so that one can repeat a
+# wire along the lanes while the other drives the stub up to the lane's pin
+set spare_extra {lanes {BUFx2_ASAP7_75t_R 1}}
 
 # SCAN
 # Chains 21 and 22 take the core flops, chain 23 the fabric flops. The

@@ -1,26 +1,6 @@
-# SPARE CELLS
-# Sourced by the scan stage once the first placement has put the logic in
-# place and before the chains are stitched. Each line of spare_clusters in
-# the level's settings names a group of registers by pattern, the clock of
-# the spare flops beside it and how many clusters serve it. The registers
-# that match (or the ports, named pin:PATTERN, or the pins of partitions,
-# named partition:CELLS/PIN) are split along the longer side of their extent
-# into that many slices of equal count, and each slice's centre is an
-# anchor. A cluster of spare_mix goes on the nearest free rows to each
-# anchor, fixed, with its gate inputs on the cluster's own tie-low cell and
-# its gate outputs open. Spare gates and tie cells are dont_touch, so that
-# repair leaves them alone. Spare flops are not: they join the clock of the
-# logic beside them, their scan enable joins scan_en, D is tied low, and the
-# scan stage stitches them into the chains with the other flops of that
-# clock.
-#
-# Instances are named spare_CLUSTER_CELL_N, and the tie nets spare_CLUSTER_lo
-# and spare_CLUSTER_hi.
-#
-# In: block, db, micron, macro_halo, spare_mix, spare_clusters, spare_rows,
-# and spare_partition_offset where a cluster is anchored on partition pins
-# Out: spare_flops (the spare flops, for the chains)
-
+# REGISTERS AND ANCHORS
+# Registers that match the patterns, ports named pin:PATTERN and partition
+# pins named partition:CELLS/PIN
 proc spare_registers {pattern} {
   global block
   set found {}
@@ -53,8 +33,8 @@ proc spare_registers {pattern} {
   return $found
 }
 
-# Anchors: the registers (or ports) split into COUNT slices along the longer
-# side
+# The registers (or ports) split into COUNT slices of equal count along the
+# longer side of their extent, and the centre of each slice
 proc spare_anchors {insts count} {
   set points [lmap inst $insts {
     if {[string match *dbITerm* $inst]} {
@@ -84,6 +64,7 @@ proc spare_anchors {insts count} {
   return $anchors
 }
 
+# FREE ROWS
 # Boxes that no spare may overlap: macros and partitions with their halo,
 # placement blockages of any density, and fixed cells (taps, end caps and
 # spares placed before)
@@ -208,12 +189,13 @@ proc spare_net {name} {
   return $net
 }
 
+# CLUSTERS
 # The cells of one cluster in mix order, split over its rows so that the
 # rows come out about equally long
-proc spare_cluster {cluster x y clock_net scan_enable} {
-  global block db spare_mix spare_rows
+proc spare_cluster {cluster mix x y clock_net scan_enable} {
+  global block db spare_rows
   set masters {}
-  foreach {name count} $spare_mix {
+  foreach {name count} $mix {
     set master [$db findMaster $name]
     if {$master eq "NULL"} {
       error "spare cell $name is not in the libraries"
@@ -225,10 +207,6 @@ proc spare_cluster {cluster x y clock_net scan_enable} {
   lappend masters [list [$db findMaster TIELOx1_ASAP7_75t_R] TIELOx1_ASAP7_75t_R 0]
   lappend masters [list [$db findMaster TIEHIx1_ASAP7_75t_R] TIEHIx1_ASAP7_75t_R 0]
 
-  set total 0
-  foreach item $masters {
-    incr total [[lindex $item 0] getWidth]
-  }
   set lines [lrepeat $spare_rows {}]
   set lengths [lrepeat $spare_rows 0]
   foreach item [lsort -decreasing -command {apply {{a b} {expr {[[lindex $a 0] getWidth] - [[lindex $b 0] getWidth]}}}} $masters] {
@@ -259,6 +237,9 @@ proc spare_cluster {cluster x y clock_net scan_enable} {
       incr cell_x [$master getWidth]
       incr cells
       set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+      # A spare flop is fixed but not dont_touch, because the clock tree
+      # builder stops on a dont_touch flop. It joins the clock and scan
+      # enable of the logic beside it, and the chains take it in later.
       if {[$master isSequential]} {
         [$inst findITerm CLK] connect $clock_net
         [$inst findITerm SE] connect $scan_enable
@@ -277,12 +258,26 @@ proc spare_cluster {cluster x y clock_net scan_enable} {
           $term connect $low
         }
       }
+      # Repair must never resize, move or buffer a spare gate
       $inst setDoNotTouch 1
     }
   }
   $low setDoNotTouch 1
   $high setDoNotTouch 1
   return [list $flops $cells $area]
+}
+
+# Mix of one cluster line: spare_mix with the line's own extra cells, which
+# are numbered on from the mix's cells of the same kind
+proc spare_line_mix {line} {
+  global spare_mix spare_extra
+  set mix $spare_mix
+  if {[info exists spare_extra] && [dict exists $spare_extra $line]} {
+    dict for {name count} [dict get $spare_extra $line] {
+      dict incr mix $name $count
+    }
+  }
+  return $mix
 }
 
 set spare_blocked [spare_obstacles]
@@ -298,11 +293,13 @@ foreach {cluster pattern clock count} $spare_clusters {
   if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
     error "spare cluster $cluster: no clock net $clock"
   }
+  set mix [spare_line_mix $cluster]
+  set anchors [spare_anchors $registers $count]
   set index 0
-  foreach anchor [spare_anchors $registers $count] {
+  foreach anchor $anchors {
     lassign $anchor x y
     set name [expr {$count > 1 ? "${cluster}$index" : $cluster}]
-    lassign [spare_cluster $name $x $y [$clock_term getNet] $scan_enable] flops cells area
+    lassign [spare_cluster $name $mix $x $y [$clock_term getNet] $scan_enable] flops cells area
     lappend spare_flops {*}$flops
     incr spare_cells $cells
     set spare_area [expr {$spare_area + $area}]
@@ -313,3 +310,4 @@ foreach {cluster pattern clock count} $spare_clusters {
 }
 puts [format "spare cells: %d in %d clusters, %d flops, %.2f um2" $spare_cells \
   [::tcl::mathop::+ {*}[lmap {c p k n} $spare_clusters {set n}]] [llength $spare_flops] [expr {$spare_area / double($micron * $micron)}]]
+
