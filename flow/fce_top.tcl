@@ -136,6 +136,12 @@ set port_buffers [concat {cc0_* cc1_* cc2_* cc3_* pw_*} $partition_chain_ports]
 set port_buffer_master BUFx2_ASAP7_75t_R
 set output_buffers 0
 set place_density 0.60
+# The register bank, AHB-Lite slave and pass control stay in regions around
+# their clusters' anchors during global placement. The margin takes in pass
+# control's flops around the bank (up to 37 um out) and leaves free those by
+# the lanes' done and status pins (74 um and more).
+set spare_regions {registers ahb pass}
+set spare_region_margin 40.0            ;# um
 
 # CLOCK TREE
 set clock_layer M7

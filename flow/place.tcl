@@ -15,6 +15,15 @@ foreach zone [$block getBlockages] {
     odb::dbBlockage_destroy $zone
   }
 }
+# It also keeps every other cell out of a region, even an inclusive one, and
+# would push the logic of the held registers away from them. The registers
+# stay where the global placement put them once the regions are gone.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 detailed_placement
 improve_placement
 check_placement -verbose

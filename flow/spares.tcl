@@ -281,6 +281,7 @@ proc spare_line_mix {line} {
 }
 
 set spare_blocked [spare_obstacles]
+set spare_anchor_points [dict create]
 set spare_flops {}
 set spare_cells 0
 set spare_area 0
@@ -295,6 +296,7 @@ foreach {cluster pattern clock count} $spare_clusters {
   }
   set mix [spare_line_mix $cluster]
   set anchors [spare_anchors $registers $count]
+  dict set spare_anchor_points $cluster $anchors
   set index 0
   foreach anchor $anchors {
     lassign $anchor x y
@@ -311,3 +313,63 @@ foreach {cluster pattern clock count} $spare_clusters {
 puts [format "spare cells: %d in %d clusters, %d flops, %.2f um2" $spare_cells \
   [::tcl::mathop::+ {*}[lmap {c p k n} $spare_clusters {set n}]] [llength $spare_flops] [expr {$spare_area / double($micron * $micron)}]]
 
+# PLACEMENT REGIONS
+# The global stage places every cell again from the start, with the port
+# buffers added, and would carry the groups of spare_regions tens of um
+# away from their clusters. Each group is held in an inclusive region: the
+# extent of its registers as placed here, counting only those within
+# spare_region_margin of its anchors. A register placed farther out stays
+# free (pass control has flops beside every lane's done and status pins).
+# The place stage removes the regions before legalization.
+if {[info exists spare_regions]} {
+  set margin [expr {round($spare_region_margin * $micron)}]
+  foreach group $spare_regions {
+    set pattern [lindex [lmap {cluster patterns clock count} $spare_clusters {
+      expr {$cluster eq $group ? $patterns : [continue]}
+    }] 0]
+    if {$pattern eq ""} {
+      error "spare region $group: no such line in spare_clusters"
+    }
+    set anchors [dict get $spare_anchor_points $group]
+    set xs [lmap anchor $anchors {lindex $anchor 0}]
+    set ys [lmap anchor $anchors {lindex $anchor 1}]
+    set window_x_min [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+    set window_y_min [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+    set window_x_max [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+    set window_y_max [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+
+    set members {}
+    set all 0
+    foreach inst [spare_registers $pattern] {
+      if {![string match *dbInst* $inst]} {
+        error "spare region $group: $pattern names ports or pins, not registers"
+      }
+      incr all
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $window_x_min || $x > $window_x_max || $y < $window_y_min || $y > $window_y_max} continue
+      if {![llength $members]} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+      }
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+      lappend members $inst
+    }
+    if {![llength $members]} {
+      error "spare region $group: no register within $spare_region_margin um of its anchors"
+    }
+
+    set region [odb::dbRegion_create $block spare_$group]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x_min $y_min $x_max $y_max
+    set held [odb::dbGroup_create $region spare_$group]
+    foreach inst $members {
+      $held addInst $inst
+    }
+    puts [format "spare region %s: %d of %d registers in %.2f %.2f %.2f %.2f" $group [llength $members] $all \
+      [expr {double($x_min) / $micron}] [expr {double($y_min) / $micron}] [expr {double($x_max) / $micron}] [expr {double($y_max) / $micron}]]
+  }
+}
