@@ -74,7 +74,7 @@ spare-inventory-level:
 # fail on the rule named beside it, and the layout itself must pass
 SPARE_FAULT_DEF = build/fce_lane/final.def
 SPARE_FAULTS = gate_input_on_logic spare_area_over_limit gate_not_fixed gate_output_loaded \
-  flop_data_on_logic flop_clock_tied flop_enable_off_tree flop_output_open
+  flop_data_on_logic flop_clock_tied flop_enable_off_tree flop_output_open gate_kind_changed
 # The first synthesis net of the layout stands in for a logic net
 SPARE_LOGIC_NET = 0,/^( +- _[0-9]+_ )\(/s//\1
 SPARE_FAULT_gate_input_on_logic = -e 's/ \( spare_bank_NAND2x1_0 A \)//' -e '$(SPARE_LOGIC_NET)( spare_bank_NAND2x1_0 A ) (/'
@@ -96,6 +96,19 @@ SPARE_FAULT_flop_enable_off_tree = -e 's/ \( spare_config1_SDFHx1_0 SE \)//' -e 
 SPARE_RULE_flop_enable_off_tree = every spare flop's SE
 SPARE_FAULT_flop_output_open = -e 's/ \( spare_bank_SDFHx1_1 QN \)//'
 SPARE_RULE_flop_output_open = every spare flop's QN
+# A NAND2 in place of a NOR2 keeps every pin and changes only the mix
+SPARE_FAULT_gate_kind_changed = -e 's/^( +- spare_bank_NOR2x1_1 )NOR2x1_ASAP7_75t_R /\1NAND2x1_ASAP7_75t_R /'
+SPARE_RULE_gate_kind_changed = every cluster holds the mix
+
+# A copy of the top's final layout with one cluster of the register bank
+# moved 30 um east, which must fail on the distance to its registers
+SPARE_TOP_FAULT_DEF = build/fce_top/final.def
+SPARE_TOP_LEF = $(LEF) $(foreach block,$(PARTITIONS_fce_top),build/$(block)/views/$(block).lef)
+SPARE_FAR_CLUSTER = registers0
+SPARE_FAR_MOVE = awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^COMPONENTS/ { placing = 1 } /^END COMPONENTS/ { placing = 0 } \
+  placing && /^ +- spare_$(SPARE_FAR_CLUSTER)_/ && match($$0, /\( -?[0-9]+ /) { \
+    $$0 = substr($$0, 1, RSTART + 1) (substr($$0, RSTART + 2, RLENGTH - 3) + 30 * units) substr($$0, RSTART + RLENGTH - 1) } { print }'
+SPARE_RULE_cluster_far = every cluster within
 
 spare-inventory-faults: LEVEL = fce_lane
 spare-inventory-faults:
@@ -117,5 +130,20 @@ spare-inventory-faults:
 	    echo "caught by another rule only: $(fault) ($$(grep -m1 '^FAIL' $(SPARES)/faults/$(fault).log))"; missed=$$((missed + 1)); \
 	  fi; \
 	  rm -f $(SPARES)/faults/$(fault).def;) \
-	if [ $$missed -ne 0 ]; then echo "SPARE FAULTS FAIL: $$missed of $(words $(SPARE_FAULTS)) faults not caught by their rule"; exit 1; fi; \
-	echo "SPARE FAULTS PASS: $(words $(SPARE_FAULTS)) of $(words $(SPARE_FAULTS)) faults caught by their rule"
+	python3 scripts/spare_inventory.py fce_top $(SPARE_TOP_FAULT_DEF) $(addprefix --lef ,$(SPARE_TOP_LEF)) \
+	  --settings flow/fce_top.tcl > $(SPARES)/faults/clean_top.log \
+	  || { grep FAIL $(SPARES)/faults/clean_top.log; echo "SPARE FAULTS FAIL: the top's clean layout does not pass"; exit 1; }; \
+	$(SPARE_FAR_MOVE) $(SPARE_TOP_FAULT_DEF) > $(SPARES)/faults/cluster_far.def; \
+	if cmp -s $(SPARE_TOP_FAULT_DEF) $(SPARES)/faults/cluster_far.def; then \
+	  echo "not planted: cluster_far"; missed=$$((missed + 1)); \
+	elif python3 scripts/spare_inventory.py fce_top $(SPARES)/faults/cluster_far.def $(addprefix --lef ,$(SPARE_TOP_LEF)) \
+	    --settings flow/fce_top.tcl > $(SPARES)/faults/cluster_far.log; then \
+	  echo "missed: cluster_far"; missed=$$((missed + 1)); \
+	elif grep -q "^FAIL  $(SPARE_RULE_cluster_far)" $(SPARES)/faults/cluster_far.log; then \
+	  echo "caught: cluster_far ($$(grep -m1 "^FAIL  $(SPARE_RULE_cluster_far)" $(SPARES)/faults/cluster_far.log))"; \
+	else \
+	  echo "caught by another rule only: cluster_far ($$(grep -m1 '^FAIL' $(SPARES)/faults/cluster_far.log))"; missed=$$((missed + 1)); \
+	fi; \
+	rm -f $(SPARES)/faults/cluster_far.def; \
+	if [ $$missed -ne 0 ]; then echo "SPARE FAULTS FAIL: $$missed of $(words $(SPARE_FAULTS) cluster_far) faults not caught by their rule"; exit 1; fi; \
+	echo "SPARE FAULTS PASS: $(words $(SPARE_FAULTS) cluster_far) of $(words $(SPARE_FAULTS) cluster_far) faults caught by their rule"

@@ -61,9 +61,11 @@ def tcl_words(text):
     return words
 
 
-def tcl_setting(text, name):
+def tcl_setting(text, name, default=None):
     match = re.search(r"^set\s+%s\s+" % re.escape(name), text, re.M)
     if not match:
+        if default is not None:
+            return default
         raise ValueError("settings file sets no %s" % name)
     rest = text[match.end():]
     if rest.startswith("{"):
@@ -80,6 +82,12 @@ def closing_brace(text):
     raise ValueError("unbalanced braces in the settings")
 
 
+def pairs(words):
+    if len(words) % 2:
+        raise ValueError("%r is not a list of cell and count" % " ".join(words))
+    return [(master, int(count)) for master, count in zip(words[::2], words[1::2])]
+
+
 def read_settings(path):
     text = Path(path).read_text()
     words = tcl_words(tcl_setting(text, "spare_clusters"))
@@ -89,10 +97,24 @@ def read_settings(path):
     for name, patterns, clock, count in zip(*[iter(words)] * 4):
         clusters.append({"name": name, "patterns": tcl_words(patterns), "clock": clock, "count": int(count)})
     mix = tcl_words(tcl_setting(text, "spare_mix"))
+    extra = tcl_words(tcl_setting(text, "spare_extra", ""))
+    names = [c["name"] for c in clusters]
+    for line in extra[::2]:
+        if line not in names:
+            raise ValueError("spare_extra in %s names %s, which spare_clusters lacks" % (path, line))
+    extra = dict(zip(extra[::2], extra[1::2]))
+    for cluster in clusters:
+        cells = {}
+        for master, count in pairs(mix) + pairs(tcl_words(extra.get(cluster["name"], ""))):
+            cells[master] = cells.get(master, 0) + count
+        cells.update({"TIELOx1_ASAP7_75t_R": 1, "TIEHIx1_ASAP7_75t_R": 1})
+        cluster["cells"] = cells
+        cluster["mix"] = {short(m): n for m, n in cells.items()}
+    mix = {short(m): n for m, n in pairs(mix)}
     zones = tcl_words(tcl_setting(text, "sparse_zones"))
     halo = [float(v) for v in tcl_words(tcl_setting(text, "macro_halo"))]
     return {"clusters": clusters,
-            "mix": {short(m): int(n) for m, n in zip(mix[::2], mix[1::2])},
+            "mix": mix,
             "zones": [zones[i:i + 4] for i in range(0, len(zones), 4)],
             "halo": halo}
 
@@ -115,11 +137,14 @@ def read_lefs(paths):
                 continue
             elif words[0] == "PIN" and pin is None:
                 pin = words[1]
-                macro["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                macro["pins"][pin] = {"direction": "", "use": "SIGNAL", "rects": []}
             elif pin is not None and words[0] == "DIRECTION":
                 macro["pins"][pin]["direction"] = words[1]
             elif pin is not None and words[0] == "USE":
                 macro["pins"][pin]["use"] = words[1]
+            elif pin is not None and words[0] == "RECT":
+                numbers = [float(v) for v in words[1:] if re.fullmatch(r"-?[\d.]+", v)]
+                macro["pins"][pin]["rects"].append(numbers[-4:])
             elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif pin is None and words[0] == "CLASS":
@@ -236,6 +261,21 @@ class Layout:
         if c["orient"] in SWAPPED:
             width, height = height, width
         return (c["x"], c["y"], c["x"] + round(width * self.units), c["y"] + round(height * self.units))
+
+    def pin_point(self, inst, pin):
+        """Centre of a macro pin's shapes in the level's frame"""
+        c = self.components[inst]
+        rects = self.lefs[c["master"]]["pins"][pin]["rects"]
+        if not rects:
+            raise ValueError("%s has no shape for pin %s" % (c["master"], pin))
+        x = sum(r[0] + r[2] for r in rects) / 2 / len(rects)
+        y = sum(r[1] + r[3] for r in rects) / 2 / len(rects)
+        width, height = self.lefs[c["master"]]["size"]
+        flips = {"N": (x, y), "FN": (width - x, y), "FS": (x, height - y), "S": (width - x, height - y)}
+        if c["orient"] not in flips:
+            raise ValueError("%s is turned %s, which the inventory does not follow" % (inst, c["orient"]))
+        x, y = flips[c["orient"]]
+        return c["x"] + x * self.units, c["y"] + y * self.units
 
     def area(self, inst):
         width, height = self.lefs[self.master(inst)]["size"]
@@ -365,13 +405,19 @@ def chains(layout):
 
 # PLACEMENT
 def anchors(layout, cluster, units):
-    """Centres of the slices of a cluster's registers (or ports), as the
-    scan stage took them"""
+    """Centres of the slices of a cluster's registers, ports or partition
+    pins, cut as the scan stage cuts them. A partition pin counts where it
+    is, not at the offset below it where the scan stage puts the cluster."""
     points = []
     for pattern in cluster["patterns"]:
         if pattern.startswith("pin:"):
             points += [xy for name, xy in layout.design["pins"].items()
                        if fnmatch.fnmatchcase(name, pattern[4:])]
+        elif pattern.startswith("partition:"):
+            cells, pin = pattern[len("partition:"):].split("/")
+            points += [layout.pin_point(inst, pin) for inst, c in sorted(layout.components.items())
+                       if c["x"] is not None and fnmatch.fnmatchcase(inst, cells)
+                       and layout.lefs[c["master"]]["class"].startswith("BLOCK") and pin in layout.lefs[c["master"]]["pins"]]
     for inst, c in layout.components.items():
         if c["x"] is None or not layout.sequential(inst) or SPARE_NAME.match(inst):
             continue
@@ -481,10 +527,13 @@ def main():
     report(bool(enable_nets), "scan_en reaches %d nets in its own polarity through buffers and inverters" % len(enable_nets))
     chain_of = chains(layout)
 
-    unfixed, gate_inputs, gate_outputs, tie_nets = [], [], [], []
+    unfixed, gate_inputs, gate_outputs, tie_nets, wrong_mix = [], [], [], [], []
     flop_d, flop_se, flop_clk, flop_si, flop_qn, off_chain = [], [], [], [], [], []
     zones = sparse_boxes(layout, settings)
     found_types = {short(layout.master(i)) for members in clusters.values() for i in members}
+    unknown = sorted({m for line in settings["clusters"] for m in line["cells"] if m not in lefs})
+    if unknown:
+        raise ValueError("spare cells %s are not in the LEFs" % ", ".join(unknown))
     types = [t for t in list(settings["mix"]) + ["TIELOx1", "TIEHIx1"] if t in found_types]
     types += sorted(found_types - set(types))
     header = ["cluster", "x (um)", "y (um)", "beside", "CLK net (port)"] + types
@@ -554,6 +603,11 @@ def main():
         box = (min(b[0] for b in cluster_boxes), min(b[1] for b in cluster_boxes),
                max(b[2] for b in cluster_boxes), max(b[3] for b in cluster_boxes))
         boxes[cluster] = box
+        if cluster in expected and counts != expected[cluster][0]["mix"]:
+            wanted = expected[cluster][0]["mix"]
+            wrong_mix.append("%s with %s" % (cluster, ", ".join(
+                "%d %s for %d" % (counts.get(m, 0), m, wanted.get(m, 0))
+                for m in sorted(set(counts) | set(wanted)) if counts.get(m, 0) != wanted.get(m, 0))))
         if cluster in expected:
             line, index = expected[cluster]
             beside = " ".join(p[4:] + " ports" if p.startswith("pin:") else p for p in line["patterns"])
@@ -577,6 +631,11 @@ def main():
     def listed(items, word):
         return "%d %s%s" % (len(items), word, ", first " + items[0] if items else "")
 
+    mixes = sorted({(sum(line["cells"].values()),
+                     sum(n * lefs[m]["size"][0] * lefs[m]["size"][1] for m, n in line["cells"].items()))
+                    for line in settings["clusters"]})
+    report(not wrong_mix, "every cluster holds the mix of its settings line, %s (%s)" % (
+        " or ".join("%d cells, %.2f um2" % mix for mix in mixes), listed(wrong_mix, "not")))
     report(not unfixed, "every spare gate and tie cell FIXED (%s)" % listed(unfixed, "not"))
     report(not tie_nets, "each cluster's tie nets driven by its own tie cells (%s)" % listed(tie_nets, "not"))
     report(not gate_inputs, "every spare gate input on a tie net of its cluster (%s)" % listed(gate_inputs, "not"))
@@ -590,7 +649,10 @@ def main():
     report(share <= MAX_SHARE, "spare area %.2f um2, %.2f%% of %.1f um2 of cells, at most %.1f%%" % (
         spare_area, share, cell_area, MAX_SHARE))
 
-    # PLACEMENT NOTES
+    # PLACEMENT
+    # Each cluster from the centre of its slice of the registers, ports or
+    # partition pins that it serves, all cut again on this layout
+    distances = []
     for cluster, box in boxes.items():
         if cluster not in expected:
             continue
@@ -600,9 +662,11 @@ def main():
         text = "%s at (%.1f, %.1f)" % (cluster, centre[0], centre[1])
         if centres:
             x, y = centres[index]
-            text += ", %.1f um from its slice's centre (%.1f, %.1f) of %d matches" % (
-                abs(centre[0] - x) + abs(centre[1] - y), x, y, found)
+            distance = abs(centre[0] - x) + abs(centre[1] - y)
+            distances.append((distance, cluster))
+            text += ", %.1f um from its slice's centre (%.1f, %.1f) of %d matches" % (distance, x, y, found)
         else:
+            distances.append((float("inf"), cluster))
             text += ", nothing matches %s" % " ".join(line["patterns"])
         others = [(gap(box, other) / units, name) for name, other in boxes.items() if name != cluster]
         if others:
@@ -610,6 +674,9 @@ def main():
         if any(overlap(box, zone) for zone in zones):
             text += ", in a sparse zone"
         note(text)
+    beyond = ["%s at %.1f um" % (cluster, distance) for distance, cluster in sorted(distances, reverse=True) if distance > FAR]
+    report(not beyond, "every cluster within %.0f um (x plus y) of its slice's centre, farthest %s (%s)" % (
+        FAR, "%s at %.1f um" % tuple(reversed(max(distances))) if distances else "none", listed(beyond, "beyond")))
 
     far = []
     registers = 0
