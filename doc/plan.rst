@@ -586,6 +586,13 @@ TIELOx1       1      ties every gate input and the flops' D
 TIEHIx1       1      for a change that needs a constant 1
 ============  =====  =============================================
 
+The four clusters below the lanes' configuration pins at the top carry a
+second BUFx2 (21 cells, 2.42 um2), so that one buffer can repeat a wire
+along the lanes while the other drives only the short stub up to a lane
+pin. Instances are named ``spare_CLUSTER_CELL_N``, and a cluster line's
+extra cells are numbered on from the mix's cells of the same kind, here
+``spare_lanes0_BUFx2_1``.
+
 Only sizes that the flow's dont-use list allows are used, and the delay
 cells are those that the hold stage frees for itself. We size the spare
 area at about 1% of each level's cell area, since stepping B's lane sits
@@ -602,7 +609,7 @@ fce_order  17        340     39.91 um2   six along the tracker entries, five
                                          along the pending writes, four by
                                          the lane ports, two by the grant
                                          and lookup registers
-fce_top    11        220     25.82 um2   four by the register bank and one
+fce_top    11        224     26.11 um2   four by the register bank and one
                                          by the AHB-Lite slave (fabric_clk),
                                          one by the descriptor and pass
                                          control, one by the metadata router,
@@ -626,15 +633,57 @@ costing a timing path anything that matters at 1 GHz, which is about the
 spacing of the clusters inside each group.
 
 The anchors come from the scan stage's first placement, which is not timing
-driven. The timing-driven placement that follows moves the top's register
-bank, AHB-Lite slave and pass control some 35 to 58 um east, so the top's
-clusters by those registers end up 36 to 80 um west of them (spare
-inventory, integration note). Placing the spares after the timing-driven
-placement instead, and placing again around them, was laid out once: the
-lane's setup slack at SS fell from +31.5 to -7.4 ps, the top's from +12.4
-to -51.3 ps, and with the spares placed after it without a second
-placement stepping B's lane reached 54.3% utilization. We keep the scan
-stage, at the cost of longer wires for a change by the top's register bank.
+driven. The global stage then places every cell again from the start, on a
+netlist with 3,722 port buffers more, and left to itself it puts the top's
+register bank, AHB-Lite slave and pass control 30 to 47 um east (the means
+of their registers). Timing does not cause the move, since a placement that
+was not timing driven moved them the same way and one that started from the
+scan stage's places kept them. Two other fixes failed. Spares placed after
+the timing-driven placement took stepping B's lane to 54.3% utilization and
+the top's setup slack at SS to -6.5 ps, and placing the logic again around
+fixed clusters gave -7.4 ps in the lane and -51.3 ps in the top.
+
+We therefore hold the groups that the top's ``spare_regions`` names (the
+register bank, the AHB-Lite slave and pass control) in placement regions
+during the global placement. The scan stage makes one inclusive region for
+each group, the extent of its registers as the first placement put them,
+counting only the registers within ``spare_region_margin`` (40 um) of the
+group's anchors. The margin comes from pass control, whose flops around the
+register bank lie within 37 um of its anchor, while its 34 flops by the
+lanes' done and status pins lie 74 um and more away and stay free. The
+place stage removes the regions before legalization, because the legalizer
+keeps every other cell out of a region, even an inclusive one, and would
+push the groups' logic away from them. The lanes and fce_order have no
+regions.
+
+Each cluster must lie within 20 um, in x plus y, of the centre of its slice
+on the final layout, with the registers cut again as the scan stage cuts
+them (a partition pin counts where it is, so the clusters below the lanes
+read 6 um). The spare inventory reads these distances from the final DEF
+and fails otherwise. Every cluster of every level meets the rule, so it
+judges all of them, not only the three groups at the top. A top layout from
+the spare-anchor change, against release 1.2's, in the flow's report after
+extraction:
+
+=================================  ======================  ======================
+figure                             release 1.2             spare-anchor change
+=================================  ======================  ======================
+registers0 to 3 from their slices  60.3, 58.0, 54.7, 50.0  14.5, 14.1, 13.9, 12.8
+ahb from its slice                 35.6                    4.7
+pass from its slice                43.0                    12.6
+farthest other cluster             router, 7.7             router, 9.4
+setup at SS, func / shift          +5.3 / +653.9 ps        +11.0 / +663.1 ps
+hold at FF                         +13.4 ps                +11.9 ps
+utilization                        9.0%                    9.2%
+spare cells                        220, 25.82 um2 (1.23%)  224, 26.11 um2 (1.21%)
+router violations                  0                       0
+=================================  ======================  ======================
+
+Distances are in um, slack from the functional mode unless the shift mode
+is named. The worst setup and hold paths stay the color-cache
+inputs into the lanes, whose budgets count from the top's mean clock
+arrival. Hold at FF stays over the final margin of 8 ps. The lanes and
+fce_order are unchanged, so stepping B's lane stays at 53.2%.
 
 * Gate inputs sit on the cluster's own tie-low cell and gate outputs are
   open. Spare gates and tie cells are fixed and dont_touch, so no repair
