@@ -42,6 +42,7 @@ signoff:
 	  $(STEP) $(level)/scan-shift $(level)/build $(MAKE) LEVEL=$(level) scan-shift SCAN_STAGE=final; \
 	  $(STEP) $(level)/check-targets $(level)/build $(MAKE) LEVEL=$(level) check-targets;)
 	@$(STEP) fce_top/check-floorplan-faults fce_top/build $(MAKE) check-floorplan-faults-top
+	@$(STEP) block/spare-inventory "$(addsuffix /build,$(LEVELS))" $(MAKE) spare-inventory
 	@$(STEP) fce_lane/supply-map fce_lane/signoff $(MAKE) supply-map SUPPLY_LEVEL=fce_lane
 	@$(STEP) block/xcheck "" $(MAKE) xcheck
 	@$(STEP) block/flat-timing "$(addsuffix /build,$(LEVELS))" $(MAKE) flat-timing
