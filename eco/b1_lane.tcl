@@ -125,20 +125,23 @@ puts "load enable: [$gate getName]/[[$enable_term getMTerm] getName] on [$close_
 # EXPAND_ONLY REGISTER
 # The free spare flop nearest the pin, in a config cluster, already on a
 # leaf of the core clock and in a chain, takes the input on D, so that the
-# pin loads the top with a flop's input and a few micrometres of wire. Its
-# QN, the inverted expand_only_q, which already drives the next scan input,
-# gains a spare buffer beside it that drives the 90 um up the lane to the
-# SINGLE result's gate.
+# pin loads the top with a flop's input and a few micrometres of wire. The
+# delay cells go by the flop, and its QN, the inverted expand_only_q, which
+# already drives the next scan input, gains the buffer of the flop's own
+# cluster, which drives the 90 um up the lane to the SINGLE result's gate.
+# Taken by the pin instead, they crossed from one cluster to the other in
+# the rows under the south pins, where the held route could not close.
+set register [take_spare SDFHx1_ASAP7_75t_R $pin_x 0]
+lassign [centre_of $register] register_x register_y
 set delayed $expand_only
 set index 0
 foreach master $b1_lane_delay {
-  set cell [take_spare $master $pin_x 0]
+  set cell [take_spare $master $register_x $register_y]
   set next [new_net b1_expand_only_$index]
   connect_spare $cell [list A $delayed Y $next]
   set delayed $next
   incr index
 }
-set register [take_spare SDFHx1_ASAP7_75t_R $pin_x 0]
 connect_spare $register [list D $delayed]
 # The spare flop that holds each register of the RTL, for the proof
 set file [open $out/registers.txt w]
@@ -146,8 +149,14 @@ puts $file "[$register getName] expand_only_q"
 close $file
 set register_n [[$register findITerm QN] getNet]
 lappend changed_nets [$register_n getName]
-lassign [centre_of $register] register_x register_y
-set register_buffer [take_spare BUFx2_ASAP7_75t_R $register_x $register_y]
+regexp {^(spare_.+_)[A-Za-z0-9]+_[0-9]+$} [$register getName] -> cluster
+set own_buffer [lsearch -inline -glob [lmap inst [$block getInsts] {expr {[string match ${cluster}BUFx2* [$inst getName]] && [spare_free $inst] ? $inst : [continue]}}] *]
+if {$own_buffer ne ""} {
+  lassign [centre_of $own_buffer] buffer_x buffer_y
+} else {
+  lassign [list $register_x $register_y] buffer_x buffer_y
+}
+set register_buffer [take_spare BUFx2_ASAP7_75t_R $buffer_x $buffer_y]
 set expand_only_n [new_net b1_expand_only_n]
 connect_spare $register_buffer [list A $register_n Y $expand_only_n]
 

@@ -243,12 +243,12 @@ dict for {net_name pins} $partition_pins {
   set previous [[lindex $pins 0 1] getNet]
   foreach item [lsort -integer -index 0 $pins] {
     lassign $item distance term x y
-    set buffer [take_spare BUFx2_ASAP7_75t_R $x $y]
+    set stub_buffer [take_spare BUFx2_ASAP7_75t_R $x $y]
+    lassign [centre_of $stub_buffer] stub_x stub_y
+    set buffer [take_spare BUFx2_ASAP7_75t_R $stub_x $stub_y]
     set name [[$term getInst] getName]_[[$term getMTerm] getName]
     set branch [new_net b1_$name]
     connect_spare $buffer [list A $previous Y $branch]
-    lassign [centre_of $buffer] buffer_x buffer_y
-    set stub_buffer [take_spare BUFx2_ASAP7_75t_R $buffer_x $buffer_y]
     set stub [new_net b1_${name}_stub]
     connect_spare $stub_buffer [list A $branch Y $stub]
     move_pin $term $stub
