@@ -11,7 +11,10 @@ and added R3-1 to R3-13. Release 1.0 was then read as chip integration
 would read it at hand-off, which added R4-1 to R4-6. The plan for spare
 cells and the metal-only stepping B1 was reviewed before any design work
 and added SP-01 to SP-06, and the reading of release 1.1 added R5-1 and
-R5-2. Each row gives the
+R5-2. The plan for boundary drive, reserved pin tracks and spare anchors was
+reviewed the same way before any design work and added BD-01 to BD-06, and
+the reading of release 1.2 as a block handed over for tapeout added R6-1 to
+R6-8. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it. A
 row stays open until that test or run exists and passes.
 
@@ -450,3 +453,124 @@ row stays open until that test or run exists and passes.
      - ``make mutant-proofs`` (run record Mutant survivor proofs), with
        its planted fault
      - closed: argued, not proved
+   * - BD-01
+     - A transition budget equal to BUFx2's slew into the pin's own load
+       leaves no room for any top wire (1.2 to 1.7 ps per um at SS), and a
+       second buffer after a color-cache port buffer costs about 29 ps.
+     - serious
+     - Each class of partition input takes the model driver plus the
+       longest top wire of that class and a margin (6 um at the color-cache
+       links, 15 um elsewhere); setup is closed with it, hold keeps the bare
+       BUFx2, and each view carries the result as the pin's max transition
+       (plan, section Partition input transitions).
+     - Lane, fce_order and top sign-off runs with the budgets; flat slew at
+       SS, TT and FF
+     - open: release run R16 to come
+   * - BD-02
+     - B1's top drives each lane's cfg_expand_only from the one BUFx2 of the
+       cluster below that lane, which also drives the chain.
+     - serious
+     - Each cluster below a lane carries a second BUFx2 that drives only the
+       stub to the slot.
+     - B1 top sign-off and flat slew of B1
+     - open: release run R16 to come
+   * - BD-03
+     - Anchoring spares on the final placement cost setup and the lane's
+       utilization bound twice in release 1.2.
+     - serious
+     - Inclusive regions hold the top's register bank, AHB-Lite slave and
+       pass control around their clusters' anchors through global placement;
+       the lane and fce_order keep their anchors.
+     - Spare inventory distance rule (20 um, planted fault caught); top
+       setup at SS; utilization of stepping B's lane
+     - open: release run R16 to come
+   * - BD-04
+     - Stepping B's ECO can take a slot, and a blockage left in the top stops
+       B1's route from reaching it.
+     - serious
+     - Slots are blockages in the lane's own database; the B1 scripts remove
+       the blockage over the slot they take.
+     - Floorplan check of A, B and B1 with a planted wire, a removed
+       blockage and a pin on a slot
+     - open: release run R16 to come
+   * - BD-05
+     - The lane's model drives its clock pin faster than the top's tree
+       does, and repair does not buffer clock nets.
+     - minor
+     - The clock pin takes the south pins' model (BUFx2 and 15 um), about
+       40 ps at SS, which the top's leaf buffer meets and the top's sign-off
+       checks at the pin.
+     - Top clock tree stage; flat slew
+     - open: release run R16 to come
+   * - BD-06
+     - Neither Liberty nor the constraints limit fanout, so a fanout rule in
+       the flat check could never fail.
+     - minor
+     - The flat check judges slew and capacitance, and notes fanout as not
+       judged.
+     - Flat check seen to fail on release 1.2's layouts (8 violators in each
+       SS session of A, B and B1)
+     - closed
+   * - R6-1
+     - The flat check printed slew violators and passed; 340 ps against 320
+       at ``u_config.slot_stride_q[1]`` in every lane.
+     - serious
+     - The flat check fails on any slew or capacitance violator. The cause
+       was the lane's final hold stage, whose HB1xp67 at the south pin drove
+       125 um of wire; that stage now repairs the nets of its delay cells.
+     - Flat timing of A, B and B1 in R16; pending row until it passes
+     - open
+   * - R6-2
+     - The top's setup at SS fell from +27.0 ps (R13) to +3.3 ps (R15).
+     - moderate
+     - Route-stage hold cells on the port net of ``cc_rd_ready`` had slowed
+       every branch; hold repair now leaves the lane's link input nets and
+       their input buffers alone. The top's worst path then moves to the
+       lanes' scan outputs, whose drivers the lane now holds near the pins.
+     - Top sign-off in R16
+     - open
+   * - R6-3
+     - The top's core registers seemed to arrive from 244 ps against a mean
+       of 477 ps.
+     - minor
+     - Those were fabric-clock spare flops counted by name; the clock check
+       sorts registers by clock. No port register was early.
+     - Hierarchy clocks of the three steppings
+     - open: release run R16 to come
+   * - R6-4
+     - B1's lane pin found a free track only because the top happened to
+       route so.
+     - serious
+     - Six reserved slots (BD-04), published in the integration note,
+       section Pins.
+     - Floorplan check of A, B and B1 lane and top
+     - open: release run R16 to come
+   * - R6-5
+     - The top's spare clusters lay 36 to 80 um west of their registers.
+     - moderate
+     - BD-03.
+     - Spare inventory of the final layouts
+     - open: release run R16 to come
+   * - R6-6
+     - No test drove a FORMAT write abandoned at a falling fabric_rst_n.
+     - moderate
+     - Directed case at the ports in every stepping, with a read in the
+       first cycle after the reset and a later read; a slave phase kept
+       through the reset is caught (bench faults).
+     - Bench run ``fabric_reset,expand_reset`` of every configuration;
+       ``tb/faults.sh``
+     - open: release run R16 to come
+   * - R6-7
+     - Several scripts began with a summary header.
+     - minor
+     - Headers removed; what a reader needs is in the plan's Project
+       scripts and the tools notes.
+     - Reading of every file outside the RTL
+     - closed
+   * - R6-8
+     - The bench faults script stopped on a pattern that the B1 patch no
+       longer held, and no step ran it.
+     - moderate
+     - The pattern follows the patch's ``expand_only_q``.
+     - ``make bench-faults``
+     - closed

@@ -77,24 +77,38 @@ Lane partition pins
 ~~~~~~~~~~~~~~~~~~~
 
 Inside the block each lane has its color-cache pins on its north edge, as
-above, and its other 359 pins on the south edge between x = 19.0 and
-39.0 um in the lane's frame, on M3 and M5, where the top's wires from the
-descriptor, the tracker and the metadata router meet them. Stepping B1 adds
-one:
+above, and its other pins on the south edge between x = 19.0 and 39.0 um in
+the lane's frame, on M3 and M5, where the top's wires from the descriptor,
+the tracker and the metadata router meet them.
 
-=================  =====  ======  ========================================
-pin                layer  x (um)  notes
-=================  =====  ======  ========================================
-cfg_expand_only    M3     35.001  stepping B1 only, 0.018 x 0.037 um, on
-                                  an M3 track with three free tracks on
-                                  each side and no wire of the lane, or of
-                                  the top below any lane, within spacing;
-                                  the other cfg_* pins lie from 20.46 to
-                                  38.99 um; registered beside the pin
-                                  behind two spare delay cells, so it
-                                  loads the top with about 2 fF, with the
-                                  500 ps input budget of the cfg_* pins
-=================  =====  ======  ========================================
+Six M3 tracks of that edge are reserved for inputs of later steppings, and
+no stepping A net takes them. Pin placement keeps 0.15 um clear of each. The
+lane closes the track and its spacing on each side (x +- 0.027 um) with a
+routing blockage for 2 um from its edge, so that stepping B's ECO route
+keeps it free, and the top closes the same band from each lane's edge down
+to the spare clusters 6 um below, so that a later stepping's driver there
+can reach the slot. Taking a slot removes the two blockages, which changes
+no mask.
+
+========  =====  =======  ==============================================
+slot      layer  x (um)   state
+========  =====  =======  ==============================================
+cfg0      M3     22.005   free, among the cfg_* pins
+cfg1      M3     26.505   free, among the cfg_* pins
+tracker0  M3     28.521   free, beside the tracker link
+tracker1  M3     31.509   free, beside the tracker link
+cfg2      M3     32.985   stepping B1: cfg_expand_only
+cfg3      M3     37.989   free, among the cfg_* pins
+========  =====  =======  ==============================================
+
+Stepping B1's ``cfg_expand_only`` takes the configuration slot nearest the
+middle of the cfg_* pins. It is registered beside the pin behind two spare
+delay cells, so it loads the top with about 2 fF, and it has the 500 ps
+input budget of the cfg_* pins. In the top a spare buffer of the cluster
+below each lane drives only the stub to the pin, and the other buffer of
+that cluster repeats the chain along the lanes. ``make check-floorplan``
+holds every slot free and blocked in each lane of steppings A and B, the
+unused slots in B1, and the top's band below every lane.
 
 Power
 -----
@@ -372,11 +386,17 @@ while its clock, scan enable and place in the chain stay, so the chains
 keep their lengths and order.
 
 The clusters are placed on the scan stage's first placement, which is not
-timing driven. The timing-driven placement after it moves the top's register
-bank, AHB-Lite slave and pass control east, so the top's clusters by those
-registers lie some 36 to 80 um (in x plus y) west of the registers that
-they serve (plan, section Spare cells). The four clusters named lanes sit
-6 um below each lane's configuration pins.
+timing driven. In the tables above, from release 1.2, the timing-driven
+placement after it moved the top's register bank, AHB-Lite slave and pass
+control east, so the top's clusters by those registers lay some 36 to 80 um
+(in x plus y) west of the registers that they serve. From release 1.3 those
+three groups are held in regions around their clusters' anchors through the
+timing-driven placement, and the spare inventory fails any cluster more
+than 20 um from the centre of the registers that it serves (plan, section
+Spare cells); the top's layout of run R16a reads 3.5 to 12.2 um for them. The
+four clusters named lanes sit 6 um below each lane's configuration pins and
+from release 1.3 hold a second BUFx2, which drives only the stub up to the
+lane's pin slot. The tables are renewed from the release run of 1.3.
 
 .. figure:: images/fce_lane.spares.png
    :width: 300

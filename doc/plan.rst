@@ -511,6 +511,18 @@ budgets count with a minimum delay of 0. The links from the lanes' outputs
 to the port buffers meet hold by 35 ps or more before repair, so the
 global-route repair leaves them alone (R09: 365 hold cells, 1,581 before).
 
+The top's own core registers read 244 to 486 ps at SS in release 1.2's
+hierarchy clock lines, against a mean of 477 ps. The early ones were the ten
+spare flops of the clusters by the register bank and the AHB-Lite slave
+(244 to 246 ps), which hang on fabric_clk by design and were counted with
+the core registers because the script sorted registers by name. Without
+them the core registers ran 465.7 to 486.2 ps. None of the ten is a port
+register, and ``at_mean_arrival`` takes each clock's own registers, so no
+core port budget counted from them. The script now sorts registers by the
+clock that reaches them. Of the top's core registers, 145 are port
+registers of the metadata port and scan tails, at 471.9 to 480.5 ps, within
+6 ps of the mean.
+
 Repair on global routes reads some hold paths better than extraction does,
 most of all a long wire from an input port to a hold buffer: a lane's
 configuration input read +15.8 ps there and +1.2 ps once routed. Every level
@@ -520,6 +532,107 @@ parasitics and gives the endpoints under a final margin hold cells by ECO,
 than alone, and 8 ps in fce_order and the top. The same stage repairs slew
 on the scan enable nets, which both modes hold constant, so that no repair
 before it sees their slew (run record Pin plan of the lane's north edge).
+
+Partition input transitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Through release 1.2 each partition was closed with a BUFx2 at every input
+pin and nothing else, so neither level bounded the transition at the pin.
+A budget equal to BUFx2's own slew into the pin would leave the top no wire
+at all, since each micrometre of wire adds 1.2 to 1.7 ps at SS. Each class of
+input therefore takes the model driver, a BUFx2, plus the longest wire that
+the top's floorplan gives that class, plus a margin:
+
+=========  ==========================  =========  ======  =====
+level      class                       top wire   margin  model
+=========  ==========================  =========  ======  =====
+fce_lane   color-cache links (cc_*)    3 um       3 um    6 um
+fce_lane   south pins and clock        10 um      5 um    15 um
+fce_order  every input and clock       10 um      5 um    15 um
+=========  ==========================  =========  ======  =====
+
+A color-cache input hangs from the top's port buffer right above the lane.
+The south pins of a lane are driven from the top's rows in the 6 um between
+the lane and its spare clusters, anywhere along the 20 um pin window, and
+fce_order's pending-write pins hang from port buffers about 10 um away. At
+0.173 fF/um the model wires are 1.04 fF and 2.60 fF, and their resistance
+adds under 0.3 ps, so the wire counts as load.
+
+The partition's constraints give setup this driver and wire
+(``set_load -max -wire_load``) and keep the bare BUFx2 for hold, because the
+top may drive a pin faster than its budget. The timing view of each corner
+carries, as every input pin's max transition, the transition that the model
+gives at that pin with its own load inside the block at that corner
+(``flow/views.tcl``). The top's repair and its sign-off hold that limit, so
+a long top wire gets a buffer. Read from the views of run R16a:
+
+=========  ==========================  ============  ============  ============
+level      class                       SS            TT            FF
+=========  ==========================  ============  ============  ============
+fce_lane   color-cache links           19 to 59 ps   12 to 37 ps   9 to 26 ps
+fce_lane   south pins                  25 to 206 ps  16 to 130 ps  11 to 87 ps
+fce_lane   clock                       57 ps         37 ps         26 ps
+fce_order  pending-write pins          29 to 84 ps   18 to 53 ps   13 to 37 ps
+fce_order  other inputs                25 to 153 ps  16 to 96 ps   11 to 66 ps
+fce_order  clock                       49 ps         32 ps         23 ps
+=========  ==========================  ============  ============  ============
+
+The upper ends are pins that feed a long wire inside the block, which the
+block's own repair holds under the 320 ps limit with the model driver.
+
+The clock pins take the south pins' model, where the BUFx2 alone gave
+26 ps at SS. The top's tree drives each partition's clock pin from a leaf
+buffer of its own (BUFx12f, 30.4 ps at SS in release 1.2), and repair does
+not buffer clock nets, so the budget is held by the tree's settings and
+checked at the pin by the top's sign-off.
+
+The flat slew of 340 ps at ``u_config.slot_stride_q[1]`` that release 1.2
+read inside every lane was not the top's wire. The lane's final hold stage
+had put an HB1xp67 beside the south pin, which drove 125 um of wire to the
+register in the north band, and the lane alone read the same 340 ps with
+the flow's extraction. That stage now repairs slew once more after its hold
+cells.
+
+The top's setup margin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst setup slack at SS fell from +27.0 ps in release 1.1 (R13)
+to +3.3 ps in release 1.2 (R15), on ``cc2_rd_ready`` into lane 2. Between
+the two runs lane 2's clock pin moved 46 ps earlier and the top's mean
+arrival 51 ps earlier, a net gain of 4 ps, and the port buffer's stage grew
+by 1.3 ps. The lane's setup at that pin in its view grew from 193.7 to
+220.3 ps. The lane's hold repair on global routes had put a BUFx2 and an
+HB2xp67, 79 ps at SS, on the port net of ``cc_rd_ready``, ahead of every
+load, for the hold of one branch to ``u_fetch.read_valid_q``, so the setup
+branch to ``u_fetch.request_index_q`` paid for it too. The lane alone read
+that input at +34 ps against +73 ps in R13. Hold repair now leaves alone
+the port nets of the lane's color-cache inputs that feed logic, and their
+input buffers, and puts its delay cells on the branch that needs them. The
+lane alone reads ``cc_rd_ready`` at +74 ps again.
+
+With that cause gone, the top's worst path moves to the lanes' scan
+outputs, which cross about 100 um of the top and fce_order's M7 to the
+top's own scan ports with the top's 500 ps budget in functional mode. Two
+things of the new layouts bound it:
+
+* Placement pulled the driver of a lane's scan output towards the chain's
+  last flop, 60 um from the pin, so the top met 18 fF of the lane's own wire
+  at the pin and missed by 47.5 ps at SS. The lane now holds those drivers
+  ten rows from their pins (held at the pins' own rows they left the router
+  16 violations).
+* Each level's budgets count from its own mean arrival, and the 5% clock
+  derate on the top's branches of the tree, to a lane's pin and to the
+  top's registers, costs a lane's ports 30 to 50 ps at the top that the
+  lane alone does not see. Adding 25 ps to every lane budget was laid out
+  once (run R16a): the lane's own setup fell to +3.6 ps and the top read
+  +4.8 ps, so the budgets stay as they are.
+
+In run R16a the top reads +13.9 ps at SS in the flow's report, on lane 2's
+``scan_out[3]`` into ``scan_out[11]``, short of R13's +27.0 ps. Read the
+same way, with the flow's extraction, the color-cache inputs come to
++25.8 ps or more, where R15's layout read +5.4 ps at ``cc2_rd_ready``. The lane's chains end on flops in its north
+band, 100 um from the scan pins, and a chain that ends by its pin is the
+next step.
 
 Stepping B
 ----------
