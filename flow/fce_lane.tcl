@@ -118,6 +118,7 @@ set output_buffers 1
 set pinned_output_drivers {scan_out*}
 set pinned_driver_row 10
 set port_buffer_master BUFx2_ASAP7_75t_R
+set kept_port_wires {}
 set place_density 0.62
 
 # CLOCK TREE

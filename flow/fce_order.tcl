@@ -80,6 +80,7 @@ set scan_exclude {}
 set port_buffers {}
 set output_buffers 1
 set port_buffer_master BUFx2_ASAP7_75t_R
+set kept_port_wires {}
 set place_density 0.60
 
 # CLOCK TREE

@@ -134,6 +134,7 @@ for {set chain 0} {$chain <= 20} {incr chain} {
 }
 set port_buffers [concat {cc0_* cc1_* cc2_* cc3_* pw_*} $partition_chain_ports]
 set port_buffer_master BUFx2_ASAP7_75t_R
+set kept_port_wires {cc0_* cc1_* cc2_* cc3_*}
 set output_buffers 0
 set place_density 0.60
 # The register bank, AHB-Lite slave and pass control stay in regions around

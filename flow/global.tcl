@@ -54,10 +54,17 @@ if {[llength $port_buffers]} {
     set buffer [insert_buffer -buffer_cell $port_buffer_master -net [[$term getNet] getName] \
       -buffer_name port_buffer -net_name port_net -location [list $x $y]]
     set_dont_touch $buffer
-    # Its wire to the partition pin is kept too. A repair buffer that
-    # placement's slew estimate put there cost the top 22 ps of setup at
-    # cc1_rd_ready, where the port buffer alone meets the pin's budget.
-    if {[$term getIoType] eq "INPUT"} {
+    # The wire of a short link to its partition pin is kept too. A repair
+    # buffer that placement's slew estimate put there cost the top 22 ps of
+    # setup at cc1_rd_ready, where the port buffer alone meets the pin's
+    # budget. A long one, such as a scan input's, needs its repeaters.
+    set kept 0
+    foreach pattern $kept_port_wires {
+      if {[string match $pattern [$term getName]]} {
+        set kept 1
+      }
+    }
+    if {[$term getIoType] eq "INPUT" && $kept} {
       set pin_net [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet]
       $pin_net setDoNotTouch 1
     }
