@@ -379,10 +379,10 @@ row stays open until that test or run exists and passes.
        cell to mend it.
      - serious
      - Spare flops are clocked and stitched in stepping A, so B1 edits no
-       chain and no clock.
-     - Stepping B1's lane takes one spare flop for ``expand_only_q`` and the
-       top six for its new registers, each already on its clock's leaf and
-       chain; only D and the output are rewired.
+       chain and no clock. Stepping B1's lane takes one spare flop for
+       ``expand_only_q`` and the top six for its new registers, each
+       already on its clock's leaf and chain; only D and the output are
+       rewired.
      - Scan shift through every chain of the B1 lane and of the B1 top with
        it, and B1's flat hold in shift mode at FF, in runs R14 and R15
      - closed

@@ -935,6 +935,19 @@ Verification
   four-state simulation in which no control output is unknown after reset,
   flat timing across the hierarchy, utilization, the SLVT share and the
   floorplan rules.
+* ``tb/faults.sh`` plants one fault for each of the testbench's later checks
+  in a copy of the RTL and expects the run of that check to fail with its
+  message. It is run from the project's root as ``sh tb/faults.sh [WORK_DIR]``
+  (``build/tb_check/faults`` by default) after ``make eco-rtl eco-b1-rtl``,
+  which ``make bench-faults`` does first, and ends with ``BENCH FAULTS PASS``.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+Each script is called by its make target. What neither the target nor the
+code shows is noted here.
+
+================================  ==============================================
 script                            notes
 ================================  ==============================================
 ``scripts/signoff_step.sh``       Runs one step of ``make signoff``, logs it in
@@ -950,6 +963,14 @@ script                            notes
                                   names the lane's netlist and parasitics and
                                   the top's folder, so that every stepping can
                                   be read. fce_order is always stepping A's.
+``scripts/flat_timing.tcl``       Takes its inputs from the environment that
+                                  ``make flat-timing`` sets, and reads
+                                  fce_order from ``build/fce_order``. Each
+                                  session fails on a setup or hold miss and on
+                                  any pin over Liberty's max transition or max
+                                  capacitance, and lists the violators in its
+                                  summary. Fanout has no limit and is only
+                                  noted.
 ``scripts/compare_clocks.py``     Holds the ``clocks.CORNER.summary`` files of
                                   one stepping to another's. A metal-only
                                   revision adds no register and edits no clock
@@ -972,17 +993,3 @@ script                            notes
                                   piece of an abstract with an equal share per
                                   piece.
 ================================  ==============================================
-=======
-* ``tb/faults.sh`` plants one fault for each of the testbench's later checks
-  in a copy of the RTL and expects the run of that check to fail with its
-  message. It is run from the project's root as ``sh tb/faults.sh [WORK_DIR]``
-  (``build/tb_check/faults`` by default) after ``make eco-rtl eco-b1-rtl``,
-  which ``make bench-faults`` does first, and ends with ``BENCH FAULTS PASS``.
-
-Project scripts
-~~~~~~~~~~~~~~~
-
-Each script is called by its make target. What neither the target nor the
-code shows is noted here.
-
-================================  =======================================
