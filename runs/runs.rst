@@ -592,3 +592,25 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      -
      - :doc:`r15_release`
+   * - R16a
+     - 3bad3da to eabd52b
+     - fce_lane, fce_order, fce_top
+     - release 1.3's base for stepping A, ten layouts from the flow's report: input transition budgets, pin slots, the top's spare groups in regions, hold repair off the lane's link inputs; R16a10 kept (top +6.0 ps), steppings B and B1 built on it
+     - +6.0
+     -
+     - +8.0
+     -
+     - 0
+     -
+     - :doc:`r16a_base`
+   * - R16b
+     - 28350ea, eabd52b
+     - fce_lane, fce_order, fce_top
+     - plain sign-off runs of R16a's layouts: lane and fce_order fail only the record of their figures; the top of R16a8 failed five lane scan inputs' slew budget, mended in R16a10
+     - +27.6
+     -
+     - +9.3
+     -
+     - 0
+     -
+     - :doc:`r16a_base`

@@ -32,6 +32,27 @@ failed on the check's own reading of the configuration's name and was
 mended in 0ef8964. 7106e89 changes no input of any stage against 0ef8964.
 The figures below are R15's, equal to R14's.
 
+Release 1.3 is in progress and not signed off. Its base for stepping A is
+built by the committed flow (run record `runs/r16a_base.rst`): every partition input now carries a transition
+budget that the partition is closed with and the top holds (plan, section
+Partition input transitions); six pin slots on each lane's south edge are
+reserved and blocked in the lane and below every lane at the top
+(integration note, section Pins); the top's register bank, AHB-Lite slave
+and pass control are held by their spare clusters (3.5 to 12.2 um, where
+release 1.2 had 36 to 80 um); the lane's hold repair no longer slows its
+color-cache inputs, which was the cause of the top's setup drop from R13
+to R15; and the final hold stage repairs the slew of its delay cells, which
+was the 340 ps that flat timing read inside every lane. Plain sign-off
+runs of that base (R16b) pass every check of `fce_lane`, `fce_order` and
+`fce_top` but the record of their figures, which changed with the layouts,
+and the top's `levels` item, which waits for passing partition runs; the
+top reads +23.5 ps of setup at SS and +5.1 ps of hold at FF. Steppings B
+and B1 build on the new base by the same scripts, B1's lane pin on a
+reserved slot; their flat timing fails on 321.5 ps of slew at one gate of
+stepping B's patch in every lane. No release run of 1.3 has been made, so
+release 1.2 below stays the signed-off release and the figures in the
+table below are still R15's.
+
 Release 1.1 is commit e7171b5 (run R13), signed off under the release bars
 for `fce_lane`, `fce_order`, `fce_top`, `fce_lane_b` and `fce_top_b`; it
 gives the lane's color-cache pins a published order, keeps a sparse zone
@@ -82,8 +103,10 @@ section Measured sizes).
 Closed, in R15 unless another run is named:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`), with the rules
-  of steppings B and B1, and six rounds of design review (`doc/design_review.rst`,
-  46 rows, every one closed);
+  of steppings B and B1, and six rounds of design review of releases 1.0
+  to 1.2 (`doc/design_review.rst`, 46 rows, every one closed); the seventh
+  round, BD-01 to BD-06 and R6-1 to R6-8 for release 1.3, has three rows
+  closed and eleven open until R16;
 - the Murphi models of the tracker (`make model`, outside CI);
 - the reference model, the RTL of all three levels (frozen at commit
   24895d5, with stepping B's and B1's patches), and the testbench of the
@@ -157,36 +180,54 @@ New in release 1.2:
 - the design review's rows SP-01 to SP-06, R5-1 and R5-2
   (`doc/design_review.rst`).
 
-Open in release 1.2, or held with a weaker check than wanted:
+Open in release 1.2, or held with a weaker check than wanted (the items
+that release 1.3's base mends say so; none of them is signed off until its
+release run):
 
-- flat timing at SS reads a slew of 340 ps (limit 320) at the input of
-  `u_config.slot_stride_q[1]` inside each lane, in every stepping, where
-  the top's driver takes the place of the lane's input model; the lane's
-  own sign-off run, which judges slew, passes;
-- margins: fce_top's setup slack at SS is +3.3 ps at sign-off (+27.0 ps in
-  release 1.1), on the color-cache input `cc2_rd_ready` into lane 2, whose
-  400 ps budget counts from the top's mean clock arrival (482 ps at SS) and
-  ends at the lane's own setup (220 ps); fce_order's hold slack at FF is
-  +9.95 ps, at its final hold margin of 8 ps;
+- release 1.3 as a whole: no `make signoff` of it has been made (R16 to
+  come), and no run with `--record` has renewed `runs/signoff.csv`. Its
+  base (R16a) was signed off level by level as R16b: `fce_lane` and
+  `fce_order` pass every check but the record of their figures, which
+  changed with the layout (wire length, power), and the top passes every
+  check but the record and `levels`, which needs passing partition runs
+  (run record R16a). The top's drop in those runs leaves the lanes'
+  currents out and is no figure of the block;
+- steppings B and B1 on release 1.3's base were built by `make eco-b1`
+  only (R16a): B1's lane takes slot cfg2, both held routes close, and the
+  floorplan checks pass, but their sign-off runs, proofs, clocks and scan
+  shift have not been run, and their flat timing fails on 321.5 ps at
+  `eco_09542/Y`, a gate of stepping B's patch, which stepping B's ECO script
+  does not repair for slew;
+- flat timing at SS read a slew of 340 ps (limit 320) at the input of
+  `u_config.slot_stride_q[1]` inside each lane in every stepping of
+  release 1.2. The cause was the lane's own final hold stage, whose HB1xp67
+  beside the south pin drove 125 um of wire; the flat check now fails on
+  it (8 violators in each SS session of A, B and B1), and on release 1.3's
+  base stepping A reads no violator (worst slew slack +47.0 ps). It stays
+  in `signoff/pending` until B and B1 read clean too;
+- margins: fce_top's setup slack at SS was +3.3 ps at sign-off in release
+  1.2 (+27.0 ps in release 1.1). The cause was two hold cells that the
+  lane's route-stage repair put on the port net of `cc_rd_ready` (plan,
+  section The top's setup margin). On release 1.3's base the color-cache
+  inputs read +25.8 ps or more at the top in the flow's report, and the
+  top's worst path moved to a lane's scan output; its sign-off runs read
+  +27.6 ps (R16a8) and +23.5 ps (R16a10, kept) at SS, so R13's +27.0 ps is
+  not held on the kept layout. Hold at FF is thinner on the new base: the
+  top +5.1 ps (release 1.2: +12.0), the lane +10.4 ps (+18.1), fce_order
+  +10.1 ps (+9.95); the lane's setup at SS is +33.9 ps (+43.3);
 - B1's own proofs read a copy of each routed netlist in which the spare
   flops that the change took bear their registers' names; under the spare
   names the equivalence tool found no partner for them and every try ended
   without a verdict (run record R14j). The sign-off command's equiv and rtl
   checks read the netlists as routed, spare names and all, and pass for both
   B1 levels;
-- the B1 lane's pin needs a track that is clear of the top's wires below
-  every lane, and such a track exists only as the top happens to route (one
-  top layout left none); stepping A reserves no track for a later lane pin;
-- the top's spare clusters by the register bank, the AHB-Lite slave and the
-  pass control lie 36 to 80 um west of those registers, because the anchors
-  come from the scan stage's first placement, which is not timing driven;
-  placing them later cost setup and utilization (run record R14a to R14i);
-- no test covers the interface's statement that a FORMAT write in progress
-  when fabric_rst_n falls is abandoned: no directed case makes a FORMAT
-  write whose data phase meets the falling reset. The outcome that the
-  statement gives (the register reads 0) is also what the register bank's
-  reset gives, so such a case could only tell an abandoned write from one
-  that lands after the reset rises;
+- release 1.2 holds no pin slot for a later lane input, its top's spare
+  clusters by the register bank, AHB-Lite slave and pass control lie 36 to
+  80 um west of their registers, and its bench drives no FORMAT write whose
+  data phase meets a falling fabric_rst_n. Release 1.3's base reserves six
+  slots per lane, holds those clusters within 20 um (3.5 to 12.2 um), and
+  its bench has the directed case in every stepping, which a slave phase
+  kept through the reset fails (`tb/faults.sh`); all three await R16;
 - mutant survivors, each argued here; the equivalence tool found every one
   NOT-EQUIVALENT at its own unit (`runs/mutant_proofs.rst`), so none is
   proved: fce_order 8 (it grants two ready candidates of lane 0 in the
@@ -212,8 +253,9 @@ Open in release 1.2, or held with a weaker check than wanted:
 - the top's drop with the lanes' own current maps and the chip-level
   figures come from a scratch analysis of release 1.0's layout; the hand-off
   map of the top rests on the equal-share model (integration note);
-- open items stand in `signoff/pending` alone, which is empty; the mutant
-  survivors above fail no check, so they are listed here;
+- open items stand in `signoff/pending` alone, which holds one row of the
+  project's own, the flat slew above; the mutant survivors above fail no
+  check, so they are listed here;
 - the SRAMs are the platform's fake macros with typical-only Liberty and no
   layout, so power, drop and the SRAM paths are estimates;
 - the block has about 83,000 placed cells against the estimate of 110,000
