@@ -403,6 +403,77 @@ if {[detailed_route_num_drvs] > 0} {
 }
 puts "router violations: [detailed_route_num_drvs]"
 
+# SLEW AFTER ROUTING
+# A new gate whose routed net breaks the slew limit at SS, less a margin,
+# takes the next allowed size of its kind, and its nets are routed again.
+# Placement's estimate read the net of an AO332x1 of the patch well under
+# the limit, and flat timing read it at 321.5 ps against 320 once routed.
+set slew_limit 304
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set upsized {}
+foreach inst $added {
+  set worst 0
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst <= $slew_limit} continue
+  if {![regexp {^(.+)x([0-9p]+)(f?_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind size rest]} continue
+  set sizes {1 2 3 4 5 6}
+  set stronger ""
+  foreach other [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
+    set master [$db findMaster ${kind}x$other$rest]
+    if {$master eq "NULL"} continue
+    set barred [lmap pattern $::env(DONT_USE) {expr {[string match $pattern [$master getName]] ? 1 : [continue]}}]
+    if {![llength $barred]} {
+      set stronger $master
+      break
+    }
+  }
+  if {$stronger eq ""} {
+    error "[$inst getName] ([[$inst getMaster] getName]) reads [format %.1f $worst] ps and has no larger size"
+  }
+  puts [format "%s: %.1f ps at SS, %s for %s" [$inst getName] $worst [[$inst getMaster] getName] [$stronger getName]]
+  lappend upsized [list $inst $stronger]
+}
+if {[llength $upsized]} {
+  global_route -start_incremental
+  foreach item $upsized {
+    lassign $item inst master
+    $inst swapMaster $master
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact [lmap item $upsized {lindex $item 0}] $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  foreach item $upsized {
+    foreach term [[lindex $item 0] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+  if {[detailed_route_num_drvs] > 0} {
+    detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+  }
+  puts "router violations after resizing: [detailed_route_num_drvs]"
+}
+puts "new gates resized for slew: [llength $upsized]"
+
 # FILL
 set fillers {}
 foreach flavor {R L SL} {
