@@ -590,8 +590,11 @@ The flat slew of 340 ps at ``u_config.slot_stride_q[1]`` that release 1.2
 read inside every lane was not the top's wire. The lane's final hold stage
 had put an HB1xp67 beside the south pin, which drove 125 um of wire to the
 register in the north band, and the lane alone read the same 340 ps with
-the flow's extraction. That stage now repairs slew once more after its hold
-cells.
+the flow's extraction. That stage now repairs the slew of the nets of its
+hold cells once more. On the new base one gate of stepping B's patch read
+321.5 ps once routed, where placement's estimate read its net well under
+the limit, so stepping B's ECO reads its new gates' nets from extraction
+after the route and gives a gate over 304 ps the next size.
 
 The top's setup margin
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,8 @@ control held by their spare clusters, and the fixes to the hold stage. Each
 is one layout of the levels with ``make LEVEL=fce_top report`` at 4 threads
 from the working tree between commits 3bad3da and 28350ea; slack is from
 the flow's own report after extraction (``build/LEVEL/report.func.log``).
-The layouts that stay are those of eabd52b (R16a10); the sign-off runs
+The layouts that stay are those of eabd52b (R16a10) for stepping A and
+of 975dd05 for steppings B and B1; the sign-off runs
 below were made on R16a8 and R16a10. No release run of 1.3 has been made yet.
 
 Runs
@@ -176,9 +177,18 @@ cells and buffer were taken by the new register and its own cluster. The
 flow's reports read B1's lane at +14.8 ps setup and +14.9 ps hold, B1's
 top at +4.0 and +7.8 ps. The floorplan checks of B's lane, B1's lane and
 B1's top pass, every unused slot blocked and free. Flat timing of B and B1
-fails two SS sessions each on four violators, ``u_laneN/eco_09542/Y`` at
-321.5 ps against 320: an AO332x1 of stepping B's patch that drives a long
-wire, whose slew stepping B's ECO script does not repair.
+first failed two SS sessions each on four violators,
+``u_laneN/eco_09542/Y`` at 321.5 ps against 320: an AO332x1 of stepping
+B's patch whose net placement's estimate read well under the limit.
+Stepping B's ECO now reads its new gates' nets from extraction after the
+route and gives a gate over 304 ps the next size (eco_09542 read 322.8 ps
+there and became AO332x2); B's lane then reads +15.0 ps setup and +14.3 ps
+hold in the flow's report, 53.2% utilization, and flat timing of B and B1
+passes 6 of 6 sessions each::
+
+  func SS max worst slack 15.4 ps, total negative 0.0 ps   (B; B1 15.2)
+  func SS max_slew 0 violators, worst slack 26.0 ps        (B and B1)
+  func FF min worst slack 13.4 ps, total negative 0.0 ps   (B and B1)
 
 Not run
 -------

@@ -48,8 +48,8 @@ runs of that base (R16b) pass every check of `fce_lane`, `fce_order` and
 and the top's `levels` item, which waits for passing partition runs; the
 top reads +23.5 ps of setup at SS and +5.1 ps of hold at FF. Steppings B
 and B1 build on the new base by the same scripts, B1's lane pin on a
-reserved slot; their flat timing fails on 321.5 ps of slew at one gate of
-stepping B's patch in every lane. No release run of 1.3 has been made, so
+reserved slot, and flat timing passes in all three steppings with no slew
+or capacitance violator. No release run of 1.3 has been made, so
 release 1.2 below stays the signed-off release and the figures in the
 table below are still R15's.
 
@@ -194,17 +194,17 @@ release run):
   currents out and is no figure of the block;
 - steppings B and B1 on release 1.3's base were built by `make eco-b1`
   only (R16a): B1's lane takes slot cfg2, both held routes close, and the
-  floorplan checks pass, but their sign-off runs, proofs, clocks and scan
-  shift have not been run, and their flat timing fails on 321.5 ps at
-  `eco_09542/Y`, a gate of stepping B's patch, which stepping B's ECO script
-  does not repair for slew;
+  floorplan checks and flat timing pass, but their sign-off runs, proofs,
+  clocks and scan shift have not been run. Stepping B's ECO script now
+  gives a new gate the next size where its routed net breaks the slew
+  limit (one gate, `eco_09542`, 322.8 ps before);
 - flat timing at SS read a slew of 340 ps (limit 320) at the input of
   `u_config.slot_stride_q[1]` inside each lane in every stepping of
   release 1.2. The cause was the lane's own final hold stage, whose HB1xp67
   beside the south pin drove 125 um of wire; the flat check now fails on
   it (8 violators in each SS session of A, B and B1), and on release 1.3's
-  base stepping A reads no violator (worst slew slack +47.0 ps). It stays
-  in `signoff/pending` until B and B1 read clean too;
+  base steppings A, B and B1 read no violator (worst slew slack +47.0,
+  +26.0 and +26.0 ps at SS, R16a);
 - margins: fce_top's setup slack at SS was +3.3 ps at sign-off in release
   1.2 (+27.0 ps in release 1.1). The cause was two hold cells that the
   lane's route-stage repair put on the port net of `cc_rd_ready` (plan,
@@ -253,9 +253,8 @@ release run):
 - the top's drop with the lanes' own current maps and the chip-level
   figures come from a scratch analysis of release 1.0's layout; the hand-off
   map of the top rests on the equal-share model (integration note);
-- open items stand in `signoff/pending` alone, which holds one row of the
-  project's own, the flat slew above; the mutant survivors above fail no
-  check, so they are listed here;
+- open items stand in `signoff/pending` alone, which is empty; the mutant
+  survivors above fail no check, so they are listed here;
 - the SRAMs are the platform's fake macros with typical-only Liberty and no
   layout, so power, drop and the SRAM paths are estimates;
 - the block has about 83,000 placed cells against the estimate of 110,000
