@@ -190,10 +190,34 @@ passes 6 of 6 sessions each::
   func SS max_slew 0 violators, worst slack 26.0 ps        (B and B1)
   func FF min worst slack 13.4 ps, total negative 0.0 ps   (B and B1)
 
+Record runs
+-----------
+
+With the lane and fce_order unchanged and the top of R16a10, runs with
+``--record`` at 6 and 8 jobs, one after the other::
+
+  SIGNOFF PASS fce_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS fce_order: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS fce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+========== ============ =========== ======== ==========
+level      setup at SS  hold at FF  IR drop  power
+========== ============ =========== ======== ==========
+fce_lane   +33.9 ps     +10.4 ps    0.43%    41.5 mW
+fce_order  +105.4 ps    +10.1 ps    0.12%    3.57 mW
+fce_top    +23.5 ps     +5.1 ps     0.37%    171.9 mW
+========== ============ =========== ======== ==========
+
+``runs/signoff.csv`` holds these figures, and ``runs/signoff/r16b/`` the
+runs' summaries and worst paths (``scripts/signoff_excerpts.py``). The
+top's drop of 0.37% stands against release 1.2's 1.30% with the same
+lanes' currents and the same supply pieces in the lane's abstract (560);
+what moved it is not yet known.
+
 Not run
 -------
 
-make signoff, runs with ``--record``, the sign-off runs of steppings B and
-B1, their proofs, hierarchy clocks and scan shift, the hand-off, and the
-pictures of the new layouts. The committed pictures are still release
+make signoff, the sign-off runs of steppings B and B1, their proofs,
+hierarchy clocks and scan shift, the hand-off, and the pictures of the new
+layouts. The committed pictures are still release
 1.2's.

@@ -4,18 +4,18 @@ fce_lane,bench_pass_cycles,16403
 fce_lane,bench_pass_end_ns,18802
 fce_lane,bench_pass_start_ns,2400
 fce_lane,bench_pixels_per_cycle,31.996
-fce_lane,cell_area_um2,1630.8
+fce_lane,cell_area_um2,1631.76
 fce_lane,core_area_um2,7656.69
 fce_lane,die_area_um2,7850.02
 fce_lane,excepted_endpoints,0
 fce_lane,exceptions,4
-fce_lane,hold_slack_ns,0.018075
+fce_lane,hold_slack_ns,0.010424
 fce_lane,period_ns,1
-fce_lane,power_mw,41.5947
-fce_lane,setup_slack_ns,0.043292
-fce_lane,synth_cells,8502
+fce_lane,power_mw,41.5305
+fce_lane,setup_slack_ns,0.033942
+fce_lane,synth_cells,8458
 fce_lane,timed_endpoints,12790
-fce_lane,wire_length_um,130783
+fce_lane,wire_length_um,138271
 fce_lane_b,bench_cycles,20195
 fce_lane_b,bench_pass_cycles,16403
 fce_lane_b,bench_pass_end_ns,18802
@@ -55,36 +55,36 @@ fce_order,bench_pass_cycles,16403
 fce_order,bench_pass_end_ns,18802
 fce_order,bench_pass_start_ns,2400
 fce_order,bench_pixels_per_cycle,31.996
-fce_order,cell_area_um2,4076.96
+fce_order,cell_area_um2,4075.66
 fce_order,core_area_um2,8342.09
 fce_order,die_area_um2,8586
 fce_order,excepted_endpoints,0
 fce_order,exceptions,4
-fce_order,hold_slack_ns,0.00995
+fce_order,hold_slack_ns,0.010094
 fce_order,period_ns,1
-fce_order,power_mw,3.70086
-fce_order,setup_slack_ns,0.107224
+fce_order,power_mw,3.57371
+fce_order,setup_slack_ns,0.105438
 fce_order,synth_cells,22382
 fce_order,timed_endpoints,21772
-fce_order,wire_length_um,177467
+fce_order,wire_length_um,176853
 fce_top,bench_cycles,20195
 fce_top,bench_pass_cycles,16403
 fce_top,bench_pass_end_ns,18802
 fce_top,bench_pass_start_ns,2400
 fce_top,bench_pixels_per_cycle,31.996
-fce_top,cell_area_um2,1949.45
+fce_top,cell_area_um2,2141.41
 fce_top,core_area_um2,64049.4
 fce_top,die_area_um2,64932.4
 fce_top,excepted_endpoints,1220
 fce_top,exceptions,14
-fce_top,hold_slack_ns,0.011981
+fce_top,hold_slack_ns,0.00511
 fce_top,max_delays_ns,1
 fce_top,period_ns,1
-fce_top,power_mw,172.156
-fce_top,setup_slack_ns,0.003312
+fce_top,power_mw,171.936
+fce_top,setup_slack_ns,0.023511
 fce_top,synth_cells,5091
 fce_top,timed_endpoints,17978
-fce_top,wire_length_um,184746
+fce_top,wire_length_um,209193
 fce_top_b,bench_cycles,20195
 fce_top_b,bench_pass_cycles,16403
 fce_top_b,bench_pass_end_ns,18802

@@ -42,11 +42,10 @@ and pass control are held by their spare clusters (3.5 to 12.2 um, where
 release 1.2 had 36 to 80 um); the lane's hold repair no longer slows its
 color-cache inputs, which was the cause of the top's setup drop from R13
 to R15; and the final hold stage repairs the slew of its delay cells, which
-was the 340 ps that flat timing read inside every lane. Plain sign-off
-runs of that base (R16b) pass every check of `fce_lane`, `fce_order` and
-`fce_top` but the record of their figures, which changed with the layouts,
-and the top's `levels` item, which waits for passing partition runs; the
-top reads +23.5 ps of setup at SS and +5.1 ps of hold at FF. Steppings B
+was the 340 ps that flat timing read inside every lane. Sign-off
+runs of that base with `--record` (R16b) end SIGNOFF PASS for `fce_lane`,
+`fce_order` and `fce_top`; the top reads +23.5 ps of setup at SS and
++5.1 ps of hold at FF. Steppings B
 and B1 build on the new base by the same scripts, B1's lane pin on a
 reserved slot, and flat timing passes in all three steppings with no slew
 or capacitance violator. No release run of 1.3 has been made, so
@@ -185,13 +184,13 @@ that release 1.3's base mends say so; none of them is signed off until its
 release run):
 
 - release 1.3 as a whole: no `make signoff` of it has been made (R16 to
-  come), and no run with `--record` has renewed `runs/signoff.csv`. Its
-  base (R16a) was signed off level by level as R16b: `fce_lane` and
-  `fce_order` pass every check but the record of their figures, which
-  changed with the layout (wire length, power), and the top passes every
-  check but the record and `levels`, which needs passing partition runs
-  (run record R16a). The top's drop in those runs leaves the lanes'
-  currents out and is no figure of the block;
+  come), and no run under the release bars. Its base (R16a) was signed off
+  level by level as R16b: runs with `--record` of `fce_lane`, `fce_order`
+  and `fce_top` each end SIGNOFF PASS, and `runs/signoff.csv` holds their
+  figures (excerpts in `runs/signoff/r16b/`). The top's static drop there
+  reads 0.37% against release 1.2's 1.30%, with the lanes' currents
+  counted (171.9 mW), and the cause of that change is not yet known;
+  steppings B and B1 still hold release 1.2's records;
 - steppings B and B1 on release 1.3's base were built by `make eco-b1`
   only (R16a): B1's lane takes slot cfg2, both held routes close, and the
   floorplan checks and flat timing pass, but their sign-off runs, proofs,
