@@ -37,7 +37,7 @@
      .free_valid   (free_valid),
 --- a/rtl/fce_top.sv
 +++ b/rtl/fce_top.sv
-@@ -179,6 +179,7 @@
+@@ -185,6 +185,7 @@
    logic [7:0]  held_width;
    logic [7:0]  held_height;
    logic        held_format;
@@ -45,7 +45,7 @@
    logic        snapshot_request;
    logic        snapshot_ack;
    logic        snapshot_running;
-@@ -212,6 +213,7 @@
+@@ -219,6 +220,7 @@
      .held_width             (held_width),
      .held_height            (held_height),
      .held_format            (held_format),
@@ -53,7 +53,7 @@
      .snapshot_request       (snapshot_request),
      .snapshot_ack           (snapshot_ack),
      .snapshot_running       (snapshot_running),
-@@ -231,6 +233,7 @@
+@@ -238,6 +240,7 @@
    logic [7:0]  cfg_width;
    logic [7:0]  cfg_height;
    logic        cfg_format;
@@ -61,7 +61,7 @@
    logic [31:0] cfg_fmask_base;
    logic [31:0] cfg_color_base;
    logic [15:0] cfg_slot_stride;
-@@ -258,6 +261,7 @@
+@@ -266,6 +269,7 @@
      .held_width             (held_width),
      .held_height            (held_height),
      .held_format            (held_format),
@@ -69,7 +69,7 @@
      .snapshot_request       (snapshot_request),
      .snapshot_ack           (snapshot_ack),
      .snapshot_running       (snapshot_running),
-@@ -274,6 +278,7 @@
+@@ -282,6 +286,7 @@
      .cfg_width              (cfg_width),
      .cfg_height             (cfg_height),
      .cfg_format             (cfg_format),
@@ -77,7 +77,7 @@
      .cfg_fmask_base         (cfg_fmask_base),
      .cfg_color_base         (cfg_color_base),
      .cfg_slot_stride        (cfg_slot_stride),
-@@ -370,6 +375,7 @@
+@@ -378,6 +383,7 @@
      .cfg_width       (cfg_width),
      .cfg_height      (cfg_height),
      .cfg_format      (cfg_format),
@@ -85,7 +85,7 @@
      .cfg_fmask_base  (cfg_fmask_base),
      .cfg_color_base  (cfg_color_base),
      .cfg_slot_stride (cfg_slot_stride),
-@@ -424,6 +430,7 @@
+@@ -432,6 +438,7 @@
      .cfg_width       (cfg_width),
      .cfg_height      (cfg_height),
      .cfg_format      (cfg_format),
@@ -93,7 +93,7 @@
      .cfg_fmask_base  (cfg_fmask_base),
      .cfg_color_base  (cfg_color_base),
      .cfg_slot_stride (cfg_slot_stride),
-@@ -478,6 +485,7 @@
+@@ -486,6 +493,7 @@
      .cfg_width       (cfg_width),
      .cfg_height      (cfg_height),
      .cfg_format      (cfg_format),
@@ -101,7 +101,7 @@
      .cfg_fmask_base  (cfg_fmask_base),
      .cfg_color_base  (cfg_color_base),
      .cfg_slot_stride (cfg_slot_stride),
-@@ -532,6 +540,7 @@
+@@ -540,6 +548,7 @@
      .cfg_width       (cfg_width),
      .cfg_height      (cfg_height),
      .cfg_format      (cfg_format),
@@ -111,7 +111,7 @@
      .cfg_slot_stride (cfg_slot_stride),
 --- a/rtl/top_pass_control.sv
 +++ b/rtl/top_pass_control.sv
-@@ -15,6 +15,7 @@
+@@ -16,6 +16,7 @@
    input  logic [7:0]  held_width,
    input  logic [7:0]  held_height,
    input  logic        held_format,
@@ -119,7 +119,7 @@
  
    // SNAPSHOT CROSSING
    output logic        snapshot_request,
-@@ -35,6 +36,7 @@
+@@ -36,6 +37,7 @@
    output logic [7:0]  cfg_width,
    output logic [7:0]  cfg_height,
    output logic        cfg_format,
@@ -127,7 +127,7 @@
    output logic [31:0] cfg_fmask_base,
    output logic [31:0] cfg_color_base,
    output logic [15:0] cfg_slot_stride,
-@@ -122,6 +124,12 @@
+@@ -123,6 +125,12 @@
    );
  
    always_ff @(posedge clk) begin
@@ -142,7 +142,7 @@
      end else if (take_accept) begin
 --- a/rtl/top_registers.sv
 +++ b/rtl/top_registers.sv
-@@ -24,6 +24,7 @@
+@@ -25,6 +25,7 @@
    output logic [7:0]  held_width,
    output logic [7:0]  held_height,
    output logic        held_format,
@@ -150,7 +150,7 @@
  
    // SNAPSHOT CROSSING
    input  logic        snapshot_request,
-@@ -40,7 +41,7 @@
+@@ -41,7 +42,7 @@
  );
  
    localparam int TARGETS = 4;
@@ -159,7 +159,7 @@
  
    localparam logic [2:0] INDEX_CTRL = 3'd1;
    localparam logic [2:0] INDEX_ERROR = 3'd3;
-@@ -71,6 +72,7 @@
+@@ -72,6 +73,7 @@
    logic [15:0] slot_stride [TARGETS];
    logic [15:0] size [TARGETS];          // {HEIGHT, WIDTH}
    logic [TARGETS-1:0] format;
@@ -167,7 +167,7 @@
  
    for (genvar t = 0; t < TARGETS; t++) begin : g_target
      logic [6:0] word_load;
-@@ -136,8 +138,10 @@
+@@ -137,8 +139,10 @@
      always_ff @(posedge clk) begin
        if (!rst_n) begin
          format[t] <= 1'b0;
@@ -178,7 +178,7 @@
        end
      end
    end
-@@ -243,6 +247,12 @@
+@@ -244,6 +248,12 @@
            held_width,
            held_format} = held;
  
@@ -191,7 +191,7 @@
    // STATUS SNAPSHOT
    logic        snapshot_request_sync;
    logic [31:0] status_tiles;
-@@ -372,7 +382,7 @@
+@@ -385,7 +395,7 @@
          3'd3: read_data = color_base[read_target];
          3'd4: read_data[15:0] = slot_stride[read_target];
          3'd5: read_data = {8'd0, size[read_target][15:8], 8'd0, size[read_target][7:0]};

@@ -124,19 +124,23 @@ module fce_top (
   logic       order_rst_n;
   logic       core_logic_rst_n;
   logic       fabric_logic_rst_n;
+  logic       core_launch_rst_n;
+  logic       fabric_launch_rst_n;
   logic       core_in_reset;
 
   top_reset u_reset (
-    .core_clk           (core_clk),
-    .fabric_clk         (fabric_clk),
-    .core_rst_n         (core_rst_n),
-    .fabric_rst_n       (fabric_rst_n),
-    .test_mode          (test_mode),
-    .lane_rst_n         (lane_rst_n),
-    .order_rst_n        (order_rst_n),
-    .core_logic_rst_n   (core_logic_rst_n),
-    .fabric_logic_rst_n (fabric_logic_rst_n),
-    .core_in_reset      (core_in_reset)
+    .core_clk            (core_clk),
+    .fabric_clk          (fabric_clk),
+    .core_rst_n          (core_rst_n),
+    .fabric_rst_n        (fabric_rst_n),
+    .test_mode           (test_mode),
+    .lane_rst_n          (lane_rst_n),
+    .order_rst_n         (order_rst_n),
+    .core_logic_rst_n    (core_logic_rst_n),
+    .fabric_logic_rst_n  (fabric_logic_rst_n),
+    .core_launch_rst_n   (core_launch_rst_n),
+    .fabric_launch_rst_n (fabric_launch_rst_n),
+    .core_in_reset       (core_in_reset)
   );
 
   // AHB-LITE SLAVE
@@ -150,6 +154,8 @@ module fce_top (
   top_ahb_slave u_ahb (
     .clk           (fabric_clk),
     .rst_n         (fabric_logic_rst_n),
+    .launch_rst_n  (fabric_launch_rst_n),
+    .reset_pin_n   (fabric_rst_n),
     .core_in_reset (core_in_reset),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -194,6 +200,7 @@ module fce_top (
   top_registers u_registers (
     .clk                    (fabric_clk),
     .rst_n                  (fabric_logic_rst_n),
+    .launch_rst_n           (fabric_launch_rst_n),
     .scan_en                (scan_en),
     .core_in_reset          (core_in_reset),
     .write_valid            (write_valid),
@@ -247,6 +254,7 @@ module fce_top (
   top_pass_control u_pass (
     .clk                    (core_clk),
     .rst_n                  (core_logic_rst_n),
+    .launch_rst_n           (core_launch_rst_n),
     .scan_en                (scan_en),
     .start_request          (start_request),
     .start_ack              (start_ack),

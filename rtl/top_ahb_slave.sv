@@ -2,6 +2,8 @@
 module top_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        launch_rst_n,
+  input  logic        reset_pin_n,       // fabric_rst_n itself
   input  logic        core_in_reset,
 
   // AHB-LITE
@@ -63,6 +65,7 @@ module top_ahb_slave (
 
   // DATA PHASE
   phase_t     phase;
+  logic       ready_q;
   logic       resume;                   // phase is PHASE_RESUME, kept apart for the read path
   logic       hold_write;
   logic [9:0] hold_index;
@@ -92,31 +95,36 @@ module top_ahb_slave (
       phase <= PHASE_HOLD;
     end else if (!rst_n && transfer) begin
       // HTRANS is IDLE while fabric_rst_n (HRESETn) is low, so this is after its rise
-      ahb_hreadyout <= 1'b0;
+      ready_q <= 1'b0;
       ahb_hresp <= 1'b0;
       phase <= PHASE_CATCH;
     end else if (!rst_n) begin
-      ahb_hreadyout <= 1'b1;
+      ready_q <= 1'b1;
       ahb_hresp <= 1'b0;
       phase <= PHASE_IDLE;
     end else if (phase == PHASE_HOLD) begin
       ahb_hresp <= hold_error;
       phase <= PHASE_RESUME;
     end else if ((phase == PHASE_WAIT) || (phase == PHASE_RESUME)) begin
-      ahb_hreadyout <= 1'b1;
+      ready_q <= 1'b1;
       data_write <= current_write & !ahb_hresp;
       data_index <= current_index;
       phase <= PHASE_DATA;
     end else if (transfer) begin
-      ahb_hreadyout <= 1'b0;
+      ready_q <= 1'b0;
       ahb_hresp <= transfer_error;
       phase <= PHASE_WAIT;
     end else begin
-      ahb_hreadyout <= 1'b1;
+      ready_q <= 1'b1;
       ahb_hresp <= 1'b0;
       phase <= PHASE_IDLE;
     end
   end
+
+  // HREADYOUT is high from the fall of the pin itself, which AHB-Lite lets
+  // come at any time, and the register's low output shows only for a
+  // transfer held after the rise
+  assign ahb_hreadyout = ready_q | !reset_pin_n;
 
   // READ DATA
   assign read_index = current_index;
@@ -126,7 +134,7 @@ module top_ahb_slave (
   end
 
   // REGISTER WRITE
-  assign write_valid = (phase == PHASE_DATA) & data_write & rst_n;
+  assign write_valid = (phase == PHASE_DATA) & data_write & launch_rst_n;
   assign write_index = data_index;
   assign write_data = data_hwdata;
   assign ctrl_error = ((phase == PHASE_WAIT) | (phase == PHASE_RESUME)) & ahb_hresp;

@@ -2,6 +2,7 @@
 module top_pass_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        launch_rst_n,
   input  logic        scan_en,
 
   // START CROSSING
@@ -257,10 +258,10 @@ module top_pass_control (
     .data_out (snapshot_ack_sync)
   );
 
-  assign capture = rst_n & !snapshot_request & !snapshot_ack_sync;
+  assign capture = launch_rst_n & !snapshot_request & !snapshot_ack_sync;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!launch_rst_n) begin
       snapshot_request <= 1'b0;
     end else if (capture) begin
       snapshot_request <= 1'b1;

@@ -2,6 +2,7 @@
 module top_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        launch_rst_n,
   input  logic        scan_en,
   input  logic        core_in_reset,
 
@@ -171,7 +172,7 @@ module top_registers (
   assign start_late = start_write & core_in_reset;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!launch_rst_n) begin
       start_request <= 1'b0;
     end else if (start_accept) begin
       start_request <= 1'b1;
@@ -280,12 +281,24 @@ module top_registers (
     end
   end
 
-  // After a fabric reset a pass may still run, so BUSY reads 1 until the
-  // first snapshot. A core reset ends every pass and also settles it.
+  // After a fabric reset a pass may still run, and a START met by the reset
+  // may still reach the core. The first snapshot taken after the reset can
+  // have been captured before either, so BUSY reads 1 until the second. A
+  // core reset ends every pass and also settles it.
+  logic snapshot_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_seen <= 1'b0;
+    end else if (snapshot_take) begin
+      snapshot_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_valid <= 1'b0;
-    end else if (snapshot_take || core_in_reset) begin
+    end else if ((snapshot_take && snapshot_seen) || core_in_reset) begin
       status_valid <= 1'b1;
     end
   end

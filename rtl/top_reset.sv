@@ -9,6 +9,8 @@ module top_reset (
   output logic       order_rst_n,
   output logic       core_logic_rst_n,
   output logic       fabric_logic_rst_n,
+  output logic       core_launch_rst_n,
+  output logic       fabric_launch_rst_n,
   output logic       core_in_reset
 );
 
@@ -44,6 +46,18 @@ module top_reset (
     .test_mode (test_mode),
     .rst_out_n (fabric_logic_rst_n)
   );
+
+  // LAUNCH RESETS
+  // The synchronizer outputs fall asynchronously. Registers that launch a
+  // clock crossing, its request and its data alike, take the reset from a
+  // flop of their own clock instead, so that they all see it on one edge.
+  always_ff @(posedge core_clk) begin
+    core_launch_rst_n <= core_logic_rst_n;
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_launch_rst_n <= fabric_logic_rst_n;
+  end
 
   // CORE-IN-RESET FLAG
   // The flag is cleared from the core's first reset stage rather than from

@@ -147,3 +147,44 @@ spare-inventory-faults:
 	rm -f $(SPARES)/faults/cluster_far.def; \
 	if [ $$missed -ne 0 ]; then echo "SPARE FAULTS FAIL: $$missed of $(words $(SPARE_FAULTS) cluster_far) faults not caught by their rule"; exit 1; fi; \
 	echo "SPARE FAULTS PASS: $(words $(SPARE_FAULTS) cluster_far) of $(words $(SPARE_FAULTS) cluster_far) faults caught by their rule"
+
+# RESETS AT CROSSING LAUNCH REGISTERS
+# No asynchronously asserted reset reaches a data or clock-gate enable input
+# of a register that launches a clock crossing, in the routed tops of
+# steppings A and B1; seen to fail on a top synthesized from a copy of the RTL
+# whose write strobe takes the fabric reset synchronizer's output again
+RESET_LAUNCH = $(CHECKS)/reset_launch
+RESET_LAUNCH_FAULT = $(RESET_LAUNCH)/fault
+RESET_LAUNCH_B1_LIBERTY = $(LANE_B1)/views/fce_lane.ss.lib build/fce_order/views/fce_order.ss.lib
+
+# $(call reset_launch,NETLIST,PARTITION LIBERTY,NAME)
+reset_launch = mkdir -p $(RESET_LAUNCH) && \
+  LIBERTY='$(LIBERTY) $(2)' NETLIST=$(1) REPORT=$(RESET_LAUNCH)/$(3).txt \
+  sta -no_splash -exit scripts/reset_launch.tcl > $(RESET_LAUNCH)/$(3).log 2>&1
+
+.PHONY: reset-launch reset-launch-b1 reset-launch-fault
+
+reset-launch reset-launch-b1 reset-launch-fault: LEVEL = fce_top
+
+reset-launch:
+	$(call reset_launch,build/fce_top/final.v,$(PARTITION_LIBERTY),fce_top) || { tail -n 3 $(RESET_LAUNCH)/fce_top.log; exit 1; }
+	cat $(RESET_LAUNCH)/fce_top.txt
+
+reset-launch-b1:
+	$(call reset_launch,$(TOP_B1)/final.v,$(RESET_LAUNCH_B1_LIBERTY),fce_top_b1) || { tail -n 3 $(RESET_LAUNCH)/fce_top_b1.log; exit 1; }
+	cat $(RESET_LAUNCH)/fce_top_b1.txt
+
+reset-launch-fault:
+	rm -rf $(RESET_LAUNCH_FAULT) && mkdir -p $(RESET_LAUNCH_FAULT)
+	cp -R rtl $(RESET_LAUNCH_FAULT)/rtl
+	sed -i 's/& data_write & launch_rst_n;/\& data_write \& rst_n;/' $(RESET_LAUNCH_FAULT)/rtl/top_ahb_slave.sv
+	! cmp -s rtl/top_ahb_slave.sv $(RESET_LAUNCH_FAULT)/rtl/top_ahb_slave.sv || { echo "RESET LAUNCH FAULT: not planted"; exit 1; }
+	$(call synthesize,fce_top,constraints/fce_top.func.sdc,$(RESET_LAUNCH_FAULT),$(patsubst rtl/%,$(RESET_LAUNCH_FAULT)/rtl/%,$(RTL_fce_top)))
+	if $(call reset_launch,$(RESET_LAUNCH_FAULT)/synth.v,$(PARTITION_LIBERTY),fault); then \
+	  echo "RESET LAUNCH FAULT: the write strobe on the synchronizer output passed"; exit 1; \
+	fi
+	grep -q 'u_registers.start_request.*/D .* from ' $(RESET_LAUNCH)/fault.txt && \
+	grep -q 'u_registers.u_held.u_gate.u_icg/ENA .* from ' $(RESET_LAUNCH)/fault.txt || \
+	  { cat $(RESET_LAUNCH)/fault.txt; echo "RESET LAUNCH FAULT: failed without naming the START request and the held descriptor's gate"; exit 1; }
+	grep '^RESET LAUNCH FAIL' $(RESET_LAUNCH)/fault.txt
+	echo "RESET LAUNCH FAULT: caught as expected"

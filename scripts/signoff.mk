@@ -45,6 +45,9 @@ signoff:
 	@$(STEP) block/spare-inventory "$(addsuffix /build,$(LEVELS))" $(MAKE) spare-inventory
 	@$(STEP) fce_lane/supply-map fce_lane/signoff $(MAKE) supply-map SUPPLY_LEVEL=fce_lane
 	@$(STEP) block/xcheck "" $(MAKE) xcheck
+	@$(STEP) block/unit-tests "" $(MAKE) unit-tests
+	@$(STEP) fce_top/reset-launch fce_top/build $(MAKE) reset-launch
+	@$(STEP) fce_top/reset-launch-fault fce_top/build $(MAKE) reset-launch-fault
 	@$(STEP) block/flat-timing "$(addsuffix /build,$(LEVELS))" $(MAKE) flat-timing
 	@$(STEP) block/hierarchy-clocks "$(addsuffix /build,$(LEVELS))" $(MAKE) hierarchy-clocks
 	@$(STEP) stepping_b/eco "$(addsuffix /build,$(LEVELS))" $(MAKE) eco
@@ -67,6 +70,7 @@ signoff:
 	@$(foreach target,eco-b1-top-proof eco-b1-top-proof-fault scan-shift-b1,\
 	  $(STEP) stepping_b1/$(target) stepping_b1/eco-top $(MAKE) $(target);)
 	@$(STEP) fce_top_b1/check-floorplan stepping_b1/eco-top $(MAKE) check-floorplan-b1-top
+	@$(STEP) fce_top_b1/reset-launch stepping_b1/eco-top $(MAKE) reset-launch-b1
 	@$(STEP) fce_top_b1/check-targets stepping_b1/eco-top $(MAKE) check-targets TARGETS_NAME=fce_top_b1
 	@$(STEP) stepping_b1/flat-timing stepping_b1/eco-top $(MAKE) flat-timing-b1
 	@$(STEP) stepping_b1/hierarchy-clocks stepping_b1/eco-top $(MAKE) hierarchy-clocks-b1

@@ -31,10 +31,17 @@ module registers_w1c_tb;
   logic        snapshot_ack;
   logic        snapshot_start_refused = 1'b0;
   logic        snapshot_pw_error = 1'b0;
+  logic        launch_rst_n;
+
+  // The launch reset follows the reset by one edge, as the reset block's flop
+  always @(posedge clk) begin
+    launch_rst_n <= rst_n;
+  end
 
   top_registers dut (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .launch_rst_n           (launch_rst_n),
     .scan_en                (1'b0),
     .core_in_reset          (core_in_reset),
     .write_valid            (write_valid),
