@@ -418,19 +418,23 @@ lane's pin slot. The tables are renewed from the release run of 1.3.
 Steppings
 ---------
 
-Both steppings ship, as ``fce_top`` (A) and ``fce_top_b`` (B), with the same
-pins, abstract, constraints and ID register, and both are handed off from
-the same run (R13). Release 1.0's views, with an earlier pin placement,
-must not be mixed with release 1.1's. The steppings differ only in the code
-that a lane writes when a tile is finished. Stepping A always writes
+Three steppings ship, as ``fce_top`` (A), ``fce_top_b`` (B) and
+``fce_top_b1`` (B1), and all three are handed off from one run. A and B have
+the same pins, abstract, constraints and ID register. B1 adds EXPAND_ONLY
+(FORMAT[1]) and the lane pin ``cfg_expand_only``, and its ID register's
+version field reads 2 (interface note, section Registers). Views of
+different releases must not be mixed. Steppings A and B differ only in the
+code that a lane writes when a tile is finished. Stepping A always writes
 EXPANDED. Stepping B writes SINGLE (10) when every pixel of the tile ends
-with one fragment (interface note, section Single-fragment tiles).
+with one fragment, as the interface note's section Single-fragment tiles
+(stepping B) describes.
 
 Resolve may skip a SINGLE tile only if no draw to that target was accepted
-after the eliminate pass. Otherwise it must treat SINGLE as EXPANDED,
-because nothing in the block changes SINGLE back when a later draw adds
-fragments. Software cannot tell the steppings apart from the block, so the
-driver must learn the stepping from the chip.
+since the START of the pass that wrote that code. Otherwise it must treat
+SINGLE as EXPANDED, because nothing in the block changes SINGLE back when a
+later draw adds fragments. A later pass leaves an earlier pass's SINGLE tiles
+as they are. Software cannot tell steppings A and B apart from the block, so
+the driver must learn the stepping from the chip.
 
 Limitations
 -----------

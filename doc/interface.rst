@@ -42,9 +42,10 @@ A metadata word holds the 32 tiles of one tile row that belong to one lane.
 The tile with ``tile_x[6:2] = k`` uses bits ``[2k+1:2k]``.
 
 SINGLE describes the tile as the block left it. Resolve may skip a SINGLE
-tile only if no draw to that target was accepted after the eliminate pass.
-Otherwise it must treat SINGLE as EXPANDED, because nothing in the block
-changes SINGLE back when a later draw adds fragments.
+tile only if no draw to that target was accepted since the START of the pass
+that wrote that code. Otherwise it must treat SINGLE as EXPANDED, because
+nothing in the block changes SINGLE back when a later draw adds fragments. A
+later pass leaves an earlier pass's SINGLE tiles as they are.
 
 Fragment mask
 ~~~~~~~~~~~~~
@@ -206,9 +207,10 @@ it. An update replaces the whole word. Requests are carried out in the order
 in which they are accepted, and each read returns one ``md_rvalid`` cycle, in
 order, with the word as every earlier request left it. The requester must
 take read data in the cycle it is valid. The top keeps at most one read
-outstanding, and later requests wait behind it, so a read takes about 10
-cycles. Updates flow at one per cycle while successive updates go to
-different lanes, and at about one per 3 cycles to a single lane.
+outstanding, and later requests wait behind it. With no pass running,
+updates flow at one per cycle while successive updates go to different lanes
+and at least one per 3 cycles to a single lane, and a read with no request
+ahead of it is answered within 10 cycles.
 
 Pending-write stream
 --------------------
@@ -338,10 +340,10 @@ The result belongs to the tile whose beats it was formed from:
   Resets), and the first tile after the reset is judged from its first row
   alone. A tile whose metadata write was made before the reset keeps SINGLE
   or EXPANDED as written.
-* SINGLE describes the tile at its done. A draw accepted after the pass can
-  add fragments without changing the code, so resolve treats SINGLE as
-  EXPANDED once a draw to that target has been accepted after the pass
-  (section Tile states).
+* SINGLE describes the tile at its done. A draw accepted after the done,
+  even while the pass still runs, can add fragments without changing the
+  code, so resolve counts draws from the START of the pass that wrote the
+  code (section Tile states).
 * The scanner treats SINGLE as clean, so a second pass over the target finds
   no CLEARED tile in either stepping.
 
@@ -426,12 +428,15 @@ offset      name         access  fields
 Unused bits read 0. All fabric registers reset to 0 on fabric_rst_n. A
 WIDTH or HEIGHT above 128 acts as 128, and 0 gives a pass with no tile.
 TILES, PIXELS and CYCLES are cleared when the core takes a START and count
-that pass. REFUSED wraps at 2^32. All four are cleared by core_rst_n. They,
-STATUS.ACTIVE_TARGET and the end of a pass reach the registers by the status
-snapshot, which runs continuously while the core is out of reset, so a read
-can lag the core by up to 16 fabric cycles. After a fabric reset they read
-0 until the first snapshot arrives. During a core reset they keep their
-values, and the first snapshot after it shows them cleared.
+that pass. REFUSED wraps at 2^32. All four are cleared by core_rst_n.
+Between passes ACTIVE_TARGET is free. The four counters,
+STATUS.ACTIVE_TARGET, the end of a pass, ERROR.PW_PROTOCOL and a
+START_REFUSED set by the core reach the registers by the status snapshot,
+which runs continuously while the core is out of reset, so a read can lag
+the core by up to 16 fabric cycles. After a fabric reset the counters and
+ACTIVE_TARGET read 0 until the first snapshot arrives. During a core reset
+the counters keep their values, and the first snapshot after it shows them
+cleared.
 
 CTRL
 ~~~~
@@ -449,11 +454,11 @@ A write with START set starts a pass on TARGET unless one of these holds:
 An accepted START copies TARGET's descriptor and clear color, as they stand
 after every earlier write, into a held register that the core takes. Writes
 to the descriptor registers after it do not reach the running pass.
-STATUS.BUSY reads 1 in the first read after the CTRL write, and stays 1 while
-the START handshake is open and until a status snapshot taken after the core
+STATUS.BUSY reads 1 from the end of the CTRL write, and stays 1 while the
+START handshake is open and until a status snapshot taken after the core
 took the START shows the pass ended. A START that reaches the core while a
-pass runs (possible only across a fabric reset) is refused by the core and
-sets START_REFUSED, and the running pass goes on.
+pass runs is refused by the core and sets START_REFUSED, and the running
+pass goes on.
 
 Errors
 ~~~~~~
@@ -468,20 +473,22 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through two flops of its
-own clock. In test mode the pin itself is used.
+own clock. In test mode the pin itself is used, and the reset timings below
+hold with test_mode low.
 
 core_rst_n alone
 ~~~~~~~~~~~~~~~~
 
 core_rst_n is the render backend's core reset, so the draw pipeline, the
 color-cache channels and the metadata requester are reset with it, and they
-drive no valid and no ready from the first core edge after it falls. The
-block's core logic enters reset within 4 core cycles after core_rst_n falls,
-and from then until it leaves reset every core-side output valid and ready is
-low, so no core port accepts a transfer while the logic behind it is in
-reset. core_rst_n must stay low for at least 8 fabric cycles. Every part of
-the core logic leaves reset on the same edge, 4 to 5 core cycles after
-core_rst_n rises.
+drive no valid and no ready from the first core edge after it falls. A
+transfer at that edge counts as one made before the fall, and the color cache
+completes such a beat. The block's core logic enters reset within 4 core
+cycles after core_rst_n falls, and from then until it leaves reset every
+core-side output valid and ready is low, so no core port accepts a transfer
+while the logic behind it is in reset. core_rst_n must stay low for at least
+8 fabric cycles. Every part of the core logic leaves reset on the same edge,
+4 to 5 core cycles after core_rst_n rises.
 
 * A pass in progress is abandoned. Tiles under elimination stay CLEARED,
   because the metadata banks keep their contents, unless every beat of the
@@ -498,6 +505,9 @@ core_rst_n rises.
   ERROR response. All fabric logic sees the flag change on one edge.
 * A CTRL write whose address phase falls within the 3 fabric cycles after
   core_rst_n falls can still get OKAY. Its START is then dropped as above.
+* An error event that has not reached the registers when core_rst_n falls is
+  either lost or sets its bit once, from a snapshot that the fabric takes
+  before CORE_IN_RESET reads 1.
 * The core takes a START only on a request that it has seen low since it
   left reset, so a request that was open across the reset never starts a
   pass.
@@ -509,14 +519,17 @@ fabric_rst_n alone
 
 fabric_rst_n is also the AHB-Lite HRESETn, so the master drives IDLE while it
 is low, and a transfer in progress when it falls is abandoned by both sides.
-The register bank returns to its reset values. The core's copy of the
-descriptor and a running pass are unaffected, and the pass completes. A
-START whose handshake is open when fabric_rst_n falls either runs or is
-dropped, and the order is free. The held descriptor register has no reset,
-so a pass that runs uses the descriptor written with that START. After the
-fabric reset, STATUS.BUSY reads 1 and every START is refused until the first
-status snapshot has arrived, unless CORE_IN_RESET reads 1, which always
-makes BUSY read 0.
+The register bank returns to its reset values. An error event on its way when
+fabric_rst_n falls is either lost or sets its bit once after the reset. The
+core's copy of the descriptor and a running pass are unaffected, and the pass
+completes. A START whose handshake is open when fabric_rst_n falls either
+runs or is dropped, and the order is free. The held descriptor register has
+no reset, so a pass that runs uses the descriptor written with that START.
+After the fabric reset, STATUS.BUSY reads 1 and every START is refused until
+the second status snapshot taken after the reset has arrived, unless
+CORE_IN_RESET reads 1, which always makes BUSY read 0. BUSY then follows that
+snapshot. The first snapshot after the reset may have been captured before
+the fabric logic left reset, so BUSY waits for the second.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -558,8 +571,9 @@ STATUS read right after START                  BUSY reads 1.
 START while BUSY or handshake open             Refused, START_REFUSED set.
 START and core_rst_n                           START_DROPPED is set if the flag rises while the handshake
                                                is open or BUSY reads 1. No pass runs from that START.
-START after a fabric reset during a pass       Refused until the first snapshot. A START that still
-                                               reaches the core during the pass is refused there.
+START after a fabric reset during a pass       Refused until the second snapshot after the reset. A
+                                               START that still reaches the core during the pass is
+                                               refused there.
 write-back and color beat of one row           The color beat is accepted first.
 two tiles finishing in one lane                In grant order; a tile's last row waits until the
                                                previous tile's metadata write is done.
