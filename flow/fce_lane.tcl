@@ -44,10 +44,11 @@ set sparse_zones {fakeram_256x64 east 8.0 30}
 
 # Color-cache links along the north edge in the interface's order from west
 # to east, each in ascending bit order, with the eight copies of each
-# clear-color bit side by side. Pins take every second track of M3 and of M5,
-# which packs the 913 of them into the middle 39 um, over the column between
-# the SRAM stacks where the fetch and write-back logic sits. The rest go
-# south between the two stacks, since neither stack leaves a way out
+# clear-color bit side by side. Pins take every third track of M3 (0.108 um)
+# and of M5 (0.144 um), the positions that the integration note publishes,
+# which spreads the 913 of them over 61 um of the edge above the column
+# between the SRAM stacks where the fetch and write-back logic sits. The
+# rest go south between the two stacks, since neither stack leaves a way out
 # beneath it.
 set ordered_pins {
   top {M3 0.108 M5 0.144} east {

@@ -60,6 +60,7 @@ def read_def(path):
     if not units:
         raise ValueError("no UNITS in %s" % path)
     scale = float(units.group(1))
+    design["scale"] = scale
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not die:
         raise ValueError("no DIEAREA in %s" % path)
@@ -254,7 +255,7 @@ def check_pin_order(design, rules):
            "%d north pins in the published order (%d found%s)" % (
                len(expected), len(found), ", first out of order: %s where %s belongs" % (
                    found[wrong], expected[wrong]) if wrong is not None else ""))
-    pitches = rules["north_pitch_um"]
+    pitches = {layer: track["step"] for layer, track in rules["north_tracks"].items()}
     close = []
     for layer in {p["layer"] for p in north}:
         xs = sorted(p["x"] for p in north if p["layer"] == layer)
@@ -275,6 +276,48 @@ def check_pin_order(design, rules):
                 < w[3] + w[5] / 2 + clearance.get(w[0], 0.05)]
     report(not crossing, "no north pin in line with a supply wire of its layer within %.1f um of the edge (%d%s)" % (
         band, len(crossing), ": " + crossing[0] if crossing else ""))
+
+
+def check_pin_tracks(design, rules):
+    """Color-cache pins of each lane on the published tracks of their layer,
+    from the first to the last published slot, in the published number on
+    each layer. At the top each lane's ports are held in that lane's frame."""
+    tracks = rules.get("north_tracks")
+    if not tracks:
+        return
+    origins = rules.get("north_lane_origins_um")
+    frames = [("cc%d_" % lane, x) for lane, x in enumerate(origins)] if origins else [("cc_", 0.0)]
+    tolerance = 0.5 / design["scale"]
+    first, last = rules["north_span_um"]
+    counts = rules["north_counts"]
+
+    off = []
+    for prefix, origin in frames:
+        pins = [p for p in design["pins"] if p["name"].startswith(prefix) and p["x"] is not None]
+        for p in pins:
+            track = tracks.get(p["layer"])
+            if not track:
+                off.append("%s on %s, which has no published track" % (p["name"], p["layer"]))
+                continue
+            x = p["x"] - origin
+            n = round((x - track["origin"]) / track["step"])
+            error = x - (track["origin"] + track["step"] * n)
+            if abs(error) > tolerance:
+                off.append("%s on %s at %.3f um, %.0f nm %s of its track" % (
+                    p["name"], p["layer"], p["x"], abs(error) * 1000, "east" if error > 0 else "west"))
+
+        xs = [p["x"] - origin for p in pins]
+        found = {layer: sum(1 for p in pins if p["layer"] == layer) for layer in sorted(counts)}
+        in_span = bool(xs) and abs(min(xs) - first) <= tolerance and abs(max(xs) - last) <= tolerance
+        report(in_span and found == counts, "%s* pins from %.3f to %.3f um in the lane's frame, %s (found %s, %s)" % (
+            prefix, first, last, ", ".join("%d on %s" % (counts[layer], layer) for layer in sorted(counts)),
+            "%.3f to %.3f um" % (min(xs), max(xs)) if xs else "none",
+            ", ".join("%d on %s" % (found[layer], layer) for layer in sorted(found))))
+
+    report(not off, "north pins on the published tracks, %s%s (%d off%s)" % (
+        ", ".join("%s %g + %g n um" % (layer, track["origin"], track["step"]) for layer, track in sorted(tracks.items())),
+        ", in lanes at %s um" % ", ".join("%g" % x for x in origins) if origins else "",
+        len(off), ", first " + off[0] if off else ""))
 
 
 def check_pin_slots(design, rules):
@@ -573,6 +616,7 @@ def main():
 
     check_pins(design, rules)
     check_pin_order(design, rules)
+    check_pin_tracks(design, rules)
     check_pin_slots(design, rules)
     check_macros(design, lefs, rules, core)
     if args.level == "fce_top":

@@ -19,8 +19,8 @@ fi
 
 missed=0
 
-# Rotated macro, color-cache pin on the wrong layer or out of order, broken
-# chain
+# Rotated macro, color-cache pin on the wrong layer, out of order or off its
+# track, broken chain
 plant() {
   name=$1
   expression=$2
@@ -35,6 +35,18 @@ plant() {
     echo "caught: $name ($(grep -m1 FAIL "$work/$name.log"))"
   fi
 }
+
+# COLOR-CACHE PIN OFF ITS TRACK
+# The pin moves one M3 track (36 nm) east. It is the last M3 pin west of a
+# pair of supply straps, so order, pitch and strap clearance still hold and
+# only the track rule sees the move.
+if [ "$level" = fce_top ]; then
+  pin='cc2_rdata\[31\]'
+else
+  pin='cc_rdata\[31\]'
+fi
+pin_x=$(sed -n -E "/^ *- $pin /,/;/s/.*(FIXED|PLACED) \( ([0-9]+) .*/\2/p" "$def")
+plant pin_off_track "/^ *- $pin /,/;/s/(FIXED|PLACED) \( ${pin_x:-none} /\1 ( $((${pin_x:-0} + 36)) /"
 
 # PIN SLOTS
 # A wire planted on a slot's track, a slot left without its blockage, and a
