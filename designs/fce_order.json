@@ -67,10 +67,11 @@
       "+test=draws",
       "+test=end_stall,tracker_order",
       "+test=collide",
-      "+test=ahb,retire",
+      "+test=ahb,retire,early_retire",
       "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=metadata",
+      "+test=fabric_reset,expand_reset",
+      "+test=fabric_reset_ready,fabric_reset_start",
+      "+test=metadata,expand_only",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3"

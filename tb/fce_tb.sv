@@ -284,6 +284,72 @@ module fce_tb;
     end
   end
 
+  // AHB-LITE READY IN FABRIC RESET
+  // Each change of either signal is checked 1 ps later, once a zero-delay
+  // path from the pin has settled, and changes in one time step share one
+  // check. The first check covers power-up, where fabric_rst_n can be low
+  // from time zero with no edge.
+  realtime ready_check_due = -1.0;
+
+  task automatic check_ready_in_reset();
+    realtime due;
+
+    due = $realtime + 0.001;
+    if (due == ready_check_due) begin
+      return;
+    end
+    ready_check_due = due;
+    #0.001;
+    if (fabric_rst_n === 1'b0 && ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("ahb_hreadyout is %b at %0.3f ns with fabric_rst_n low", ahb_hreadyout, $realtime));
+    end
+  endtask
+
+  initial begin
+    check_ready_in_reset();
+  end
+
+  initial begin
+    forever begin
+      @(fabric_rst_n or ahb_hreadyout);
+      fork
+        check_ready_in_reset();
+      join_none
+    end
+  end
+
+  // LANE BEATS WITH THEIR TIMES
+  typedef struct {
+    realtime     at;
+    int          lane;
+    string       kind;
+    logic [31:0] address;
+  } link_beat_t;
+
+  link_beat_t link_beats[$];
+  bit link_record;
+
+  // The time goes through a variable, because the simulator truncates
+  // $realtime to whole units inside an assignment pattern.
+  always @(posedge core_clk) begin
+    realtime now;
+
+    now = $realtime;
+    if (link_record) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (rd_valid[lane] === 1'b1 && rd_ready[lane] === 1'b1) begin
+          link_beats.push_back('{at: now, lane: lane, kind: "fragment-mask read", address: rd_addr[lane]});
+        end
+        if (wb_valid[lane] === 1'b1 && wb_ready[lane] === 1'b1) begin
+          link_beats.push_back('{at: now, lane: lane, kind: "write-back", address: wb_addr[lane]});
+        end
+        if (col_valid[lane] === 1'b1 && col_ready[lane] === 1'b1) begin
+          link_beats.push_back('{at: now, lane: lane, kind: "color write", address: col_addr[lane]});
+        end
+      end
+    end
+  end
+
   // SHARED STATE
   longint unsigned state;
   string test_name;
@@ -628,11 +694,7 @@ module fce_tb;
 
   task automatic wait_pass(input int readback_rows = -1);
     logic [31:0] status;
-    logic [31:0] value;
     longint limit;
-    longint lower;
-    longint upper;
-    int rows;
 
     limit = cycle + 60000;
     do begin
@@ -652,7 +714,16 @@ module fce_tb;
         break;
       end
     end while (status[0]);
-    upper = cycle - board.pass_start;
+    close_pass(cycle - board.pass_start, readback_rows);
+  endtask
+
+  // The pass's counters, metadata and memory once BUSY has read 0, at most
+  // upper cycles after the START
+  task automatic close_pass(input longint upper, input int readback_rows = -1);
+    logic [31:0] value;
+    longint lower;
+    int rows;
+
     board.end_pass();
 
     // counters of the pass
@@ -1782,6 +1853,200 @@ module fce_tb;
     end
   endfunction
 
+  // HRESETn IN A WAIT STATE
+  // fabric_rst_n is the bus's HRESETn, which may fall at any time. Here it
+  // falls 300 ps after the address phase of a STATUS read, while the wait
+  // state holds HREADYOUT low.
+  task automatic test_fabric_reset_ready();
+    logic [31:0] value;
+
+    bring_up();
+    fabric_wait(4);
+    u_ahb.results.delete();
+    u_ahb.push(1'b0, REG_STATUS, '0);
+    do begin
+      @(posedge fabric_clk);
+      #0.3;
+    end while (!u_ahb.data_active);
+    if (u_ahb.data_phase.address != REG_STATUS || u_ahb.data_cycles != 0 || ahb_hreadyout !== 1'b0) begin
+      fail("the STATUS read was not in its wait state 300 ps after its address phase, so the case proves nothing");
+    end
+    fabric_rst_n = 1'b0;
+    #0.001;
+    if (ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("ahb_hreadyout is %b 1 ps after fabric_rst_n fell in the wait state of a STATUS read",
+                     ahb_hreadyout));
+    end
+    fabric_wait(4);
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    if (u_ahb.results.size() != 0) begin
+      fail("the STATUS read met by fabric_rst_n completed");
+    end
+    u_ahb.results.delete();
+
+    // the bus goes on normally after the reset
+    fabric_wait(4);
+    reg_expect(REG_ID, id_value(), "ID after a fabric reset in a wait state");
+    value = next_random(state);
+    reg_write(12'h100, value);
+    reg_expect(12'h100, value, "CLEAR_LO after a fabric reset in a wait state");
+    fabric_wait(40);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a fabric reset in a wait state");
+    check_error_register();
+  endtask
+
+  // START MET BY A FABRIC RESET
+  // The reset falls just after the edge that ends the CTRL write with START,
+  // so the START's handshake is open when it falls. The START may run or be
+  // dropped. BUSY must read 1 until a pass that runs has ended, and no pass
+  // may start once BUSY has read 0.
+  task automatic test_fabric_reset_start();
+    realtime offsets[7];
+    longint tiles_before;
+    int ran;
+    int dropped;
+    bit runs;
+
+    bring_up();
+    offsets = '{0.001, 0.04, 0.081, 0.12, 0.14, 0.2, 0.3};
+    tiles_before = 0;
+    ran = 0;
+    dropped = 0;
+
+    // The status snapshot repeats within 16 fabric cycles, so the START goes
+    // out on each of 16 fabric cycles counted modulo 16 to meet every phase
+    // of it. Links are ready a third of the cycles in the first eight cases
+    // and 70% in the others.
+    for (int phase = 0; phase < 16; phase++) begin
+      start_in_fabric_reset(phase, offsets[phase % 7], (phase < 8) ? 33 : 70, tiles_before, runs);
+      ran += runs ? 1 : 0;
+      dropped += runs ? 0 : 1;
+    end
+    $display("stepping %s: of %0d STARTs met by a fabric reset, %0d ran and %0d were dropped", stepping,
+             ran + dropped, ran, dropped);
+  endtask
+
+  task automatic start_in_fabric_reset(input int phase, input realtime offset, input int ready_pct,
+                                       inout longint tiles_before, output bit runs);
+    descriptor_t d;
+    logic [31:0] status;
+    realtime idle_at;
+    longint idle_cycle;
+    longint limit;
+    int polls;
+    string where;
+    string outcome;
+    link_beat_t late;
+    bit late_seen;
+
+    where = $sformatf("fabric_rst_n falling %0d ps after the START of fabric cycle %0d, links ready %0d%%",
+                      int'(offset * 1000.0), phase, ready_pct);
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_ready_pct[lane] = ready_pct;
+      wb_ready_pct[lane] = ready_pct;
+      col_ready_pct[lane] = ready_pct;
+    end
+    d = make_descriptor(0, 16, 4, chance(state, 50), 1'b0);
+    program_target(0, d);
+    for (int tile_y = 0; tile_y < 4; tile_y++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        u_md.push(1'b1, md_address(2'd0, tile_y, lane), {32{STATE_CLEARED}});
+      end
+    end
+    md_settle();
+    fill_tiles(d, 16, 4, 60);
+    while (u_ahb.fabric_cycle % 16 != phase) begin
+      @(posedge fabric_clk);
+    end
+
+    // CTRL write with START, then a 1 ns reset
+    link_beats.delete();
+    link_record = 1'b1;
+    u_ahb.results.delete();
+    u_ahb.push(1'b1, REG_CTRL, 32'h01);
+    do begin
+      @(posedge fabric_clk);
+      #(offset);
+    end while (u_ahb.results.size() == 0);
+    fabric_rst_n = 1'b0;
+    if (u_ahb.results[0].resp !== 1'b0 || !board.pass_open) begin
+      fail($sformatf("the CTRL write with START was not taken with OKAY before %s", where));
+    end
+    u_ahb.results.delete();
+    u_ahb.push(1'b0, REG_STATUS, '0);
+    #1.0;
+    fabric_rst_n = 1'b1;
+
+    // STATUS from the first transfer after the reset until BUSY reads 0
+    limit = cycle + 20000;
+    polls = 0;
+    forever begin
+      u_ahb.wait_idle();
+      idle_cycle = cycle;
+      if (u_ahb.results.size() != 1 || u_ahb.results[0].resp !== 1'b0) begin
+        fail($sformatf("a STATUS read after %s did not complete with OKAY", where));
+        break;
+      end
+      status = u_ahb.results[0].data;
+      idle_at = u_ahb.results[0].end_time;
+      u_ahb.results.delete();
+      polls++;
+      if ($isunknown(status) || status[31:1] != 31'h0) begin
+        fail($sformatf("STATUS reads %08h after %s, expected BUSY alone or 0", status, where));
+      end
+      if (status[0] !== 1'b1) begin
+        break;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("STATUS.BUSY still reads 1 %0d cycles after %s", cycle - board.pass_start, where));
+        break;
+      end
+      u_ahb.push(1'b0, REG_STATUS, '0);
+    end
+
+    // A START that the core takes late shows within this window
+    core_wait(1000);
+    link_record = 1'b0;
+    late_seen = 1'b0;
+    foreach (link_beats[i]) begin
+      if (link_beats[i].at > idle_at) begin
+        late = link_beats[i];
+        late_seen = 1'b1;
+        break;
+      end
+    end
+    if (late_seen) begin
+      fail($sformatf("STATUS.BUSY read 0 at %0.3f ns in read %0d after %s, then lane %0d made a %s at %08h %0.3f ns later",
+                     idle_at, polls, where, late.lane, late.kind, late.address, late.at - idle_at));
+    end
+    runs = link_beats.size() > 0;
+    if (runs) begin
+      outcome = "ran";
+    end else begin
+      outcome = "was dropped";
+    end
+    $display("%s: the START %s, BUSY read 0 in STATUS read %0d", where, outcome, polls);
+
+    // the pass that ran, or the target as the dropped START left it
+    if (runs) begin
+      limit = cycle + 20000;
+      while ((board.tiles_finished < board.pass_tiles || board.open_tiles.size() > 0) && cycle < limit) begin
+        @(posedge core_clk);
+      end
+      close_pass(late_seen ? cycle - board.pass_start : idle_cycle - board.pass_start);
+      tiles_before = board.tiles_finished;
+    end else begin
+      board.drop_pass();
+      fabric_wait(20);
+      reg_expect(REG_TILES, 32'(tiles_before), $sformatf("TILES after a START dropped by %s", where));
+      readback_metadata(2'd0, 5);
+      compare_images();
+    end
+    check_error_register();
+  endtask
+
   // METADATA PORT DURING A PASS (DR-13)
   task automatic test_metadata();
     descriptor_t d;
@@ -2584,6 +2849,8 @@ module fce_tb;
         "ahb": test_ahb();
         "core_reset": test_core_reset();
         "fabric_reset": test_fabric_reset();
+        "fabric_reset_ready": test_fabric_reset_ready();
+        "fabric_reset_start": test_fabric_reset_start();
         "metadata": test_metadata();
         "mixed": test_mixed();
         "single": test_single();

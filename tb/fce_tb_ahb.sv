@@ -225,6 +225,15 @@ module fce_tb_ahb (
     end
   end
 
+  // HRESETn may fall and rise between two fabric edges, which the edge
+  // process above would miss
+  always @(negedge fabric_rst_n) begin
+    if (reset_seen) begin
+      board.fabric_reset();
+      slow_until = fabric_cycle + 8;
+    end
+  end
+
   always @(negedge fabric_clk) begin
     fabric_cycle <= fabric_cycle + 1;
   end

@@ -396,6 +396,16 @@ package fce_tb_pkg;
       pending_writes.delete();
     endfunction
 
+    // A START that a fabric reset dropped before the core took it, so no
+    // tile of it was read and all stay CLEARED
+    function void drop_pass();
+      foreach (pending[t]) begin
+        metadata.set_state(pass_target, t, STATE_CLEARED);
+      end
+      pending.delete();
+      pass_open = 1'b0;
+    endfunction
+
     function void mark_uncertain(input logic [1:0] target, input int t);
       int address;
       int tile_x;
