@@ -69,8 +69,7 @@
       "+test=collide +stepping=b",
       "+test=ahb,retire,early_retire +stepping=b",
       "+test=core_reset +stepping=b",
-      "+test=fabric_reset,expand_reset +stepping=b",
-      "+test=fabric_reset_ready,fabric_reset_start +stepping=b",
+      "+test=fabric_reset,expand_reset,fabric_reset_ready,fabric_reset_start +stepping=b",
       "+test=metadata +stepping=b",
       "+test=mixed +seed=1 +stepping=b",
       "+test=single,expand_only +stepping=b",

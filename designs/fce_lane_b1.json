@@ -69,8 +69,7 @@
       "+test=collide +stepping=b1",
       "+test=ahb,retire,early_retire +stepping=b1",
       "+test=core_reset +stepping=b1",
-      "+test=fabric_reset,expand_reset +stepping=b1",
-      "+test=fabric_reset_ready,fabric_reset_start +stepping=b1",
+      "+test=fabric_reset,expand_reset,fabric_reset_ready,fabric_reset_start +stepping=b1",
       "+test=metadata +stepping=b1",
       "+test=mixed +seed=1 +stepping=b1",
       "+test=single,single_backpressure +stepping=b1",

@@ -69,8 +69,7 @@
       "+test=collide",
       "+test=ahb,retire,early_retire",
       "+test=core_reset",
-      "+test=fabric_reset,expand_reset",
-      "+test=fabric_reset_ready,fabric_reset_start",
+      "+test=fabric_reset,expand_reset,fabric_reset_ready,fabric_reset_start",
       "+test=metadata,expand_only",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
