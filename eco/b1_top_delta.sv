@@ -3,7 +3,6 @@ module b1_top_delta (
   input  logic       test_mode,
   input  logic       fabric_rst_n,
   input  logic       fabric_stage_n,        // u_reset.u_fabric_sync.stage[1]
-  input  logic       fabric_launch_n,       // u_reset.fabric_launch_rst_n
   input  logic [2:0] phase_n,
   input  logic       data_write_n,
   input  logic [9:0] data_index_n,
@@ -13,7 +12,7 @@ module b1_top_delta (
   input  logic [9:0] address_index_n,
 
   // loads of the held and the core descriptor (their clock gates' enables)
-  input  logic       start_accept,
+  input  logic       start_load,
   input  logic       take_accept,
 
   // the new registers, by their inverted outputs
@@ -52,7 +51,7 @@ module b1_top_delta (
 
   // REGISTER BANK INPUTS
   assign rst_n = test_mode ? fabric_rst_n : !fabric_stage_n;
-  assign write_valid = (~phase_n == PHASE_DATA) & !data_write_n & !fabric_launch_n;
+  assign write_valid = (~phase_n == PHASE_DATA) & !data_write_n & rst_n;
   assign write_index = ~data_index_n;
   assign write_data = ~data_hwdata_n;
   assign descriptor_write = write_valid & (write_index[9:5] == 5'b00010);
@@ -70,7 +69,7 @@ module b1_top_delta (
   end
 
   // DESCRIPTOR
-  assign held_expand_only_next = start_accept ? expand_only[write_data[5:4]] : !held_expand_only_n;
+  assign held_expand_only_next = start_load ? expand_only[write_data[5:4]] : !held_expand_only_n;
   assign cfg_expand_only_next = take_accept ? !held_expand_only_n : !cfg_expand_only_n;
   assign lane_expand_only = !cfg_expand_only_n;
 

@@ -1,8 +1,7 @@
 test_mode                  port  test_mode
 fabric_rst_n               port  fabric_rst_n
 fabric_stage_n             pin   u_reset.u_fabric_sync.stage[[]1]$*  QN
-fabric_launch_n            pin   u_reset.fabric_launch_rst_n$*       QN
-start_accept               pin   u_registers.u_held.u_gate.u_icg     ENA
+start_load                 pin   u_registers.u_held.u_gate.u_icg     ENA
 take_accept                pin   u_pass.u_descriptor.u_gate.u_icg    ENA
 data_write_n               pin   u_ahb.data_write$*                  QN
 resume_n                   pin   u_ahb.resume$*                      QN

@@ -37,7 +37,7 @@
      .free_valid   (free_valid),
 --- a/rtl/fce_top.sv
 +++ b/rtl/fce_top.sv
-@@ -185,6 +185,7 @@
+@@ -186,6 +186,7 @@
    logic [7:0]  held_width;
    logic [7:0]  held_height;
    logic        held_format;
@@ -45,7 +45,7 @@
    logic        snapshot_request;
    logic        snapshot_ack;
    logic        snapshot_running;
-@@ -219,6 +220,7 @@
+@@ -221,6 +222,7 @@
      .held_width             (held_width),
      .held_height            (held_height),
      .held_format            (held_format),
@@ -53,7 +53,7 @@
      .snapshot_request       (snapshot_request),
      .snapshot_ack           (snapshot_ack),
      .snapshot_running       (snapshot_running),
-@@ -238,6 +240,7 @@
+@@ -240,6 +242,7 @@
    logic [7:0]  cfg_width;
    logic [7:0]  cfg_height;
    logic        cfg_format;
@@ -61,7 +61,7 @@
    logic [31:0] cfg_fmask_base;
    logic [31:0] cfg_color_base;
    logic [15:0] cfg_slot_stride;
-@@ -266,6 +269,7 @@
+@@ -268,6 +271,7 @@
      .held_width             (held_width),
      .held_height            (held_height),
      .held_format            (held_format),
@@ -69,7 +69,7 @@
      .snapshot_request       (snapshot_request),
      .snapshot_ack           (snapshot_ack),
      .snapshot_running       (snapshot_running),
-@@ -282,6 +286,7 @@
+@@ -284,6 +288,7 @@
      .cfg_width              (cfg_width),
      .cfg_height             (cfg_height),
      .cfg_format             (cfg_format),
@@ -77,7 +77,7 @@
      .cfg_fmask_base         (cfg_fmask_base),
      .cfg_color_base         (cfg_color_base),
      .cfg_slot_stride        (cfg_slot_stride),
-@@ -378,6 +383,7 @@
+@@ -380,6 +385,7 @@
      .cfg_width       (cfg_width),
      .cfg_height      (cfg_height),
      .cfg_format      (cfg_format),
@@ -85,7 +85,7 @@
      .cfg_fmask_base  (cfg_fmask_base),
      .cfg_color_base  (cfg_color_base),
      .cfg_slot_stride (cfg_slot_stride),
-@@ -432,6 +438,7 @@
+@@ -434,6 +440,7 @@
      .cfg_width       (cfg_width),
      .cfg_height      (cfg_height),
      .cfg_format      (cfg_format),
@@ -93,7 +93,7 @@
      .cfg_fmask_base  (cfg_fmask_base),
      .cfg_color_base  (cfg_color_base),
      .cfg_slot_stride (cfg_slot_stride),
-@@ -486,6 +493,7 @@
+@@ -488,6 +495,7 @@
      .cfg_width       (cfg_width),
      .cfg_height      (cfg_height),
      .cfg_format      (cfg_format),
@@ -101,7 +101,7 @@
      .cfg_fmask_base  (cfg_fmask_base),
      .cfg_color_base  (cfg_color_base),
      .cfg_slot_stride (cfg_slot_stride),
-@@ -540,6 +548,7 @@
+@@ -542,6 +550,7 @@
      .cfg_width       (cfg_width),
      .cfg_height      (cfg_height),
      .cfg_format      (cfg_format),
@@ -142,7 +142,7 @@
      end else if (take_accept) begin
 --- a/rtl/top_registers.sv
 +++ b/rtl/top_registers.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
    output logic [7:0]  held_width,
    output logic [7:0]  held_height,
    output logic        held_format,
@@ -150,7 +150,7 @@
  
    // SNAPSHOT CROSSING
    input  logic        snapshot_request,
-@@ -41,7 +42,7 @@
+@@ -42,7 +43,7 @@
  );
  
    localparam int TARGETS = 4;
@@ -159,7 +159,7 @@
  
    localparam logic [2:0] INDEX_CTRL = 3'd1;
    localparam logic [2:0] INDEX_ERROR = 3'd3;
-@@ -72,6 +73,7 @@
+@@ -73,6 +74,7 @@
    logic [15:0] slot_stride [TARGETS];
    logic [15:0] size [TARGETS];          // {HEIGHT, WIDTH}
    logic [TARGETS-1:0] format;
@@ -167,7 +167,7 @@
  
    for (genvar t = 0; t < TARGETS; t++) begin : g_target
      logic [6:0] word_load;
-@@ -137,8 +139,10 @@
+@@ -138,8 +140,10 @@
      always_ff @(posedge clk) begin
        if (!rst_n) begin
          format[t] <= 1'b0;
@@ -178,12 +178,12 @@
        end
      end
    end
-@@ -244,6 +248,12 @@
+@@ -260,6 +264,12 @@
            held_width,
            held_format} = held;
  
 +  always_ff @(posedge clk) begin
-+    if (start_accept) begin
++    if (start_load) begin
 +      held_expand_only <= expand_only[start_target];
 +    end
 +  end
@@ -191,7 +191,7 @@
    // STATUS SNAPSHOT
    logic        snapshot_request_sync;
    logic [31:0] status_tiles;
-@@ -385,7 +395,7 @@
+@@ -401,7 +411,7 @@
          3'd3: read_data = color_base[read_target];
          3'd4: read_data[15:0] = slot_stride[read_target];
          3'd5: read_data = {8'd0, size[read_target][15:8], 8'd0, size[read_target][7:0]};

@@ -145,6 +145,7 @@ module fce_top (
 
   // AHB-LITE SLAVE
   logic        write_valid;
+  logic        write_strobe;
   logic [9:0]  write_index;
   logic [31:0] write_data;
   logic [9:0]  read_index;
@@ -154,7 +155,6 @@ module fce_top (
   top_ahb_slave u_ahb (
     .clk           (fabric_clk),
     .rst_n         (fabric_logic_rst_n),
-    .launch_rst_n  (fabric_launch_rst_n),
     .reset_pin_n   (fabric_rst_n),
     .core_in_reset (core_in_reset),
     .ahb_hsel      (ahb_hsel),
@@ -167,6 +167,7 @@ module fce_top (
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .write_valid   (write_valid),
+    .write_strobe  (write_strobe),
     .write_index   (write_index),
     .write_data    (write_data),
     .read_index    (read_index),
@@ -204,6 +205,7 @@ module fce_top (
     .scan_en                (scan_en),
     .core_in_reset          (core_in_reset),
     .write_valid            (write_valid),
+    .write_strobe           (write_strobe),
     .write_index            (write_index),
     .write_data             (write_data),
     .read_index             (read_index),

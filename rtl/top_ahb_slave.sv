@@ -2,7 +2,6 @@
 module top_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        launch_rst_n,
   input  logic        reset_pin_n,       // fabric_rst_n itself
   input  logic        core_in_reset,
 
@@ -19,6 +18,7 @@ module top_ahb_slave (
 
   // REGISTER BANK
   output logic        write_valid,
+  output logic        write_strobe,      // write_valid without the reset
   output logic [9:0]  write_index,       // word address
   output logic [31:0] write_data,
   output logic [9:0]  read_index,
@@ -134,7 +134,8 @@ module top_ahb_slave (
   end
 
   // REGISTER WRITE
-  assign write_valid = (phase == PHASE_DATA) & data_write & launch_rst_n;
+  assign write_strobe = (phase == PHASE_DATA) & data_write;
+  assign write_valid = write_strobe & rst_n;
   assign write_index = data_index;
   assign write_data = data_hwdata;
   assign ctrl_error = ((phase == PHASE_WAIT) | (phase == PHASE_RESUME)) & ahb_hresp;

@@ -8,6 +8,7 @@ module top_registers (
 
   // BUS SIDE
   input  logic        write_valid,
+  input  logic        write_strobe,      // write_valid without the reset
   input  logic [9:0]  write_index,
   input  logic [31:0] write_data,
   input  logic [9:0]  read_index,
@@ -149,6 +150,8 @@ module top_registers (
   logic         handshake_idle;
   logic         start_write;
   logic         start_accept;
+  logic         start_load;
+  logic         start_take;
   logic         start_refuse;
   logic         start_late;
   logic         busy_unmasked;       // BUSY without the core-in-reset mask
@@ -171,10 +174,23 @@ module top_registers (
   assign start_refuse = start_write & !core_in_reset & busy;
   assign start_late = start_write & core_in_reset;
 
+  // START CROSSING LAUNCH
+  // The reset's fall is asynchronous, so no input of the held descriptor or
+  // of the request sees it. The held descriptor loads on the accept without
+  // its reset term, and the request rises one edge later from a flop that
+  // took the whole accept. A reset that meets the write either drops the
+  // START or lets it run with the descriptor of this write.
+  assign start_load = write_strobe & (write_index[9:3] == 7'd0) & (write_index[2:0] == INDEX_CTRL) & write_data[0]
+                    & !core_in_reset & !busy;
+
+  always_ff @(posedge clk) begin
+    start_take <= start_accept;
+  end
+
   always_ff @(posedge clk) begin
     if (!launch_rst_n) begin
       start_request <= 1'b0;
-    end else if (start_accept) begin
+    end else if (start_take) begin
       start_request <= 1'b1;
     end else if (start_ack_sync) begin
       start_request <= 1'b0;
@@ -223,7 +239,7 @@ module top_registers (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .load     (start_accept),
+    .load     (start_load),
     .data_in  ({start_target,
                 clear_hi[start_target],
                 clear_lo[start_target],

@@ -152,7 +152,7 @@ spare-inventory-faults:
 # No asynchronously asserted reset reaches a data or clock-gate enable input
 # of a register that launches a clock crossing, in the routed tops of
 # steppings A and B1; seen to fail on a top synthesized from a copy of the RTL
-# whose write strobe takes the fabric reset synchronizer's output again
+# whose held descriptor loads on the START accept with its reset term again
 RESET_LAUNCH = $(CHECKS)/reset_launch
 RESET_LAUNCH_FAULT = $(RESET_LAUNCH)/fault
 RESET_LAUNCH_B1_LIBERTY = $(LANE_B1)/views/fce_lane.ss.lib build/fce_order/views/fce_order.ss.lib
@@ -177,14 +177,13 @@ reset-launch-b1:
 reset-launch-fault:
 	rm -rf $(RESET_LAUNCH_FAULT) && mkdir -p $(RESET_LAUNCH_FAULT)
 	cp -R rtl $(RESET_LAUNCH_FAULT)/rtl
-	sed -i 's/& data_write & launch_rst_n;/\& data_write \& rst_n;/' $(RESET_LAUNCH_FAULT)/rtl/top_ahb_slave.sv
-	! cmp -s rtl/top_ahb_slave.sv $(RESET_LAUNCH_FAULT)/rtl/top_ahb_slave.sv || { echo "RESET LAUNCH FAULT: not planted"; exit 1; }
+	sed -i 's/.load     (start_load),/.load     (start_accept),/' $(RESET_LAUNCH_FAULT)/rtl/top_registers.sv
+	! cmp -s rtl/top_registers.sv $(RESET_LAUNCH_FAULT)/rtl/top_registers.sv || { echo "RESET LAUNCH FAULT: not planted"; exit 1; }
 	$(call synthesize,fce_top,constraints/fce_top.func.sdc,$(RESET_LAUNCH_FAULT),$(patsubst rtl/%,$(RESET_LAUNCH_FAULT)/rtl/%,$(RTL_fce_top)))
 	if $(call reset_launch,$(RESET_LAUNCH_FAULT)/synth.v,$(PARTITION_LIBERTY),fault); then \
-	  echo "RESET LAUNCH FAULT: the write strobe on the synchronizer output passed"; exit 1; \
+	  echo "RESET LAUNCH FAULT: the held descriptor's load with the reset term passed"; exit 1; \
 	fi
-	grep -q 'u_registers.start_request.*/D .* from ' $(RESET_LAUNCH)/fault.txt && \
 	grep -q 'u_registers.u_held.u_gate.u_icg/ENA .* from ' $(RESET_LAUNCH)/fault.txt || \
-	  { cat $(RESET_LAUNCH)/fault.txt; echo "RESET LAUNCH FAULT: failed without naming the START request and the held descriptor's gate"; exit 1; }
+	  { cat $(RESET_LAUNCH)/fault.txt; echo "RESET LAUNCH FAULT: failed without naming the held descriptor's gate"; exit 1; }
 	grep '^RESET LAUNCH FAIL' $(RESET_LAUNCH)/fault.txt
 	echo "RESET LAUNCH FAULT: caught as expected"

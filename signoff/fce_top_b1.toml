@@ -77,9 +77,9 @@ reason = "the descriptor is held by the CTRL write and taken on core_clk when th
 
 [[crossing]]
 scheme = "qualified"
-from = ["spare_registers2_SDFHx1_0"]
+from = ["spare_registers3_SDFHx1_0"]
 to = ["spare_pass_SDFHx1_0"]
-reason = "stepping B1's EXPAND_ONLY bit of the held descriptor, in the spare flop spare_registers2_SDFHx1_0 by the register bank, is taken by the spare flop spare_pass_SDFHx1_0 by the pass control when the synchronized START request rises, as the rest of the descriptor"
+reason = "stepping B1's EXPAND_ONLY bit of the held descriptor, in the spare flop spare_registers3_SDFHx1_0 by the register bank, is taken by the spare flop spare_pass_SDFHx1_0 by the pass control when the synchronized START request rises, as the rest of the descriptor"
 
 # FROZEN
 # Stepping B1's top is stepping B's routed top, whose DEF equals stepping

@@ -45,6 +45,7 @@ module registers_w1c_tb;
     .scan_en                (1'b0),
     .core_in_reset          (core_in_reset),
     .write_valid            (write_valid),
+    .write_strobe           (write_valid),
     .write_index            (write_index),
     .write_data             (write_data),
     .read_index             (read_index),
