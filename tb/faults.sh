@@ -99,6 +99,10 @@ expect_pass() {
 # Stepping B1: EXPAND_ONLY does not reach the lane's tile result
 # Fabric reset: the slave's phase keeps its value in reset, so a write met in
 # its data phase completes once the reset ends
+# Fabric reset: ahb_hreadyout is the ready register alone, so a reset that
+# falls in a wait state leaves it low until the next fabric edge
+# Fabric reset: STATUS is valid from the first snapshot after the reset, which
+# the core can have captured before it took a START met by the reset
 make_rtl stepping_a rtl
 make_rtl stepping_b "$patched"
 make_rtl checks rtl \
@@ -116,9 +120,13 @@ make_rtl expand_lost "$patched_b1" \
   fce_lane.sv 's/(close_single \& !expand_only_q)/(close_single)/'
 make_rtl reset_phase rtl \
   top_ahb_slave.sv '/end else if (!rst_n) begin/,/phase <= PHASE_IDLE;/s/phase <= PHASE_IDLE;/phase <= phase;/'
+make_rtl ready_register rtl \
+  top_ahb_slave.sv 's/assign ahb_hreadyout = ready_q | !reset_pin_n;/assign ahb_hreadyout = ready_q;/'
+make_rtl first_snapshot rtl \
+  top_registers.sv 's/end else if ((snapshot_take \&\& snapshot_seen) || core_in_reset) begin/end else if (snapshot_take || core_in_reset) begin/'
 
 # The builds are slow and single-threaded in their largest file, so they run side by side
-names="stepping_a stepping_b stepping_b1 checks restart tracker early_retire expand_lost reset_phase"
+names="stepping_a stepping_b stepping_b1 checks restart tracker early_retire expand_lost reset_phase ready_register first_snapshot"
 for name in $names; do
   build $name &
 done
@@ -139,6 +147,9 @@ expect_pass stepping_b +test=workload +stepping=b
 expect_pass stepping_a +test=early_retire
 expect_pass stepping_b1 +test=expand_only,expand_reset +stepping=b1
 expect_pass stepping_a +test=fabric_reset
+expect_pass stepping_a +test=fabric_reset_ready,fabric_reset_start
+expect_pass stepping_b +test=fabric_reset_ready,fabric_reset_start +stepping=b
+expect_pass stepping_b1 +test=fabric_reset_ready,fabric_reset_start +stepping=b1
 expect_fail row_order checks "before its color beat was accepted" +test=partial
 expect_fail read_only_writes checks "after writes to read-only registers" +test=ahb
 expect_fail held_tile tracker "for writes pending to other tiles" +test=end_stall,tracker_order
@@ -150,6 +161,9 @@ expect_fail early_retire early_retire "after a retire in cycle 1 after its own a
 expect_fail expand_lost expand_lost "metadata read of" +test=expand_only +stepping=b1
 expect_fail b1_bench_on_b stepping_b "ID version reads 1" +test=expand_only +stepping=b1
 expect_fail late_format_write reset_phase "landed after the reset" +test=fabric_reset
+expect_fail ready_at_power_up ready_register "with fabric_rst_n low" +test=fabric_reset_ready
+expect_fail ready_in_wait_state ready_register "1 ps after fabric_rst_n fell" +test=fabric_reset_ready +verilator+error+limit+10
+expect_fail busy_before_start first_snapshot "STATUS.BUSY read 0 at" +test=fabric_reset_start
 
 if [ $status -eq 0 ]; then
   echo "BENCH FAULTS PASS"
