@@ -14,7 +14,8 @@ and added SP-01 to SP-06, and the reading of release 1.1 added R5-1 and
 R5-2. The plan for boundary drive, reserved pin tracks and spare anchors was
 reviewed the same way before any design work and added BD-01 to BD-06, and
 the reading of release 1.2 as a block handed over for tapeout added R6-1 to
-R6-8. Each row gives the
+R6-8. The reading of release 1.3's base at its resets and of the checks
+that the documents claim added R7-1 to R7-7. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it. A
 row stays open until that test or run exists and passes.
 
@@ -223,7 +224,7 @@ row stays open until that test or run exists and passes.
    * - R3-5
      - A fabric reset during a pass clears BUSY, and a second START gets into the core mid-pass.
      - serious
-     - After a fabric reset BUSY reads 1 and START is refused until the first snapshot, and the core holds a START that arrives during a pass until the pass ends.
+     - After a fabric reset BUSY reads 1 and START is refused until the second snapshot taken after it (R7-2), and the core refuses a START that arrives during a pass.
      - testbench run ``fabric_reset``
      - closed
    * - R3-6
@@ -574,3 +575,73 @@ row stays open until that test or run exists and passes.
      - The pattern follows the patch's ``expand_only_q``.
      - ``make bench-faults``
      - closed
+   * - R7-1
+     - A STATUS read in its wait state when fabric_rst_n falls 300 ps after
+       the address edge: ahb_hreadyout stays low until the next fabric edge,
+       and from power-up it keeps its power-up value until the first edge.
+     - serious
+     - ahb_hreadyout is the slave's ready register or the inverted
+       fabric_rst_n pin, so it is high from the fall. The register's low
+       output shows only for a transfer held after the rise.
+     - Bench check at every change of fabric_rst_n in every run, and the
+       directed read; ``tb/faults.sh``
+     - open: sign-off runs of the mended layout to come
+   * - R7-2
+     - A CTRL START completes at fabric edge D and fabric_rst_n falls 81 ps
+       later: the first snapshot after the reset was captured before the
+       core took the START, so STATUS reads BUSY 0 while the pass then runs.
+     - serious
+     - STATUS is valid from the second snapshot taken after the fabric
+       reset, which the core captures after it took the START or could
+       have. The interface note, section fabric_rst_n alone, says so.
+     - Bench directed case in every stepping; ``tb/faults.sh``
+     - open: sign-off runs of the mended layout to come
+   * - R7-3
+     - fabric_rst_n falls just before the edge that ends a CTRL write with
+       START: the synchronizer output reaches start_request's D and the
+       held descriptor's clock-gate enable by separate paths, so the core can
+       run the previous descriptor. The core side has the same structure in
+       the snapshot request and the snapshot register.
+     - critical
+     - In each domain a flop of its own clock takes the reset from the
+       synchronizer, and the START and snapshot requests and the snapshot
+       capture take that flop's output. The held descriptor loads on the
+       START accept without its reset term, and the request rises one edge
+       later from a flop that took the whole accept, so a reset that meets
+       the write drops the START or runs it with its own descriptor, and a
+       write abandoned by the bus is abandoned here too.
+     - ``make reset-launch`` and ``make reset-launch-b1`` on the routed
+       tops; ``make reset-launch-fault``
+     - open: sign-off runs of the mended layout to come
+   * - R7-4
+     - The floorplan check held the lane's north pins to every second track
+       while the integration note publishes every third track at fixed
+       positions.
+     - moderate
+     - The check holds every lane pin and top port to the published
+       positions.
+     - Floorplan check of A, B and B1 lane and top, with a planted pin off
+       its position
+     - open: sign-off runs of the mended layout to come
+   * - R7-5
+     - fce_lane's and fce_order's sign-off benches left out early_retire,
+       expand_reset and expand_only, so the retire that meets its own
+       allocate was judged at fce_order's level by random traffic alone.
+     - moderate
+     - Every configuration of a stepping runs its top's test list.
+     - Sign-off runs of every configuration
+     - open: sign-off runs of the mended layout to come
+   * - R7-6
+     - Stepping B1's crossing rule excused every pair of spare flops of the
+       register bank's and the pass control's clusters.
+     - moderate
+     - The rule names the two spare instances that the change took.
+     - Sign-off run of ``fce_top_b1``
+     - open: sign-off runs of the mended layout to come
+   * - R7-7
+     - The README said that the register bank's unit test ran in ``make
+       signoff``, which had no such step.
+     - minor
+     - ``make signoff`` runs ``make unit-tests``.
+     - ``make signoff``
+     - open: sign-off runs of the mended layout to come
