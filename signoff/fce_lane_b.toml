@@ -75,13 +75,13 @@ start = "build/fce_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_bank.finish_single_q*", "u_elim.tile_single_q*",
-  "_09164_", "_09174_", "_09184_", "_09193_", "_09203_", "_09212_", "_09221_", "_09230_",
-  "_09240_", "_09249_", "_09258_", "_09267_", "_09276_", "_09285_", "_09294_", "_09303_",
-  "_09312_", "_09321_", "_09330_", "_09339_", "_09348_", "_09357_", "_09366_", "_09375_",
-  "_09384_", "_09393_", "_09402_", "_09411_", "_09420_", "_09429_", "_09438_", "_09447_",
-  "_09465_", "_09467_", "_09469_", "_09471_", "_09473_", "_09475_", "_09477_", "_09479_",
-  "_09481_", "_09483_", "_09485_", "_09487_", "_09489_", "_09491_", "_09493_", "_09495_",
-  "_09497_", "_09499_", "_09501_", "_09503_", "_09505_", "_09507_", "_09509_", "_09511_",
-  "_09513_", "_09515_", "_09517_", "_09519_", "_09521_", "_09523_", "_09525_", "_09527_",
+  "_09107_", "_09117_", "_09127_", "_09136_", "_09146_", "_09155_", "_09164_", "_09173_",
+  "_09183_", "_09192_", "_09201_", "_09210_", "_09219_", "_09228_", "_09237_", "_09246_",
+  "_09255_", "_09264_", "_09273_", "_09282_", "_09291_", "_09300_", "_09309_", "_09318_",
+  "_09327_", "_09336_", "_09345_", "_09354_", "_09363_", "_09372_", "_09381_", "_09390_",
+  "_09410_", "_09412_", "_09414_", "_09416_", "_09418_", "_09420_", "_09422_", "_09424_",
+  "_09426_", "_09428_", "_09430_", "_09432_", "_09434_", "_09436_", "_09438_", "_09440_",
+  "_09442_", "_09444_", "_09446_", "_09448_", "_09450_", "_09452_", "_09454_", "_09456_",
+  "_09458_", "_09460_", "_09462_", "_09464_", "_09466_", "_09468_", "_09470_", "_09472_",
 ]
 reason = "the ECO adds the tile result and SINGLE flops as scan flops on existing clock leaves, and removes the 64 metadata write-data gates that its new gates replace; the removed gates are listed from build/fce_lane_b/removed.txt"
