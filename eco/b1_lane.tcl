@@ -99,25 +99,47 @@ puts [format "cfg_expand_only on slot %s, %s at x %.3f um (cfg_* pins centred at
 
 # SINGLE RESULT
 # The SINGLE flop loads close_single when close_start is high. Its D input
-# is an AND-OR gate in which one input is close_start through an inverter
-# whose input, the inverted close_start, also reaches the hold term. That
-# input takes close_start & !expand_only_q from a spare AND-OR gate instead.
+# is an AND-OR gate with a load term and a hold term, the hold term taking
+# the flop's own output. close_start reaches one term directly and the other
+# through an inverter, in either order from one synthesis to the next. The
+# load term's input of that pair takes close_start & !expand_only_q from a
+# spare AND-OR gate instead.
 set single [find_cell u_bank.finish_single_q*]
 set gate [[driver [[$single findITerm D] getNet]] getInst]
 set inputs [lmap term [$gate getITerms] {expr {[$term isInputSignal] && [$term getSigType] eq "SIGNAL" ? $term : [continue]}}]
+proc inverted_from {net} {
+  set source [driver $net]
+  if {$source eq "NULL" || ![string match INV* [[[$source getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[[$source getInst] findITerm A] getNet]
+}
+proc term_group {term} {
+  string index [[$term getMTerm] getName] 0
+}
+set own [[$single findITerm QN] getNet]
+set hold_group ""
+foreach term $inputs {
+  if {[$term getNet] eq $own || [inverted_from [$term getNet]] eq $own} {
+    set hold_group [term_group $term]
+  }
+}
 set enable_term {}
 foreach term $inputs {
-  set source [driver [$term getNet]]
-  if {$source eq "NULL" || ![string match INV* [[[$source getInst] getMaster] getName]]} continue
-  set inverted [[[$source getInst] findITerm A] getNet]
+  set inverted [inverted_from [$term getNet]]
+  if {$inverted eq ""} continue
   foreach other $inputs {
     if {$other ne $term && [$other getNet] eq $inverted} {
-      lappend enable_term $term
-      set close_start [$term getNet]
+      foreach member [list $term $other] {
+        if {[term_group $member] ne $hold_group && $member ni $enable_term} {
+          lappend enable_term $member
+          set close_start [$member getNet]
+        }
+      }
     }
   }
 }
-if {[llength $enable_term] != 1} {
+if {$hold_group eq "" || [llength $enable_term] != 1} {
   error "the load enable of [$single getName] is not found in [$gate getName] ([[$gate getMaster] getName])"
 }
 puts "load enable: [$gate getName]/[[$enable_term getMTerm] getName] on [$close_start getName]"

@@ -71,13 +71,13 @@ reason = "flops are swapped to scan flops and stitched into chains after placeme
 # FROZEN
 # Stepping B1 is stepping B's routed lane with the EXPAND_ONLY gating made
 # from spare cells and wires alone. The base layers, the outline and the
-# clock tree are stepping B's; the one new pin, cfg_expand_only, joins the
-# south pins on a free M3 track that the top can reach.
+# clock tree are stepping B's; the one new pin, cfg_expand_only, takes the
+# reserved slot cfg2 among the south pins.
 [frozen]
 start = "build/fce_lane_b/final.def"
 keep = ["base_layers", "outline", "clock_tree", "pins", "pin_order"]
-except = ["cfg_expand_only", "cfg_clear_color[1]"]
-reason = "the metal-only change adds the lane's cfg_expand_only pin, which the top drives from the descriptor; it lies between cfg_clear_color[0] and cfg_clear_color[1] on the south edge, so cfg_clear_color[1] follows it in the edge's order, in its own place"
+except = ["cfg_expand_only", "cfg_color_base[7]"]
+reason = "the metal-only change adds the lane's cfg_expand_only pin, which the top drives from the descriptor; it takes the reserved slot cfg2 between rst_n and cfg_color_base[7] on the south edge, so cfg_color_base[7] follows it in the edge's order, in its own place"
 
 [[goal]]
 figure = "cells_added"
