@@ -106,7 +106,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the change touches (build/fce_top_b1/changed.txt)
+# The nets that the change touches (build/fce_top_b1/changed.txt): on
+# release 1.3's top each lane's cluster drives the stub of its new pin from
+# a second buffer, so the change touches 114 nets where release 1.2's
+# touched 110
 [[goal]]
 figure = "nets_rerouted"
-max = 110
+max = 114
