@@ -1901,9 +1901,11 @@ module fce_tb;
   // The reset falls just after the edge that ends the CTRL write with START,
   // so the START's handshake is open when it falls. The START may run or be
   // dropped. BUSY must read 1 until a pass that runs has ended, and no pass
-  // may start once BUSY has read 0.
+  // may start once BUSY has read 0. In the last cases the reset falls before
+  // that edge instead, so the write and its START are abandoned.
   task automatic test_fabric_reset_start();
     realtime offsets[7];
+    realtime leads[3];
     longint tiles_before;
     int ran;
     int dropped;
@@ -1911,6 +1913,7 @@ module fce_tb;
 
     bring_up();
     offsets = '{0.001, 0.04, 0.081, 0.12, 0.14, 0.2, 0.3};
+    leads = '{1.5, 1.0, 0.3};
     tiles_before = 0;
     ran = 0;
     dropped = 0;
@@ -1926,6 +1929,17 @@ module fce_tb;
     end
     $display("stepping %s: of %0d STARTs met by a fabric reset, %0d ran and %0d were dropped", stepping,
              ran + dropped, ran, dropped);
+
+    // reset inside the data phase of the CTRL write
+    ran = 0;
+    foreach (leads[i]) begin
+      start_in_data_phase(leads[i], 33, tiles_before, runs);
+      ran += runs ? 1 : 0;
+      start_in_data_phase(leads[i], 70, tiles_before, runs);
+      ran += runs ? 1 : 0;
+    end
+    $display("stepping %s: of %0d STARTs in a CTRL write abandoned by a fabric reset, %0d ran", stepping,
+             2 * $size(leads), ran);
   endtask
 
   task automatic start_in_fabric_reset(input int phase, input realtime offset, input int ready_pct,
@@ -2044,6 +2058,117 @@ module fce_tb;
       readback_metadata(2'd0, 5);
       compare_images();
     end
+    check_error_register();
+  endtask
+
+  // START IN A CTRL WRITE ABANDONED BY A FABRIC RESET
+  // The reset falls in the last cycle of the data phase, with HREADYOUT high
+  // and the master waiting for the completing edge. It stays low for 1.2 ns,
+  // so that it ends before that edge in the 1.5 ns case and after it in the
+  // others, and no change of it lands on a fabric edge.
+  localparam realtime ABANDON_PULSE = 1.2;
+
+  // The fabric logic leaves reset two edges after the rise and a snapshot
+  // arrives within 16 fabric cycles of the last, so the second snapshot
+  // after the reset has arrived 34 cycles after the rise. Two more cover the
+  // read.
+  localparam int STATUS_VALID_CYCLES = 36;
+
+  task automatic start_in_data_phase(input realtime lead, input int ready_pct, input longint tiles_before,
+                                     output bit runs);
+    descriptor_t d;
+    logic [31:0] status;
+    realtime edge_at;
+    realtime fall_at;
+    longint rise_cycle;
+    int polls;
+    string where;
+    link_beat_t beat;
+
+    where = $sformatf("fabric_rst_n falling %0d ps before the end of a CTRL write with START (links ready %0d%%)",
+                      int'(lead * 1000.0), ready_pct);
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_ready_pct[lane] = ready_pct;
+      wb_ready_pct[lane] = ready_pct;
+      col_ready_pct[lane] = ready_pct;
+    end
+    d = make_descriptor(0, 16, 4, chance(state, 50), 1'b0);
+    program_target(0, d);
+    for (int tile_y = 0; tile_y < 4; tile_y++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        u_md.push(1'b1, md_address(2'd0, tile_y, lane), {32{STATE_CLEARED}});
+      end
+    end
+    md_settle();
+    fill_tiles(d, 16, 4, 60);
+
+    // CTRL write with START, cut in its last data cycle
+    link_beats.delete();
+    link_record = 1'b1;
+    u_ahb.results.delete();
+    u_ahb.push(1'b1, REG_CTRL, 32'h01);
+    do begin
+      @(posedge fabric_clk);
+      edge_at = $realtime;
+      #0.001;
+    end while (!(u_ahb.data_active && u_ahb.data_cycles == 1));
+    #(edge_at + 2.0 * FABRIC_HALF - lead - $realtime);
+    if (!u_ahb.data_active || u_ahb.data_cycles != 1 || u_ahb.data_phase.address != REG_CTRL ||
+        ahb_hreadyout !== 1'b1 || u_ahb.results.size() != 0) begin
+      fail($sformatf("the CTRL write with START was not in its last data cycle with HREADYOUT high %0d ps before its end, so the case proves nothing",
+                     int'(lead * 1000.0)));
+    end
+    fall_at = $realtime;
+    board.start_abandoned = where;
+    fabric_rst_n = 1'b0;
+    u_ahb.push(1'b0, REG_STATUS, '0);
+    #(ABANDON_PULSE);
+    fabric_rst_n = 1'b1;
+    rise_cycle = u_ahb.fabric_cycle;
+
+    // STATUS until BUSY reads 0, which must come once STATUS is valid
+    polls = 0;
+    forever begin
+      u_ahb.wait_idle();
+      if (u_ahb.results.size() != 1 || u_ahb.results[0].write || u_ahb.results[0].resp !== 1'b0) begin
+        fail($sformatf("the first transfer after %s was not one STATUS read with OKAY", where));
+        break;
+      end
+      status = u_ahb.results[0].data;
+      polls++;
+      if ($isunknown(status) || status[31:1] != 31'h0) begin
+        fail($sformatf("STATUS reads %08h after %s, expected BUSY alone or 0", status, where));
+      end
+      if (status[0] !== 1'b1) begin
+        break;
+      end
+      if (u_ahb.results[0].address_cycle - rise_cycle >= STATUS_VALID_CYCLES) begin
+        fail($sformatf("STATUS.BUSY reads 1 %0d fabric cycles after the reset ended, after %s",
+                       u_ahb.results[0].address_cycle - rise_cycle, where));
+        break;
+      end
+      u_ahb.results.delete();
+      u_ahb.push(1'b0, REG_STATUS, '0);
+    end
+    u_ahb.results.delete();
+
+    // no lane traffic from the write on
+    core_wait(1000);
+    link_record = 1'b0;
+    board.start_abandoned = "";
+    runs = link_beats.size() > 0;
+    if (runs) begin
+      beat = link_beats[0];
+      fail($sformatf("the START ran after %s: lane %0d made a %s at %08h %0.3f ns after the fall",
+                     where, beat.lane, beat.kind, beat.address, beat.at - fall_at));
+    end
+    $display("%s: the START %s, BUSY read 0 in STATUS read %0d", where, runs ? "ran" : "was abandoned", polls);
+
+    // the target as the START found it
+    fabric_wait(20);
+    reg_expect(REG_TILES, 32'(tiles_before), $sformatf("TILES after %s", where));
+    readback_metadata(2'd0, 5);
+    compare_images();
     check_error_register();
   endtask
 

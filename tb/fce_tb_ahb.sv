@@ -226,11 +226,13 @@ module fce_tb_ahb (
   end
 
   // HRESETn may fall and rise between two fabric edges, which the edge
-  // process above would miss
+  // process above would miss. A data phase in progress ends at the fall
+  // itself, because the slave abandons it even when no edge sees the pin low.
   always @(negedge fabric_rst_n) begin
     if (reset_seen) begin
       board.fabric_reset();
       slow_until = fabric_cycle + 8;
+      data_active = 1'b0;
     end
   end
 

@@ -159,6 +159,7 @@ package fce_tb_pkg;
     int starts_refused;
     int ctrl_errors;
     int late_accepts;                   // allocates accepted right after their tile finished
+    string start_abandoned;             // the fabric reset that abandoned a CTRL write with START
     logic [63:0] md_uncertain[int];     // tile fields a reset may have left either way
 
     // pass
@@ -205,6 +206,7 @@ package fce_tb_pkg;
       starts_refused = 0;
       ctrl_errors = 0;
       late_accepts = 0;
+      start_abandoned = "";
       for (int lane = 0; lane < 4; lane++) begin
         reading_tile[lane] = -1;
         reading_row[lane] = 8;
@@ -430,6 +432,11 @@ package fce_tb_pkg;
 
       data = actual.read_beat(address);
       number = read_count[lane]++;
+      if (!pass_open && start_abandoned != "") begin
+        fail($sformatf("the START ran after %s: lane %0d made a fragment-mask read at %08h", start_abandoned, lane,
+                       address));
+        return data;
+      end
       if (!pass_open) begin
         fail($sformatf("lane %0d read %08h outside a pass", lane, address));
         return data;
