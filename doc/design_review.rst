@@ -466,7 +466,7 @@ row stays open until that test or run exists and passes.
        (plan, section Partition input transitions).
      - Lane, fce_order and top sign-off runs with the budgets; flat slew at
        SS, TT and FF
-     - open: release run R16 to come
+     - open: release run to come
    * - BD-02
      - B1's top drives each lane's cfg_expand_only from the one BUFx2 of the
        cluster below that lane, which also drives the chain.
@@ -474,7 +474,7 @@ row stays open until that test or run exists and passes.
      - Each cluster below a lane carries a second BUFx2 that drives only the
        stub to the slot.
      - B1 top sign-off and flat slew of B1
-     - open: release run R16 to come
+     - open: release run to come
    * - BD-03
      - Anchoring spares on the final placement cost setup and the lane's
        utilization bound twice in release 1.2.
@@ -484,7 +484,7 @@ row stays open until that test or run exists and passes.
        the lane and fce_order keep their anchors.
      - Spare inventory distance rule (20 um, planted fault caught); top
        setup at SS; utilization of stepping B's lane
-     - open: release run R16 to come
+     - open: release run to come
    * - BD-04
      - Stepping B's ECO can take a slot, and a blockage left in the top stops
        B1's route from reaching it.
@@ -493,7 +493,7 @@ row stays open until that test or run exists and passes.
        the blockage over the slot they take.
      - Floorplan check of A, B and B1 with a planted wire, a removed
        blockage and a pin on a slot
-     - open: release run R16 to come
+     - open: release run to come
    * - BD-05
      - The lane's model drives its clock pin faster than the top's tree
        does, and repair does not buffer clock nets.
@@ -502,7 +502,7 @@ row stays open until that test or run exists and passes.
        40 ps at SS, which the top's leaf buffer meets and the top's sign-off
        checks at the pin.
      - Top clock tree stage; flat slew
-     - open: release run R16 to come
+     - open: release run to come
    * - BD-06
      - Neither Liberty nor the constraints limit fanout, so a fanout rule in
        the flat check could never fail.
@@ -537,7 +537,7 @@ row stays open until that test or run exists and passes.
      - Those were fabric-clock spare flops counted by name; the clock check
        sorts registers by clock. No port register was early.
      - Hierarchy clocks of the three steppings
-     - open: release run R16 to come
+     - open: release run to come
    * - R6-4
      - B1's lane pin found a free track only because the top happened to
        route so.
@@ -545,13 +545,13 @@ row stays open until that test or run exists and passes.
      - Six reserved slots (BD-04), published in the integration note,
        section Pins.
      - Floorplan check of A, B and B1 lane and top
-     - open: release run R16 to come
+     - open: release run to come
    * - R6-5
      - The top's spare clusters lay 36 to 80 um west of their registers.
      - moderate
      - BD-03.
      - Spare inventory of the final layouts
-     - open: release run R16 to come
+     - open: release run to come
    * - R6-6
      - No test drove a FORMAT write abandoned at a falling fabric_rst_n.
      - moderate
@@ -560,7 +560,7 @@ row stays open until that test or run exists and passes.
        through the reset is caught (bench faults).
      - Bench run ``fabric_reset,expand_reset`` of every configuration;
        ``tb/faults.sh``
-     - open: release run R16 to come
+     - open: release run to come
    * - R6-7
      - Several scripts began with a summary header.
      - minor
@@ -585,7 +585,7 @@ row stays open until that test or run exists and passes.
        output shows only for a transfer held after the rise.
      - Bench check at every change of fabric_rst_n in every run, and the
        directed read; ``tb/faults.sh``
-     - open: sign-off runs of the mended layout to come
+     - closed (R17c)
    * - R7-2
      - A CTRL START completes at fabric edge D and fabric_rst_n falls 81 ps
        later: the first snapshot after the reset was captured before the
@@ -595,7 +595,7 @@ row stays open until that test or run exists and passes.
        reset, which the core captures after it took the START or could
        have. The interface note, section fabric_rst_n alone, says so.
      - Bench directed case in every stepping; ``tb/faults.sh``
-     - open: sign-off runs of the mended layout to come
+     - closed (R17c)
    * - R7-3
      - fabric_rst_n falls just before the edge that ends a CTRL write with
        START: the synchronizer output reaches start_request's D and the
@@ -612,7 +612,7 @@ row stays open until that test or run exists and passes.
        write abandoned by the bus is abandoned here too.
      - ``make reset-launch`` and ``make reset-launch-b1`` on the routed
        tops; ``make reset-launch-fault``
-     - open: sign-off runs of the mended layout to come
+     - closed (R17c)
    * - R7-4
      - The floorplan check held the lane's north pins to every second track
        while the integration note publishes every third track at fixed
@@ -622,7 +622,7 @@ row stays open until that test or run exists and passes.
        positions.
      - Floorplan check of A, B and B1 lane and top, with a planted pin off
        its position
-     - open: sign-off runs of the mended layout to come
+     - closed (R17c)
    * - R7-5
      - fce_lane's and fce_order's sign-off benches left out early_retire,
        expand_reset and expand_only, so the retire that meets its own
@@ -630,18 +630,18 @@ row stays open until that test or run exists and passes.
      - moderate
      - Every configuration of a stepping runs its top's test list.
      - Sign-off runs of every configuration
-     - open: sign-off runs of the mended layout to come
+     - closed (R17c)
    * - R7-6
      - Stepping B1's crossing rule excused every pair of spare flops of the
        register bank's and the pass control's clusters.
      - moderate
      - The rule names the two spare instances that the change took.
      - Sign-off run of ``fce_top_b1``
-     - open: sign-off runs of the mended layout to come
+     - open: a completed sign-off run of ``fce_top_b1`` to come
    * - R7-7
      - The README said that the register bank's unit test ran in ``make
        signoff``, which had no such step.
      - minor
      - ``make signoff`` runs ``make unit-tests``.
      - ``make signoff``
-     - open: sign-off runs of the mended layout to come
+     - open: ``make signoff`` of release 1.3 to come

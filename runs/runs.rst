@@ -614,3 +614,36 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      -
      - :doc:`r16a_base`
+   * - R17a
+     - 22a9d4c
+     - fce_top
+     - reset mends with the write strobe on the registered reset; set back, because a CTRL START abandoned in its data phase still ran
+     - +1.4
+     -
+     - +8.4
+     -
+     - 0
+     -
+     - :doc:`r17_resets`
+   * - R17b
+     - 82ccaf1, a45429e
+     - fce_top, steppings B and B1
+     - START crossing on the registered reset, write strobe on the synchronizer's; B and B1 rebuilt, B1's lane script mended
+     - +25.0
+     -
+     - +17.6
+     -
+     - 0
+     -
+     - :doc:`r17_resets`
+   * - R17c
+     - a45429e
+     - all seven configurations
+     - sign-off runs with ``--record``: six SIGNOFF PASS, fce_top_b1 failed only its nets_rerouted goal (114, at most 110), mended in 53c8062 and not run again
+     - +25.3
+     -
+     - +16.7
+     -
+     - 0
+     -
+     - :doc:`r17_resets`

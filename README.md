@@ -32,25 +32,32 @@ failed on the check's own reading of the configuration's name and was
 mended in 0ef8964. 7106e89 changes no input of any stage against 0ef8964.
 The figures below are R15's, equal to R14's.
 
-Release 1.3 is in progress and not signed off. Its base for stepping A is
-built by the committed flow (run record `runs/r16a_base.rst`): every partition input now carries a transition
-budget that the partition is closed with and the top holds (plan, section
-Partition input transitions); six pin slots on each lane's south edge are
-reserved and blocked in the lane and below every lane at the top
-(integration note, section Pins); the top's register bank, AHB-Lite slave
-and pass control are held by their spare clusters (3.5 to 12.2 um, where
-release 1.2 had 36 to 80 um); the lane's hold repair no longer slows its
-color-cache inputs, which was the cause of the top's setup drop from R13
-to R15; and the final hold stage repairs the slew of its delay cells, which
-was the 340 ps that flat timing read inside every lane. Sign-off
-runs of that base with `--record` (R16b) end SIGNOFF PASS for `fce_lane`,
-`fce_order` and `fce_top`; the top reads +23.5 ps of setup at SS and
-+5.1 ps of hold at FF. Steppings B
-and B1 build on the new base by the same scripts, B1's lane pin on a
-reserved slot, and flat timing passes in all three steppings with no slew
-or capacitance violator. No release run of 1.3 has been made, so
-release 1.2 below stays the signed-off release and the figures in the
-table below are still R15's.
+Release 1.3 is in progress. Its base for stepping A is built by the
+committed flow (run record `runs/r16a_base.rst`): every partition input
+carries a transition budget that the partition is closed with and the top
+holds (plan, section Partition input transitions); six pin slots on each
+lane's south edge are reserved and blocked in the lane and below every lane
+at the top (integration note, section Pins); the top's register bank,
+AHB-Lite slave and pass control are held by their spare clusters (3.5 to
+12.2 um, where release 1.2 had 36 to 80 um); the lane's hold repair no
+longer slows its color-cache inputs; and the final hold stage repairs the
+slew of its delay cells. On that base, R17 (run record
+`runs/r17_resets.rst`) mends three faults of the top at a reset:
+`ahb_hreadyout` is high from the fall of fabric_rst_n, STATUS is valid
+after a fabric reset only from the second status snapshot taken after it,
+and no asynchronously falling reset reaches a clock crossing's request or
+data, which `make reset-launch` now checks. It also mends stepping B1's
+lane script, which had gated the wrong term of the SINGLE flop on the new
+lane. With the top laid out again and steppings B and B1 rebuilt on it by
+their scripts, sign-off runs with `--record` (R17c, commit a45429e) end
+SIGNOFF PASS for six configurations; `fce_top_b1` failed only its own goal
+of 110 rerouted nets, at the 114 that its change touches on release 1.3's
+top, and its run after that goal was mended was not completed. Every
+project check of
+`make signoff` passes on the same layouts, run one by one. No `make
+signoff` of release 1.3 has passed from one commit and no run under the
+release bars has been made, so release 1.2 stays the signed-off release;
+the table below gives R17c's figures, and R15's where R17c measured none.
 
 Release 1.1 is commit e7171b5 (run R13), signed off under the release bars
 for `fce_lane`, `fce_order`, `fce_top`, `fce_lane_b` and `fce_top_b`; it
@@ -62,35 +69,36 @@ earlier pin placement. Neither holds spare cells.
 
 ## Targets and results
 
-Slack is from the sign-off command's extraction with 5% derates, in ps.
-Where the steppings differ, figures are given as A / B / B1; fce_order is
-the same in all three, and so is the top of stepping B, whose DEF is
-stepping A's byte for byte.
+Slack is from the sign-off command's extraction with 5% derates, in ps,
+from R17c's runs (commit a45429e) unless a row names R15. Where the
+steppings differ, figures are given as A / B / B1; fce_order is the same in
+all three, and so is the top of stepping B, whose DEF is stepping A's byte
+for byte.
 
 | target | required | measured (A / B / B1) | state |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack at SS: lane +43.3 / +40.9 / +41.6, fce_order +107.2, top +3.3 / +3.8 / +9.2; flat across the hierarchy +9.1 / +7.8 / +10.2 | met |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack at SS: lane +33.9 / +34.0 / +34.1, fce_order +105.4, top +25.3 / +25.1 / +25.0; flat across the hierarchy +16.2 / +15.4 / +15.4 | met |
 | fabric clock | 500 MHz | met in the top's and the flat timing | met |
-| scan shift | 100 MHz | setup slack lane +6.47 ns, fce_order +6.65 ns, top +0.66 ns (the one-period bound of the clock crossings, which shift keeps) | met |
-| hold | 8 ps uncertainty | at FF: lane +18.1 / +18.0 / +16.6, fce_order +9.95, top +12.0 / +11.9 / +11.2; flat +15.7 / +15.6 / +14.5 | met |
+| scan shift | 100 MHz | setup slack lane +6.48 ns, fce_order +6.65 ns, top +0.59 ns (the one-period bound of the clock crossings, which shift keeps) | met |
+| hold | 8 ps uncertainty | at FF: lane +10.4 / +9.9 / +9.1, fce_order +10.1, top +16.7 / +16.5 / +16.1; flat +16.2 in every stepping | met |
 | port budgets | cc 400 ps, pw 500/550 ps, md 450 ps, ahb 0.9 ns | sign-off sdc, slack and clocks pass at every level | met |
-| clock balance across levels | spread of the levels' mean insertion at most 50 ps | at SS 7.8 / 7.8 / 8.5 ps, at TT 8.4 / 8.6 / 9.2, at FF 9.3 / 9.5 / 9.7; each level of B1 within 2 ps of stepping B's | met |
+| clock balance across levels | spread of the levels' mean insertion at most 50 ps | at SS 13.9 ps in every stepping, at TT 9.7 / 10.0 / 10.1, at FF 9.8 / 10.1 / 10.0; each level of B1 within 0.4 ps of stepping B's | met |
 | throughput | at least 28 pixels per cycle | 31.996 in the all-dirty workload at 64 bpp in every stepping, B1 with EXPAND_ONLY set and clear | met |
 | SLVT share | at most 28% of cells | 0% at every level | met |
 | outline | top about 3:2; die area goals 7,851 / 8,587 / 64,933 um2 | 311.92 x 208.17 um (1.498); 7,850 / 8,586 / 64,932 um2 | met |
 | lane utilization | 52% on the routed layout, stepping B's lane at most 54% with spares | 52.7% / 53.2% / 53.2%, plan's definition, spares counted | met |
 | fce_order utilization | 50% on the routed layout | 49.2% | met |
-| spare cells | about 1% of each level's cell area, at most 1.3% | fce_lane 0.85% (6 clusters of 20 cells), fce_order 0.97% (17), fce_top 1.23% (11) | met |
-| lane pin plan | color-cache links in an order that the color cache can follow | published in `doc/integration.rst` (section Pins) and held by the floorplan check in every stepping; B1's new pin on the south edge with the other `cfg_*` pins | met |
+| spare cells | about 1% of each level's cell area, at most 1.3% | fce_lane 0.85% (6 clusters of 20 cells), fce_order 0.97% (17), fce_top 1.16% (11) | met |
+| lane pin plan | color-cache links in an order that the color cache can follow | published in `doc/integration.rst` (sections Color-cache pins and Pins), every pin and top port held to its published track by the floorplan check in every stepping; B1's new pin on reserved slot cfg2 | met |
 | layers | lanes M1-M5, fce_order M1-M6, top M7 | sign-off routing passes at every level | met |
-| static IR drop | 3% per rail, 1.5% a level | lane 0.39%, fce_order 0.19%, top 1.30% / 1.31% / 1.31%; the top's figure rests on the equal-share model of the lanes' supply pieces (integration note) | met |
-| coverage | 90% of lines and branches | lane 98.2/96.9% in every stepping; fce_order 100/97.1%; top 98.9/97.2% in every stepping | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 18 of 20 in every stepping, fce_order 28 and 20, top 29 and 20 in every stepping | met |
-| stepping B ECO | at most 300 cells of a lane added or moved; new flops on existing clock leaves and chains | 190 added, 0 resized, 0 moved (64 removed); 2 flops on existing leaves and chains | met |
-| stepping B1 | metal-only: no cell added, removed, moved or resized; nets rerouted no more than the change touches | no cell added, removed, moved or resized in the lane or the top; 10 and 110 nets rerouted, the nets that each change touches | met |
+| static IR drop | 3% per rail, 1.5% a level | lane 0.43% / 0.44% / 0.44%, fce_order 0.12%, top 0.38% / 0.38% / 0.38%; the top's figure rests on the equal-share model of the lanes' supply pieces (integration note), and release 1.2's top read 1.30% | met |
+| coverage | 90% of lines and branches | lane 98.2/96.9% in every stepping; fce_order 100/97.1%; top 98.9/97.2% in A and B, 99.0/97.3% in B1 | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 18 of 20 in every stepping, fce_order 28 and 20, top 28 / 29 / 28 of 30 and 20 | met |
+| stepping B ECO | at most 300 cells of a lane added or moved; new flops on existing clock leaves and chains | 186 added, 0 resized, 0 moved (64 removed); 2 flops on existing leaves and chains | met |
+| stepping B1 | metal-only: no cell added, removed, moved or resized; nets rerouted no more than the change touches | no cell added, removed, moved or resized in the lane or the top; 10 and 114 nets rerouted, the nets that each change touches | met |
 | proofs | routed netlist equal to the patched RTL, and a planted fault found | stepping B and both B1 levels EQUIVALENT; each planted fault NOT-EQUIVALENT at a point in its fan-out | met |
-| size | about 110,000 placed cells | 82,659 (lanes 10,476 each, fce_order 24,984, top 15,771 own); steppings B and B1 83,163 | below estimate, see the plan |
-| sign-off | SIGNOFF PASS at every level and every project check passing | SIGNOFF PASS with the release bars for all seven configurations, and all 59 steps of `make signoff` passing from one commit (R15) | met |
+| size | about 110,000 placed cells | 84,614 (lanes 10,422 each, fce_order 25,072, top 17,854 own); steppings B and B1 85,102 | below estimate, see the plan |
+| sign-off | SIGNOFF PASS at every level and every project check passing | SIGNOFF PASS for six configurations in runs with `--record` (R17c); `fce_top_b1` failed only its own goal of 110 rerouted nets at 114, the nets that its change touches on release 1.3's top, and its run with the goal at 114 (53c8062) was not completed; every project check of `make signoff` passing on the same layouts, run one by one; no `make signoff` from one commit and no run under the release bars yet (release 1.2: all 59 steps from one commit, R15) | open |
 
 The lane synthesizes to 8,502 cells against its estimate of 20,000, so the
 block stays well under the planned size even with the tracker at its
@@ -179,54 +187,74 @@ New in release 1.2:
 - the design review's rows SP-01 to SP-06, R5-1 and R5-2
   (`doc/design_review.rst`).
 
-Open in release 1.2, or held with a weaker check than wanted (the items
-that release 1.3's base mends say so; none of them is signed off until its
-release run):
+New in release 1.3, signed off by R17c's runs with `--record` (except
+`fce_top_b1`, below) and not yet under the release bars:
 
-- release 1.3 as a whole: no `make signoff` of it has been made (R16 to
-  come), and no run under the release bars. Its base (R16a) was signed off
-  level by level as R16b: runs with `--record` of `fce_lane`, `fce_order`
-  and `fce_top` each end SIGNOFF PASS, and `runs/signoff.csv` holds their
-  figures (excerpts in `runs/signoff/r16b/`). The top's static drop there
-  reads 0.37% against release 1.2's 1.30%, with the lanes' currents
-  counted (171.9 mW), and the cause of that change is not yet known;
-  steppings B and B1 still hold release 1.2's records;
-- steppings B and B1 on release 1.3's base were built by `make eco-b1`
-  only (R16a): B1's lane takes slot cfg2, both held routes close, and the
-  floorplan checks and flat timing pass, but their sign-off runs, proofs,
-  clocks and scan shift have not been run. Stepping B's ECO script now
-  gives a new gate the next size where its routed net breaks the slew
-  limit (one gate, `eco_09542`, 322.8 ps before);
-- flat timing at SS read a slew of 340 ps (limit 320) at the input of
-  `u_config.slot_stride_q[1]` inside each lane in every stepping of
-  release 1.2. The cause was the lane's own final hold stage, whose HB1xp67
-  beside the south pin drove 125 um of wire; the flat check now fails on
-  it (8 violators in each SS session of A, B and B1), and on release 1.3's
-  base steppings A, B and B1 read no violator (worst slew slack +47.0,
-  +26.0 and +26.0 ps at SS, R16a);
-- margins: fce_top's setup slack at SS was +3.3 ps at sign-off in release
-  1.2 (+27.0 ps in release 1.1). The cause was two hold cells that the
-  lane's route-stage repair put on the port net of `cc_rd_ready` (plan,
-  section The top's setup margin). On release 1.3's base the color-cache
-  inputs read +25.8 ps or more at the top in the flow's report, and the
-  top's worst path moved to a lane's scan output; its sign-off runs read
-  +27.6 ps (R16a8) and +23.5 ps (R16a10, kept) at SS, so R13's +27.0 ps is
-  not held on the kept layout. Hold at FF is thinner on the new base: the
-  top +5.1 ps (release 1.2: +12.0), the lane +10.4 ps (+18.1), fce_order
-  +10.1 ps (+9.95); the lane's setup at SS is +33.9 ps (+43.3);
+- partition input transition budgets, reserved pin slots, the top's spare
+  clusters held by their logic, the lane's hold repair kept off its link
+  inputs, and slew repair after the final hold stage (`runs/r16a_base.rst`);
+- the top's resets (`runs/r17_resets.rst`): `ahb_hreadyout` high from the
+  fall of fabric_rst_n, STATUS valid after a fabric reset from the second
+  snapshot taken after it, and the START and snapshot crossings launched
+  from a reset registered in their own clock, the held descriptor loading
+  without the reset term; `make reset-launch` and `make reset-launch-b1`
+  on the routed tops, seen to fail on release 1.3's base (six inputs) and on
+  a planted copy (`make reset-launch-fault`);
+- the bench's check of HREADYOUT at every change of fabric_rst_n and the
+  directed tests `fabric_reset_ready` and `fabric_reset_start` in every
+  configuration, each seen to fail on release 1.3's base and caught as a
+  planted fault in `tb/faults.sh`; one test list a stepping, so fce_lane's
+  and fce_order's benches now run early_retire, expand_reset and
+  expand_only too;
+- the interface note's resolve rule for SINGLE tiles, BUSY from the end of
+  the CTRL write, and seven rules newly stated (`doc/interface.rst`,
+  `doc/integration.rst`);
+- the floorplan check holds every lane pin and top port to its published
+  track, seen to fail on a pin one track off;
+- stepping B's frozen rule lists the gates that the ECO removes from
+  release 1.3's lane, B1's lane script gates the SINGLE flop's load term
+  on the new lane (its proof EQUIVALENT again), and B1's crossing rule names
+  the two spare flops that the change took;
+- `make signoff` runs the register bank's unit test;
+- the design review's rows BD-01 to BD-06, R6-1 to R6-8 and R7-1 to R7-7
+  (`doc/design_review.rst`); rows whose cover is the release run stay open.
+
+Open, or held with a weaker check than wanted:
+
+- release 1.3 as a whole: no `make signoff` of it has passed from one
+  commit and no run under the release bars has been made, so release 1.2
+  stays the signed-off release; `make signoff` was started three times and
+  stopped (run record R17). No hand-off views of release 1.3 have been
+  written;
+- the top's setup slack at SS is +25.3 ps (R13: +27.0 ps), on a
+  color-cache input into lane 2 in the flow's report; the lane's hold at FF
+  is +10.4 ps (release 1.2: +18.1) and its setup +33.9 ps (+43.3);
+- the top's static drop reads 0.38% against release 1.2's 1.30%, with the
+  lanes' currents counted (171.9 mW); the cause of the change is not known;
+- a START met by a fabric reset is dropped in silicon when the reset
+  reaches the START request first, but in the zero-delay bench the request
+  always outlives the reset, so every case of `fabric_reset_start` runs its
+  pass; the dropped outcome was exercised only on a scratch copy of the RTL.
+  The case of a CTRL START whose data phase fabric_rst_n meets before its
+  last edge (the fault that R17a had) landed in `fabric_reset_start` after
+  R17c, with a bus master that drops its data phase at the fall: it fails
+  on R17a's RTL in every stepping and passes on the present RTL in the
+  simulator's own builds of the three top lists, but no sign-off run has
+  read that bench. Its planted fault in `tb/faults.sh` restores both halves
+  of R17a's defect, because the write strobe alone on the reset changes
+  nothing at the ports;
+- `fce_top_b1` is not signed off on release 1.3: its R17c run failed only
+  the goal `nets_rerouted` (114, at most 110), mended in 53c8062 to the 114
+  nets of `build/fce_top_b1/changed.txt`, and no run has been completed
+  since; `runs/signoff.csv` keeps release 1.2's figures for it;
+- the bench fault of removing the slave's reset-to-idle is not caught,
+  because the design abandons the write in other ways; a slave phase kept
+  through the reset is caught (`tb/faults.sh`);
 - B1's own proofs read a copy of each routed netlist in which the spare
   flops that the change took bear their registers' names; under the spare
-  names the equivalence tool found no partner for them and every try ended
-  without a verdict (run record R14j). The sign-off command's equiv and rtl
-  checks read the netlists as routed, spare names and all, and pass for both
-  B1 levels;
-- release 1.2 holds no pin slot for a later lane input, its top's spare
-  clusters by the register bank, AHB-Lite slave and pass control lie 36 to
-  80 um west of their registers, and its bench drives no FORMAT write whose
-  data phase meets a falling fabric_rst_n. Release 1.3's base reserves six
-  slots per lane, holds those clusters within 20 um (3.5 to 12.2 um), and
-  its bench has the directed case in every stepping, which a slave phase
-  kept through the reset fails (`tb/faults.sh`); all three await R16;
+  names the equivalence tool found no partner for them (run record R14j).
+  The sign-off command's equiv and rtl checks read the netlists as routed,
+  spare names and all, and pass for both B1 levels;
 - mutant survivors, each argued here; the equivalence tool found every one
   NOT-EQUIVALENT at its own unit (`runs/mutant_proofs.rst`), so none is
   proved: fce_order 8 (it grants two ready candidates of lane 0 in the
@@ -239,7 +267,13 @@ release run):
   the metadata write of a tile whose beats were all accepted, which a reset
   one cycle later also does); fce_top's survivor (bit 22 of TILES, which is
   cleared at every START and counts at most 16,384 tiles in a pass), drawn
-  as number 20 in steppings A and B and 19 in B1 (R14 and R15);
+  as number 20 in steppings A and B and 19 in B1 (R14 and R15), and 19 in A
+  and B1 in R17c; and fce_top's survivor 21 of R17c in every stepping
+  (`u_reset.core_launch_rst_n` stuck at 1: the registered core reset
+  differs from none at all only at the asynchronous fall of core_rst_n,
+  which a zero-delay simulation cannot show, and after a core reset the
+  snapshot contents are the reset values either way; the structure is held
+  by `make reset-launch`), not tried on the equivalence tool;
 - the proof of stepping B's lane against the frozen RTL is recorded, not
   judged: its two new flops have no partner in the frozen RTL, and the
   proof ends INCONCLUSIVE (`tools/README.rst`);
