@@ -637,7 +637,7 @@ row stays open until that test or run exists and passes.
      - moderate
      - The rule names the two spare instances that the change took.
      - Sign-off run of ``fce_top_b1``
-     - open: a completed sign-off run of ``fce_top_b1`` to come
+     - closed (R17c)
    * - R7-7
      - The README said that the register bank's unit test ran in ``make
        signoff``, which had no such step.

@@ -161,9 +161,11 @@ Against R16b the top gains setup (+23.5 to +25.3 ps) and hold (+5.1 to
 stuck at 1 alive in every stepping (argued in the README). The goal of
 ``fce_top_b1`` was release 1.2's count; on release 1.3's top the change
 touches 114 nets (``build/fce_top_b1/changed.txt``), and the goal is 114
-from 53c8062. Its run after that was started and not completed before the
-session's end, so ``runs/signoff.csv`` holds the six passing runs' figures
-and release 1.2's for ``fce_top_b1``.
+from 53c8062, whose run with ``--record`` ends::
+
+  SIGNOFF PASS fce_top_b1: 29 passed
+
+``runs/signoff.csv`` holds the figures of the seven passing runs.
 
 The project checks of ``make signoff`` were run one by one on the same
 layouts, each passing: floorplan, scan shift and targets of every level and

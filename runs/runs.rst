@@ -639,7 +639,7 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
    * - R17c
      - a45429e
      - all seven configurations
-     - sign-off runs with ``--record``: six SIGNOFF PASS, fce_top_b1 failed only its nets_rerouted goal (114, at most 110), mended in 53c8062 and not run again
+     - sign-off runs with ``--record``: seven SIGNOFF PASS; fce_top_b1 first failed only its nets_rerouted goal (114, at most 110), passed at 53c8062 with the goal at 114
      - +25.3
      -
      - +16.7

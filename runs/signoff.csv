@@ -103,21 +103,21 @@ fce_top_b,setup_slack_ns,0.025138
 fce_top_b,synth_cells,5103
 fce_top_b,timed_endpoints,17994
 fce_top_b,wire_length_um,202380
-fce_top_b1,bench_cycles,20195
+fce_top_b1,bench_cycles,20203
 fce_top_b1,bench_pass_cycles,16403
-fce_top_b1,bench_pass_end_ns,18802
-fce_top_b1,bench_pass_start_ns,2400
+fce_top_b1,bench_pass_end_ns,18804
+fce_top_b1,bench_pass_start_ns,2402
 fce_top_b1,bench_pixels_per_cycle,31.996
-fce_top_b1,cell_area_um2,1949.45
+fce_top_b1,cell_area_um2,2109.38
 fce_top_b1,core_area_um2,64049.4
 fce_top_b1,die_area_um2,64932.4
 fce_top_b1,excepted_endpoints,1224
 fce_top_b1,exceptions,14
-fce_top_b1,hold_slack_ns,0.0112
+fce_top_b1,hold_slack_ns,0.016056
 fce_top_b1,max_delays_ns,1
 fce_top_b1,period_ns,1
-fce_top_b1,power_mw,172.27
-fce_top_b1,setup_slack_ns,0.009206
-fce_top_b1,synth_cells,5113
-fce_top_b1,timed_endpoints,17998
-fce_top_b1,wire_length_um,186787
+fce_top_b1,power_mw,171.971
+fce_top_b1,setup_slack_ns,0.025034
+fce_top_b1,synth_cells,5118
+fce_top_b1,timed_endpoints,18014
+fce_top_b1,wire_length_um,204261
