@@ -177,8 +177,9 @@ row stays open until that test or run exists and passes.
        accepted after done, and resolve skips it.
      - serious
      - The interface note states that SINGLE describes the tile at done, and
-       resolve treats it as EXPANDED once a draw to that target is accepted
-       after the pass. No hardware change.
+       resolve treats it as EXPANDED once a draw to that target has been
+       accepted since the START of the pass that wrote the code. No hardware
+       change.
      - interface note, section Tile states
      - closed
    * - R2-5
