@@ -647,3 +647,14 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      -
      - :doc:`r17_resets`
+   * - R18
+     - 74b78d7
+     - all seven configurations
+     - release 1.3: one ``make signoff`` from a fresh clone, all 65 steps passed, SIGNOFF PASS under the release bars for all seven configurations; ``make handoff`` in the same clone
+     - +25.3
+     -
+     - +16.7
+     -
+     - 0
+     -
+     - :doc:`r18_release`
