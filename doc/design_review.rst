@@ -467,7 +467,7 @@ row stays open until that test or run exists and passes.
        (plan, section Partition input transitions).
      - Lane, fce_order and top sign-off runs with the budgets; flat slew at
        SS, TT and FF
-     - open: release run to come
+     - closed (R18)
    * - BD-02
      - B1's top drives each lane's cfg_expand_only from the one BUFx2 of the
        cluster below that lane, which also drives the chain.
@@ -475,7 +475,7 @@ row stays open until that test or run exists and passes.
      - Each cluster below a lane carries a second BUFx2 that drives only the
        stub to the slot.
      - B1 top sign-off and flat slew of B1
-     - open: release run to come
+     - closed (R18)
    * - BD-03
      - Anchoring spares on the final placement cost setup and the lane's
        utilization bound twice in release 1.2.
@@ -485,7 +485,7 @@ row stays open until that test or run exists and passes.
        the lane and fce_order keep their anchors.
      - Spare inventory distance rule (20 um, planted fault caught); top
        setup at SS; utilization of stepping B's lane
-     - open: release run to come
+     - closed (R18)
    * - BD-04
      - Stepping B's ECO can take a slot, and a blockage left in the top stops
        B1's route from reaching it.
@@ -494,7 +494,7 @@ row stays open until that test or run exists and passes.
        the blockage over the slot they take.
      - Floorplan check of A, B and B1 with a planted wire, a removed
        blockage and a pin on a slot
-     - open: release run to come
+     - closed (R18)
    * - BD-05
      - The lane's model drives its clock pin faster than the top's tree
        does, and repair does not buffer clock nets.
@@ -503,7 +503,7 @@ row stays open until that test or run exists and passes.
        40 ps at SS, which the top's leaf buffer meets and the top's sign-off
        checks at the pin.
      - Top clock tree stage; flat slew
-     - open: release run to come
+     - closed (R18)
    * - BD-06
      - Neither Liberty nor the constraints limit fanout, so a fanout rule in
        the flat check could never fail.
@@ -520,17 +520,18 @@ row stays open until that test or run exists and passes.
      - The flat check fails on any slew or capacitance violator. The cause
        was the lane's final hold stage, whose HB1xp67 at the south pin drove
        125 um of wire; that stage now repairs the nets of its delay cells.
-     - Flat timing of A, B and B1 in R16; pending row until it passes
-     - open
+     - Flat timing of A, B and B1 in ``make signoff``
+     - closed (R18)
    * - R6-2
      - The top's setup at SS fell from +27.0 ps (R13) to +3.3 ps (R15).
      - moderate
      - Route-stage hold cells on the port net of ``cc_rd_ready`` had slowed
        every branch; hold repair now leaves the lane's link input nets and
-       their input buffers alone. The top's worst path then moves to the
-       lanes' scan outputs, whose drivers the lane now holds near the pins.
-     - Top sign-off in R16
-     - open
+       their input buffers alone, and the lane holds its scan-output
+       drivers near the pins. The top reads +25.3 ps at SS, on
+       ``cc2_wb_ready`` into lane 2.
+     - Top sign-off
+     - closed (R18)
    * - R6-3
      - The top's core registers seemed to arrive from 244 ps against a mean
        of 477 ps.
@@ -538,7 +539,7 @@ row stays open until that test or run exists and passes.
      - Those were fabric-clock spare flops counted by name; the clock check
        sorts registers by clock. No port register was early.
      - Hierarchy clocks of the three steppings
-     - open: release run to come
+     - closed (R18)
    * - R6-4
      - B1's lane pin found a free track only because the top happened to
        route so.
@@ -546,13 +547,13 @@ row stays open until that test or run exists and passes.
      - Six reserved slots (BD-04), published in the integration note,
        section Pins.
      - Floorplan check of A, B and B1 lane and top
-     - open: release run to come
+     - closed (R18)
    * - R6-5
      - The top's spare clusters lay 36 to 80 um west of their registers.
      - moderate
      - BD-03.
      - Spare inventory of the final layouts
-     - open: release run to come
+     - closed (R18)
    * - R6-6
      - No test drove a FORMAT write abandoned at a falling fabric_rst_n.
      - moderate
@@ -561,7 +562,7 @@ row stays open until that test or run exists and passes.
        through the reset is caught (bench faults).
      - Bench run ``fabric_reset,expand_reset`` of every configuration;
        ``tb/faults.sh``
-     - open: release run to come
+     - closed (R18)
    * - R6-7
      - Several scripts began with a summary header.
      - minor
@@ -645,4 +646,4 @@ row stays open until that test or run exists and passes.
      - minor
      - ``make signoff`` runs ``make unit-tests``.
      - ``make signoff``
-     - open: ``make signoff`` of release 1.3 to come
+     - closed (R18)

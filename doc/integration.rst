@@ -303,80 +303,80 @@ named ``spare_CLUSTER_CELL_N``, and the cluster's tie nets
 The tables below are written by ``scripts/spare_inventory.py`` from each
 level's final layout (``make spare-inventory``), which also fails when a
 spare breaks the plan's rules or the spares take more than 1.3% of the
-level's standard-cell area. They come from the layouts of the run record
-Spare cells and stepping B1, which the run table lists. Coordinates are in
-the level's own frame, and the clock column gives the clock tree's leaf net
-at the spare flops with the port that it is traced back to. The top holds
-each lane's six clusters four times, shifted by the lane origins (2.016, 99.90),
-(80.064, 99.90), (157.968, 99.90) and (236.016, 99.90) um, and fce_order's
-seventeen shifted by (75.024, 1.89) um.
+level's standard-cell area. They come from the layouts of run R18, the
+sign-off of release 1.3. Coordinates are in the level's own frame, and the
+clock column gives the clock tree's leaf net at the spare flops with the port
+that it is traced back to. The top holds each lane's six clusters four
+times, shifted by the lane origins (2.016, 99.90), (80.064, 99.90),
+(157.968, 99.90) and (236.016, 99.90) um, and fce_order's seventeen
+shifted by (75.024, 1.89) um.
 
 fce_lane
 ~~~~~~~~
 
-=======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
-cluster  x (um)       y (um)       beside                    CLK net (port)                      SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
-=======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
-bank     28.30-32.67  18.09-18.63  u_bank.*                  clknet_leaf_45_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-elim     30.78-35.15  79.38-79.92  u_elim.*                  clknet_leaf_22_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-config0  28.30-32.67  0.54-1.08    cfg_* ports, 1 of 2       clknet_leaf_41_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-config1  33.64-38.02  0.54-1.08    cfg_* ports, 2 of 2       clknet_leaf_44_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-scan     28.30-32.67  34.02-34.56  u_scan.* u_queue.*        clknet_leaf_48_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-north    31.21-35.59  91.53-92.07  u_wb_link.* u_col_skid.*  clknet_leaf_15_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-total                                                                                            12      12       12      18     6        6        12      6       6      12       6        6        6
-=======  ===========  ===========  ========================  ==================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+=======  ===========  ===========  ========================  ===========================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+cluster  x (um)       y (um)       beside                    CLK net (port)                                               SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
+=======  ===========  ===========  ========================  ===========================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+bank     28.30-32.67  17.55-18.09  u_bank.*                  clknet_leaf_52_core_clk, clknet_leaf_55_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+elim     30.51-34.88  81.54-82.08  u_elim.*                  clknet_leaf_32_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+config0  28.30-32.67  0.54-1.08    cfg_* ports, 1 of 2       clknet_leaf_49_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+config1  33.64-38.02  0.54-1.08    cfg_* ports, 2 of 2       clknet_leaf_49_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+scan     28.30-32.67  33.75-34.29  u_scan.* u_queue.*        clknet_leaf_60_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+north    30.89-35.26  91.80-92.34  u_wb_link.* u_col_skid.*  clknet_leaf_48_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+total                                                                                                                     12      12       12      18     6        6        12      6       6      12       6        6        6
+=======  ===========  ===========  ========================  ===========================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
 
-6 clusters, 120 cells (12 flops), 14.08 um2, 0.85% of the level's 1655.0 um2 of standard cells (tap cells included, fillers and macros left out).
+6 clusters, 120 cells (12 flops), 14.08 um2, 0.85% of the level's 1655.9 um2 of standard cells (tap cells included, fillers and macros left out).
 
 fce_order
 ~~~~~~~~~
 
-========  =============  ===========  ===========================================================  ===================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
-cluster   x (um)         y (um)       beside                                                       CLK net (port)                       SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
-========  =============  ===========  ===========================================================  ===================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
-entry0    14.58-18.95    28.35-28.89  u_elim.*, 1 of 6                                             clknet_leaf_50_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-entry1    21.11-25.49    26.46-27.00  u_elim.*, 2 of 6                                             clknet_leaf_50_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-entry2    30.83-35.21    27.00-27.54  u_elim.*, 3 of 6                                             clknet_leaf_52_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-entry3    127.44-131.81  22.14-22.68  u_elim.*, 4 of 6                                             clknet_leaf_115_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-entry4    135.59-139.97  27.00-27.54  u_elim.*, 5 of 6                                             clknet_leaf_117_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-entry5    142.83-147.20  28.89-29.43  u_elim.*, 6 of 6                                             clknet_leaf_117_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-pending0  42.34-46.71    25.38-25.92  u_pending.*, 1 of 5                                          clknet_leaf_53_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-pending1  58.75-63.13    26.46-27.00  u_pending.*, 2 of 5                                          clknet_leaf_66_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-pending2  77.54-81.92    26.46-27.00  u_pending.*, 3 of 5                                          clknet_leaf_94_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-pending3  95.20-99.58    24.57-25.11  u_pending.*, 4 of 5                                          clknet_leaf_101_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-pending4  114.21-118.58  26.46-27.00  u_pending.*, 5 of 5                                          clknet_leaf_88_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-lane0     50.98-55.35    26.19-26.73  g_lane*, 1 of 4                                              clknet_leaf_57_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-lane1     68.31-72.68    25.65-26.19  g_lane*, 2 of 4                                              clknet_leaf_67_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-lane2     91.53-95.90    25.65-26.19  g_lane*, 3 of 4                                              clknet_leaf_101_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-lane3     108.22-112.59  28.89-29.43  g_lane*, 4 of 4                                              clknet_leaf_88_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-grant0    50.54-54.92    33.75-34.29  cand_* lookup_* done_* pw_data_q* record_* replay_*, 1 of 2  clknet_leaf_54_core_clk (core_clk)   2       2        2       3      1        1        2       1       1      2        1        1        1
-grant1    120.91-125.28  34.56-35.10  cand_* lookup_* done_* pw_data_q* record_* replay_*, 2 of 2  clknet_leaf_108_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-total                                                                                                                                   34      34       34      51     17       17       34      17      17     34       17       17       17
-========  =============  ===========  ===========================================================  ===================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+========  =============  ===========  ===========================================================  ===========================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+cluster   x (um)         y (um)       beside                                                       CLK net (port)                                               SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
+========  =============  ===========  ===========================================================  ===========================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+entry0    14.58-18.95    28.35-28.89  u_elim.*, 1 of 6                                             clknet_leaf_44_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+entry1    21.11-25.49    26.46-27.00  u_elim.*, 2 of 6                                             clknet_leaf_44_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+entry2    30.83-35.21    27.00-27.54  u_elim.*, 3 of 6                                             clknet_leaf_48_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+entry3    127.44-131.81  22.14-22.68  u_elim.*, 4 of 6                                             clknet_leaf_96_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+entry4    135.59-139.97  27.00-27.54  u_elim.*, 5 of 6                                             clknet_leaf_100_core_clk (core_clk)                          2       2        2       3      1        1        2       1       1      2        1        1        1
+entry5    142.83-147.20  28.89-29.43  u_elim.*, 6 of 6                                             clknet_leaf_101_core_clk (core_clk)                          2       2        2       3      1        1        2       1       1      2        1        1        1
+pending0  42.34-46.71    25.38-25.92  u_pending.*, 1 of 5                                          clknet_leaf_51_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+pending1  58.75-63.13    26.46-27.00  u_pending.*, 2 of 5                                          clknet_leaf_55_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+pending2  77.54-81.92    26.46-27.00  u_pending.*, 3 of 5                                          clknet_leaf_69_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+pending3  95.20-99.58    24.57-25.11  u_pending.*, 4 of 5                                          clknet_leaf_86_core_clk, clknet_leaf_87_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+pending4  114.21-118.58  26.46-27.00  u_pending.*, 5 of 5                                          clknet_leaf_88_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+lane0     50.98-55.35    26.19-26.73  g_lane*, 1 of 4                                              clknet_leaf_55_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+lane1     68.31-72.68    25.65-26.19  g_lane*, 2 of 4                                              clknet_leaf_63_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+lane2     91.53-95.90    25.65-26.19  g_lane*, 3 of 4                                              clknet_leaf_86_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+lane3     108.22-112.59  28.89-29.43  g_lane*, 4 of 4                                              clknet_leaf_88_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+grant0    50.54-54.92    33.75-34.29  cand_* lookup_* done_* pw_data_q* record_* replay_*, 1 of 2  clknet_leaf_51_core_clk, clknet_leaf_56_core_clk (core_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+grant1    120.91-125.28  34.56-35.10  cand_* lookup_* done_* pw_data_q* record_* replay_*, 2 of 2  clknet_leaf_98_core_clk (core_clk)                           2       2        2       3      1        1        2       1       1      2        1        1        1
+total                                                                                                                                                           34      34       34      51     17       17       34      17      17     34       17       17       17
+========  =============  ===========  ===========================================================  ===========================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
 
-17 clusters, 340 cells (34 flops), 39.91 um2, 0.97% of the level's 4105.1 um2 of standard cells (tap cells included, fillers and macros left out).
+17 clusters, 340 cells (34 flops), 39.91 um2, 0.97% of the level's 4103.8 um2 of standard cells (tap cells included, fillers and macros left out).
 
 fce_top
 ~~~~~~~
 
-==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
-cluster     x (um)         y (um)       beside                                CLK net (port)                                                     SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
-==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
-registers0  15.01-19.39    83.70-84.24  u_registers.*, 1 of 4                 clknet_leaf_13_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
-registers1  22.09-26.46    83.70-84.24  u_registers.*, 2 of 4                 clknet_leaf_15_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
-registers2  29.92-34.29    81.00-81.54  u_registers.*, 3 of 4                 clknet_leaf_16_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
-registers3  38.99-43.36    80.46-81.00  u_registers.*, 4 of 4                 clknet_leaf_17_fabric_clk, clknet_leaf_18_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
-ahb         3.94-8.32      83.16-83.70  u_ahb.*                               clknet_leaf_13_fabric_clk (fabric_clk)                             2       2        2       3      1        1        2       1       1      2        1        1        1
-pass        32.78-37.15    79.38-79.92  u_pass.*                              clknet_leaf_15_core_clk, clknet_leaf_18_core_clk (core_clk)        2       2        2       3      1        1        2       1       1      2        1        1        1
-router      89.42-93.80    71.82-72.36  u_md.* u_link.*                       clknet_leaf_24_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
-lanes0      32.40-36.77    93.69-94.23  partition:u_lane*/cfg_format, 1 of 4  clknet_leaf_18_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
-lanes1      110.48-114.86  93.69-94.23  partition:u_lane*/cfg_format, 2 of 4  clknet_leaf_27_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
-lanes2      188.35-192.73  93.69-94.23  partition:u_lane*/cfg_format, 3 of 4  clknet_leaf_34_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
-lanes3      266.44-270.81  93.69-94.23  partition:u_lane*/cfg_format, 4 of 4  clknet_leaf_36_core_clk (core_clk)                                 2       2        2       3      1        1        2       1       1      2        1        1        1
-total                                                                                                                                            22      22       22      33     11       11       22      11      11     22       11       11       11
-==========  =============  ===========  ====================================  =================================================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+==========  =============  ===========  ====================================  ======================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+cluster     x (um)         y (um)       beside                                CLK net (port)                          SDFHx1  NAND2x1  NOR2x1  INVx1  AOI22x1  OAI22x1  AO22x1  XOR2x1  BUFx2  HB2xp67  HB4xp67  TIELOx1  TIEHIx1
+==========  =============  ===========  ====================================  ======================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
+registers0  16.42-20.79    83.16-83.70  u_registers.*, 1 of 4                 clknet_leaf_24_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+registers1  22.09-26.46    83.70-84.24  u_registers.*, 2 of 4                 clknet_leaf_24_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+registers2  31.00-35.37    81.00-81.54  u_registers.*, 3 of 4                 clknet_leaf_26_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+registers3  40.39-44.77    81.27-81.81  u_registers.*, 4 of 4                 clknet_leaf_26_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+ahb         4.75-9.13      82.62-83.16  u_ahb.*                               clknet_leaf_14_fabric_clk (fabric_clk)  2       2        2       3      1        1        2       1       1      2        1        1        1
+pass        33.10-37.48    79.65-80.19  u_pass.*                              clknet_leaf_42_core_clk (core_clk)      2       2        2       3      1        1        2       1       1      2        1        1        1
+router      89.32-93.69    71.55-72.09  u_md.* u_link.*                       clknet_leaf_34_core_clk (core_clk)      2       2        2       3      1        1        2       1       1      2        1        1        1
+lanes0      32.40-36.94    93.69-94.23  partition:u_lane*/cfg_format, 1 of 4  clknet_leaf_42_core_clk (core_clk)      2       2        2       3      1        1        2       1       2      2        1        1        1
+lanes1      110.43-114.97  93.69-94.23  partition:u_lane*/cfg_format, 2 of 4  clknet_leaf_45_core_clk (core_clk)      2       2        2       3      1        1        2       1       2      2        1        1        1
+lanes2      188.35-192.89  93.69-94.23  partition:u_lane*/cfg_format, 3 of 4  clknet_leaf_26_core_clk (core_clk)      2       2        2       3      1        1        2       1       2      2        1        1        1
+lanes3      266.38-270.92  93.69-94.23  partition:u_lane*/cfg_format, 4 of 4  clknet_leaf_14_core_clk (core_clk)      2       2        2       3      1        1        2       1       2      2        1        1        1
+total                                                                                                                 22      22       22      33     11       11       22      11      15     22       11       11       11
+==========  =============  ===========  ====================================  ======================================  ======  =======  ======  =====  =======  =======  ======  ======  =====  =======  =======  =======  =======
 
-11 clusters, 220 cells (22 flops), 25.82 um2, 1.23% of the level's 2099.2 um2 of standard cells (tap cells included, fillers and macros left out).
+11 clusters, 224 cells (22 flops), 26.11 um2, 1.16% of the level's 2259.1 um2 of standard cells (tap cells included, fillers and macros left out).
 
 A metal-only change takes each new gate from the cluster nearest the logic
 that it joins, moves the gate's inputs off the tie-low net and wires its
@@ -386,17 +386,13 @@ while its clock, scan enable and place in the chain stay, so the chains
 keep their lengths and order.
 
 The clusters are placed on the scan stage's first placement, which is not
-timing driven. In the tables above, from release 1.2, the timing-driven
-placement after it moved the top's register bank, AHB-Lite slave and pass
-control east, so the top's clusters by those registers lay some 36 to 80 um
-(in x plus y) west of the registers that they serve. From release 1.3 those
-three groups are held in regions around their clusters' anchors through the
-timing-driven placement, and the spare inventory fails any cluster more
-than 20 um from the centre of the registers that it serves (plan, section
-Spare cells); the top's layout of run R16a reads 3.5 to 12.2 um for them. The
-four clusters named lanes sit 6 um below each lane's configuration pins and
-from release 1.3 hold a second BUFx2, which drives only the stub up to the
-lane's pin slot. The tables are renewed from the release run of 1.3.
+timing driven. The top's register bank, AHB-Lite slave and pass control are
+held in regions around their clusters' anchors through the timing-driven
+placement, and the spare inventory fails any cluster more than 20 um (in x
+plus y) from the centre of the registers that it serves (plan, section Spare
+cells); R18's top reads 7.9 to 17.4 um for those six clusters. The four
+clusters named lanes sit 6 um below each lane's configuration pins and hold
+a second BUFx2, which drives only the stub up to the lane's pin slot.
 
 .. figure:: images/fce_lane.spares.png
    :width: 300
