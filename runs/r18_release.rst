@@ -328,3 +328,36 @@ Pictures
 hand-off drew every picture in ``doc/images`` again from R18's layouts:
 each is the committed picture pixel for pixel (``compare -metric AE`` reads
 0 for all twelve), so the committed pictures stand.
+
+Planted faults of the project checks
+------------------------------------
+
+The fault targets that ``make signoff`` does not run were run one after
+another in the same clone after the hand-off, on R18's layouts, from
+18:37:44 UTC; each passed, that is, each check failed on its planted
+fault::
+
+  PASS  scan-faults  135 s  SCAN FAULTS PASS
+  PASS  xcheck-faults  1 s  XCHECK FAULTS PASS
+  PASS  check-floorplan-faults  7 s  FAULTS PASS
+  PASS  check-targets-faults  45 s  TARGETS FAULTS PASS
+  PASS  hierarchy-clocks-faults  123 s  HIERARCHY CLOCKS FAULTS PASS
+  PASS  eco-check-fault  1 s  ECO CHECK FAULT missing: failed as expected
+  PASS  eco-top-frozen-fault  1 s  ECO TOP FROZEN FAULT: caught (ECO TOP FROZEN FAIL: build/stepping_b/eco/top_fault/final.def differs from build/fce_top/final.def: build/stepping_b/eco
+  PASS  spare-inventory-faults  37 s  SPARE FAULTS PASS: 10 of 10 faults caught by their rule
+  PASS  supply-map-faults  3 s  caught: lost_vias (SUPPLY MAP FAIL: VSS: the map holds 39.684 mA, the solver's total is 59.286 mA)
+  PASS  unit-tests-faults  1 s  UNIT FAULTS PASS
+  PASS  mutant-proofs-fault  2 s  MUTANT PROOFS FAULT PASS: planted fault NOT-EQUIVALENT, unmatched edit and mismatched exit code without a verdict
+  PASS  bench-faults  2710 s  BENCH FAULTS PASS
+
+``make bench-faults`` planted 15 faults in copies of the RTL and the bench,
+each caught by the run named beside it, among them the four of the top's
+resets: ``ready_at_power_up`` and ``ready_in_wait_state``
+(``fabric_reset_ready``), ``busy_before_start`` and
+``start_in_data_phase`` (``fabric_reset_start``).
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of f5fb83b (the README and records of this run
+on top of 74b78d7), with an empty HOME: passed in 563 s.
