@@ -103,6 +103,8 @@ expect_pass() {
 # falls in a wait state leaves it low until the next fabric edge
 # Fabric reset: STATUS is valid from the first snapshot after the reset, which
 # the core can have captured before it took a START met by the reset
+# Fabric reset: ahb_hresp keeps its value while the fabric logic is in reset,
+# so a reset that falls in an ERROR response leaves it high at the ports
 # Fabric reset: the register write ignores the reset and the START request
 # rises on the accept itself, so a CTRL write met by the reset in its last
 # data cycle still starts a pass
@@ -127,6 +129,8 @@ make_rtl ready_register rtl \
   top_ahb_slave.sv 's/assign ahb_hreadyout = ready_q | !reset_pin_n;/assign ahb_hreadyout = ready_q;/'
 make_rtl first_snapshot rtl \
   top_registers.sv 's/end else if ((snapshot_take \&\& snapshot_seen) || core_in_reset) begin/end else if (snapshot_take || core_in_reset) begin/'
+make_rtl hresp_in_reset rtl \
+  top_ahb_slave.sv '/end else if (!rst_n) begin/,/phase <= PHASE_IDLE;/s/ahb_hresp <= 1'"'"'b0;/;/'
 make_rtl start_launch rtl \
   top_ahb_slave.sv 's/assign write_valid = write_strobe \& rst_n;/assign write_valid = write_strobe;/' \
   top_registers.sv 's/end else if (start_take) begin/end else if (start_accept) begin/'
@@ -134,7 +138,7 @@ make_rtl start_launch rtl \
 # The builds are slow and single-threaded in their largest file, so they run
 # side by side, three at a time, because the memory holds no more. The largest
 # file alone takes up to 5 GB to compile.
-names="stepping_a stepping_b stepping_b1 checks restart tracker early_retire expand_lost reset_phase ready_register first_snapshot start_launch"
+names="stepping_a stepping_b stepping_b1 checks restart tracker early_retire expand_lost reset_phase ready_register hresp_in_reset first_snapshot start_launch"
 count=0
 for name in $names; do
   build $name &
@@ -176,6 +180,7 @@ expect_fail b1_bench_on_b stepping_b "ID version reads 1" +test=expand_only +ste
 expect_fail late_format_write reset_phase "landed after the reset" +test=fabric_reset
 expect_fail ready_at_power_up ready_register "with fabric_rst_n low" +test=fabric_reset_ready
 expect_fail ready_in_wait_state ready_register "1 ps after fabric_rst_n fell" +test=fabric_reset_ready +verilator+error+limit+10
+expect_fail error_response_reset hresp_in_reset "after fabric_rst_n fell in the" +test=fabric_reset_ready
 expect_fail busy_before_start first_snapshot "STATUS.BUSY read 0 at" +test=fabric_reset_start
 expect_fail start_in_data_phase start_launch "the START ran after" +test=fabric_reset_start
 

@@ -1895,6 +1895,86 @@ module fce_tb;
     fabric_wait(40);
     reg_expect(REG_STATUS, 32'h0, "STATUS after a fabric reset in a wait state");
     check_error_register();
+
+    error_response_reset(0);
+    error_response_reset(1);
+  endtask
+
+  // HRESETn IN AN ERROR RESPONSE
+  // A CTRL write in core reset is answered ERROR in two cycles. fabric_rst_n
+  // falls 300 ps into the first of them (HREADYOUT low) or into the second
+  // (HREADYOUT high). From the first fabric edge with it low, ahb_hresp must
+  // be OKAY, and it stays OKAY after the rise until a transfer is answered
+  // ERROR again.
+  task automatic error_response_reset(input int error_cycle);
+    string position;
+    logic [31:0] value;
+
+    if (error_cycle == 0) begin
+      position = "the first cycle of an ERROR response";
+    end else begin
+      position = "the second cycle of an ERROR response";
+    end
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    board.abandon_pass(cycle);
+    core_rst_n = 1'b0;
+    fabric_wait(6);
+    reg_read(REG_STATUS, value);
+    if (value[1] !== 1'b1) begin
+      fail($sformatf("STATUS reads %08h in core reset, not CORE_IN_RESET, so the case in %s proves nothing", value,
+                     position));
+    end
+    u_ahb.results.delete();
+    u_ahb.push(1'b1, REG_CTRL, 32'h0);
+    do begin
+      @(posedge fabric_clk);
+      #0.3;
+    end while (!u_ahb.data_active);
+    if (error_cycle == 1) begin
+      @(posedge fabric_clk);
+      #0.3;
+    end
+    if (!u_ahb.data_active || u_ahb.data_phase.address != REG_CTRL || u_ahb.data_cycles != error_cycle ||
+        ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'(error_cycle)) begin
+      fail($sformatf("the CTRL write in core reset was not in %s when fabric_rst_n fell, so the case proves nothing",
+                     position));
+    end
+    fabric_rst_n = 1'b0;
+    for (int edges = 1; edges <= 4; edges++) begin
+      @(posedge fabric_clk);
+      #0.3;
+      if (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("ahb_hresp is %b and ahb_hreadyout %b at fabric edge %0d after fabric_rst_n fell in %s",
+                       ahb_hresp, ahb_hreadyout, edges, position));
+      end
+    end
+    fabric_rst_n = 1'b1;
+    if (u_ahb.results.size() != 0) begin
+      fail($sformatf("the CTRL write met by fabric_rst_n in %s completed", position));
+    end
+    u_ahb.results.delete();
+    for (int edges = 1; edges <= 4; edges++) begin
+      @(posedge fabric_clk);
+      #0.3;
+      if (ahb_hresp !== 1'b0) begin
+        fail($sformatf("ahb_hresp is %b at fabric edge %0d after fabric_rst_n rose, with no transfer since it fell in %s",
+                       ahb_hresp, edges, position));
+      end
+    end
+
+    // the next CTRL write in core reset is answered ERROR in full
+    reg_write(REG_CTRL, 32'h0, 1'b1);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a fabric reset in an ERROR response");
+    check_error_register();
+    clear_error_register();
+    @(posedge core_clk);
+    #(core_half * 0.6);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    fabric_wait(40);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a fabric reset in an ERROR response");
+    check_error_register();
   endtask
 
   // START MET BY A FABRIC RESET
