@@ -658,3 +658,14 @@ Overflow and DRC are empty until a run reaches global and detailed routing.
      - 0
      -
      - :doc:`r18_release`
+   * - R19
+     - 4c9dfe1
+     - all seven configurations
+     - release 1.3's RTL and layouts with the bench's fabric reset in an ERROR response: one ``make signoff`` from a fresh clone, all 65 steps passed, SIGNOFF PASS under the release bars for all seven configurations, layout figures equal to R18's
+     - +25.3
+     -
+     - +16.7
+     -
+     - 0
+     -
+     - :doc:`r19_bench`

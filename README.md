@@ -23,8 +23,17 @@ under the sign-off command's release bars for all seven configurations
 (`fce_lane`, `fce_order`, `fce_top`, `fce_lane_b`, `fce_top_b`,
 `fce_lane_b1`, `fce_top_b1`), with the locked limits compared and every
 figure equal to its record, and every project check, the reset-launch
-checks included. `make handoff` ran in the same clone. The figures below
-are R18's.
+checks included. `make handoff` ran in the same clone.
+
+Commit 4c9dfe1 adds to the bench a fabric reset that falls in either cycle
+of an ERROR response, states in the interface note that HRESP reads OKAY
+from the first fabric edge in the reset, and plants the fault of an HRESP
+kept through the reset in `tb/faults.sh`; its RTL and layouts are release
+1.3's. R19, one `make signoff` from a fresh clone of 4c9dfe1 (run record
+`runs/r19_bench.rst`), passed all 65 steps with SIGNOFF PASS under the
+release bars for all seven configurations, and every layout figure equal
+to R18's. The figures below are R18's, which R19 repeats; coverage and
+mutants are R19's.
 
 Release 1.3 holds, beyond release 1.2:
 
@@ -69,13 +78,13 @@ is the top of stepping B, whose DEF is stepping A's byte for byte.
 | lane pin plan | color-cache links in an order that the color cache can follow | published in `doc/integration.rst` (sections Color-cache pins and Pins), every pin and top port held to its published track by the floorplan check in every stepping; B1's new pin on reserved slot cfg2 | met |
 | layers | lanes M1-M5, fce_order M1-M6, top M7 | sign-off routing passes at every level | met |
 | static IR drop | 3% per rail, 1.5% a level | lane 0.43% / 0.44% / 0.44%, fce_order 0.12%, top 0.38% / 0.38% / 0.38%; the top's figure rests on the equal-share model of the lanes' supply pieces (integration note), and release 1.2's top read 1.30%, a change whose cause is not known | met |
-| coverage | 90% of lines and branches | lane 98.2/96.9% in every stepping; fce_order 100/97.1%; top 98.9 / 99.0 / 99.0% of lines and 97.2 / 97.2 / 97.3% of branches | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 18 of 20 in every stepping, fce_order 28 and 20, top 28 of 30 and 20 in every stepping | met |
+| coverage | 90% of lines and branches | R19: lane 98.2/96.9% in every stepping; fce_order 100/97.1%; top 98.9 / 99.0 / 99.0% of lines and 97.2 / 97.2 / 97.3% of branches | met |
+| mutants | 26 of 30, 14 of 20 in control | R19: lane 30 of 30 and 18 of 20 in every stepping, fce_order 28 and 20, top 28 / 29 / 28 of 30 and 20 in every stepping | met |
 | stepping B ECO | at most 300 cells of a lane added or moved; new flops on existing clock leaves and chains | 186 added, 0 resized, 0 moved (64 removed); 2 flops on existing leaves and chains | met |
 | stepping B1 | metal-only: no cell added, removed, moved or resized; nets rerouted no more than the change touches | no cell added, removed, moved or resized in the lane or the top; 10 and 114 nets rerouted, the nets that each change touches | met |
 | proofs | routed netlist equal to the patched RTL, and a planted fault found | stepping B and both B1 levels EQUIVALENT; each planted fault NOT-EQUIVALENT at a point in its fan-out | met |
 | size | about 110,000 placed cells | 84,614 (lanes 10,422 each, fce_order 25,072, top 17,854 own); steppings B and B1 85,102 | below estimate, see the plan |
-| sign-off | SIGNOFF PASS at every level and every project check passing | one `make signoff` from a fresh clone of 74b78d7: SIGNOFF PASS under the release bars for all seven configurations and all 65 steps passed (R18) | met |
+| sign-off | SIGNOFF PASS at every level and every project check passing | one `make signoff` from a fresh clone of 74b78d7: SIGNOFF PASS under the release bars for all seven configurations and all 65 steps passed (R18); the same at 4c9dfe1 with the bench's ERROR-response reset (R19) | met |
 
 The lane synthesizes to 8,502 cells against its estimate of 20,000, so the
 block stays well under the planned size even with the tracker at its
@@ -96,10 +105,12 @@ Closed, in R18 unless another run is named:
   testbench of the three steppings: 12 runs each, every configuration
   running its stepping's top test list, with coverage and mutants above
   their bars; the bench checks HREADYOUT at every change of fabric_rst_n
-  and drives a fabric reset against a FORMAT write, a STATUS read and a
-  CTRL START, including a START whose data phase the reset meets before its
-  last edge; `tb/faults.sh` catches a planted fault for each
-  (`make bench-faults`, outside `make signoff`);
+  and drives a fabric reset against a FORMAT write, a STATUS read, a CTRL
+  START, including a START whose data phase the reset meets before its
+  last edge, and either cycle of an ERROR response, after which HRESP must
+  read OKAY from the first fabric edge in the reset; `tb/faults.sh` catches
+  a planted fault for each, 16 in all (`make bench-faults`, outside
+  `make signoff`, at 4c9dfe1);
 - every level of the three steppings to GDS by `make signoff`, signed off
   under the release bars; a stage after routing at every level repairs
   hold under a final margin and slew on the extracted wires by ECO;
@@ -153,8 +164,8 @@ Open, or held with a weaker check than wanted:
   names the equivalence tool found no partner for them (run record R14j).
   The sign-off command's equiv and rtl checks read the netlists as routed,
   spare names and all, and pass for both B1 levels;
-- mutant survivors, each argued here and failing no check, the same in
-  every stepping: fce_order 8 (it grants two ready candidates of lane 0 in
+- mutant survivors, each argued here and failing no check, in R19:
+  fce_order 8 (it grants two ready candidates of lane 0 in
   the other order, which the interface leaves free) and 29 (a slot's tile
   is never compared in the cycle it is written, so the inverted gate clock
   moves that write half a cycle within it); fce_lane 92 (`close_start`
@@ -162,8 +173,10 @@ Open, or held with a weaker check than wanted:
   tile's metadata write, which the three-beat write-back stage prevents)
   and 104 (`update_q` not reset finishes, in the lane's first reset cycle,
   the metadata write of a tile whose beats were all accepted, which a reset
-  one cycle later also does); fce_top 19 (bit 22 of TILES, which is cleared
-  at every START and counts at most 16,384 tiles in a pass) and 21
+  one cycle later also does), the lane's in every stepping; fce_top 19
+  (bit 22 of TILES, which is cleared at every START and counts at most
+  16,384 tiles in a pass; caught in fce_top_b's R19 run, a survivor in
+  fce_top and fce_top_b1) and 21, in every stepping
   (`u_reset.core_launch_rst_n` stuck at 1: the registered core reset
   differs from none at all only at the asynchronous fall of core_rst_n,
   which a zero-delay simulation cannot show, and after a core reset the
