@@ -81,4 +81,5 @@ The same fault planted in a clone of 4c9dfe1 fails the function step of
 ``make ci`` (``signoff run signoff/fce_top.toml --only lock,design,bench``):
 bench 15 of 16 items, the run with ``fabric_reset_ready`` failing with the
 message above. ``.ci/run`` in a fresh clone of 4c9dfe1 with an empty HOME
-passed in 750 s.
+passed in 750 s, and in a fresh clone of b93ae8d (this record and the
+README on top) in 787 s.
