@@ -537,13 +537,13 @@ First cycle after a reset
 * Core: pw_ready and md_ready rise some cycles after core_rst_n rises. A
   transfer in the first cycle with ready high is accepted normally.
 * Fabric: ahb_hreadyout is high while fabric_rst_n is low, and ahb_hresp is
-  OKAY from the first fabric edge at which it is low, also when it falls in
-  an ERROR response, until a transfer after the reset is answered ERROR. A
-  transfer whose address phase falls in the two fabric cycles after
-  fabric_rst_n rises, before the fabric logic has left reset, is held with
-  HREADYOUT low until it has (at most 3 fabric cycles), and then completes
-  normally. The address-phase registers and the HREADYOUT register are left
-  out of the synchronized reset for this.
+  OKAY from the first fabric edge at which it is low (the second at
+  power-up), also when it falls in an ERROR response, until a transfer after
+  the reset is answered ERROR. A transfer whose address phase falls in the
+  two fabric cycles after fabric_rst_n rises, before the fabric logic has
+  left reset, is held with HREADYOUT low until it has (at most 3 fabric
+  cycles), and then completes normally. The address-phase registers and
+  the HREADYOUT register are left out of the synchronized reset for this.
 
 Collisions
 ----------

@@ -27,7 +27,7 @@ checks included. `make handoff` ran in the same clone.
 
 Commit 4c9dfe1 adds to the bench a fabric reset that falls in either cycle
 of an ERROR response, states in the interface note that HRESP reads OKAY
-from the first fabric edge in the reset, and plants the fault of an HRESP
+from the first fabric edge of such a reset, and plants the fault of an HRESP
 kept through the reset in `tb/faults.sh`; its RTL and layouts are release
 1.3's. R19, one `make signoff` from a fresh clone of 4c9dfe1 (run record
 `runs/r19_bench.rst`), passed all 65 steps with SIGNOFF PASS under the
